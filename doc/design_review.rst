@@ -1,0 +1,161 @@
+OKANOGAN-PGC design review
+==========================
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it, and reviewed a second time later from the plan and
+the requirements alone. Each finding that held is listed with its failing
+case, its severity, the fix taken into the specification, and the test or run
+that covers it. Bench runs are the runs of ``tb/okanogan_pgc_tb.sv`` named in
+``design.json``. No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Per-lane queues with a round-robin merge reorder words at a shot
+       boundary. With two lanes, M = 8 and back-to-back shots, shot s ≡ 7
+       (mod 8) dumps only odd bins and shot s+1 dumps bin 0 one cycle after
+       bin 2047, so bin 0 can pass the word that carries ``phase_tlast``.
+     - serious
+     - One dump queue in arrival order. At most one lane dumps in a cycle,
+       so no arbiter is needed.
+     - Bench run ``workload``: back-to-back shots at BINS = 2,048 across the
+       M-1 to 0 boundary for M = 8, 16 and 32, word order and
+       ``phase_tlast`` against the model.
+   * - 2
+     - The latency budget had no reserve: counted port to port the path was
+       one cycle longer than the edge table, queue wait at a shot boundary
+       added two, and shared multipliers one more, 27 against 26.
+     - serious
+     - Latency defined port to port, two cycles of queue wait budgeted, four
+       multipliers in the complex product, queue and output FIFO pass words
+       straight through when empty. Worst case 23 of 26.
+     - Every bench run prints ``FIGURE latency_cycles``; the limit holds the
+       maximum over all runs to 26.
+   * - 3
+     - Settings loaded at shot start reach the back end about 20 cycles
+       early, so a write of K and THRESHOLD in shot s changes the last words
+       of shot s at different words, and the first-dump rule is judged on
+       the wrong shot.
+     - serious
+     - Two settings sets loaded at shot start; each dump carries its set
+       index and its priming and first-dump flags.
+     - Bench run ``settings``: writes in mid-shot and in the last cycles of a
+       shot, and the start-up across the 2M-shot boundary.
+   * - 4
+     - Disable, reconfigure and enable inside one shot never reaches the
+       core, which keeps running on the old M and BINS without priming. A
+       ``cfg_rst_n`` in mid-shot does the same.
+     - serious
+     - The core samples ENABLE every clock and stops at once. RUNNING stays
+       high until the back end is empty. M, BINS and the table are locked
+       while ENABLE or RUNNING is high (SLVERR). M and BINS are copied at
+       the start.
+     - Bench run ``reconfig``.
+   * - 5
+     - One-cycle events between the clocks are lost or doubled: a one-cycle
+       ``clk`` pulse can fall between ``cfg_clk`` edges, and a one-cycle
+       ``cfg_clk`` strobe acts at two ``clk`` edges.
+     - serious
+     - Events are counted or made sticky in their own domain, the other
+       domain reads levels, and the clear is a level that the core acts on
+       at its rising edge only.
+     - Bench run ``events``: a short shot and a dropped word at each ``clk``
+       phase, clears at both phases.
+   * - 6
+     - Short shots break the RAM spacing: three groups put one address on
+       both ports of an accumulator RAM in one cycle, and very short shots
+       return a bin to the back end before its state write-back.
+     - minor
+     - A short shot sets a sticky bit and restarts priming. The spacing is
+       at least 22 cycles between reads of one address against 3 from read
+       to write.
+     - Bench run ``shortshot``.
+   * - 7
+     - THRESHOLD compared with a 41-bit squared magnitude needs two
+       registers, which can load half old and half new at a shot start.
+     - minor
+     - One 32-bit THRESHOLD compared with the upper 32 bits of the sum.
+     - Bench run ``fade``: THRESHOLD - 1, THRESHOLD and THRESHOLD + 1.
+   * - 8
+     - The SRAM input pins need about 1.0 ns of hold at the slow corner and
+       0.4 ns at fast; a register a few um away gives about 0.35 ns.
+     - minor
+     - Hold repair at both corners, with room for delay cells beside the
+       slices.
+     - Placed and post-tree timing at both corners (``runs/``).
+   * - 9
+     - Clock pins at the middle of the south edge would land on the lane 1
+       Q macro.
+     - minor
+     - Clock pins in the middle of the south row's open gap.
+     - ``scripts/check_floorplan.tcl`` (pin sides and positions).
+   * - 10
+     - Metal5 straps in the band carry no rail current and take about 30%
+       of the band's Metal5 tracks.
+     - minor
+     - Metal5 straps only over the macro rows; rails reach TopMetal1 by via
+       stacks in the band.
+     - IR-drop run and the global-route congestion map (``runs/``).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - Nothing aligns the shot count with the laser modulator. With M = 8
+       and ENABLE set in the modulator's shot 3, the block's shot 0 is the
+       modulator's shot 4, the first harmonic is inverted and every phase
+       step has the wrong sign. A restart after ``rst_n`` or a spurious shot
+       start shifts it the same way.
+     - serious
+     - Input ``adc_sync`` marks the first shot of each modulation period. A
+       run starts only at such a shot, which becomes shot 0; a sync at the
+       wrong count or missing at a multiple of M sets ``SYNC_ERROR`` and
+       restarts the run.
+     - Bench run ``sync``: a free-running modulator with ENABLE set at every
+       shot of its period, a spurious shot start, a missing and a misplaced
+       sync.
+   * - 12
+     - The allowed skew between the ``clk`` and ``cfg_clk`` ports was in no
+       constraint, so hold repair could leave a path such as
+       ``DROP_COUNT`` to the read data register at zero slack, and a skew of
+       0.3 ns would break it in the chip.
+     - serious
+     - Allowed port skew of 0.5 ns either way, added to the setup and hold
+       uncertainty between the clocks in every mode.
+     - ``constraints/`` and the sign-off timing run in both modes.
+   * - 13
+     - A dropped last word or a shot cut off before its last bin leaves the
+       packet without ``phase_tlast``, and the next shot's words join it.
+     - serious
+     - A dropped word's ``phase_tlast`` moves to the newest word in the
+       FIFO; a cut-off shot ends with an end word (``phase_tdata[25]``).
+     - Bench runs ``backpressure`` and ``shortshot``.
+   * - 14
+     - Both forms of a crossing clear can erase unread events: a toggle is
+       flipped back by ``cfg_rst_n`` alone, and a level of one ``cfg_clk``
+       cycle acts at two ``clk`` edges.
+     - serious
+     - The clear is a level high for one ``cfg_clk`` cycle that resets to
+       zero; the core clears at its rising edge only and counts an event in
+       that cycle after the clear.
+     - Bench run ``events``: a clear followed by ``cfg_rst_n`` alone keeps
+       core status.

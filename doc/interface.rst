@@ -1,0 +1,198 @@
+OKANOGAN-PGC interface
+======================
+
+This is what is seen at the ports and registers of ``okanogan_pgc``. The
+behaviour behind it is in the specification (:doc:`spec`). Times are counted
+in clk edges. ``cfg_clk`` edge ``c`` coincides with clk edge ``2c``.
+
+Ports
+-----
+
+``LANES`` is 2 in this design.
+
+=====================  ====  ===========  =======  ===========================================
+Port                   Dir   Width        Clock    Description
+=====================  ====  ===========  =======  ===========================================
+``clk``                in    1                     core clock, 100 MHz
+``cfg_clk``            in    1                     configuration clock, 50 MHz, synchronous
+``rst_n``              in    1                     core reset, asynchronous, active low
+``cfg_rst_n``          in    1                     configuration reset, asynchronous, active low
+``adc_valid``          in    1            clk      a group is on ``adc_data``
+``adc_shot``           in    1            clk      first group of a shot
+``adc_sync``           in    1            clk      with ``adc_shot``: first shot of a
+                                                   modulation period
+``adc_data``           in    14×LANES     clk      sample of lane ``l`` in bits 14l+13 to 14l,
+                                                   signed
+``trace_in_valid``     in    1            clk      trace bus beat
+``trace_in_data``      in    128          clk      trace bus data
+``trace_out_valid``    out   1            clk      ``trace_in_valid`` two cycles later
+``trace_out_data``     out   128          clk      ``trace_in_data`` two cycles later
+``phase_tvalid``       out   1            clk      AXI4-Stream valid
+``phase_tready``       in    1            clk      AXI4-Stream ready
+``phase_tdata``        out   32           clk      phase word (below)
+``phase_tuser``        out   11           clk      bin index
+``phase_tlast``        out   1            clk      last word of the shot's packet
+``s_axil_awvalid``     in    1            cfg_clk  write address valid
+``s_axil_awready``     out   1            cfg_clk  write address ready
+``s_axil_awaddr``      in    8            cfg_clk  byte address
+``s_axil_wvalid``      in    1            cfg_clk  write data valid
+``s_axil_wready``      out   1            cfg_clk  write data ready
+``s_axil_wdata``       in    32           cfg_clk  write data
+``s_axil_wstrb``       in    4            cfg_clk  byte strobes
+``s_axil_bvalid``      out   1            cfg_clk  write response valid
+``s_axil_bready``      in    1            cfg_clk  write response ready
+``s_axil_bresp``       out   2            cfg_clk  OKAY (0) or SLVERR (2)
+``s_axil_arvalid``     in    1            cfg_clk  read address valid
+``s_axil_arready``     out   1            cfg_clk  read address ready
+``s_axil_araddr``      in    8            cfg_clk  byte address
+``s_axil_rvalid``      out   1            cfg_clk  read data valid
+``s_axil_rready``      in    1            cfg_clk  read data ready
+``s_axil_rdata``       out   32           cfg_clk  read data
+``s_axil_rresp``       out   2            cfg_clk  OKAY (0) or SLVERR (2)
+``test_mode``          in    1                     scan test: clock gates open, reset bypass
+``scan_en``            in    1                     scan shift enable
+``scan_in``            in    8                     scan chain inputs (chain 7: ``cfg_clk``)
+``scan_out``           out   8                     scan chain outputs, low until scan insertion
+=====================  ====  ===========  =======  ===========================================
+
+Phase word
+~~~~~~~~~~
+
+===========  ==========================================================
+Bits         Content
+===========  ==========================================================
+23:0         phase, LSB pi/2^17, modulo 2^24
+24           fade flag
+25           end word: the shot was cut off and this word holds no data
+31:26        zero
+===========  ==========================================================
+
+``phase_tuser`` holds the bin (zero in an end word). Words of a shot come in
+bin order. While ``phase_tvalid`` is high and ``phase_tready`` low, the word
+on the port does not change.
+
+Sample interface
+~~~~~~~~~~~~~~~~
+
+A group is captured at every clk edge with ``adc_valid`` high. ``adc_shot`` and
+``adc_sync`` are ignored while ``adc_valid`` is low. The block never stalls the
+ADC. A group captured at edge ``S`` is processed with the configuration as it
+stands just after edge ``S`` (writes that completed at edges up to ``S``).
+
+Trace pipe
+~~~~~~~~~~
+
+``trace_out_valid`` at edge ``t + 2`` equals ``trace_in_valid`` at edge ``t``,
+and a beat's data appears with it. While ``trace_out_valid`` is low,
+``trace_out_data`` holds the data of the last beat. The pipe has no
+back-pressure.
+
+Registers
+---------
+
+All registers are 32 bits wide. Reserved bits are ignored on write and read
+as zero.
+
+=======  ===============  ======  ============  ====================================================
+Offset   Name             Access  Reset         Fields
+=======  ===============  ======  ============  ====================================================
+0x00     ``CTRL``         RW      0x0000_0000   [0] ENABLE
+0x04     ``STATUS``       RO      0x0000_0000   [0] RUNNING, [1] SHORT_SHOT, [2] SYNC_ERROR,
+                                                [3] WRITE_ERROR
+0x08     ``CLEAR``        WO      0x0000_0000   [0] CORE: clear DROP_COUNT, SHORT_SHOT, SYNC_ERROR;
+                                                [1] CFG: clear WRITE_ERROR; reads as zero
+0x0C     ``DROP_COUNT``   RO      0x0000_0000   [31:0] dropped words, saturating
+0x10     ``M_SEL``        RW, L   0x0000_0000   [1:0] 0: M = 8, 1: M = 16, 2: M = 32
+0x14     ``BINS``         RW, L   0x0000_0800   [11:0] bins per shot, 64 to 2,048
+0x18     ``K``            RW      0x0000_0000   [3:0] low-pass shift
+0x1C     ``SHIFT``        RW      0x0000_0000   [3:0] dump right shift
+0x20     ``GAIN``         RW      0x0000_4000   [15:0] Q gain, unsigned Q2.14
+0x24     ``THRESHOLD``    RW      0x0000_0000   [31:0] fade threshold
+0x28     ``INFO``         RO      0x0001_00LL   [7:0] LANES, [23:16] revision (1)
+0x80 +   ``TABLE[i]``     RW, L   none          [15:0] carrier value i (0 to 31), signed Q1.15
+4i
+=======  ===============  ======  ============  ====================================================
+
+L marks a locked register: a write to it while ``CTRL.ENABLE`` or
+``STATUS.RUNNING`` is high gets SLVERR and changes nothing. STATUS bits 1 to 3
+are sticky. The table has no reset: it is undefined after power-up, keeps
+its contents through ``cfg_rst_n``, and must be written before the first run.
+``STATUS.SHORT_SHOT``, ``STATUS.SYNC_ERROR`` and ``DROP_COUNT``
+belong to the core domain and are reset by ``rst_n``. ``STATUS.WRITE_ERROR``
+belongs to the configuration domain.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+A write gets SLVERR, changes nothing and sets ``WRITE_ERROR`` when:
+
+* it is to a locked register while ``ENABLE`` or ``RUNNING`` is high;
+* it writes ``M_SEL`` with 3 or ``BINS`` outside 64 to 2,048;
+* its ``s_axil_wstrb`` is not 4'b1111;
+* its address is unmapped or read-only (``STATUS``, ``DROP_COUNT``, ``INFO``).
+
+A read of an unmapped address gets SLVERR and data zero. A write to ``CLEAR``
+with a clear bit set and ``WRITE_ERROR`` set in the same access leaves
+``WRITE_ERROR`` cleared.
+
+AXI4-Lite timing
+~~~~~~~~~~~~~~~~
+
+The slave samples its inputs at ``cfg_clk`` edges. Both ready signals come from
+registers.
+
+* Write: when the slave samples ``s_axil_awvalid`` and ``s_axil_wvalid`` both
+  high at edge ``c``, with no write response waiting and no handshake in the
+  cycle before, it raises ``s_axil_awready`` and ``s_axil_wready`` together
+  for one cycle. The handshake completes at edge ``c + 1``, where the register
+  takes its new value, and ``s_axil_bvalid`` rises with the response. It
+  stays high until sampled with ``s_axil_bready``.
+* Read: when the slave samples ``s_axil_arvalid`` at edge ``c``, with no read
+  data waiting and no handshake in the cycle before, it raises
+  ``s_axil_arready`` for one cycle. At edge ``c + 1`` the handshake completes
+  and ``s_axil_rdata`` takes the register's value as it stood before that
+  edge. ``s_axil_rvalid`` stays high until sampled with ``s_axil_rready``.
+
+A master that raises its valid signals just after ``cfg_clk`` edge ``c`` sees
+the handshake at edge ``c + 2``. ``s_axil_awaddr`` and ``s_axil_wdata`` must
+arrive together: a write address without write data waits.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=================================================  =====================================================
+Case                                               Outcome
+=================================================  =====================================================
+Read and write of one register complete at one     The read returns the value before the write.
+edge
+Locked write while running                         SLVERR, no change, ``WRITE_ERROR`` set.
+Write of ``M_SEL`` or ``BINS`` between a low       SLVERR until ``RUNNING`` has fallen, which is once
+``ENABLE`` and the end of the run                  the back end is empty.
+``K``, ``SHIFT``, ``GAIN`` or ``THRESHOLD``        Applies from the first shot whose first group is
+written across a shot start                        captured at or after the write's handshake edge;
+                                                   words already closing keep their shot's settings.
+``ENABLE`` set while a shot is under way           The run starts at the next shot that carries
+                                                   ``adc_sync``.
+``ENABLE`` cleared in mid-shot                     Groups from the first edge that sees it low are
+                                                   ignored. A shot that sends words ends with an end
+                                                   word if its last closing bin had not arrived.
+``phase_tready`` low with the FIFO full            New words are dropped and counted; ``phase_tlast``
+                                                   of a dropped word moves to the newest held word.
+A shot start before ``BINS`` bins                  ``SHORT_SHOT`` set, end word if the shot sends
+                                                   words, run restarts at the next shot with
+                                                   ``adc_sync`` (which may be this one).
+A shot with ``adc_sync`` at the wrong count, or    ``SYNC_ERROR`` set, run restarts as above.
+a shot at a multiple of M without it
+Event in the clk cycle in which a clear acts       Cleared, then the event is counted (count 1).
+``CLEAR.CORE`` and ``cfg_rst_n`` together          The clear level falls with the reset; the clear acts
+                                                   only if its rising edge was already seen.
+``cfg_rst_n`` alone                                Core status is kept; no clear is seen.
+First cycle after ``cfg_rst_n`` ends               A request whose valid is first sampled at edge
+                                                   ``r + 2`` completes at ``r + 3`` (``r`` as in the
+                                                   specification's reset timing).
+First cycle after ``rst_n`` ends                   The group captured at edge ``r + 2`` is the first
+                                                   processed; a shot with ``adc_sync`` there starts a
+                                                   run.
+Group with ``adc_valid`` low                       Ignored, whatever ``adc_shot``, ``adc_sync`` and
+                                                   ``adc_data`` are.
+=================================================  =====================================================

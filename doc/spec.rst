@@ -1,0 +1,358 @@
+OKANOGAN-PGC specification
+==========================
+
+OKANOGAN-PGC is the phase-generated-carrier (PGC) range-bin demodulator of the
+coherent DAS interrogator. It takes two range bins per core clock from the ADC
+interface, mixes each sample with the first and second harmonic of the laser
+modulation, integrates the products per bin over M shots, and turns each
+integrated vector into a 24-bit phase word on an AXI4-Stream output. It also
+carries the raw-trace recorder's 128-bit capture bus through two register
+stages on its way to the DDR controller.
+
+The block is one flat IHP SG13G2 partition named ``okanogan_pgc``. The core
+clock ``clk`` runs at 100 MHz at the slow corner (1.08 V, 125 C), and the
+configuration clock ``cfg_clk`` at 50 MHz. Ports and registers are specified in
+the interface description (:doc:`interface`). Integration rules are in
+:doc:`integration`.
+
+Units
+-----
+
+Bin ``b`` of a shot goes to lane ``b mod LANES`` at accumulator address
+``b div LANES``. ``LANES`` is a parameter from 1 to 3 and is 2 in this design,
+so the block takes 200 MS/s and each lane holds 1,024 bins.
+
+================  ==================  ==================================================================
+Unit              Module              Contents
+================  ==================  ==================================================================
+Sample input      ``pgc_sample_in``   port registers, group counter, shot counter, run state, window
+                                      close, priming and first-dump flags, settings-set index
+Carrier           ``pgc_carrier``     per-shot read of the two carrier values from the table
+Lane (×LANES)     ``pgc_lane``        two 14×16 multipliers, 26-bit truncation, I and Q
+                                      read-add-write loop, dump register
+Accumulator RAM   ``pgc_acc_ram``     ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` wrapper; port B reads,
+                                      port A writes
+Dump queue        ``pgc_dump_queue``  one FIFO in arrival order, bypassed when empty
+Back end          ``pgc_backend``     shift and saturation, Q gain, low-pass, complex product,
+                                      normalization, CORDIC, phase update, fade
+State RAM         ``pgc_state_ram``   ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` wrapper, two banks by bin
+                                      parity
+Stream out        ``pgc_stream_out``  16-word output FIFO and AXI4-Stream master, drop counter
+Trace pipe        ``pgc_trace_pipe``  128-bit bus and valid through exactly two register stages
+Registers         ``pgc_regs``        AXI4-Lite slave, carrier table, configuration and status
+Clock gate        ``pgc_clock_gate``  ``sg13g2_slgcp_1`` wrapper
+Reset synchronizer ``pgc_reset_sync`` asynchronous assertion, synchronous release, test bypass
+================  ==================  ==================================================================
+
+Each accumulator RAM serves one component (I or Q) of one lane. With one lane
+the wrapper stacks two macros for 2,048 words, so the block always has at
+least six macros. Three lanes give eight.
+
+Arithmetic
+----------
+
+All values are two's complement unless marked unsigned. ``>>>`` is an
+arithmetic right shift (rounding toward minus infinity). ``sat20(v)`` clamps
+``v`` to the range -524,288 to 524,287.
+
+Mixing
+~~~~~~
+
+The carrier table ``TABLE[0..31]`` holds 16-bit signed Q1.15 values. For shot
+``n`` of a run, the carrier index is ``i = (n mod M) * 32 / M``. The first
+harmonic value is ``c1 = TABLE[i]`` and the second is ``c2 = TABLE[2i mod 32]``.
+
+Each sample ``x`` (14 bits) gives two products, truncated to 26 bits:
+
+.. code-block:: text
+
+   pI = (x * c1) >>> 4
+   pQ = (x * c2) >>> 4
+
+The full product has 30 bits and ``(x * c) >>> 4`` always fits in 26 bits.
+The I and Q accumulators of the bin are 32 bits and wrap modulo 2^32.
+
+Windows
+~~~~~~~
+
+Bin ``b`` closes its window in shot ``n`` when ``n mod M == b mod M``. At the
+close, the sum including the sample of shot ``n`` goes to the dump queue and
+zero is written back, so the next window starts clean. The dumps of one shot
+are therefore every M-th bin, and the window of every bin spans exactly M
+shots.
+
+A run starts at a shot start that carries ``adc_sync`` (shot 0 of the run).
+Shots 0 to M-1 prime the windows: each bin closes once, its accumulator is
+written with zero, and nothing is sent. In shots M to 2M-1 each bin closes for
+the first time with a clean window. This first dump sets the bin's filter
+state to the input vector and its phase to zero, and its word carries phase
+zero. From shot 2M on, every close gives a normal word.
+
+Back end
+~~~~~~~~
+
+For each dump ``(I, Q)`` of bin ``b``, with the settings ``SHIFT``, ``GAIN``,
+``K`` and ``THRESHOLD`` in force at the start of the shot in which the window
+closed:
+
+1. Shift and saturate: ``xI = sat20(I >>> SHIFT)``, ``xQ = sat20(Q >>> SHIFT)``.
+2. Q gain (``GAIN`` unsigned Q2.14, rounded half up):
+   ``xQ = sat20((xQ * GAIN + 8192) >>> 14)``.
+3. Low-pass, with the stored filter state ``(sI, sQ)`` of the bin:
+   ``yI = sI + ((xI - sI) >>> K)``, and the same for Q. The result always lies
+   between ``x`` and ``s`` and needs no saturation. On a first dump
+   ``y = x``.
+4. Complex product of the new vector ``v = yI + j yQ`` with the conjugate of
+   the stored one ``s = sI + j sQ``, 41 bits each part:
+
+   .. code-block:: text
+
+      zr = yI * sI + yQ * sQ
+      zi = yQ * sI - yI * sQ
+
+5. Normalization. ``u`` is the OR of ``zr`` and ``zi``, each taken bitwise
+   XOR with its own sign (bits 39 to 0). ``lead`` is the index of the highest
+   set bit of ``u``, and the shift is ``s = 39 - lead`` (0 when ``u`` is 0).
+   Both parts are shifted left by ``s`` (41 bits), and the CORDIC takes bits
+   40 to 19 of each (22 bits): ``X0 = (zr << s) >>> 19``,
+   ``Y0 = (zi << s) >>> 19``.
+6. Quadrant correction: when ``X0 < 0``, the vector is turned by a quarter
+   turn into the right half-plane. If ``Y0 >= 0`` then ``(X, Y) = (Y0, -X0)``
+   and ``A = 65536``, otherwise ``(X, Y) = (-Y0, X0)`` and ``A = -65536``.
+   When ``X0 >= 0``, ``(X, Y) = (X0, Y0)`` and ``A = 0``. ``X`` and ``Y`` are
+   24 bits wide from here on.
+7. CORDIC vectoring, iterations ``i = 0`` to 15, two per clock:
+
+   .. code-block:: text
+
+      if Y >= 0:  X, Y, A = X + (Y >>> i), Y - (X >>> i), A + ATAN[i]
+      else:       X, Y, A = X - (Y >>> i), Y + (X >>> i), A - ATAN[i]
+
+   ``ATAN[i] = round(atan(2^-i) * 2^17 / pi)``:
+   32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+8. The phase step is ``A`` wrapped to plus or minus pi, that is the 18-bit
+   two's complement value of ``A mod 2^18`` (LSB pi/2^17). It is added to the
+   bin's 24-bit phase modulo 2^24. On a first dump the phase is set to zero.
+9. Fade: ``P = yI^2 + yQ^2`` (41 bits, unsigned). The fade flag is set when
+   ``P >>> 9`` (the upper 32 bits) is below ``THRESHOLD``.
+
+The new ``(yI, yQ)`` and phase are written back as the bin's state. The word
+carries the new phase and the fade flag.
+
+Operation
+---------
+
+Run control
+~~~~~~~~~~~
+
+The core reads ``CTRL.ENABLE`` in every clock cycle. It has two states:
+waiting and running.
+
+While waiting, the core ignores every group until a shot starts with
+``adc_sync`` high while ``ENABLE`` is high. That shot becomes shot 0 of a run:
+the core copies ``M`` and ``BINS`` and primes the windows as described above.
+
+While running, the core counts shots. At each shot start it checks the shot
+that has just ended and the sync flag:
+
+* A shot start before all ``BINS`` bins of the previous shot have arrived
+  sets the sticky status bit ``SHORT_SHOT``.
+* A shot whose number in the run is a multiple of M must carry ``adc_sync``,
+  and no other shot may. A mismatch sets the sticky bit ``SYNC_ERROR``.
+
+After either fault the run restarts. If the new shot carries ``adc_sync`` it
+becomes shot 0 of a new run at once, otherwise the core waits for the next
+shot that does. No partial window is ever dumped, and RAM collisions during a
+short shot touch only data that priming clears.
+
+A low ``ENABLE`` stops accumulation at once: the group in that cycle and all
+later ones are ignored, and the core goes back to waiting. Dumps already in
+flight finish. ``STATUS.RUNNING`` is high while the core is running or any dump
+is in the lanes, the dump queue or the back end, so it falls only once the
+back end is empty.
+
+``M``, ``BINS`` and the table can be written only while ``ENABLE`` and
+``RUNNING`` are both low. Any other write to them gets SLVERR, changes nothing
+and sets the sticky bit ``WRITE_ERROR``. Because the core copies ``M`` and
+``BINS`` at the start of a run and always primes after a stop, a disable,
+rewrite and enable inside one shot takes effect cleanly at the next run.
+
+Groups and shots
+~~~~~~~~~~~~~~~~
+
+A group is one cycle with ``adc_valid`` high. ``adc_shot`` marks the first
+group of a shot and ``adc_sync`` marks a shot that starts a modulation period;
+both are read only with ``adc_valid`` high. Groups may have gaps between them.
+Bins at or beyond ``BINS`` are ignored, and so is every group after the last
+group that holds a bin below ``BINS``. A shot is complete once
+``ceil(BINS / LANES)`` groups have arrived.
+
+The modulator that drives the laser repeats every M shots. The carrier index
+is counted from the shot that carries ``adc_sync``, so the reference always
+has the modulator's phase whatever the moment at which ``ENABLE`` was set.
+
+Settings
+~~~~~~~~
+
+``K``, ``SHIFT``, ``GAIN`` and ``THRESHOLD`` may be written at any time. At the
+start of every shot from shot M of a run on, the core copies them into the
+next of two settings sets, and each dump carries the index of its shot's set.
+A word therefore uses the settings in force at the start of the shot in which
+its window closed, never a mix. Priming shots load no set. Two set loads are
+at least one complete shot (22 cycles or more) apart, and no dump stays in the
+back end that long.
+
+The core acts on the configuration registers as they stand just after the clk
+edge that captures a group. A write whose AXI4-Lite handshake completes at or
+before the clk edge that captures the first group of a shot applies to that
+shot.
+
+Packets
+~~~~~~~
+
+The words of one shot form one AXI4-Stream packet in bin order, and
+``phase_tlast`` marks the word of the shot's last closing bin. Two rules keep
+the framing when words are lost or a shot is cut off:
+
+* A word that finds the output FIFO full is dropped and counted in
+  ``DROP_COUNT``. If it carries ``phase_tlast``, the newest word held in the
+  FIFO gets ``phase_tlast`` instead.
+* A shot from shot M of a run on that ends before the group that holds its
+  last closing bin (a short shot, or ``ENABLE`` low) is closed with an end
+  word: ``phase_tdata[25]`` high, phase and fade zero, ``phase_tuser`` zero,
+  ``phase_tlast`` high. The end word follows the shot's other words and obeys
+  the same full-FIFO rule.
+
+The phase state still advances for dropped words, so later words stay
+correct.
+
+Clearing status
+~~~~~~~~~~~~~~~
+
+Each event is counted or made sticky in the domain where it happens, and the
+other domain reads only levels. A write of 1 to ``CLEAR.CORE`` raises a level
+for exactly one ``cfg_clk`` cycle, which returns to zero on its own and on
+``cfg_rst_n``. The core clears ``DROP_COUNT``, ``SHORT_SHOT`` and
+``SYNC_ERROR`` at the rising edge of that level only, and an event in that
+same clk cycle is counted after the clear. A reset of the configuration
+domain alone therefore never clears core status.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and each is
+synchronized in its own domain by two flip-flops (asynchronous assertion,
+synchronous release). In ``test_mode`` the synchronizer is bypassed and the
+port drives the domain's reset directly.
+
+A register that the other domain reads changes only on its own clock edge,
+reset included, so those registers take the synchronized reset synchronously.
+
+============  =====================================================================
+Reset         What it does alone
+============  =====================================================================
+``rst_n``     Resets lanes, dump queue, back end, output FIFO, trace pipe and core
+              status (``DROP_COUNT``, ``SHORT_SHOT``, ``SYNC_ERROR``). Configuration
+              keeps its values. Words in flight are lost. With ``ENABLE`` high the
+              core waits for the next shot that carries ``adc_sync`` and primes.
+``cfg_rst_n`` Resets every register of the configuration domain to its reset value,
+              except the carrier table, which has no reset.
+              ``ENABLE`` falls, so the core stops accumulating at once, and dumps in
+              flight finish with the settings sets already loaded. ``M`` and ``BINS``
+              stay in the core's copies until the next start.
+============  =====================================================================
+
+While a domain is in reset its ports accept nothing: ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` are low during the configuration
+reset, and ``phase_tvalid`` and ``trace_out_valid`` are low during the core
+reset. A response that was pending when ``cfg_rst_n`` fell is lost.
+
+Minimum reset length is two cycles of the domain's own clock (20 ns for
+``rst_n``, 40 ns for ``cfg_rst_n``). Assertion clears every control register at
+once, and release takes effect two edges later, which covers the two
+synchronizer stages. Datapath registers have no reset: every pipeline stage
+has a reset valid bit, the accumulators are cleared by priming, and the
+filter state by the first dump.
+
+Release timing, counted from the first clk edge ``r`` that samples ``rst_n``
+high: the core captures its first group at edge ``r + 2``. Counted from the
+first ``cfg_clk`` edge ``r`` that samples ``cfg_rst_n`` high: the AXI4-Lite
+slave first samples a request at edge ``r + 2``.
+
+Clocking
+--------
+
+============  ========  =====================================================
+Clock         Period    Domain
+============  ========  =====================================================
+``clk``       10 ns     sample input, lanes, back end, stream out, trace pipe
+``cfg_clk``   20 ns     AXI4-Lite, table, configuration and status registers
+============  ========  =====================================================
+
+``cfg_clk`` is divided from the core clock outside the block and is
+synchronous to it: its rising edges coincide with every second rising edge of
+``clk``. Both clocks are defined on their ports and timed together, so
+transfers between them are ordinary timed paths with no synchronizer. The
+allowed skew between the two ports is given in :doc:`integration` and is part
+of the uncertainty between the clocks. In the scan shift mode both clocks run
+at 40 ns from the tester.
+
+Clock gates (``sg13g2_slgcp_1``) sit on register groups that share an enable:
+the back-end and CORDIC stages, the output FIFO entries, the table and
+configuration registers, and the trace pipe's data stages. ``test_mode`` holds
+every gate open.
+
+Latency
+-------
+
+Latency is counted port to port: from the clk edge that captures the group
+holding a window's last sample to the clk edge at which its word is accepted
+on the output (``phase_tvalid`` and ``phase_tready`` high). The limit is 26
+cycles without back-pressure. ``e`` is the edge at which the dump enters the
+back end: 4 with the queue empty and the back end's slot free, 5 when the dump
+waits for the slot, and at most 6 when two dumps meet at a shot boundary.
+
+============  ============================================================
+Edge          Step
+============  ============================================================
+0             sample in the port register
+1             accumulator read issued, mixer stage 1
+2             RAM data and products registered
+3             sum registered, dump register loaded
+e             shift and saturation, state read address registered
+e+1, e+2      gain, state data registered at e+2
+e+3           low-pass
+e+4, e+5      complex product
+e+6           normalization and quadrant correction
+e+7 to e+14   CORDIC, two iterations a cycle
+e+15          phase sum, fade, state write data
+e+16          output port register
+============  ============================================================
+
+The word is accepted at edge e+17, so the latency is 21 cycles with the queue
+empty and 23 in the worst case, which leaves three cycles in reserve. The
+testbench measures every word and reports the worst.
+
+Rates
+-----
+
+The ADC delivers one group of ``LANES`` bins per clock. A shot closes
+``BINS / M`` windows against a back-end capacity of ``BINS / (2 LANES)``
+bins per shot, so M = 8 with three lanes still leaves a quarter of the slots
+free. Because M is at least 8 and larger than ``LANES``, at most one bin of a
+group closes, so at most one lane dumps in any cycle and the queue needs no
+arbiter. Two dumps can arrive one cycle apart only at a shot boundary.
+
+A full shot reads each accumulator address once in at least 22 cycles (three
+lanes, ``BINS`` = 64) against three cycles from read to write-back, so no read
+meets its own pending write. A bin returns to the back end only M full shots
+later, at least 8 × 22 cycles, against 15 cycles from state read to state
+write.
+
+State RAM
+~~~~~~~~~
+
+The state of bin ``b`` lives in bank ``b mod 2`` at address ``b div 2``. The
+word is ``{phase[23:0], yQ[19:0], yI[19:0]}``. Each bank is single-port: reads
+use one edge of the back end's two-cycle slot and writes the other, so the
+depth from read to write-back is fixed and odd (15 edges).

@@ -1,0 +1,158 @@
+OKANOGAN-PGC verification
+=========================
+
+The block is verified at its top level by one self-checking testbench
+(``tb/okanogan_pgc_tb.sv``) against a bit-exact reference model
+(``model/pgc_model.py``). The model generates each test's stimulus and the
+words it expects into ``tests/cases``, and the testbench plays the stimulus,
+checks every word and every register read, and measures latency and
+throughput. The testbench is written from the specification and the interface
+description only.
+
+Reference model
+---------------
+
+The model follows the specification's arithmetic exactly and the interface
+description's timing where the outcome depends on it: the edge that captures
+each group, the handshake edge of each register write, the edge at which each
+reset acts and ends, and the shot boundaries. It does not model the output
+FIFO or ``phase_tready``: which words are dropped under back-pressure is left
+to the testbench, which matches words by bin and counts the missing ones.
+
+``python3 model/gen_cases.py`` rewrites every case from the scenarios in that
+file. ``python3 -m pytest tests`` runs the model's own tests, among them a PGC
+signal with a known phase modulation that the model must recover.
+
+Case files
+----------
+
+Each test ``NAME`` has ``tests/cases/NAME/stim.hex`` and
+``tests/cases/NAME/expect.hex``, read with ``$readmemh``. Both hold 64-bit
+words, one a line, and their first word is the number of words that follow.
+Both are generated files.
+
+Stimulus
+~~~~~~~~
+
+A command is one word, ``[63:60]`` opcode, ``[59:32]`` edge ``E``, ``[31:0]``
+argument, and some commands take one more word. Commands come in order of
+``E``. A command acts on the signals that the testbench drives just after clk
+edge ``E``, so they are first sampled at edge ``E + 1``.
+
+======  ========  ===================================================================
+Opcode  Name      Argument and action
+======  ========  ===================================================================
+0       END       Stop driving new work. Wait until every expected word has arrived or
+                  been counted as dropped (at most 2,000 cycles), then finish.
+1       ADC       ``[15:0]`` groups G, ``[16]`` adc_shot of the first group, ``[17]``
+                  adc_sync of the first group, ``[21:18]`` amplitude shift. Drives
+                  G groups captured at edges E+1 to E+G.
+2       WRITE     ``[7:0]`` address, ``[11:8]`` strobes, ``[13:12]`` expected BRESP,
+                  ``[14]`` handshake edge not checked. Next word: ``[31:0]`` data.
+                  E is even. Expects the handshake at edge E+4.
+3       READ      ``[7:0]`` address, ``[9:8]`` expected RRESP, ``[10]`` compare with
+                  the testbench's drop count instead of the data, ``[11]`` handshake
+                  edge not checked. Next word: ``[63:32]`` mask, ``[31:0]`` data.
+                  E is even. Expects the handshake at edge E+4.
+4       TREADY    ``[1:0]``: 0 low, 1 high, 2 random with one half high, 3 random
+                  with one eighth high.
+5       RST       ``[15:0]`` length L: ``rst_n`` low after edge E, high after E+L.
+6       CFGRST    ``[15:0]`` length L: ``cfg_rst_n`` low after edge E, high after E+L.
+7       TRACE     ``[0]``: trace traffic on (random valid and data) or off.
+8       SEED      ``[31:0]`` seed of the sample generator (nonzero), at edge 0.
+9       MARK      ``[0]``: 1 starts, 0 ends a throughput window.
+======  ========  ===================================================================
+
+Samples come from a 32-bit xorshift generator (``x ^= x << 13``,
+``x ^= x >> 17``, ``x ^= x << 5``), advanced once per lane in lane order for
+every group driven. Lane ``l``'s sample is bits 13 to 0 of the new state, taken
+as signed and shifted right (arithmetic) by the amplitude shift. On cycles
+without a group the testbench drives ``adc_valid`` low, ``adc_shot`` and
+``adc_sync`` high and every sample as 14'h2AAA, so that the block must ignore
+them.
+
+The AXI4-Lite master raises its valid signals just after edge E, holds them
+until the handshake, and keeps ``s_axil_bready`` and ``s_axil_rready`` high.
+It abandons a transaction when ``cfg_rst_n`` falls. The generator keeps
+transactions at least eight edges apart.
+
+Expected words
+~~~~~~~~~~~~~~
+
+==========  ================================================================
+Bits        Content
+==========  ================================================================
+23:0        phase
+24          fade
+25          end word
+36:26       bin
+37          ``phase_tlast``
+38          optional: the word may be lost in a core reset
+39          not timed: left out of the latency figure
+63:40       edge that captured the group with the window's last sample
+==========  ================================================================
+
+Checks
+------
+
+* Every word that arrives is matched with the next expected word of the same
+  bin and kind (data or end word) and must equal it in every bit. Expected
+  words passed over are dropped words; passing over any is an error unless
+  ``phase_tready`` has been low since the last match, or the words are
+  optional. ``phase_tlast`` may stand on a word that expects none only when
+  the words passed over after it include a word with ``phase_tlast``.
+* A READ with bit 10 compares ``DROP_COUNT`` with the number of dropped words
+  so far. A reset of the core clears that count.
+* Latency is the edge of the word's handshake minus the edge in bits 63:40,
+  for timed words that arrived while ``phase_tready`` had been high since
+  their capture edge. Every run prints ``FIGURE latency_cycles`` with its
+  worst word (0 when none was timed).
+* The throughput window counts the bins of every group driven inside it over
+  its cycles. The workload prints ``FIGURE bins_per_cycle``.
+* ``trace_out_valid`` and ``trace_out_data`` equal ``trace_in_valid`` and
+  ``trace_in_data`` two edges earlier, and the data holds while valid is low.
+* While ``rst_n`` is low, ``phase_tvalid`` and ``trace_out_valid`` are low.
+  While ``cfg_rst_n`` is low, no AXI4-Lite ready is high.
+* While ``phase_tvalid`` is high and ``phase_tready`` low, the word on the port
+  stays the same.
+* A watchdog ends a run that exceeds its cycle budget.
+
+A run prints ``BENCH PASS`` as its last line when every check held, and
+``BENCH FAIL`` with the reason otherwise.
+
+Test plan
+---------
+
+Every run has trace traffic and checks the trace pipe.
+
+================  ====================================================================
+Run               What it covers
+================  ====================================================================
+workload          Back-to-back shots of 2,048 bins at two bins per clock with M = 8,
+                  16 and 32, each through priming, first dumps and normal shots;
+                  the shot boundary from s mod M = M-1 to 0; word order and
+                  ``phase_tlast``; throughput and latency; activity for power.
+settings          K, SHIFT, GAIN and THRESHOLD written in mid-shot and in the last
+                  cycles of a shot; the start-up across the 2M-shot boundary.
+reconfig          Disable, write BINS and M, enable within one shot; locked writes
+                  while running (SLVERR, no change, WRITE_ERROR); invalid values,
+                  strobes and addresses; a read and a write of one register at one
+                  edge; ``cfg_rst_n`` in mid-shot.
+events            A short shot and a dropped word at each clk phase relative to
+                  ``cfg_clk``, each counted once; clears at both phases; a clear
+                  followed by ``cfg_rst_n`` alone keeps core status.
+shortshot         Short shots of one and three groups in mid-traffic, end words,
+                  then model-exact words after priming.
+fade              Fade flag at THRESHOLD - 1, THRESHOLD and THRESHOLD + 1; small and
+                  large amplitudes.
+resets            Each reset alone and both together, in mid-traffic, at the minimum
+                  length, from an arbitrary state, at each cycle of a transfer
+                  between the clocks, and an access in the first cycle after each
+                  reset ends.
+backpressure      ``phase_tready`` held low until words drop, ``DROP_COUNT`` and later
+                  words, ``phase_tlast`` of a dropped last word, random ready.
+sync              A free-running modulator with ENABLE set at every shot of its
+                  period, a spurious shot start, a missing and a misplaced sync.
+gaps              Groups with gaps, ``adc_shot`` and data on invalid cycles, BINS not
+                  a multiple of LANES, groups beyond BINS.
+================  ====================================================================
