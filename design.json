@@ -45,7 +45,7 @@
   "model": "model/pgc_model.py",
   "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_bins_per_cycle", "claimed": 2.0},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -114,9 +114,10 @@ Offset   Name             Access  Reset         Fields
 =======  ===============  ======  ============  ====================================================
 
 L marks a locked register: a write to it while ``CTRL.ENABLE`` or
-``STATUS.RUNNING`` is high gets SLVERR and changes nothing. STATUS bits 1 to 3
-are sticky. The table has no reset: it is undefined after power-up, keeps
-its contents through ``cfg_rst_n``, and must be written before the first run.
+``STATUS.RUNNING`` is high at its handshake edge gets SLVERR and changes
+nothing. STATUS bits 1 to 3 are sticky. The table has no reset: it is
+undefined after power-up, keeps its contents through ``cfg_rst_n``, and must
+be written before the first run.
 ``STATUS.SHORT_SHOT``, ``STATUS.SYNC_ERROR`` and ``DROP_COUNT``
 belong to the core domain and are reset by ``rst_n``. ``STATUS.WRITE_ERROR``
 belongs to the configuration domain.
@@ -131,9 +132,11 @@ A write gets SLVERR, changes nothing and sets ``WRITE_ERROR`` when:
 * its ``s_axil_wstrb`` is not 4'b1111;
 * its address is unmapped or read-only (``STATUS``, ``DROP_COUNT``, ``INFO``).
 
-A read of an unmapped address gets SLVERR and data zero. A write to ``CLEAR``
-with a clear bit set and ``WRITE_ERROR`` set in the same access leaves
-``WRITE_ERROR`` cleared.
+A read of an unmapped address gets SLVERR and data zero. Only the offsets in
+the table are mapped, so an address with bit 1 or bit 0 set is unmapped.
+
+A write to ``CLEAR`` with ``CFG`` set leaves ``WRITE_ERROR`` cleared, even when
+its own strobes give it SLVERR. ``CORE`` acts only in a write that gets OKAY.
 
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
@@ -155,7 +158,9 @@ registers.
 
 A master that raises its valid signals just after ``cfg_clk`` edge ``c`` sees
 the handshake at edge ``c + 2``. ``s_axil_awaddr`` and ``s_axil_wdata`` must
-arrive together: a write address without write data waits.
+arrive together: a write address without write data waits. A response or read
+data that the master takes at edge ``c`` no longer counts as waiting there, so
+the next handshake of the same kind can complete at edge ``c + 1``.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -178,6 +183,9 @@ written across a shot start                        captured at or after the writ
                                                    word if its last closing bin had not arrived.
 ``phase_tready`` low with the FIFO full            New words are dropped and counted; ``phase_tlast``
                                                    of a dropped word moves to the newest held word.
+A word arrives at the edge at which another        The new word is dropped and counted.
+leaves a full FIFO (16 words, the one on the
+port included)
 A shot start before ``BINS`` bins                  ``SHORT_SHOT`` set, end word if the shot sends
                                                    words, run restarts at the next shot with
                                                    ``adc_sync`` (which may be this one).

@@ -166,10 +166,19 @@ shot that does. No partial window is ever dumped, and RAM collisions during a
 short shot touch only data that priming clears.
 
 A low ``ENABLE`` stops accumulation at once: the group in that cycle and all
-later ones are ignored, and the core goes back to waiting. Dumps already in
-flight finish. ``STATUS.RUNNING`` is high while the core is running or any dump
-is in the lanes, the dump queue or the back end, so it falls only once the
-back end is empty.
+later ones are ignored, and the core goes back to waiting. A shot start in
+such a cycle is ignored too, so it neither sets ``SHORT_SHOT`` or
+``SYNC_ERROR`` nor starts a run. Dumps already in flight finish.
+``STATUS.RUNNING`` is high while the core is running or any dump is in the
+lanes, the dump queue or the back end, so it falls only once the back end is
+empty.
+
+``RUNNING`` is a register, high after clk edge ``t`` when the core was running
+after edge ``t - 1`` or a dump was then in the dump queue or the back end.
+It is also high after edges ``u + 2`` to ``u + 4`` for every group that the
+core takes, and every end word that it makes, in the cycle after edge ``u``.
+With nothing in flight, ``ENABLE`` low just after edge ``t`` therefore brings
+``RUNNING`` low after edge ``t + 2``.
 
 ``M``, ``BINS`` and the table can be written only while ``ENABLE`` and
 ``RUNNING`` are both low. Any other write to them gets SLVERR, changes nothing
@@ -233,8 +242,9 @@ Each event is counted or made sticky in the domain where it happens, and the
 other domain reads only levels. A write of 1 to ``CLEAR.CORE`` raises a level
 for exactly one ``cfg_clk`` cycle, which returns to zero on its own and on
 ``cfg_rst_n``. The core clears ``DROP_COUNT``, ``SHORT_SHOT`` and
-``SYNC_ERROR`` at the rising edge of that level only, and an event in that
-same clk cycle is counted after the clear. A reset of the configuration
+``SYNC_ERROR`` at the rising edge of that level only, that is at the first
+clk edge after the ``cfg_clk`` edge at which the level rises, and an event at
+that same clk edge is counted after the clear. A reset of the configuration
 domain alone therefore never clears core status.
 
 Resets
@@ -341,7 +351,12 @@ The ADC delivers one group of ``LANES`` bins per clock. A shot closes
 bins per shot, so M = 8 with three lanes still leaves a quarter of the slots
 free. Because M is at least 8 and larger than ``LANES``, at most one bin of a
 group closes, so at most one lane dumps in any cycle and the queue needs no
-arbiter. Two dumps can arrive one cycle apart only at a shot boundary.
+arbiter. Two dumps can arrive one cycle apart only at a shot boundary, and an
+end word can follow the last dump of its shot one cycle later. With these
+arrivals the dump queue never stores more than two entries, and it has four.
+The back end takes a dump only at every second clk edge, on a cadence that runs
+from the release of the core reset whether or not a dump is waiting, and it
+never stalls.
 
 A full shot reads each accumulator address once in at least 22 cycles (three
 lanes, ``BINS`` = 64) against three cycles from read to write-back, so no read
@@ -355,4 +370,7 @@ State RAM
 The state of bin ``b`` lives in bank ``b mod 2`` at address ``b div 2``. The
 word is ``{phase[23:0], yQ[19:0], yI[19:0]}``. Each bank is single-port: reads
 use one edge of the back end's two-cycle slot and writes the other, so the
-depth from read to write-back is fixed and odd (15 edges).
+depth from read to write-back is fixed and odd (15 edges). The state is read
+at edge e+1 and written at edge e+16, so a bin can enter the back end again
+from edge e+16 on. A first dump does not read the state, and an end word
+neither reads nor writes it.

@@ -19,6 +19,39 @@ reset acts and ends, and the shot boundaries. It does not model the output
 FIFO or ``phase_tready``: which words are dropped under back-pressure is left
 to the testbench, which matches words by bin and counts the missing ones.
 
+The model takes these edges as given:
+
+* A group captured at edge ``S`` sees every write whose handshake completed at
+  ``S`` or before. In the same way a ``CLEAR.CORE`` write with its handshake at
+  edge ``H`` clears the core status before the group captured at ``H`` is
+  processed, so a fault revealed by a shot start captured at ``H`` or later is
+  counted after the clear.
+* A short shot or a sync error happens at the capture edge of the shot start
+  that reveals it.
+* A register that the core reads (``CTRL``, ``M_SEL``, ``BINS``, ``K``,
+  ``SHIFT``, ``GAIN``, ``THRESHOLD`` and the clear level) takes ``cfg_rst_n``
+  at the first ``cfg_clk`` edge after it falls. The core status takes
+  ``rst_n`` at the first clk edge after it falls. A read whose handshake is at
+  edge ``H`` returns the core status as it stood after edge ``H - 1``.
+* A transaction whose handshake would come after ``cfg_rst_n`` falls changes
+  nothing. One whose handshake came first keeps its effect, even if its
+  response is lost.
+
+Some outcomes depend on timing that the specification leaves to the design,
+and the generator refuses a scenario that depends on one of them. A read of
+``STATUS.RUNNING`` (unless masked) and a locked write with ``ENABLE`` low must
+come where ``RUNNING`` is certain. It is taken as high from three edges after
+a run starts until the edge before it stops, and from three to 17 edges after
+the capture of any word. It is taken as low once 35 edges have passed since
+the last stop or capture. A read of ``SHORT_SHOT`` or ``SYNC_ERROR`` must have
+its handshake at least four edges after the fault or clear that changed it. No
+fault may be revealed one or two edges before the handshake edge of a
+``CLEAR.CORE`` write. A core reset
+needs ``phase_tready`` high for the 100 edges before it. A read of
+``DROP_COUNT``, a ``CLEAR.CORE`` write and a core reset need ``phase_tready``
+held high since a word that was captured at least 60 edges before them, so
+that the testbench has counted every dropped word.
+
 ``python3 model/gen_cases.py`` rewrites every case from the scenarios in that
 file. ``python3 -m pytest tests`` runs the model's own tests, among them a PGC
 signal with a known phase modulation that the model must recover.
@@ -29,7 +62,8 @@ Case files
 Each test ``NAME`` has ``tests/cases/NAME/stim.hex`` and
 ``tests/cases/NAME/expect.hex``, read with ``$readmemh``. Both hold 64-bit
 words, one a line, and their first word is the number of words that follow.
-Both are generated files.
+Both are generated files, and their first line is a ``//`` comment that says
+so, which ``$readmemh`` skips.
 
 Stimulus
 ~~~~~~~~
@@ -37,7 +71,8 @@ Stimulus
 A command is one word, ``[63:60]`` opcode, ``[59:32]`` edge ``E``, ``[31:0]``
 argument, and some commands take one more word. Commands come in order of
 ``E``. A command acts on the signals that the testbench drives just after clk
-edge ``E``, so they are first sampled at edge ``E + 1``.
+edge ``E``, so they are first sampled at edge ``E + 1``. Every scenario begins
+with ``SEED``, ``TRACE``, ``TREADY``, ``RST`` and ``CFGRST`` at edge 0.
 
 ======  ========  ===================================================================
 Opcode  Name      Argument and action
@@ -73,8 +108,12 @@ them.
 
 The AXI4-Lite master raises its valid signals just after edge E, holds them
 until the handshake, and keeps ``s_axil_bready`` and ``s_axil_rready`` high.
-It abandons a transaction when ``cfg_rst_n`` falls. The generator keeps
-transactions at least eight edges apart.
+It abandons a transaction when ``cfg_rst_n`` falls, and neither checks such a
+transaction nor a response that ``cfg_rst_n`` cut off. The generator keeps the
+writes at least eight edges apart, and the reads as well. A write and a read
+may start at the same edge, and the read then returns the value before the
+write. No transaction starts at the edge after which ``cfg_rst_n`` falls, nor
+before the first edge at which the slave can take it after the reset.
 
 Expected words
 ~~~~~~~~~~~~~~
@@ -92,6 +131,11 @@ Bits        Content
 63:40       edge that captured the group with the window's last sample
 ==========  ================================================================
 
+An end word has no window. Its bits 63:40 hold the edge at which its shot was
+cut (the capture edge of the next shot start, or the first edge that sees
+``ENABLE`` low), and it is not timed. A word is optional when its edge is
+within 40 edges before the fall of ``rst_n``.
+
 Checks
 ------
 
@@ -101,8 +145,13 @@ Checks
   ``phase_tready`` has been low since the last match, or the words are
   optional. ``phase_tlast`` may stand on a word that expects none only when
   the words passed over after it include a word with ``phase_tlast``.
+* When ``rst_n`` falls, the expected words whose edge is at or before the fall
+  and that have not arrived are passed over, and every one of them must be
+  optional. Without this, a lost word could be matched with a later word of
+  its bin.
 * A READ with bit 10 compares ``DROP_COUNT`` with the number of dropped words
-  so far. A reset of the core clears that count.
+  so far. A reset of the core clears that count, and so does a
+  ``CLEAR.CORE`` write whose handshake completes.
 * Latency is the edge of the word's handshake minus the edge in bits 63:40,
   for timed words that arrived while ``phase_tready`` had been high since
   their capture edge. Every run prints ``FIGURE latency_cycles`` with its
@@ -156,3 +205,10 @@ sync              A free-running modulator with ENABLE set at every shot of its
 gaps              Groups with gaps, ``adc_shot`` and data on invalid cycles, BINS not
                   a multiple of LANES, groups beyond BINS.
 ================  ====================================================================
+
+Every run uses a cosine carrier table and a free-running modulator that
+raises ``adc_sync`` on every M-th shot. The workload drives ``adc_valid`` in
+every cycle and runs 3M shots for each M, and its throughput windows cover
+shots M to 2M of each run, whose bins all reach words inside the run. The
+other runs use small shots (``BINS`` from 64 to 256) to stay under 60,000
+cycles.

@@ -1,0 +1,53 @@
+include = "signoff/okanogan_pgc.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk", "cfg_clk"]]
+
+[vars]
+results = "build/flow/results/ihp-sg13g2/okanogan_pgc/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "phase_tdata[26]", "phase_tdata[27]", "phase_tdata[28]",
+  "phase_tdata[29]", "phase_tdata[30]", "phase_tdata[31]",
+  "s_axil_bresp[0]", "s_axil_rresp[0]",
+]
+reason = "phase word bits 31 to 26 are zero, and a response is OKAY or SLVERR, whose bit 0 is zero"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each taken by the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers, and the tester holds both resets released while it shifts"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the eight chains after synthesis"

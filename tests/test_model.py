@@ -1,0 +1,470 @@
+import math
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import gen_cases
+import pgc_model as pm
+from gen_cases import Scenario, start
+
+LSB = math.pi / (1 << 17)
+
+
+def parse_hex(path):
+    lines = [line for line in path.read_text().splitlines() if line and not line.startswith("//")]
+    words = [int(line, 16) for line in lines]
+    assert words[0] == len(words) - 1
+    return words[1:]
+
+
+def small_run(m_sel=0, bins=64, shots=40, threshold=0x07000000, seed=0x1234):
+    sc = Scenario("unit", seed)
+    sc.setup(m_sel=m_sel, bins=bins, k=1, shift=6, threshold=threshold)
+    start(sc)
+    sc.modulator(8 << m_sel)
+    sc.shots(shots)
+    sc.after(sc.adc_edge)
+    return sc
+
+
+def finished(sc):
+    sc.end()
+    return sc
+
+
+# stimulus and expect formats
+
+def test_xorshift_sequence():
+    source = pm.Xorshift(1)
+    assert [source.next() for _ in range(3)] == [270369, 67634689, 2647435461]
+    source = pm.Xorshift(1)
+    assert source.group(0, 1, 1) == [pm.signed(270369, 14), pm.signed(67634689, 14)]
+
+
+def test_command_encoding():
+    assert pm.adc(10, 1024, 1, 1, 3).encode() == [(1 << 60) | (10 << 32) | 1024 | 1 << 16 | 1 << 17 | 3 << 18]
+    command = pm.write(20, pm.K, 0xFFFFFFF5, 0x3)
+    command.resp = pm.SLVERR
+    assert command.encode() == [(2 << 60) | (20 << 32) | 0x18 | 0x3 << 8 | 2 << 12, 0xFFFFFFF5]
+    command = pm.read(28, pm.STATUS, mask=0xFFFFFFFE)
+    command.expect = 0x3
+    assert command.encode() == [(3 << 60) | (28 << 32) | 0x04, 0xFFFFFFFE << 32 | 0x2]
+    assert pm.simple(pm.CFGRST, 7, 4).encode() == [(6 << 60) | (7 << 32) | 4]
+
+
+def test_word_encoding():
+    word = pm.Word(0x123456, 2047, 0xABCDEF, 1, 0, 1)
+    word.optional = 1
+    assert word.encode() == 0xABCDEF | 1 << 24 | 2047 << 26 | 1 << 37 | 1 << 38 | 0x123456 << 40
+    assert pm.Word(99, end=1, last=1, untimed=1).encode() == 1 << 25 | 1 << 37 | 1 << 39 | 99 << 40
+
+
+# whole block
+
+def test_packet_structure():
+    result = finished(small_run(m_sel=1, bins=96, shots=52)).run()
+    m, bins = 16, 96
+    shots = {}
+    for word in result.words:
+        shots.setdefault(word.shot, []).append(word)
+    assert sorted(shots) == list(range(m, 52))
+    for shot, words in shots.items():
+        closing = [b for b in range(bins) if b % m == shot % m]
+        assert [w.bin for w in words] == closing
+        assert [w.last for w in words] == [0] * (len(closing) - 1) + [1]
+        assert all(w.first == (shot < 2 * m) for w in words)
+        if shot < 2 * m:
+            assert all(w.phase == 0 for w in words)
+    edges = [w.edge for w in result.words]
+    assert edges == sorted(edges)
+
+
+# samples that depend only on the shot and the group, whatever came before
+class ShotSource:
+    def __init__(self):
+        self.shot = -1
+        self.group_index = 0
+
+    def group(self, amp, shot, sync):
+        if shot:
+            self.shot += 1
+            self.group_index = 0
+        self.group_index += 1
+        return [pm.signed((self.shot * 7919 + self.group_index * 104729 + lane * 15485863) * 2654435761 >> 7, 14)
+                for lane in range(pm.LANES)]
+
+
+def test_priming_discards_earlier_samples():
+    # a run that restarts after a short shot gives the words of a fresh run
+    runs = []
+    for early in (False, True):
+        sc = Scenario("priming", 3)
+        sc.setup(m_sel=0, bins=64, k=1, shift=6)
+        sc.modulator(8)
+        sc.adc_edge = 400
+        if early:
+            sc.enable(at=380)
+        sc.shots(20)
+        sc.shot(5)
+        sc.shot()
+        if not early:
+            sc.enable(at=even_after(sc.adc_edge - 20))
+        sc.shots(42)
+        sc.after(sc.adc_edge)
+        sc.end()
+        runs.append(sc.run(ShotSource()).words)
+    assert len(runs[0]) == 32 * 8
+    assert [w.encode() for w in runs[0]] == [w.encode() for w in runs[1][-len(runs[0]):]]
+    assert len(runs[1]) == 32 * 8 + 12 * 8 + 2
+
+
+class PgcSource:
+    def __init__(self, m, amplitude, depth, phase, carrier_offset=0.0):
+        self.m = m
+        self.amplitude = amplitude
+        self.depth = depth
+        self.phase = phase
+        self.carrier_offset = carrier_offset
+        self.shot = -1
+        self.group_index = 0
+        self.samples = {}
+
+    def group(self, amp, shot, sync):
+        if shot:
+            self.shot += 1
+            self.group_index = 0
+        carrier = 2 * math.pi * self.shot / self.m + self.carrier_offset
+        samples = []
+        for lane in range(pm.LANES):
+            b = self.group_index * pm.LANES + lane
+            value = self.amplitude * math.cos(self.depth * math.cos(carrier) + self.phase(b, self.shot))
+            samples.append(max(-8192, min(8191, round(value))))
+            self.samples[b, self.shot] = samples[-1]
+        self.group_index += 1
+        return samples
+
+
+def bessel(order, x):
+    return sum((-1) ** k * (x / 2) ** (2 * k + order) / (math.factorial(k) * math.factorial(k + order))
+               for k in range(30))
+
+
+def slow_phase(b, shot):
+    return 0.3 * b + 2.0 * math.sin(2 * math.pi * shot / 600 + b / 5)
+
+
+def pgc_words(m=8, shots=30, carrier_offset=0.0, shift=7):
+    depth = 2.63
+    gain = round(bessel(1, depth) / bessel(2, depth) * (1 << 14))
+    sc = Scenario("pgc", 1, table_offset=0.0)
+    sc.setup(m_sel=m.bit_length() - 4, bins=64, k=0, shift=shift, gain=gain)
+    start(sc)
+    sc.modulator(m)
+    sc.shots(shots * m)
+    sc.after(sc.adc_edge)
+    sc.end()
+    source = PgcSource(m, 6000, depth, slow_phase, carrier_offset)
+    return sc.run(source).words, source, gain
+
+
+def float_angle(source, table, b, shot, shift, gain):
+    m = source.m
+    sum_i = sum_q = 0.0
+    for n in range(shot - m + 1, shot + 1):
+        index = carrier_index(n, m)
+        sum_i += source.samples[b, n] * table[index] / 16
+        sum_q += source.samples[b, n] * table[2 * index % 32] / 16
+    return math.atan2(sum_q * gain / (1 << 14), sum_i)
+
+
+def carrier_index(n, m):
+    return (n % m) * 32 // m
+
+
+def wrapped(angle):
+    return (angle + math.pi) % (2 * math.pi) - math.pi
+
+
+def test_pgc_signal_matches_float_demodulation():
+    shift = 7
+    words, source, gain = pgc_words(shift=shift)
+    table = gen_cases.cosine_table(0.0)
+    last = {}
+    total = {}
+    worst = 0.0
+    for word in words:
+        angle = float_angle(source, table, word.bin, word.shot, shift, gain)
+        if word.first:
+            total[word.bin] = 0.0
+        else:
+            total[word.bin] += wrapped(angle - last[word.bin])
+            error = (word.phase - total[word.bin] / LSB + (1 << 23)) % (1 << 24) - (1 << 23)
+            worst = max(worst, abs(error) * LSB)
+        last[word.bin] = angle
+    assert max(abs(t) for t in total.values()) > math.pi
+    assert worst < 0.005
+
+
+def test_pgc_signal_phase_recovered():
+    words, _, _ = pgc_words()
+    m = 8
+    assert len(words) == 29 * 64
+
+    # the demodulated vector is -(sin phi, cos phi), so the phase word tracks -phi
+    reference = {}
+    worst = 0.0
+    for word in words:
+        expected = -slow_phase(word.bin, word.shot - (m - 1) / 2)
+        if word.first:
+            reference[word.bin] = expected
+            assert word.phase == 0
+            continue
+        target = (expected - reference[word.bin]) / LSB
+        error = (word.phase - target + (1 << 23)) % (1 << 24) - (1 << 23)
+        worst = max(worst, abs(error) * LSB)
+    assert worst < 0.08
+
+
+def test_pgc_signal_catches_wrong_carrier():
+    m = 8
+    words, _, _ = pgc_words(shots=12, carrier_offset=1.0)
+    reference = {w.bin: -slow_phase(w.bin, w.shot - (m - 1) / 2) for w in words if w.first}
+    errors = []
+    for word in words:
+        if not word.first:
+            target = (-slow_phase(word.bin, word.shot - (m - 1) / 2) - reference[word.bin]) / LSB
+            errors.append(abs((word.phase - target + (1 << 23)) % (1 << 24) - (1 << 23)) * LSB)
+    assert max(errors) > 0.3
+
+
+# refusals of ambiguous timing
+
+def test_read_of_falling_running_is_refused():
+    sc = small_run()
+    stop = sc.disable()
+    sc.read_at(even_after(stop + 26), pm.STATUS)
+    sc.end()
+    with pytest.raises(pm.ScenarioError, match="RUNNING"):
+        sc.run()
+
+
+def test_masked_running_is_accepted():
+    sc = small_run()
+    stop = sc.disable()
+    handshake = sc.read_at(even_after(stop + 10), pm.STATUS, mask=gen_cases.NOT_RUNNING)
+    sc.end()
+    result = sc.run()
+    status = [c for c in result.commands if c.op == pm.READ and c.edge + 4 == handshake][0]
+    assert status.expect & status.mask == 0
+
+
+def test_locked_write_while_falling_is_refused():
+    sc = small_run()
+    stop = sc.disable()
+    sc.write_at(even_after(stop + 24), pm.BINS, 128)
+    sc.end()
+    with pytest.raises(pm.ScenarioError, match="locked"):
+        sc.run()
+
+
+def test_locked_write_outcomes():
+    sc = small_run()
+    stop = sc.disable()
+    busy = sc.write_at(stop + 8, pm.BINS, 128)
+    sc.after(stop + 60)
+    free = sc.write(pm.BINS, 128)
+    sc.end()
+    result = sc.run()
+    responses = {c.edge + 4: c.resp for c in result.commands if c.op == pm.WRITE}
+    assert responses[busy] == pm.SLVERR and responses[free] == pm.OKAY
+
+
+def test_request_during_cfg_reset_is_refused():
+    sc = small_run()
+    sc.serial()
+    fall = even_after(sc.next_write) + 1
+    sc.add(pm.CFGRST, fall, 4)
+    sc.after(fall + 4)
+    sc.read(pm.CTRL)
+    sc.end()
+    with pytest.raises(pm.ScenarioError, match="reset"):
+        sc.run()
+
+
+def test_clear_next_to_event_is_refused():
+    sc = small_run(shots=20)
+    sc.shot(3)
+    event = sc.next_shot()
+    if event % 2 == 0:
+        sc.idle(1)
+        event += 1
+    sc.write_at(event + 1, pm.CLEAR, 1)
+    sc.shot()
+    sc.after(sc.adc_edge)
+    sc.end()
+    with pytest.raises(pm.ScenarioError, match="clear"):
+        sc.run()
+
+
+def test_event_in_the_cycle_of_a_clear_is_counted():
+    outcomes = []
+    for offset in (0, 1, -3):
+        sc = small_run(shots=20)
+        sc.shot(3)
+        sc.idle(8)
+        event = sc.next_shot()
+        if (event - offset) % 2:
+            sc.idle(1)
+            event += 1
+        sc.write_at(event - offset, pm.CLEAR, 1)
+        sc.shot()
+        sc.after(event + 8)
+        handshake = sc.read(pm.STATUS, mask=gen_cases.NOT_RUNNING)
+        sc.fill(sc.next_read)
+        sc.end()
+        result = sc.run()
+        status = [c for c in result.commands if c.op == pm.READ and c.edge + 4 == handshake][0]
+        outcomes.append(status.expect >> 1 & 1)
+    assert outcomes == [1, 1, 0]
+
+
+def test_words_near_core_reset_are_optional():
+    sc = small_run(shots=30)
+    fall = sc.adc_edge - 20
+    sc.add(pm.RST, fall, 2)
+    sc.end()
+    words = sc.run().words
+    optional = [w for w in words if w.optional]
+    assert optional and all(fall - pm.LOST_WINDOW < w.edge <= fall for w in optional)
+    assert all(w.optional for w in words if fall - pm.LOST_WINDOW < w.edge <= fall)
+
+
+def even_after(edge):
+    return edge + edge % 2
+
+
+# generated cases
+
+def test_generator_is_deterministic(tmp_path):
+    first = tmp_path / "first"
+    second = tmp_path / "second"
+    gen_cases.generate(first)
+    gen_cases.generate(second)
+    names = sorted(p.name for p in first.iterdir() if p.is_dir())
+    assert names == sorted(build.__name__ for build in gen_cases.SCENARIOS)
+    readme = (first / "README.rst").read_bytes()
+    assert readme == (second / "README.rst").read_bytes()
+    assert readme == (ROOT / "tests" / "cases" / "README.rst").read_bytes()
+    for name in names:
+        for file_name in ("stim.hex", "expect.hex"):
+            generated = (first / name / file_name).read_bytes()
+            assert generated == (second / name / file_name).read_bytes()
+            assert generated == (ROOT / "tests" / "cases" / name / file_name).read_bytes(), \
+                f"tests/cases/{name}/{file_name} is stale: run model/gen_cases.py"
+
+
+def test_case_budgets():
+    for build in gen_cases.SCENARIOS:
+        result = build().run()
+        limit = 175000 if build.__name__ == "workload" else 60000
+        assert result.end_edge < limit, build.__name__
+        assert len(result.words) > 0
+
+
+def received_from(expected, resets=()):
+    # every required word arrives, and each reset loses whatever is still in flight
+    stream = []
+    pending = sorted(resets)
+    for word in expected:
+        while pending and pending[0] < word.edge:
+            stream.append(("rst_n", pending.pop(0)))
+        if not word.optional:
+            stream.append(word.data_bits())
+    stream += [("rst_n", fall) for fall in pending]
+    return stream
+
+
+def resets_from_file(name):
+    stim = parse_hex(ROOT / "tests" / "cases" / name / "stim.hex")
+    falls = []
+    index = 0
+    while index < len(stim):
+        op = stim[index] >> 60
+        if op == pm.RST:
+            falls.append(stim[index] >> 32 & 0xFFFFFFF)
+        index += 2 if op in (pm.WRITE, pm.READ) else 1
+    return falls
+
+
+def expected_from_file(name):
+    words = []
+    for bits in parse_hex(ROOT / "tests" / "cases" / name / "expect.hex"):
+        word = pm.Word(bits >> 40, bits >> 26 & 0x7FF, bits & 0xFFFFFF, bits >> 24 & 1, bits >> 25 & 1,
+                       bits >> 37 & 1, bits >> 39 & 1)
+        word.optional = bits >> 38 & 1
+        words.append(word)
+    return words
+
+
+def test_compare_accepts_the_model():
+    expected = expected_from_file("settings")
+    assert pm.compare_words(expected, received_from(expected)) == []
+    expected = expected_from_file("resets")
+    resets = resets_from_file("resets")
+    assert any(w.optional for w in expected) and len(resets) > 20
+    assert pm.compare_words(expected, received_from(expected, resets)) == []
+
+
+def test_compare_catches_a_required_word_lost_in_reset():
+    expected = expected_from_file("resets")
+    resets = resets_from_file("resets")
+    stream = received_from(expected, resets)
+    first_reset = next(i for i, item in enumerate(stream) if isinstance(item, tuple) and item[1] > 400)
+    del stream[first_reset - 1]
+    assert any("lost in the reset" in p for p in pm.compare_words(expected, stream))
+
+
+def test_compare_catches_bad_words():
+    expected = expected_from_file("settings")
+    received = received_from(expected)
+
+    flipped = list(received)
+    flipped[100] ^= 1 << 3
+    assert pm.compare_words(expected, flipped)
+
+    faded = list(received)
+    faded[7] ^= 1 << 24
+    assert pm.compare_words(expected, faded)
+
+    missing = received[:50] + received[51:]
+    assert pm.compare_words(expected, missing)
+
+    swapped = list(received)
+    swapped[10], swapped[11] = swapped[11], swapped[10]
+    assert pm.compare_words(expected, swapped)
+
+    moved_last = [bits & ~(1 << 37) for bits in received]
+    assert pm.compare_words(expected, moved_last)
+
+
+def test_model_catches_a_corrupted_expect_file():
+    result = gen_cases.settings().run()
+    expected = expected_from_file("settings")
+    assert pm.compare_words(expected, received_from(result.words)) == []
+
+    corrupt = expected_from_file("settings")
+    corrupt[200].phase ^= 0x800
+    assert pm.compare_words(corrupt, received_from(result.words))
+
+
+def test_model_catches_changed_stimulus():
+    scenario = gen_cases.settings()
+    seed = [c for c in scenario.commands if c.op == pm.SEED][0]
+    seed.value ^= 1
+    changed = scenario.run()
+    expected = expected_from_file("settings")
+    assert pm.compare_words(expected, received_from(changed.words))
