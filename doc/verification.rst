@@ -43,7 +43,11 @@ and the generator refuses a scenario that depends on one of them. A read of
 come where ``RUNNING`` is certain. It is taken as high from three edges after
 a run starts until the edge before it stops, and from three to 17 edges after
 the capture of any word. It is taken as low once 35 edges have passed since
-the last stop or capture. A read of ``SHORT_SHOT`` or ``SYNC_ERROR`` must have
+the last stop or capture. Where no word, end word or core reset has been
+captured or has fallen in the last 35 edges, the back end is empty and
+``RUNNING`` is exact as the specification gives it: high after edge ``t`` when
+the core was running after edge ``t - 1`` or took a group captured at an edge
+from ``t - 4`` to ``t - 2``. A read of ``SHORT_SHOT`` or ``SYNC_ERROR`` must have
 its handshake at least four edges after the fault or clear that changed it. No
 fault may be revealed one or two edges before the handshake edge of a
 ``CLEAR.CORE`` write. A core reset
@@ -83,12 +87,16 @@ Opcode  Name      Argument and action
                   adc_sync of the first group, ``[21:18]`` amplitude shift. Drives
                   G groups captured at edges E+1 to E+G.
 2       WRITE     ``[7:0]`` address, ``[11:8]`` strobes, ``[13:12]`` expected BRESP,
-                  ``[14]`` handshake edge not checked. Next word: ``[31:0]`` data.
-                  E is even. Expects the handshake at edge E+4.
+                  ``[14]`` handshake edge not checked, ``[16:15]`` response hold W.
+                  Next word: ``[31:0]`` data. E is even. Expects the handshake at
+                  edge E+4, or two edges after the previous write response was
+                  taken if that is later.
 3       READ      ``[7:0]`` address, ``[9:8]`` expected RRESP, ``[10]`` compare with
                   the testbench's drop count instead of the data, ``[11]`` handshake
-                  edge not checked. Next word: ``[63:32]`` mask, ``[31:0]`` data.
-                  E is even. Expects the handshake at edge E+4.
+                  edge not checked, ``[13:12]`` response hold W. Next word:
+                  ``[63:32]`` mask, ``[31:0]`` data. E is even. Expects the
+                  handshake at edge E+4, or two edges after the previous read data
+                  was taken if that is later.
 4       TREADY    ``[1:0]``: 0 low, 1 high, 2 random with one half high, 3 random
                   with one eighth high.
 5       RST       ``[15:0]`` length L: ``rst_n`` low after edge E, high after E+L.
@@ -106,14 +114,24 @@ without a group the testbench drives ``adc_valid`` low, ``adc_shot`` and
 ``adc_sync`` high and every sample as 14'h2AAA, so that the block must ignore
 them.
 
-The AXI4-Lite master raises its valid signals just after edge E, holds them
-until the handshake, and keeps ``s_axil_bready`` and ``s_axil_rready`` high.
-It abandons a transaction when ``cfg_rst_n`` falls, and neither checks such a
-transaction nor a response that ``cfg_rst_n`` cut off. The generator keeps the
-writes at least eight edges apart, and the reads as well. A write and a read
-may start at the same edge, and the read then returns the value before the
-write. No transaction starts at the edge after which ``cfg_rst_n`` falls, nor
-before the first edge at which the slave can take it after the reset.
+The AXI4-Lite master raises its valid signals just after edge E and holds
+them until the handshake. After the handshake edge H it drives
+``s_axil_bready`` (or ``s_axil_rready``) low for the hold W, so the response
+is first seen at edge H+2, waits there for W ``cfg_clk`` cycles and is taken
+at edge H+2+2W. While no response of its kind is open, the ready signal is
+random at every ``cfg_clk`` edge, and so are the address, data and strobe
+inputs of an idle channel. The master abandons a transaction when
+``cfg_rst_n`` falls, and neither checks such a transaction nor a response
+that ``cfg_rst_n`` cut off.
+
+The generator keeps the writes at least eight edges apart, and the reads as
+well, and never starts a transaction before the handshake of the previous one
+of its kind. A transaction that starts before the previous response of its
+kind is taken sees its handshake delayed to two edges after that response. A
+write and a read may start at the same edge, and the read then returns the
+value before the write. No transaction starts at the edge after which
+``cfg_rst_n`` falls, nor before the first edge at which the slave can take it
+after the reset, and no read data is held across a fall of ``cfg_rst_n``.
 
 Expected words
 ~~~~~~~~~~~~~~
@@ -141,17 +159,24 @@ Checks
 
 * Every word that arrives is matched with the next expected word of the same
   bin and kind (data or end word) and must equal it in every bit. Expected
-  words passed over are dropped words; passing over any is an error unless
-  ``phase_tready`` has been low since the last match, or the words are
-  optional. ``phase_tlast`` may stand on a word that expects none only when
-  the words passed over after it include a word with ``phase_tlast``.
+  words passed over are dropped words. Passing over a word is an error unless
+  ``phase_tready`` was low at some edge within 27 edges after its capture
+  edge, or the word is optional. While ``phase_tready`` has been low, a word
+  that differs from its first candidate is matched with a later window of the
+  same bin if one is equal. ``phase_tlast`` may stand on a word that expects
+  none only when the words passed over after it include a word with
+  ``phase_tlast``. When a dropped word had ``phase_tlast``, the word before it
+  on the port must have carried ``phase_tlast``.
 * When ``rst_n`` falls, the expected words whose edge is at or before the fall
   and that have not arrived are passed over, and every one of them must be
-  optional. Without this, a lost word could be matched with a later word of
-  its bin.
+  optional. A word that arrives later is never matched with a word captured
+  at or before the last core reset.
 * A READ with bit 10 compares ``DROP_COUNT`` with the number of dropped words
   so far. A reset of the core clears that count, and so does a
-  ``CLEAR.CORE`` write whose handshake completes.
+  ``CLEAR.CORE`` write whose handshake completes (from the clk edge after the
+  handshake, unless ``cfg_rst_n`` fell first). The port does not show the edge
+  at which a word was dropped, so a dropped word is taken to fall 17 to 27
+  edges after its capture, and the read must lie in the range that results.
 * Latency is the edge of the word's handshake minus the edge in bits 63:40,
   for timed words that arrived while ``phase_tready`` had been high since
   their capture edge. Every run prints ``FIGURE latency_cycles`` with its
@@ -164,7 +189,19 @@ Checks
   While ``cfg_rst_n`` is low, no AXI4-Lite ready is high.
 * While ``phase_tvalid`` is high and ``phase_tready`` low, the word on the port
   stays the same.
+* Every AXI4-Lite response comes two edges after its handshake with the
+  expected code, and a response with no transaction open fails. While the
+  master holds its ready low, ``s_axil_bvalid`` and ``s_axil_bresp``, or
+  ``s_axil_rvalid``, ``s_axil_rdata`` and ``s_axil_rresp``, must stay as they
+  were first seen. A handshake while the previous response of its kind is
+  still open fails. After END the testbench reads ``INFO`` and checks
+  ``LANES``.
+* A latency over 26 cycles fails the run.
 * A watchdog ends a run that exceeds its cycle budget.
+
+Before the first command both resets are high, ``phase_tready`` is high,
+trace traffic is off and the seed is 1. Every stimulus holds an RST and a
+CFGRST.
 
 A run prints ``BENCH PASS`` as its last line when every check held, and
 ``BENCH FAIL`` with the reason otherwise.
@@ -186,14 +223,19 @@ settings          K, SHIFT, GAIN and THRESHOLD written in mid-shot and in the la
 reconfig          Disable, write BINS and M, enable within one shot; locked writes
                   while running (SLVERR, no change, WRITE_ERROR); invalid values,
                   strobes and addresses; a read and a write of one register at one
-                  edge; ``cfg_rst_n`` in mid-shot.
+                  edge; ``cfg_rst_n`` in mid-shot; responses held for one to three
+                  cycles and the handshakes that they delay; the exact fall of
+                  ``RUNNING`` after a stop in priming, with and without a group
+                  just before the stop.
 events            A short shot and a dropped word at each clk phase relative to
                   ``cfg_clk``, each counted once; clears at both phases; a clear
-                  followed by ``cfg_rst_n`` alone keeps core status.
+                  followed by ``cfg_rst_n`` alone keeps core status; responses
+                  held for one to three cycles.
 shortshot         Short shots of one and three groups in mid-traffic, end words,
                   then model-exact words after priming.
 fade              Fade flag at THRESHOLD - 1, THRESHOLD and THRESHOLD + 1; small and
-                  large amplitudes.
+                  large amplitudes; vectors small enough for a normalization shift
+                  of 32 or more.
 resets            Each reset alone and both together, in mid-traffic, at the minimum
                   length, from an arbitrary state, at each cycle of a transfer
                   between the clocks, and an access in the first cycle after each
@@ -203,7 +245,8 @@ backpressure      ``phase_tready`` held low until words drop, ``DROP_COUNT`` and
 sync              A free-running modulator with ENABLE set at every shot of its
                   period, a spurious shot start, a missing and a misplaced sync.
 gaps              Groups with gaps, ``adc_shot`` and data on invalid cycles, BINS not
-                  a multiple of LANES, groups beyond BINS.
+                  a multiple of LANES, groups beyond BINS, and a shot of more than
+                  2,048 groups, whose bin count would wrap past 4,095.
 ================  ====================================================================
 
 Every run uses a cosine carrier table and a free-running modulator that

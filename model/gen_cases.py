@@ -35,6 +35,9 @@ class Scenario:
         self.adc_edge = 8
         self.next_write = 8
         self.next_read = 8
+        self.taken = {WRITE: -8, READ: -8}
+        self.free = {WRITE: 0, READ: 0}
+        self.waits = None
         self.period = 8
         self.count = 0
         self.table = cosine_table(table_offset)
@@ -49,34 +52,59 @@ class Scenario:
 
     # register access
 
-    def write(self, address, data, at=None, strobes=0xF):
+    def response_waits(self, seed):
+        # from here on about half the responses wait one to three cfg_clk cycles
+        self.waits = random.Random(seed)
+
+    def draw_wait(self):
+        if self.waits is None or self.waits.random() < 0.5:
+            return 0
+        return self.waits.randint(1, 3)
+
+    def transfer(self, command, early):
+        # Returns the handshake edge. Unless early is set, a transaction starts late
+        # enough that the previous response of its kind never holds it off.
+        kind = command.op
+        limit = self.free[kind] if early else (self.next_write if kind == WRITE else self.next_read)
+        if command.edge < limit:
+            raise pm.ScenarioError(f"{self.name}: {command} before {limit}")
+        if command.wait is None:
+            command.wait = self.draw_wait()
+        handshake = max(command.edge + 4, self.taken[kind] + 2)
+        self.taken[kind] = handshake + 2 + 2 * command.wait
+        self.free[kind] = max(command.edge + 8, handshake)
+        settle = max(command.edge + 8, self.taken[kind] - 2)
+        if kind == WRITE:
+            self.next_write = max(self.next_write, settle)
+        else:
+            self.next_read = max(self.next_read, settle)
+        self.commands.append(command)
+        return handshake
+
+    def write(self, address, data, at=None, strobes=0xF, wait=None, early=False):
         edge = even(self.next_write) if at is None else at
-        if edge < self.next_write:
-            raise pm.ScenarioError(f"{self.name}: write at {edge} before {self.next_write}")
-        self.commands.append(pm.write(edge, address, data, strobes))
-        self.next_write = max(self.next_write, edge + 8)
-        return edge + 4
+        return self.transfer(pm.write(edge, address, data, strobes, wait), early)
 
     def write_at(self, handshake, address, data, strobes=0xF):
-        return self.write(address, data, at=handshake - 4, strobes=strobes)
+        edge = self.write(address, data, at=handshake - 4, strobes=strobes)
+        assert edge == handshake
+        return edge
 
-    def read(self, address, at=None, mask=0xFFFFFFFF):
+    def read(self, address, at=None, mask=0xFFFFFFFF, wait=None, early=False):
         edge = even(self.next_read) if at is None else at
-        if edge < self.next_read:
-            raise pm.ScenarioError(f"{self.name}: read at {edge} before {self.next_read}")
-        self.commands.append(pm.read(edge, address, mask))
-        self.next_read = max(self.next_read, edge + 8)
-        return edge + 4
+        return self.transfer(pm.read(edge, address, mask, wait), early)
 
     def read_at(self, handshake, address, mask=0xFFFFFFFF):
-        return self.read(address, at=handshake - 4, mask=mask)
+        edge = self.read(address, at=handshake - 4, mask=mask)
+        assert edge == handshake
+        return edge
 
     def after(self, edge):
         self.next_write = max(self.next_write, edge)
         self.next_read = max(self.next_read, edge)
 
     def serial(self):
-        self.after(max(self.next_write, self.next_read))
+        self.after(max(self.next_write, self.next_read, self.taken[WRITE], self.taken[READ]))
 
     def setup(self, m_sel=0, bins=2048, k=0, shift=0, gain=0x4000, threshold=0, table=True):
         if table:
@@ -199,6 +227,8 @@ def cfg_reset(sc, fall, length=4):
     sc.add(CFGRST, fall, length)
     ready = even(fall + length + 1) + 2
     sc.after(ready)
+    for kind in (WRITE, READ):
+        sc.taken[kind] = min(sc.taken[kind], fall)
     return ready
 
 
@@ -274,6 +304,7 @@ def settings():
 def reconfig():
     sc = Scenario("reconfig", 0xC0F16, table_offset=-0.7)
     sc.setup(m_sel=0, bins=256, k=1, shift=6, threshold=0x07000000)
+    sc.response_waits(0x3A17)
     start(sc)
     sc.modulator(8)
     sc.shots(16)
@@ -328,6 +359,17 @@ def reconfig():
     sc.read(THRESHOLD)
     sc.write(CTRL, 1)
     sc.read(CTRL)
+    sc.serial()
+
+    # a response held off delays the next handshake of its kind by two edges
+    edge = even(sc.next_write)
+    sc.write(THRESHOLD, 0x0000A5A5, at=edge, wait=3)
+    held = sc.write(THRESHOLD, 0x00005A5A, at=edge + 8, wait=1, early=True)
+    assert held == edge + 14
+    sc.read_at(held, THRESHOLD)
+    sc.read(THRESHOLD, wait=3)
+    edge = sc.free[READ]
+    assert sc.read(THRESHOLD, at=edge, early=True) == edge + 6
     sc.serial()
     sc.write(K, 1)
     sc.write(GAIN, 0x4000)
@@ -390,6 +432,32 @@ def reconfig():
     sc.fill(sc.next_write)
     sc.modulator(8)
     sc.shots(19)
+
+    # With no dump in flight RUNNING follows the run and the groups exactly. A
+    # stop in priming with groups up to the disable edge H keeps it high after
+    # edge H + 3, and one group missing before H brings it low after H + 3.
+    for gap in (0, 1):
+        pause(sc)
+        sc.enable()
+        sc.fill(sc.next_write)
+        sc.to_sync()
+        sc.shots(3)
+        sc.serial()
+        sc.align(0)
+        while sc.next_shot() + 36 < max(sc.next_write, sc.next_read):
+            sc.shot()
+            sc.align(0)
+        first = sc.next_shot()
+        stop = sc.disable(at=first + 36)
+        if gap:
+            sc.shot(stop - 1 - first)
+            sc.more(groups_for(sc.bins) - (stop - 1 - first), gap=1)
+        else:
+            sc.shot()
+        sc.read_at(stop + 4, STATUS)
+        sc.read(STATUS)
+        sc.write(M_SEL, 0)
+
     sc.after(sc.adc_edge)
     sc.read(STATUS)
     sc.end()
@@ -411,6 +479,7 @@ def wait_running(sc, shots=2):
 def events():
     sc = Scenario("events", 0xE7E47, table_offset=1.1)
     sc.setup(m_sel=0, bins=64, k=1, shift=6, threshold=0x07000000)
+    sc.response_waits(0xE3A1)
     start(sc)
     sc.modulator(8)
     sc.shots(18)
@@ -493,9 +562,7 @@ def events():
     sc.read(DROP_COUNT)
     sc.serial()
     fall = even(sc.next_write) + 1
-    sc.add(CFGRST, fall, 4)
-    ready = even(fall + 5) + 2
-    sc.after(ready)
+    ready = cfg_reset(sc, fall)
     sc.read(STATUS, at=ready, mask=NOT_RUNNING)
     sc.read(DROP_COUNT)
     sc.write(K, 1, at=ready)
@@ -557,7 +624,8 @@ def fade_plan(thresholds):
     sc.setup(m_sel=0, bins=64, k=0, shift=6, threshold=0)
     start(sc)
     sc.modulator(8)
-    plan = [(0, 6)] * 20 + [(0, 0)] * 6 + [(0, 6)] * 4 + [(12, 6)] * 16
+    # the last shots give vectors small enough for a normalization shift of 32 or more
+    plan = [(0, 6)] * 20 + [(0, 0)] * 6 + [(0, 6)] * 4 + [(12, 6)] * 16 + [(12, 10)] * 12
     for n, (amp, shift) in enumerate(plan):
         sc.after(sc.next_shot() - 12)
         if n in thresholds:
@@ -925,6 +993,12 @@ def gaps():
     start(sc)
     sc.modulator(8)
     for _ in range(3 * 8 + 4):
+        gapped_shot(sc, groups_for(101), extra=rng.choice([0, 0, 1, 4]))
+
+    # more than 2,048 groups, so the bin count would wrap past 4,095 if the
+    # groups after the last bin were not ignored
+    gapped_shot(sc, groups_for(101), extra=2100)
+    for _ in range(10):
         gapped_shot(sc, groups_for(101), extra=rng.choice([0, 0, 1, 4]))
 
     pause(sc)

@@ -160,6 +160,9 @@ class Command:
         self.value = fields.get("value", 0)
         self.mask = fields.get("mask", 0xFFFFFFFF)
         self.unchecked = fields.get("unchecked", 0)
+        self.wait = fields.get("wait", 0)
+        self.handshake = edge + 4
+        self.taken = edge + 6
         self.resp = OKAY
         self.expect = 0
         self.drop = 0
@@ -175,10 +178,10 @@ class Command:
             assert 1 <= self.groups < (1 << 16) and 0 <= self.amp < 16
             return [head | self.groups | self.shot << 16 | self.sync << 17 | self.amp << 18]
         if self.op == WRITE:
-            arg = self.address | self.strobes << 8 | self.resp << 12 | self.unchecked << 14
+            arg = self.address | self.strobes << 8 | self.resp << 12 | self.unchecked << 14 | self.wait << 15
             return [head | arg, self.data & 0xFFFFFFFF]
         if self.op == READ:
-            arg = self.address | self.resp << 8 | self.drop << 10 | self.unchecked << 11
+            arg = self.address | self.resp << 8 | self.drop << 10 | self.unchecked << 11 | self.wait << 12
             return [head | arg, (self.mask << 32) | (self.expect & self.mask)]
         return [head | self.value]
 
@@ -187,12 +190,12 @@ def adc(edge, groups, shot=1, sync=0, amp=0):
     return Command(ADC, edge, groups=groups, shot=shot, sync=sync, amp=amp)
 
 
-def write(edge, address, data, strobes=0xF):
-    return Command(WRITE, edge, address=address, data=data, strobes=strobes)
+def write(edge, address, data, strobes=0xF, wait=0):
+    return Command(WRITE, edge, address=address, data=data, strobes=strobes, wait=wait)
 
 
-def read(edge, address, mask=0xFFFFFFFF):
-    return Command(READ, edge, address=address, mask=mask)
+def read(edge, address, mask=0xFFFFFFFF, wait=0):
+    return Command(READ, edge, address=address, mask=mask, wait=wait)
 
 
 def simple(op, edge, value=0):
@@ -298,6 +301,8 @@ class Block:
         self.clear_edges = []
         self.intervals = []
         self.dump_edges = []
+        self.end_edges = []
+        self.group_edges = []
         self.core_resets = []
         self.tready = [(-(1 << 40), 1)]
         self.cfg_ready_edge = 0
@@ -323,7 +328,7 @@ class Block:
         add = self.add
         last_edge = -1
         last_adc_end = 0
-        last_write = last_read = -(1 << 40)
+        channels = {WRITE: (-(1 << 40), -(1 << 40), -(1 << 40)), READ: (-(1 << 40), -(1 << 40), -(1 << 40))}
         source = self.source
         ended = False
         marking = 0
@@ -355,17 +360,23 @@ class Block:
                     raise ScenarioError(f"{command} at an odd edge")
                 if command.address % 4 or command.address > 0xFC:
                     raise ScenarioError(f"{command} to an unaligned address")
-                previous = last_write if command.op == WRITE else last_read
+                if not 0 <= command.wait <= 3:
+                    raise ScenarioError(f"{command} waits {command.wait} cycles for its response")
+                previous, previous_handshake, previous_taken = channels[command.op]
                 if command.edge - previous < 8:
                     raise ScenarioError(f"{command} less than eight edges after the previous one")
+                if command.edge < previous_handshake:
+                    raise ScenarioError(f"{command} starts before the handshake of the previous one")
+
+                # a response that the master has not taken holds off the next handshake
+                command.handshake = max(command.edge + 4, previous_taken + 2)
+                command.taken = command.handshake + 2 + 2 * command.wait
+                channels[command.op] = (command.edge, command.handshake, command.taken)
+                add(command.edge, P_AFTER, self.on_request, command)
                 if command.op == WRITE:
-                    last_write = command.edge
-                    add(command.edge, P_AFTER, self.on_request, command)
-                    add(command.edge + 4, P_CFG, self.on_write, command)
+                    add(command.handshake, P_CFG, self.on_write, command)
                 else:
-                    last_read = command.edge
-                    add(command.edge, P_AFTER, self.on_request, command)
-                    add(command.edge + 4, P_READ, self.on_read, command)
+                    add(command.handshake, P_READ, self.on_read, command)
             elif command.op == TREADY:
                 add(command.edge, P_AFTER, self.on_tready, command.value)
             elif command.op == RST:
@@ -375,6 +386,8 @@ class Block:
             elif command.op == CFGRST:
                 if command.value < 4:
                     raise ScenarioError(f"{command} shorter than two cfg_clk cycles")
+                for op, (previous, previous_handshake, previous_taken) in channels.items():
+                    channels[op] = (previous, previous_handshake, min(previous_taken, command.edge))
                 add(command.edge, P_AFTER, self.on_cfgrst, command)
             elif command.op == MARK:
                 if command.value == marking:
@@ -405,13 +418,13 @@ class Block:
         for pending in self.pending:
             if pending.edge == fall:
                 raise ScenarioError(f"{pending} starts at the edge after which cfg_rst_n falls")
-            if pending.outcome is None and pending.edge <= fall < pending.edge + 4:
+            if pending.outcome is None and pending.edge <= fall < pending.handshake:
                 pending.outcome = "abandoned"
-            elif pending.outcome == "done" and pending.edge + 4 <= fall < pending.edge + 6:
+            elif pending.outcome == "done" and pending.handshake <= fall < pending.taken:
                 if pending.op == READ:
                     raise ScenarioError(f"{pending} loses its data to cfg_rst_n")
                 pending.outcome = "response lost"
-        self.pending = [p for p in self.pending if p.edge + 6 > fall]
+        self.pending = [p for p in self.pending if p.taken > fall]
         self.write_error = 0
         synchronous = fall + 1 if fall % 2 else fall + 2
         self.add(synchronous, P_CFG, self.cfg_sync_reset)
@@ -598,9 +611,29 @@ class Block:
                 definite = True
             if t <= min(edge + RUNNING_TAIL, cap):
                 possible = True
+        exact = self.exact_running(t)
         if definite:
+            assert exact != 0, f"RUNNING both certain and low after edge {t}"
             return 1
+        if exact is not None:
+            return exact
         return None if possible else 0
+
+    def exact_running(self, t):
+        # with no dump, end word or core reset in flight, RUNNING follows the run and the groups
+        for edges in (self.dump_edges, self.end_edges, self.core_resets):
+            for edge in reversed(edges):
+                if edge < t - RUNNING_TAIL:
+                    break
+                if edge <= t:
+                    return None
+        running = any(start + 1 <= t - 1 and (stop is None or t - 1 <= stop) for start, stop, _ in self.intervals[-4:])
+        for edge in reversed(self.group_edges):
+            if edge < t - 4:
+                break
+            if edge <= t - 2:
+                running = True
+        return int(running)
 
     def cap(self, edge, limit):
         if edge is None:
@@ -622,6 +655,7 @@ class Block:
         word = Word(edge, end=1, last=1, untimed=1)
         word.shot = self.shot_n
         self.words.append(word)
+        self.end_edges.append(edge)
 
     def start_run(self, edge):
         if any(entry is None for entry in self.table):
@@ -677,6 +711,7 @@ class Block:
         self.process(edge, samples)
 
     def process(self, edge, samples):
+        self.group_edges.append(edge)
         n = self.shot_n
         m = self.run_m
         index = carrier_index(n, m)

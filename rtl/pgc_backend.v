@@ -318,14 +318,23 @@ module pgc_backend (
   end
 
   // stage 4: products, second operand split into ten-bit halves
+  // The units for yI sI and yQ sQ are idle at the edge after stage 4, because
+  // dumps are two edges apart, so they form the squares for the fade there.
+  wire square = valid_q[4];
+  wire signed [19:0] second_i = square ? y_i_3_q : s_i_3_q;
+  wire signed [19:0] second_q = square ? y_q_3_q : s_q_3_q;
+  wire signed [10:0] second_i_low = {1'b0, second_i[9:0]};
+  wire signed [10:0] second_q_low = {1'b0, second_q[9:0]};
+  wire signed [9:0] second_i_high = second_i[19:10];
+  wire signed [9:0] second_q_high = second_q[19:10];
   wire signed [10:0] s_i_low = {1'b0, s_i_3_q[9:0]};
   wire signed [10:0] s_q_low = {1'b0, s_q_3_q[9:0]};
   wire signed [9:0] s_i_high = s_i_3_q[19:10];
   wire signed [9:0] s_q_high = s_q_3_q[19:10];
-  wire signed [10:0] y_i_low = {1'b0, y_i_3_q[9:0]};
-  wire signed [10:0] y_q_low = {1'b0, y_q_3_q[9:0]};
-  wire signed [9:0] y_i_high = y_i_3_q[19:10];
-  wire signed [9:0] y_q_high = y_q_3_q[19:10];
+  wire signed [29:0] product_ii_low = y_i_3_q * second_i_low;
+  wire signed [29:0] product_ii_high = y_i_3_q * second_i_high;
+  wire signed [29:0] product_qq_low = y_q_3_q * second_q_low;
+  wire signed [29:0] product_qq_high = y_q_3_q * second_q_high;
   reg signed [29:0] cmul_ii_low_q;
   reg signed [29:0] cmul_ii_high_q;
   reg signed [29:0] cmul_qq_low_q;
@@ -334,10 +343,6 @@ module pgc_backend (
   reg signed [29:0] cmul_qi_high_q;
   reg signed [29:0] cmul_iq_low_q;
   reg signed [29:0] cmul_iq_high_q;
-  reg signed [29:0] power_i_low_q;
-  reg signed [29:0] power_i_high_q;
-  reg signed [29:0] power_q_low_q;
-  reg signed [29:0] power_q_high_q;
   reg [23:0] phase_4_q;
   reg [10:0] bin_4_q;
   reg first_4_q;
@@ -346,18 +351,14 @@ module pgc_backend (
   reg set_4_q;
 
   always @(posedge stage_clk[4]) begin
-    cmul_ii_low_q <= y_i_3_q * s_i_low;
-    cmul_ii_high_q <= y_i_3_q * s_i_high;
-    cmul_qq_low_q <= y_q_3_q * s_q_low;
-    cmul_qq_high_q <= y_q_3_q * s_q_high;
+    cmul_ii_low_q <= product_ii_low;
+    cmul_ii_high_q <= product_ii_high;
+    cmul_qq_low_q <= product_qq_low;
+    cmul_qq_high_q <= product_qq_high;
     cmul_qi_low_q <= y_q_3_q * s_i_low;
     cmul_qi_high_q <= y_q_3_q * s_i_high;
     cmul_iq_low_q <= y_i_3_q * s_q_low;
     cmul_iq_high_q <= y_i_3_q * s_q_high;
-    power_i_low_q <= y_i_3_q * y_i_low;
-    power_i_high_q <= y_i_3_q * y_i_high;
-    power_q_low_q <= y_q_3_q * y_q_low;
-    power_q_high_q <= y_q_3_q * y_q_high;
     phase_4_q <= state_phase;
     bin_4_q <= bin_2_q;
     first_4_q <= first_2_q;
@@ -366,28 +367,31 @@ module pgc_backend (
     set_4_q <= set_2_q;
   end
 
-  // stage 5: product sums, fade
-  wire [31:0] threshold_sel = set_4_q ? set1_threshold_q : set0_threshold_q;
+  // stage 5: product sums, squares
   wire [40:0] real_sum = sum4({cmul_ii_high_q[29], cmul_ii_high_q, 10'd0}, {cmul_qq_high_q[29], cmul_qq_high_q, 10'd0},
     {{11{cmul_ii_low_q[29]}}, cmul_ii_low_q}, {{11{cmul_qq_low_q[29]}}, cmul_qq_low_q}, 2'b00);
   // subtrahends enter inverted, with their two carry-ins
   wire [40:0] imag_sum = sum4({cmul_qi_high_q[29], cmul_qi_high_q, 10'd0}, ~{cmul_iq_high_q[29], cmul_iq_high_q, 10'd0},
     {{11{cmul_qi_low_q[29]}}, cmul_qi_low_q}, ~{{11{cmul_iq_low_q[29]}}, cmul_iq_low_q}, 2'b11);
-  wire [40:0] power = sum4({power_i_high_q[29], power_i_high_q, 10'd0}, {power_q_high_q[29], power_q_high_q, 10'd0},
-    {{11{power_i_low_q[29]}}, power_i_low_q}, {{11{power_q_low_q[29]}}, power_q_low_q}, 2'b00);
   reg [40:0] cmul_real_q;
   reg [40:0] cmul_imag_q;
-  reg fade_5_q;
+  reg signed [29:0] power_i_low_q;
+  reg signed [29:0] power_i_high_q;
+  reg signed [29:0] power_q_low_q;
+  reg signed [29:0] power_q_high_q;
   reg [39:0] y_5_q;
 
   always @(posedge stage_clk[5]) begin
     cmul_real_q <= real_sum;
     cmul_imag_q <= imag_sum;
-    fade_5_q <= ~end_4_q & ((power >> 9) < {9'd0, threshold_sel});
+    power_i_low_q <= product_ii_low;
+    power_i_high_q <= product_ii_high;
+    power_q_low_q <= product_qq_low;
+    power_q_high_q <= product_qq_high;
     y_5_q <= {y_q_3_q, y_i_3_q};
   end
 
-  // stage 6: normalization and quadrant correction
+  // stage 6: normalization, quadrant correction, fade
   wire [39:0] magnitude = (cmul_real_q[39:0] ^ {40{cmul_real_q[40]}}) | (cmul_imag_q[39:0] ^ {40{cmul_imag_q[40]}});
   wire [5:0] norm_shift = lead_shift(magnitude);
   wire turn = cmul_real_q[40];
@@ -398,6 +402,10 @@ module pgc_backend (
   reg [23:0] norm_x_q;
   reg [23:0] norm_y_q;
   reg [17:0] norm_a_q;
+  wire [31:0] threshold_sel = set_4_q ? set1_threshold_q : set0_threshold_q;
+  wire [40:0] power = sum4({power_i_high_q[29], power_i_high_q, 10'd0}, {power_q_high_q[29], power_q_high_q, 10'd0},
+    {{11{power_i_low_q[29]}}, power_i_low_q}, {{11{power_q_low_q[29]}}, power_q_low_q}, 2'b00);
+  reg fade_6_q;
   reg [23:0] phase_6_q;
   reg [10:0] bin_6_q;
   reg first_6_q;
@@ -408,6 +416,7 @@ module pgc_backend (
     norm_x_q <= (turn & cmul_imag_q[40]) ? -norm_x_wide : norm_x_wide;
     norm_y_q <= (turn & ~cmul_imag_q[40]) ? -norm_y_wide : norm_y_wide;
     norm_a_q <= turn ? {cmul_imag_q[40], 1'b1, 16'd0} : 18'd0;
+    fade_6_q <= ~end_4_q & ((power >> 9) < {9'd0, threshold_sel});
     phase_6_q <= phase_4_q;
     bin_6_q <= bin_4_q;
     first_6_q <= first_4_q;
@@ -457,38 +466,38 @@ module pgc_backend (
 
   // carried fields
   reg [39:0] y_7_q;
-  reg fade_7_q;
+  reg fade_8_q;
   reg [23:0] phase_8_q;
   reg [10:0] bin_8_q;
   reg first_8_q;
   reg end_8_q;
   reg last_8_q;
   reg [39:0] y_9_q;
-  reg fade_9_q;
+  reg fade_10_q;
   reg [23:0] phase_10_q;
   reg [10:0] bin_10_q;
   reg first_10_q;
   reg end_10_q;
   reg last_10_q;
   reg [39:0] y_11_q;
-  reg fade_11_q;
+  reg fade_12_q;
   reg [23:0] phase_12_q;
   reg [10:0] bin_12_q;
   reg first_12_q;
   reg end_12_q;
   reg last_12_q;
   reg [39:0] y_13_q;
-  reg fade_13_q;
+  reg fade_14_q;
   reg [23:0] phase_14_q;
   reg first_14_q;
   reg last_14_q;
 
   always @(posedge stage_clk[7]) begin
     y_7_q <= y_5_q;
-    fade_7_q <= fade_5_q;
   end
 
   always @(posedge stage_clk[8]) begin
+    fade_8_q <= fade_6_q;
     phase_8_q <= phase_6_q;
     bin_8_q <= bin_6_q;
     first_8_q <= first_6_q;
@@ -498,10 +507,10 @@ module pgc_backend (
 
   always @(posedge stage_clk[9]) begin
     y_9_q <= y_7_q;
-    fade_9_q <= fade_7_q;
   end
 
   always @(posedge stage_clk[10]) begin
+    fade_10_q <= fade_8_q;
     phase_10_q <= phase_8_q;
     bin_10_q <= bin_8_q;
     first_10_q <= first_8_q;
@@ -511,10 +520,10 @@ module pgc_backend (
 
   always @(posedge stage_clk[11]) begin
     y_11_q <= y_9_q;
-    fade_11_q <= fade_9_q;
   end
 
   always @(posedge stage_clk[12]) begin
+    fade_12_q <= fade_10_q;
     phase_12_q <= phase_10_q;
     bin_12_q <= bin_10_q;
     first_12_q <= first_10_q;
@@ -524,10 +533,10 @@ module pgc_backend (
 
   always @(posedge stage_clk[13]) begin
     y_13_q <= y_11_q;
-    fade_13_q <= fade_11_q;
   end
 
   always @(posedge stage_clk[14]) begin
+    fade_14_q <= fade_12_q;
     phase_14_q <= phase_12_q;
     bin_14_q <= bin_12_q;
     first_14_q <= first_12_q;
@@ -545,7 +554,7 @@ module pgc_backend (
 
   always @(posedge stage_clk[15]) begin
     word_phase_q <= (first_14_q | end_14_q) ? 24'd0 : phase_sum;
-    word_fade_q <= fade_13_q;
+    word_fade_q <= fade_14_q;
     word_end_q <= end_14_q;
     word_bin_q <= bin_14_q;
     word_last_q <= last_14_q;

@@ -180,31 +180,54 @@ module okanogan_pgc_tb;
   bit clear_pending;
   int clear_edge;
 
-  // AXI4-Lite master
+  // AXI4-Lite master, a request and a response per channel
+  typedef struct packed {
+    int cmd_edge;
+    logic [7:0] addr;
+    logic [31:0] data;
+    logic [3:0] strb;
+    logic [1:0] resp;
+    logic [1:0] hold;
+    logic timed;
+  } write_t;
+
+  typedef struct packed {
+    int cmd_edge;
+    logic [7:0] addr;
+    logic [31:0] mask;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [1:0] hold;
+    logic drops;
+    logic timed;
+    logic final_read;
+  } read_t;
+
+  write_t write_request;
   bit write_busy;
-  bit write_responding;
   bit aw_pending;
   bit w_pending;
   int aw_edge;
   int w_edge;
-  int write_cmd_edge;
+  int write_due_edge;
+  int write_taken_edge;
+  write_t write_response;
+  bit bresp_open;
+  bit bresp_seen;
+  int bresp_hold;
   int write_hs_edge;
-  bit [7:0] write_addr;
-  bit [31:0] write_data;
-  bit [3:0] write_strb;
-  bit [1:0] write_resp;
-  bit write_timed;
+  logic [1:0] bresp_first;
+  read_t read_request;
   bit read_busy;
-  bit read_responding;
-  int read_cmd_edge;
+  int read_due_edge;
+  int read_taken_edge;
+  read_t read_response;
+  bit rresp_open;
+  bit rresp_seen;
+  int rresp_hold;
   int read_hs_edge;
-  bit [7:0] read_addr;
-  bit [31:0] read_mask;
-  bit [31:0] read_data;
-  bit [1:0] read_resp;
-  bit read_drops;
-  bit read_timed;
-  bit read_final;
+  logic [1:0] rresp_first;
+  logic [31:0] rdata_first;
   int writes_done;
   int reads_done;
 
@@ -428,13 +451,22 @@ module okanogan_pgc_tb;
     drop_clear_edge = 0;
     clear_pending = 1'b0;
     clear_edge = 0;
+    write_request = '0;
+    write_response = '0;
     write_busy = 1'b0;
-    write_responding = 1'b0;
     aw_pending = 1'b0;
     w_pending = 1'b0;
+    write_taken_edge = -8;
+    bresp_open = 1'b0;
+    bresp_seen = 1'b0;
+    bresp_hold = 0;
+    read_request = '0;
+    read_response = '0;
     read_busy = 1'b0;
-    read_responding = 1'b0;
-    read_final = 1'b0;
+    read_taken_edge = -8;
+    rresp_open = 1'b0;
+    rresp_seen = 1'b0;
+    rresp_hold = 0;
     writes_done = 0;
     reads_done = 0;
     drop_read_head = 0;
@@ -681,111 +713,189 @@ module okanogan_pgc_tb;
 
   // AXI4-Lite handshakes and responses, at cfg_clk edges
   task automatic check_bus();
-    if (write_busy && !write_responding) begin
-      if (aw_pending && s_axil_awready) begin
-        aw_pending = 1'b0;
-        aw_edge = edge_now;
-        s_axil_awvalid <= 1'b0;
-      end
-      if (w_pending && s_axil_wready) begin
-        w_pending = 1'b0;
-        w_edge = edge_now;
-        s_axil_wvalid <= 1'b0;
-      end
-      if (!aw_pending && !w_pending) begin
-        write_hs_edge = edge_now;
-        if (aw_edge != w_edge)
-          fail($sformatf("write to %02h: address handshake at edge %0d, data handshake at edge %0d",
-                         write_addr, aw_edge, w_edge));
-        else if (write_timed && edge_now != write_cmd_edge + 4)
-          fail($sformatf("write to %02h from edge %0d: handshake at edge %0d, expected %0d",
-                         write_addr, write_cmd_edge, edge_now, write_cmd_edge + 4));
-        write_responding = 1'b1;
-        if (write_addr == ADDR_CLEAR && write_strb == 4'hF && write_data[0] && write_resp == 2'd0) begin
-          clear_pending = 1'b1;
-          clear_edge = edge_now + 1;
-        end
-      end else if (write_timed && edge_now >= write_cmd_edge + 4) begin
-        fail($sformatf("write to %02h from edge %0d: no handshake at edge %0d", write_addr, write_cmd_edge, edge_now));
-        write_timed = 1'b0;
-      end else if (edge_now > write_cmd_edge + LATE_HANDSHAKE) begin
-        fail($sformatf("write to %02h from edge %0d: no handshake", write_addr, write_cmd_edge));
-        abandon_write();
-      end
-    end else if (write_responding) begin
-      if (s_axil_bvalid) begin
-        if (s_axil_bresp != write_resp)
-          fail($sformatf("write to %02h data %08h strobes %h: BRESP %0d, expected %0d",
-                         write_addr, write_data, write_strb, s_axil_bresp, write_resp));
-        write_busy = 1'b0;
-        write_responding = 1'b0;
-        writes_done++;
-      end else begin
-        fail($sformatf("write to %02h: no response at edge %0d after its handshake at edge %0d",
-                       write_addr, edge_now, write_hs_edge));
-        abandon_write();
-      end
-    end else if (cfg_checked && s_axil_bvalid)
-      fail("write response with no write outstanding");
+    check_write_response();
+    check_write_request();
+    check_read_response();
+    check_read_request();
+  endtask
 
-    if (read_busy && !read_responding) begin
-      if (s_axil_arready) begin
-        read_hs_edge = edge_now;
-        s_axil_arvalid <= 1'b0;
-        read_responding = 1'b1;
-        if (read_timed && edge_now != read_cmd_edge + 4)
-          fail($sformatf("read of %02h from edge %0d: handshake at edge %0d, expected %0d",
-                         read_addr, read_cmd_edge, edge_now, read_cmd_edge + 4));
-      end else if (read_timed && edge_now >= read_cmd_edge + 4) begin
-        fail($sformatf("read of %02h from edge %0d: no handshake at edge %0d", read_addr, read_cmd_edge, edge_now));
-        read_timed = 1'b0;
-      end else if (edge_now > read_cmd_edge + LATE_HANDSHAKE) begin
-        fail($sformatf("read of %02h from edge %0d: no handshake", read_addr, read_cmd_edge));
-        abandon_read();
+  // a response held off by a low ready stays on the port unchanged
+  task automatic check_write_response();
+    if (!bresp_open) begin
+      if (cfg_checked && s_axil_bvalid)
+        fail("write response with no write outstanding");
+      return;
+    end
+    if (!s_axil_bvalid) begin
+      fail($sformatf("write to %02h: no response at edge %0d after its handshake at edge %0d",
+                     write_response.addr, edge_now, write_hs_edge));
+      close_write_response();
+      return;
+    end
+    if (!bresp_seen) begin
+      bresp_seen = 1'b1;
+      bresp_first = s_axil_bresp;
+      if (s_axil_bresp != write_response.resp)
+        fail($sformatf("write to %02h data %08h strobes %h: BRESP %0d, expected %0d",
+                       write_response.addr, write_response.data, write_response.strb, s_axil_bresp,
+                       write_response.resp));
+    end else if (s_axil_bresp != bresp_first)
+      fail($sformatf("write to %02h from edge %0d: BRESP changed from %0d to %0d while BREADY was low",
+                     write_response.addr, write_response.cmd_edge, bresp_first, s_axil_bresp));
+    if (bresp_hold > 0)
+      bresp_hold--;
+    else begin
+      writes_done++;
+      close_write_response();
+    end
+  endtask
+
+  task automatic close_write_response();
+    bresp_open = 1'b0;
+    write_taken_edge = edge_now;
+    if (write_busy && write_due_edge < edge_now + 2)
+      write_due_edge = edge_now + 2;
+  endtask
+
+  task automatic check_write_request();
+    if (!write_busy)
+      return;
+    if (aw_pending && s_axil_awready) begin
+      aw_pending = 1'b0;
+      aw_edge = edge_now;
+      s_axil_awvalid <= 1'b0;
+    end
+    if (w_pending && s_axil_wready) begin
+      w_pending = 1'b0;
+      w_edge = edge_now;
+      s_axil_wvalid <= 1'b0;
+    end
+    if (!aw_pending && !w_pending) begin
+      write_busy = 1'b0;
+      write_hs_edge = edge_now;
+      if (aw_edge != w_edge)
+        fail($sformatf("write to %02h: address handshake at edge %0d, data handshake at edge %0d",
+                       write_request.addr, aw_edge, w_edge));
+      else if (write_request.timed && edge_now != write_due_edge)
+        fail($sformatf("write to %02h from edge %0d: handshake at edge %0d, expected %0d",
+                       write_request.addr, write_request.cmd_edge, edge_now, write_due_edge));
+      if (bresp_open)
+        fail($sformatf("write to %02h: handshake at edge %0d while the response to the write from edge %0d waits",
+                       write_request.addr, edge_now, write_response.cmd_edge));
+      write_response = write_request;
+      bresp_open = 1'b1;
+      bresp_seen = 1'b0;
+      bresp_hold = int'(write_request.hold);
+      if (write_request.addr == ADDR_CLEAR && write_request.strb == 4'hF && write_request.data[0]
+          && write_request.resp == 2'd0) begin
+        clear_pending = 1'b1;
+        clear_edge = edge_now + 1;
       end
-    end else if (read_responding) begin
-      if (s_axil_rvalid) begin
-        check_read();
-        read_busy = 1'b0;
-        read_responding = 1'b0;
-        reads_done++;
-      end else begin
-        fail($sformatf("read of %02h: no data at edge %0d after its handshake at edge %0d",
-                       read_addr, edge_now, read_hs_edge));
-        abandon_read();
-      end
-    end else if (cfg_checked && s_axil_rvalid)
-      fail("read data with no read outstanding");
+    end else if (write_request.timed && !bresp_open && edge_now >= write_due_edge) begin
+      fail($sformatf("write to %02h from edge %0d: no handshake at edge %0d",
+                     write_request.addr, write_request.cmd_edge, edge_now));
+      write_request.timed = 1'b0;
+    end else if (edge_now > write_request.cmd_edge + LATE_HANDSHAKE) begin
+      fail($sformatf("write to %02h from edge %0d: no handshake", write_request.addr, write_request.cmd_edge));
+      abandon_write();
+    end
+  endtask
+
+  task automatic check_read_response();
+    if (!rresp_open) begin
+      if (cfg_checked && s_axil_rvalid)
+        fail("read data with no read outstanding");
+      return;
+    end
+    if (!s_axil_rvalid) begin
+      fail($sformatf("read of %02h: no data at edge %0d after its handshake at edge %0d",
+                     read_response.addr, edge_now, read_hs_edge));
+      close_read_response();
+      return;
+    end
+    if (!rresp_seen) begin
+      rresp_seen = 1'b1;
+      rresp_first = s_axil_rresp;
+      rdata_first = s_axil_rdata;
+      check_read();
+    end else if (s_axil_rresp != rresp_first || s_axil_rdata != rdata_first)
+      fail($sformatf("read of %02h from edge %0d: RRESP %0d data %08h changed to %0d %08h while RREADY was low",
+                     read_response.addr, read_response.cmd_edge, rresp_first, rdata_first,
+                     s_axil_rresp, s_axil_rdata));
+    if (rresp_hold > 0)
+      rresp_hold--;
+    else begin
+      reads_done++;
+      close_read_response();
+    end
+  endtask
+
+  task automatic close_read_response();
+    rresp_open = 1'b0;
+    read_taken_edge = edge_now;
+    if (read_busy && read_due_edge < edge_now + 2)
+      read_due_edge = edge_now + 2;
+  endtask
+
+  task automatic check_read_request();
+    if (!read_busy)
+      return;
+    if (s_axil_arready) begin
+      read_busy = 1'b0;
+      read_hs_edge = edge_now;
+      s_axil_arvalid <= 1'b0;
+      if (read_request.timed && edge_now != read_due_edge)
+        fail($sformatf("read of %02h from edge %0d: handshake at edge %0d, expected %0d",
+                       read_request.addr, read_request.cmd_edge, edge_now, read_due_edge));
+      if (rresp_open)
+        fail($sformatf("read of %02h: handshake at edge %0d while the data of the read from edge %0d waits",
+                       read_request.addr, edge_now, read_response.cmd_edge));
+      read_response = read_request;
+      rresp_open = 1'b1;
+      rresp_seen = 1'b0;
+      rresp_hold = int'(read_request.hold);
+    end else if (read_request.timed && !rresp_open && edge_now >= read_due_edge) begin
+      fail($sformatf("read of %02h from edge %0d: no handshake at edge %0d",
+                     read_request.addr, read_request.cmd_edge, edge_now));
+      read_request.timed = 1'b0;
+    end else if (edge_now > read_request.cmd_edge + LATE_HANDSHAKE) begin
+      fail($sformatf("read of %02h from edge %0d: no handshake", read_request.addr, read_request.cmd_edge));
+      abandon_read();
+    end
   endtask
 
   task automatic check_read();
-    if (s_axil_rresp != read_resp)
+    if (s_axil_rresp != read_response.resp)
       fail($sformatf("read of %02h from edge %0d: RRESP %0d, expected %0d (data %08h)",
-                     read_addr, read_cmd_edge, s_axil_rresp, read_resp, s_axil_rdata));
-    if (read_addr == ADDR_INFO && s_axil_rresp == 2'd0 && s_axil_rdata[7:0] != 8'(LANES))
+                     read_response.addr, read_response.cmd_edge, s_axil_rresp, read_response.resp, s_axil_rdata));
+    if (read_response.addr == ADDR_INFO && s_axil_rresp == 2'd0 && s_axil_rdata[7:0] != 8'(LANES))
       fail($sformatf("INFO reads %08h, but the testbench has LANES = %0d", s_axil_rdata, LANES));
-    if (read_final && s_axil_rdata != INFO_VALUE)
+    if (read_response.final_read && s_axil_rdata != INFO_VALUE)
       fail($sformatf("final INFO read %08h, expected %08h", s_axil_rdata, INFO_VALUE));
-    if (read_drops) begin
+    if (read_response.drops) begin
       if (drop_read_tail - drop_read_head >= READ_QUEUE)
         fail("too many DROP_COUNT reads waiting");
       else begin
         drop_read_edge[drop_read_tail % READ_QUEUE] = read_hs_edge;
         drop_read_clear[drop_read_tail % READ_QUEUE] = drop_clear_edge;
-        drop_read_cmd[drop_read_tail % READ_QUEUE] = read_cmd_edge;
+        drop_read_cmd[drop_read_tail % READ_QUEUE] = read_response.cmd_edge;
         drop_read_value[drop_read_tail % READ_QUEUE] = s_axil_rdata;
-        drop_read_mask[drop_read_tail % READ_QUEUE] = read_mask;
+        drop_read_mask[drop_read_tail % READ_QUEUE] = read_response.mask;
         drop_read_tail++;
         resolve_drop_reads(1'b0);
       end
-    end else if (((s_axil_rdata ^ read_data) & read_mask) != 0)
+    end else if (((s_axil_rdata ^ read_response.data) & read_response.mask) != 0)
       fail($sformatf("read of %02h from edge %0d: data %08h, expected %08h under mask %08h",
-                     read_addr, read_cmd_edge, s_axil_rdata, read_data, read_mask));
+                     read_response.addr, read_response.cmd_edge, s_axil_rdata, read_response.data,
+                     read_response.mask));
   endtask
 
+  // cfg_rst_n ends both the request and the response of a channel
   task automatic abandon_write();
+    if (bresp_open)
+      write_taken_edge = edge_now;
     write_busy = 1'b0;
-    write_responding = 1'b0;
+    bresp_open = 1'b0;
     aw_pending = 1'b0;
     w_pending = 1'b0;
     s_axil_awvalid <= 1'b0;
@@ -793,8 +903,10 @@ module okanogan_pgc_tb;
   endtask
 
   task automatic abandon_read();
+    if (rresp_open)
+      read_taken_edge = edge_now;
     read_busy = 1'b0;
-    read_responding = 1'b0;
+    rresp_open = 1'b0;
     s_axil_arvalid <= 1'b0;
   endtask
 
@@ -849,11 +961,12 @@ module okanogan_pgc_tb;
         end
         OP_WRITE: begin
           stim_ptr++;
-          start_write(argument[7:0], extra[31:0], argument[11:8], argument[13:12], !argument[14]);
+          start_write(argument[7:0], extra[31:0], argument[11:8], argument[13:12], argument[16:15], !argument[14]);
         end
         OP_READ: begin
           stim_ptr++;
-          start_read(argument[7:0], extra[63:32], extra[31:0], argument[9:8], argument[10], !argument[11], 1'b0);
+          start_read(argument[7:0], extra[63:32], extra[31:0], argument[9:8], argument[13:12], argument[10],
+                     !argument[11], 1'b0);
         end
         OP_TREADY:
           tready_mode = int'(argument[1:0]);
@@ -898,21 +1011,25 @@ module okanogan_pgc_tb;
     end
   endtask
 
-  task automatic start_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb, bit [1:0] resp, bit timed);
+  task automatic start_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb, bit [1:0] resp, bit [1:0] hold,
+                             bit timed);
     if (write_busy)
-      fail($sformatf("write to %02h issued while the write from edge %0d is open", addr, write_cmd_edge));
+      fail($sformatf("write to %02h issued while the write from edge %0d is open", addr, write_request.cmd_edge));
     if (edge_now % 2 != 0)
       fail($sformatf("write to %02h issued at an odd edge", addr));
     write_busy = 1'b1;
-    write_responding = 1'b0;
     aw_pending = 1'b1;
     w_pending = 1'b1;
-    write_cmd_edge = edge_now;
-    write_addr = addr;
-    write_data = data;
-    write_strb = strb;
-    write_resp = resp;
-    write_timed = timed;
+    write_request.cmd_edge = edge_now;
+    write_request.addr = addr;
+    write_request.data = data;
+    write_request.strb = strb;
+    write_request.resp = resp;
+    write_request.hold = hold;
+    write_request.timed = timed;
+    write_due_edge = edge_now + 4;
+    if (!bresp_open && write_due_edge < write_taken_edge + 2)
+      write_due_edge = write_taken_edge + 2;
     s_axil_awvalid <= 1'b1;
     s_axil_awaddr <= addr;
     s_axil_wvalid <= 1'b1;
@@ -920,22 +1037,25 @@ module okanogan_pgc_tb;
     s_axil_wstrb <= strb;
   endtask
 
-  task automatic start_read(bit [7:0] addr, bit [31:0] mask, bit [31:0] data, bit [1:0] resp,
+  task automatic start_read(bit [7:0] addr, bit [31:0] mask, bit [31:0] data, bit [1:0] resp, bit [1:0] hold,
                             bit drops, bit timed, bit final_read);
     if (read_busy)
-      fail($sformatf("read of %02h issued while the read from edge %0d is open", addr, read_cmd_edge));
+      fail($sformatf("read of %02h issued while the read from edge %0d is open", addr, read_request.cmd_edge));
     if (edge_now % 2 != 0)
       fail($sformatf("read of %02h issued at an odd edge", addr));
     read_busy = 1'b1;
-    read_responding = 1'b0;
-    read_cmd_edge = edge_now;
-    read_addr = addr;
-    read_mask = mask;
-    read_data = data;
-    read_resp = resp;
-    read_drops = drops;
-    read_timed = timed;
-    read_final = final_read;
+    read_request.cmd_edge = edge_now;
+    read_request.addr = addr;
+    read_request.mask = mask;
+    read_request.data = data;
+    read_request.resp = resp;
+    read_request.hold = hold;
+    read_request.drops = drops;
+    read_request.timed = timed;
+    read_request.final_read = final_read;
+    read_due_edge = edge_now + 4;
+    if (!rresp_open && read_due_edge < read_taken_edge + 2)
+      read_due_edge = read_taken_edge + 2;
     s_axil_arvalid <= 1'b1;
     s_axil_araddr <= addr;
   endtask
@@ -990,14 +1110,24 @@ module okanogan_pgc_tb;
       s_axil_wdata <= $urandom;
       s_axil_wstrb <= 4'($urandom);
     end
-    if (!(read_busy && !read_responding))
+    if (!read_busy)
       s_axil_araddr <= 8'($urandom);
+
+    // ready is free while nothing waits, and low for the cycles a response is held off
+    if (bresp_open)
+      s_axil_bready <= bresp_hold == 0;
+    else if (edge_now % 2 == 0)
+      s_axil_bready <= $urandom_range(1, 0) == 0;
+    if (rresp_open)
+      s_axil_rready <= rresp_hold == 0;
+    else if (edge_now % 2 == 0)
+      s_axil_rready <= $urandom_range(1, 0) == 0;
   endtask
 
   // END: let the stream drain, then read INFO and finish
   task automatic close_run();
     bit last_passed;
-    if (expect_ptr == expect_count && !write_busy && !read_busy && !phase_tvalid)
+    if (expect_ptr == expect_count && !write_busy && !bresp_open && !read_busy && !rresp_open && !phase_tvalid)
       quiet_edges++;
     else
       quiet_edges = 0;
@@ -1013,17 +1143,17 @@ module okanogan_pgc_tb;
       tail_done = 1'b1;
     end
 
-    if (tail_done && !info_issued && !write_busy && !read_busy && edge_now % 2 == 0) begin
+    if (tail_done && !info_issued && !write_busy && !bresp_open && !read_busy && !rresp_open && edge_now % 2 == 0) begin
       if (!cfg_rst_n || cfg_releasing) begin
         fail("configuration domain in reset at END, INFO not read");
         finish_run();
       end else begin
         info_issued = 1'b1;
-        start_read(ADDR_INFO, '1, INFO_VALUE, 2'd0, 1'b0, 1'b1, 1'b1);
+        start_read(ADDR_INFO, '1, INFO_VALUE, 2'd0, 2'd0, 1'b0, 1'b1, 1'b1);
       end
     end
 
-    if (info_issued && !read_busy)
+    if (info_issued && !read_busy && !rresp_open)
       finish_run();
   endtask
 

@@ -54,6 +54,8 @@ def test_command_encoding():
     command.expect = 0x3
     assert command.encode() == [(3 << 60) | (28 << 32) | 0x04, 0xFFFFFFFE << 32 | 0x2]
     assert pm.simple(pm.CFGRST, 7, 4).encode() == [(6 << 60) | (7 << 32) | 4]
+    assert pm.write(20, pm.K, 1, wait=3).encode()[0] == (2 << 60) | (20 << 32) | 0x18 | 0xF << 8 | 3 << 15
+    assert pm.read(28, pm.K, wait=2).encode()[0] == (3 << 60) | (28 << 32) | 0x18 | 2 << 12
 
 
 def test_word_encoding():
@@ -330,6 +332,68 @@ def test_event_in_the_cycle_of_a_clear_is_counted():
         status = [c for c in result.commands if c.op == pm.READ and c.edge + 4 == handshake][0]
         outcomes.append(status.expect >> 1 & 1)
     assert outcomes == [1, 1, 0]
+
+
+def test_held_response_delays_the_next_handshake():
+    sc = small_run(shots=12)
+    edge = even_after(sc.next_write)
+    sc.write(pm.THRESHOLD, 5, at=edge, wait=3)
+    assert sc.write(pm.THRESHOLD, 6, at=edge + 8, early=True, wait=0) == edge + 14
+    sc.read_at(edge + 14, pm.THRESHOLD)
+    sc.after(edge + 40)
+    sc.read(pm.THRESHOLD, wait=2)
+    sc.end()
+    result = sc.run()
+    writes = [c for c in result.commands if c.op == pm.WRITE and c.edge >= edge]
+    assert [(c.handshake, c.taken) for c in writes] == [(edge + 4, edge + 12), (edge + 14, edge + 16)]
+    reads = [c for c in result.commands if c.op == pm.READ and c.edge >= edge]
+    assert [c.expect for c in reads] == [5, 6]
+    assert reads[1].taken == reads[1].handshake + 6
+
+
+def test_request_before_the_previous_handshake_is_refused():
+    # every write held for three cycles pushes the next handshake two edges later
+    for count, refused in ((4, False), (5, True)):
+        sc = small_run(shots=12)
+        edge = even_after(sc.next_write)
+        for index in range(count):
+            sc.commands.append(pm.write(edge + 8 * index, pm.K, index, wait=3))
+        sc.end()
+        if refused:
+            with pytest.raises(pm.ScenarioError, match="before the handshake"):
+                sc.run()
+        else:
+            handshakes = [c.handshake - edge for c in sc.run().commands if c.op == pm.WRITE and c.edge >= edge]
+            assert handshakes == [4, 14, 24, 34]
+
+
+def test_held_read_data_lost_to_cfg_reset_is_refused():
+    sc = small_run(shots=12)
+    handshake = sc.read(pm.K, wait=3)
+    sc.add(pm.CFGRST, handshake + 5, 4)
+    sc.end()
+    with pytest.raises(pm.ScenarioError, match="loses its data"):
+        sc.run()
+
+
+def test_running_is_exact_without_dumps():
+    # a stop in priming with groups up to the disable edge
+    sc = Scenario("exact", 7)
+    sc.setup(m_sel=0, bins=64, k=1, shift=6)
+    start(sc)
+    sc.modulator(8)
+    sc.shots(3)
+    sc.align(0)
+    first = sc.next_shot()
+    stop = sc.disable(at=first + 12)
+    sc.shot()
+    sc.shots(2)
+    sc.end()
+    sc.commands.sort(key=lambda command: command.edge)
+    block = pm.Block()
+    block.run(sc.commands)
+    assert [block.running_at(t) for t in range(stop - 2, stop + 7)] == [1, 1, 1, 1, 1, 1, 0, 0, 0]
+    assert block.running_at(first - 1) == 1
 
 
 def test_words_near_core_reset_are_optional():

@@ -1,0 +1,76 @@
+export DESIGN_NAME     = okanogan_pgc
+export DESIGN_NICKNAME = okanogan_pgc
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+# design sources
+RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell jq -r '.files[]' $(PROJECT_DIR)/design.json))
+export VERILOG_FILES = $(RTL_FILES)
+export VERILOG_TOP_PARAMS = LANES 2
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# sram macros, with slow and fast views for the two-corner placement
+SRAM_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS := $(shell jq -r '.macros[]' $(PROJECT_DIR)/design.json)
+
+export ADDITIONAL_LEFS      = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS       = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+
+export CORNERS = slow fast
+
+# synthesis
+# Mapping is done against the slow corner, where the clock is specified.
+# Adders are left to abc, whose area script maps for delay on this kit.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export REMOVE_ABC_BUFFERS = 1
+
+# sg13g2_slgcp_1 stays on the platform's dont-use list. The RTL instantiates
+# every clock gate itself, and the list only keeps synthesis and repair from
+# adding or resizing into more of them.
+
+# floorplan
+# The core is sized from the logic without abc's buffers, which
+# floorplan_area.tcl removes before the outline is computed.
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN       = 10
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_area.tcl
+export MAKE_TRACKS       = $(FLOW_DIR)/tracks.tcl
+
+# Flops become scan flops here because scan_replace fails once the power
+# grid exists. The chains are stitched by location after global placement.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# The keep-out is two rows deep along the pin edges, so the read registers
+# stand about 10 um from their sram pins.
+export MACRO_PLACE_HALO    = 10 7.56
+export MACRO_CHANNEL       = 60
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H       = Metal3
+export IO_PLACER_V       = Metal2
+export PLACE_PINS_ARGS   = -exclude top:*
+
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slices.tcl
+export PRE_IO_PLACEMENT_TCL         = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/supplies.tcl
+export POST_RESIZE_TCL              = $(FLOW_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL        = $(FLOW_DIR)/supplies.tcl

@@ -1,0 +1,88 @@
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_PROJECT := $(abspath $(FLOW_DIR)/..)
+
+FLOW_WORK    ?= $(FLOW_PROJECT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_CONFIG  ?= $(FLOW_DIR)/config.mk
+NUM_CORES    ?= 4
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/okanogan_pgc/$(FLOW_VARIANT)
+FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/okanogan_pgc/$(FLOW_VARIANT)
+FLOW_STAMPS  = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+
+# $(1) step, $(2) ORFS stage, $(3) inputs, $(4) outputs, $(5) ORFS targets
+define flow_step
+	@python3 $(FLOW_DIR)/stage.py --step $(1) --stage $(2) --config $(FLOW_CONFIG) \
+	  --results $(FLOW_RESULTS) --stamps $(FLOW_STAMPS) --orfs "$(ORFS)" \
+	  --inputs $(3) --outputs $(4) -- $(5)
+endef
+
+# the constraints that ci_checks.tcl reads afresh
+CI_SDC ?= $(FLOW_PROJECT)/constraints/flow.sdc
+
+# $(1) script, $(2) database, $(3) settings if not config.mk; the script logs
+# to LOG_DIR under its own name
+define flow_script
+	$(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) \
+	  CHECK_ODB=$(2) PROJECT_DIR=$(FLOW_PROJECT) CI_SDC=$(CI_SDC) $(if $(3),DESIGN_CONFIG=$(3))
+endef
+
+# synthesis
+.PHONY: flow-synth
+flow-synth:
+	$(call flow_step,1_synth,synth,,1_2_yosys.v 1_synth.odb 1_synth.sdc,do-yosys-canonicalize do-yosys do-1_synth)
+
+# floorplan, scan flops, macros, rows and power grid
+.PHONY: flow-floorplan
+flow-floorplan: flow-synth
+	$(call flow_step,2_1_floorplan,floorplan,1_synth.odb 1_synth.sdc,2_1_floorplan.odb 2_1_floorplan.sdc,do-2_1_floorplan)
+	$(call flow_step,2_2_floorplan_macro,floorplan,2_1_floorplan.odb 2_1_floorplan.sdc,2_2_floorplan_macro.odb,do-2_2_floorplan_macro)
+	$(call flow_step,2_3_floorplan_tapcell,floorplan,2_2_floorplan_macro.odb,2_3_floorplan_tapcell.odb,do-2_3_floorplan_tapcell)
+	$(call flow_step,2_4_floorplan_pdn,floorplan,2_3_floorplan_tapcell.odb 2_1_floorplan.sdc,2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+# slices, pins and global placement
+.PHONY: flow-global-place
+flow-global-place: flow-floorplan
+	$(call flow_step,3_1_place_gp_skip_io,place,2_floorplan.odb 2_floorplan.sdc,3_1_place_gp_skip_io.odb slice_sites.tsv,do-3_1_place_gp_skip_io)
+	$(call flow_step,3_2_place_iop,place,3_1_place_gp_skip_io.odb,3_2_place_iop.odb,do-3_2_place_iop)
+	$(call flow_step,3_3_place_gp,place,3_2_place_iop.odb 2_floorplan.sdc,3_3_place_gp.odb,do-3_3_place_gp)
+
+# repair and detailed placement
+.PHONY: flow-place
+flow-place: flow-global-place
+	$(call flow_step,3_4_place_resized,place,3_3_place_gp.odb 2_floorplan.sdc,3_4_place_resized.odb,do-3_4_place_resized)
+	$(call flow_step,3_5_place_dp,place,3_4_place_resized.odb 2_floorplan.sdc,3_5_place_dp.odb 3_place.odb 3_place.sdc,do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call flow_script,$(FLOW_DIR)/check_slices.tcl,$(FLOW_RESULTS)/3_place.odb)
+
+# sliced registers against their sites (slice_sites.tsv unless SLICE_SITES is given)
+SLICES_ODB ?= $(FLOW_RESULTS)/3_place.odb
+.PHONY: slices-check
+slices-check:
+	$(call flow_script,$(FLOW_DIR)/check_slices.tcl,$(SLICES_ODB))
+
+# placed timing at both corners
+.PHONY: flow-timing
+flow-timing: flow-place
+	$(call flow_script,$(FLOW_DIR)/placed_timing.tcl,$(FLOW_RESULTS)/3_place.odb)
+
+# floorplan targets on a placed database, against the flow's settings
+# (3_place.odb and config.mk unless FLOORPLAN_ODB and FLOORPLAN_SETTINGS say otherwise)
+FLOORPLAN_ODB      ?= $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_SETTINGS ?= $(FLOW_CONFIG)
+.PHONY: floorplan-check
+floorplan-check:
+	$(call flow_script,$(FLOW_PROJECT)/scripts/check_floorplan.tcl,$(FLOORPLAN_ODB),$(FLOORPLAN_SETTINGS))
+
+# Continuous integration runs the flow through detailed placement, since
+# check_placement needs legal cells, and stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro, an unconnected supply, a
+# slice off its site or a floorplan target missed.
+.PHONY: flow-ci
+flow-ci: flow-place
+	$(call flow_script,$(FLOW_DIR)/ci_checks.tcl,$(FLOW_RESULTS)/3_place.odb)
+	test -f $(FLOW_LOGS)/1_synth.log -a -f $(FLOW_LOGS)/ci_checks.log
+	! grep -H -E '\[WARNING STA-[0-9]+\].*(not found|no valid objects)' $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/ci_checks.log
+	$(call flow_script,$(FLOW_PROJECT)/scripts/check_floorplan.tcl,$(FLOW_RESULTS)/3_place.odb)

@@ -1,0 +1,2 @@
+# supply pins of cells added by placement and repair
+global_connect

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# The continuous-integration suite. Each step runs even if an earlier one
+# failed, and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+NUM_CORES=${NUM_CORES:-8}
+export NUM_CORES
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+verdict() {
+  local log=$1
+  tail -n 1 "$log" | grep -q '^SIGNOFF PARTIAL'
+}
+
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/okanogan_pgc.toml "$@" --out "$out" 2>&1 | tee "$out.log"
+  verdict "$out.log"
+}
+
+mkdir -p build/ci
+
+# model and generated cases
+step model python3 -m pytest -q tests
+
+# testbench and mutants on the RTL
+step function signoff_step build/ci/function --only lock,design,bench,mutants
+
+# flow through detailed placement, with the constraint, placement and supply checks
+step flow make --no-print-directory flow-ci NUM_CORES=$NUM_CORES
+
+# constraints and taps on the placed database
+step early signoff_step build/ci/early --early build/flow/results/ihp-sg13g2/okanogan_pgc/base/3_place.odb
+
+# the floorplan check rejects a bad settings file
+step floorplan-check-fails make --no-print-directory floorplan-check-fails NUM_CORES=$NUM_CORES
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
