@@ -8,7 +8,7 @@ run's own reports; slack at the slow corner unless marked.
 Run        Commit  Stage       Setup WNS (ns)   TNS (ns)     Hold WNS  Over-  DRC        Area    Cells
                                                              (ns)      flow                (mm²)
 =========  ======  ==========  ===============  ===========  ========  =====  =========  ======  =============
-place-1    5d8dc88 3_place     +0.792           0            -0.701    n/a    not run    4.332   59,315
+place-1    5d8dc88 3_place     +0.294           0            -0.701    n/a    not run    4.246   54,401
 =========  ======  ==========  ===============  ===========  ========  =====  =========  ======  =============
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),

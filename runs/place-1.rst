@@ -1,9 +1,11 @@
 Placement 1: trial netlist at 100 MHz
 =====================================
 
-First run of the flow through detailed placement on the full RTL (commit
-``bc05954``, flow of commit ``5d8dc88``), with scan flops, clock gates, OCV
-and uncertainty in, at both corners.
+First run of the flow through detailed placement on the full RTL, from a
+clean clone of commit ``5d8dc88`` (``make flow-timing``), with scan flops, clock
+gates, OCV and uncertainty in, at both corners. Synthesis gave 92,041 cells;
+the floorplan step removed 46,684 abc buffers, leaving 45,357, and the placed
+database holds 54,401 instances with tie cells and repair buffers.
 
 .. image:: place-1.png
 
@@ -13,14 +15,12 @@ Floorplan
 ==========================  =======================================
 Item                        Value
 ==========================  =======================================
-Die                         2,966.5 × 1,493.2 µm
-Core                        2,946.2 × 1,470.4 µm (aspect 0.499)
-Utilization                 52.1% at floorplan, 55.3% placed
+Core                        2,917.9 × 1,455.3 µm (aspect 0.499)
+Utilization                 52% at floorplan, 55.4% placed
 North row (R0)              lane 0 I, lane 0 Q, state bank 0
 South row (MX)              lane 1 I, lane 1 Q, state bank 1
 Channels                    60 µm to the core edge and between macros
-Open gap, south row         610 µm wide, middle at x = 1,806.5 µm
-Clock and reset pins        x = 1,799.0 to 1,813.4 µm, south edge
+Clock and reset pins        middle of the south row's open gap
 Slice registers             1,022 fixed, all 0.000 µm from their sites
 ==========================  =======================================
 
@@ -32,20 +32,24 @@ Estimated parasitics after detailed placement, ideal clocks:
 ======  ============  =========  ===========  ==========
 Corner  Setup WNS     Setup TNS  Hold WNS     Hold TNS
 ======  ============  =========  ===========  ==========
-slow    +0.792 ns     0          -0.701 ns    -113.5 ns
-fast    +3.826 ns     0          -0.324 ns    -78.2 ns
+slow    +0.294 ns     0          -0.701 ns    -114.1 ns
+fast    +3.871 ns     0          -0.327 ns    -69.3 ns
 ======  ============  =========  ===========  ==========
 
-The worst setup paths are CORDIC iterations (two a cycle)::
+The worst setup paths end in the complex product, where the back end shares
+the yI·sI and yQ·sQ multipliers with the fade squares::
 
-   0.792  u_backend.g_cordic[5].cordic_x_q[12]$_DFF_P_/Q  (2753, 745)  u_backend.g_cordic[6].cordic_x_q[15]$_DFF_P_/D  (2827, 714)
-   0.815  u_backend.g_cordic[2].cordic_x_q[6]$_DFF_P_/Q   (2532, 699)  u_backend.g_cordic[3].cordic_a_q[17]$_DFF_P_/D  (2581, 805)
+   0.294  u_backend.valid_q[4]$_DFF_PN0_/Q  (1974, 510)  u_backend.cmul_qq_high_q[28]$_DFF_P_/D   (2234, 835)
+   0.303  u_backend.valid_q[4]$_DFF_PN0_/Q  (1974, 510)  u_backend.power_q_high_q[28]$_DFF_P_/D  (2045, 843)
 
-Setup is met by 8% of the period, inside the target of about 5%, so no RTL
+An earlier run on the RTL of commit ``bc05954``, with separate square
+multipliers, gave +0.792 ns with CORDIC iterations as the worst paths.
+
+Setup is met by 3% of the period, inside the target of about 5%, so no RTL
 change was needed for long paths. Hold is not repaired before the clock tree.
-At the slow corner the misses are the lanes' SRAM input pins (139 endpoints,
-design review #8) and the back end's state RAM inputs; at the fast corner 378
-endpoints miss by up to 0.32 ns.
+At the slow corner the misses are the lanes' SRAM input pins (145 endpoints,
+design review #8) and the back end's state RAM inputs; at the fast corner 381
+endpoints miss by up to 0.33 ns.
 
 Open after this run
 -------------------

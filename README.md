@@ -20,13 +20,13 @@ Figures from the runs named; `runs/README.rst` has the table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 10 ns | setup WNS +0.792 ns placed, ideal clocks | place-1 |
-| Hold, both corners | ≥ 0 | -0.701 ns slow, -0.324 ns fast, before the clock tree (not repaired yet) | place-1 |
+| Core clock, slow corner (1.08 V, 125 C) | 10 ns | setup WNS +0.294 ns placed, ideal clocks | place-1 |
+| Hold, both corners | ≥ 0 | -0.701 ns slow, -0.327 ns fast, before the clock tree (not repaired yet) | place-1 |
 | Throughput | 2.0 bins per cycle | 2.000 | bench, workload run |
 | Latency, port to port | ≤ 26 cycles | 23 | bench, all runs |
 | Bit-exact to the model | every word | 20,777 words in 10 runs, all equal | bench |
-| Outline | 2:1, 52% | 2,946 × 1,470 µm core, 52.1% at floorplan | place-1 |
-| Size | about 33,000 cells | 50,046 cells without abc buffers (1.5 × 66,000 allowed) | synthesis-1 |
+| Outline | 2:1, 52% | 2,918 × 1,455 µm core, 52% at floorplan | place-1 |
+| Size | about 33,000 cells | 45,357 cells without abc buffers (1.5 × 66,000 allowed) | place-1 |
 | Bit slices | ≤ 5 µm from site | 1,022 registers, 0.000 µm | place-1 |
 | Pins | samples and trace in west, stream and trace out east, AXI4-Lite south, none north | held by `scripts/check_floorplan.tcl` | place-1 |
 | Static IR drop | ≤ 3% per rail | not run | |
