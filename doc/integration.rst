@@ -40,12 +40,12 @@ Both are asynchronous and active low, and each goes only to the two-stage
 synchronizer of its own domain. The chip may assert and release them at any
 time in functional operation.
 
-============  ==============  =========================
-Reset         Minimum length  Domain clock
-============  ==============  =========================
-``rst_n``     20 ns           ``clk``
-``cfg_rst_n`` 40 ns           ``cfg_clk``
-============  ==============  =========================
+=============  ==============  =========================
+Reset          Minimum length  Domain clock
+=============  ==============  =========================
+``rst_n``      20 ns           ``clk``
+``cfg_rst_n``  40 ns           ``cfg_clk``
+=============  ==============  =========================
 
 The minimum length is two cycles of the domain's own clock, and that clock
 must run during the reset, because the registers that the other domain reads
@@ -83,20 +83,20 @@ the block's own registers, so the block's clock insertion delay is inside its
 timing view. The least delay outside is 0 ns in every case, so the chip needs
 no hold margin of its own at these ports.
 
-===============  ==================================================  =========  ======  =======
-Interface        Ports                                               Clock      Input   Output
-===============  ==================================================  =========  ======  =======
-Samples          ``adc_valid``, ``adc_shot``, ``adc_sync``,          clk        4.5 ns
+===============  ===================================================  =========  ======  =======
+Interface        Ports                                                Clock      Input   Output
+===============  ===================================================  =========  ======  =======
+Samples          ``adc_valid``, ``adc_shot``, ``adc_sync``,           clk        4.5 ns
                  ``adc_data``
-Trace in         ``trace_in_valid``, ``trace_in_data``               clk        5.0 ns
-Trace out        ``trace_out_valid``, ``trace_out_data``             clk                5.0 ns
-Phase stream     ``phase_tvalid``, ``phase_tdata``, ``phase_tuser``, clk        4.0 ns  4.0 ns
+Trace in         ``trace_in_valid``, ``trace_in_data``                clk        5.0 ns
+Trace out        ``trace_out_valid``, ``trace_out_data``              clk                5.0 ns
+Phase stream     ``phase_tvalid``, ``phase_tdata``, ``phase_tuser``,  clk        4.0 ns  4.0 ns
                  ``phase_tlast``, ``phase_tready``
-AXI4-Lite        ``s_axil_*``                                        cfg_clk    8.0 ns  8.0 ns
-Test             ``test_mode``, ``scan_en``                          both       2.0 ns
-Scan chains      ``scan_in[6:0]``, ``scan_out[6:0]``                 clk        2.0 ns  2.0 ns
-Scan chain 7     ``scan_in[7]``, ``scan_out[7]``                     cfg_clk    2.0 ns  2.0 ns
-===============  ==================================================  =========  ======  =======
+AXI4-Lite        ``s_axil_*``                                         cfg_clk    8.0 ns  8.0 ns
+Test             ``test_mode``, ``scan_en``                           both       2.0 ns
+Scan chains      ``scan_in[6:0]``, ``scan_out[6:0]``                  clk        2.0 ns  2.0 ns
+Scan chain 7     ``scan_in[7]``, ``scan_out[7]``                      cfg_clk    2.0 ns  2.0 ns
+===============  ===================================================  =========  ======  =======
 
 Samples and the trace bus enter on the west edge, the trace bus and the phase
 stream leave on the east edge, and the AXI4-Lite, clock, reset and test ports

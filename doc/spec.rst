@@ -22,27 +22,49 @@ Bin ``b`` of a shot goes to lane ``b mod LANES`` at accumulator address
 ``b div LANES``. ``LANES`` is a parameter from 1 to 3 and is 2 in this design,
 so the block takes 200 MS/s and each lane holds 1,024 bins.
 
-================  ==================  ==================================================================
-Unit              Module              Contents
-================  ==================  ==================================================================
-Sample input      ``pgc_sample_in``   port registers, group counter, shot counter, run state, window
-                                      close, priming and first-dump flags, settings-set index
-Carrier           ``pgc_carrier``     per-shot read of the two carrier values from the table
-Lane (×LANES)     ``pgc_lane``        two 14×16 multipliers, 26-bit truncation, I and Q
-                                      read-add-write loop, dump register
-Accumulator RAM   ``pgc_acc_ram``     ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` wrapper; port B reads,
-                                      port A writes
-Dump queue        ``pgc_dump_queue``  one FIFO in arrival order, bypassed when empty
-Back end          ``pgc_backend``     shift and saturation, Q gain, low-pass, complex product,
-                                      normalization, CORDIC, phase update, fade
-State RAM         ``pgc_state_ram``   ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` wrapper, two banks by bin
-                                      parity
-Stream out        ``pgc_stream_out``  16-word output FIFO and AXI4-Stream master, drop counter
-Trace pipe        ``pgc_trace_pipe``  128-bit bus and valid through exactly two register stages
-Registers         ``pgc_regs``        AXI4-Lite slave, carrier table, configuration and status
-Clock gate        ``pgc_clock_gate``  ``sg13g2_slgcp_1`` wrapper
-Reset synchronizer ``pgc_reset_sync`` asynchronous assertion, synchronous release, test bypass
-================  ==================  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Contents
+   * - Sample input
+     - ``pgc_sample_in``
+     - port registers, group counter, shot counter, run state, window close, priming and first-dump flags, settings-set index
+   * - Carrier
+     - ``pgc_carrier``
+     - per-shot read of the two carrier values from the table
+   * - Lane (×LANES)
+     - ``pgc_lane``
+     - two 14×16 multipliers, 26-bit truncation, I and Q read-add-write loop, dump register
+   * - Accumulator RAM
+     - ``pgc_acc_ram``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` wrapper; port B reads, port A writes
+   * - Dump queue
+     - ``pgc_dump_queue``
+     - one FIFO in arrival order, bypassed when empty
+   * - Back end
+     - ``pgc_backend``
+     - shift and saturation, Q gain, low-pass, complex product, normalization, CORDIC, phase update, fade
+   * - State RAM
+     - ``pgc_state_ram``
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` wrapper, two banks by bin parity
+   * - Stream out
+     - ``pgc_stream_out``
+     - 16-word output FIFO and AXI4-Stream master, drop counter
+   * - Trace pipe
+     - ``pgc_trace_pipe``
+     - 128-bit bus and valid through exactly two register stages
+   * - Registers
+     - ``pgc_regs``
+     - AXI4-Lite slave, carrier table, configuration and status
+   * - Clock gate
+     - ``pgc_clock_gate``
+     - ``sg13g2_slgcp_1`` wrapper
+   * - Reset synchronizer
+     - ``pgc_reset_sync``
+     - asynchronous assertion, synchronous release, test bypass
 
 Each accumulator RAM serves one component (I or Q) of one lane. With one lane
 the wrapper stacks two macros for 2,048 words, so the block always has at
@@ -258,19 +280,19 @@ port drives the domain's reset directly.
 A register that the other domain reads changes only on its own clock edge,
 reset included, so those registers take the synchronized reset synchronously.
 
-============  =====================================================================
-Reset         What it does alone
-============  =====================================================================
-``rst_n``     Resets lanes, dump queue, back end, output FIFO, trace pipe and core
-              status (``DROP_COUNT``, ``SHORT_SHOT``, ``SYNC_ERROR``). Configuration
-              keeps its values. Words in flight are lost. With ``ENABLE`` high the
-              core waits for the next shot that carries ``adc_sync`` and primes.
-``cfg_rst_n`` Resets every register of the configuration domain to its reset value,
-              except the carrier table, which has no reset.
-              ``ENABLE`` falls, so the core stops accumulating at once, and dumps in
-              flight finish with the settings sets already loaded. ``M`` and ``BINS``
-              stay in the core's copies until the next start.
-============  =====================================================================
+=============  ======================================================================
+Reset          What it does alone
+=============  ======================================================================
+``rst_n``      Resets lanes, dump queue, back end, output FIFO, trace pipe and core
+               status (``DROP_COUNT``, ``SHORT_SHOT``, ``SYNC_ERROR``). Configuration
+               keeps its values. Words in flight are lost. With ``ENABLE`` high the
+               core waits for the next shot that carries ``adc_sync`` and primes.
+``cfg_rst_n``  Resets every register of the configuration domain to its reset value,
+               except the carrier table, which has no reset. ``ENABLE`` falls, so
+               the core stops accumulating at once, and dumps in flight finish with
+               the settings sets already loaded. ``M`` and ``BINS`` stay in the
+               core's copies until the next start.
+=============  ======================================================================
 
 While a domain is in reset its ports accept nothing: ``s_axil_awready``,
 ``s_axil_wready`` and ``s_axil_arready`` are low during the configuration
@@ -374,3 +396,93 @@ depth from read to write-back is fixed and odd (15 edges). The state is read
 at edge e+1 and written at edge e+16, so a bin can enter the back end again
 from edge e+16 on. A first dump does not read the state, and an end word
 neither reads nor writes it.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle, long side east-west. Its area is the synthesized
+standard-cell area (without the buffers that abc inserts) plus the macro
+area, divided by 0.52, as OpenROAD's ``initialize_floorplan -utilization``
+counts it. The outline follows the synthesized netlist until RTL freeze and
+is then fixed.
+
+The SRAMs have every signal pin on one long edge, on Metal2, and block
+Metal1 to Metal4. They stand in two rows along the north and south core
+edges, with their pin edges facing the central band:
+
+=====  ==================  ===============  ================
+Row    West                Middle           East
+=====  ==================  ===============  ================
+North  lane 0 I, lane 0 Q  open             state bank 0
+       (R0)                                 (R0)
+South  lane 1 I, lane 1 Q  clock and reset  state bank 1
+       (MX)                pins             (MX)
+=====  ==================  ===============  ================
+
+Channels between macros, and between the west and east macros and the core
+edge, are 60 µm. Each lane's accumulate registers (``rd_i_q``, ``rd_q_q``,
+``sum_i_q``, ``sum_q_q``) are bit slices along its macros' pin edge, bit ``i``
+near its own ``DOUT`` and ``DIN`` pins, so that the RAM read (7.45 ns from the
+clock at the slow corner) lands in a register a few µm from the pin. The
+back end's complex-product and CORDIC stage registers are bit-slice arrays
+between the two state banks, bits north-south and stages west-east, ending
+at the phase stream pins. The slice placer places and fixes them before
+global placement, and the flow fails if any ends more than 5 µm from its
+site.
+
+Pins by edge:
+
+=====  ==================================================================
+Edge   Pins
+=====  ==================================================================
+West   ``adc_*``, ``trace_in_*``
+East   ``trace_out_*``, ``phase_*``
+South  ``s_axil_*``, ``test_mode``, ``scan_*``; ``clk``, ``cfg_clk``,
+       ``rst_n`` and ``cfg_rst_n`` in the middle of the south row's open gap
+North  none
+=====  ==================================================================
+
+Power
+-----
+
+Metal1 rails follow the rows and reach vertical TopMetal1 straps, which are
+the block's supply pins, through via stacks. Metal5 straps run east-west only
+over the two macro rows, where they cross the macros' Metal4 supply pins
+(``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS). Metal5 straps in the
+band would carry no rail current, since rails and Metal5 both run east-west,
+and would take tracks from the slices. TopMetal2 belongs to the chip. The
+static IR drop limit is 3% per rail, with the block fed where the chip's
+TopMetal2 straps cross its TopMetal1 straps.
+
+Sizes and margins
+-----------------
+
+==========================  ============================================================
+Item                        Derivation
+==========================  ============================================================
+Product width, 26 bits      ``|x * c| <= 2^13 * 2^15 = 2^28``, and ``>>> 4`` leaves at most
+                            ``2^24`` in magnitude.
+Accumulator, 32 bits        At most 32 products of 26 bits: ``32 * 2^25 = 2^30`` in
+                            magnitude, so no wrap occurs in a window.
+Complex product, 41 bits    Each product of two 20-bit values is at most ``2^38`` in
+                            magnitude, their sum ``2^39``.
+CORDIC data, 24 bits        Input of 22 bits, ``sqrt(2)`` after the quadrant turn and a
+                            gain of 1.647: ``2^21 * 1.414 * 1.647 < 2^23``.
+Phase step, 18 bits         ``2^17`` LSB is pi.
+Dump queue, 4 entries       At most one dump arrives per cycle and the back end takes
+                            one every second cycle; arrivals one cycle apart happen
+                            only at a shot boundary or after a cut-off shot, so at most
+                            two entries are ever held.
+Output FIFO, 16 words       Holds 64 cycles of the fastest word rate (M = 8, one word
+                            every 4 cycles at two lanes), so a receiver may pause for
+                            that long without loss.
+Latency reserve, 3 cycles   21 cycles with the queue empty, 23 at a shot boundary,
+                            against 26.
+RAM read slack              10 ns less 7.45 ns clock to output, 0.3 ns uncertainty and
+                            5% derate leaves about 1.8 ns for setup and wire, so no
+                            logic sits between ``DOUT`` and its register.
+RAM spacing                 22 cycles between reads of one accumulator address (three
+                            lanes, 64 bins) against 3 from read to write; 8 × 22
+                            cycles between dumps of one bin against 15 from state
+                            read to state write.
+==========================  ============================================================
