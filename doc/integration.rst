@@ -122,6 +122,12 @@ TopMetal1 at each crossing. The block's share of the static IR drop is 3% per
 rail from those crossings to the cells and macros. The drop in the chip's grid
 down to the crossings adds to it and must be budgeted by the chip.
 
+The sign-off IR-drop run assumes the chip's TopMetal2 straps run east-west
+over the block, a VDD strap every 150 µm from y = 37.5 µm and a VSS strap
+halfway between, so every TopMetal1 strap is fed every 150 µm along its
+length (``signoff/power_sources.toml``). A sparser chip grid must be checked
+again at chip level.
+
 Layers
 ------
 

@@ -156,6 +156,9 @@ registers.
   and ``s_axil_rdata`` takes the register's value as it stood before that
   edge. ``s_axil_rvalid`` stays high until sampled with ``s_axil_rready``.
 
+While ``s_axil_bvalid`` or ``s_axil_rvalid`` waits for its ready, the response
+and read data stay unchanged.
+
 A master that raises its valid signals just after ``cfg_clk`` edge ``c`` sees
 the handshake at edge ``c + 2``. ``s_axil_awaddr`` and ``s_axil_wdata`` must
 arrive together: a write address without write data waits. A response or read

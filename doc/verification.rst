@@ -233,9 +233,10 @@ events            A short shot and a dropped word at each clk phase relative to
                   held for one to three cycles.
 shortshot         Short shots of one and three groups in mid-traffic, end words,
                   then model-exact words after priming.
-fade              Fade flag at THRESHOLD - 1, THRESHOLD and THRESHOLD + 1; small and
-                  large amplitudes; vectors small enough for a normalization shift
-                  of 32 or more.
+fade              Fade flag at THRESHOLD - 1, THRESHOLD and THRESHOLD + 1; THRESHOLD
+                  at the level of the word whose power lies closest to a multiple
+                  of 512; small and large amplitudes; vectors small enough for a
+                  normalization shift of 32 or more.
 resets            Each reset alone and both together, in mid-traffic, at the minimum
                   length, from an arbitrary state, at each cycle of a transfer
                   between the clocks, and an access in the first cycle after each
@@ -255,3 +256,58 @@ every cycle and runs 3M shots for each M, and its throughput windows cover
 shots M to 2M of each run, whose bins all reach words inside the run. The
 other runs use small shots (``BINS`` from 64 to 256) to stay under 60,000
 cycles.
+
+Faults
+------
+
+Each patch in ``tests/faults`` plants one bug in the RTL and applies with
+``patch -p1`` from the project root. The sign-off faults check applies each
+one to a copy of the project and expects the bench check to fail. The last
+column lists the runs that failed in the sign-off bench check of a patched
+copy, which passed all ten runs without the patch.
+
+==============================  ==================================================  =====================
+Patch                           Bug                                                 Runs that fail
+==============================  ==================================================  =====================
+``tlast_lost_on_drop``          a dropped word's ``phase_tlast`` is not moved to    events, backpressure
+                                the newest held word
+``settings_set_stuck``          the settings set index never toggles                all ten
+``misplaced_sync_ignored``      only a missing ``adc_sync`` sets ``SYNC_ERROR``     events, sync
+``cordic_last_atan``            ``ATAN[15]`` is 2 instead of 1                      all ten
+``running_early``               ``RUNNING`` falls one cycle early                   reconfig
+==============================  ==================================================  =====================
+
+Not covered
+-----------
+
+No run reaches the following, so an error there would pass:
+
+* ``DROP_COUNT`` saturates at 2^32 - 1. No run can drop that many words, so
+  the saturating branch is never taken.
+* The testbench holds ``test_mode``, ``scan_en`` and ``scan_in`` low. The
+  bypass of the reset synchronizers, which is the one branch that coverage
+  reports as missed, and the clock gates held open are left to scan test.
+  With every gate open, registers that use their gate as a load enable take
+  new data in every cycle, so the block has no function to compare there.
+* Only ``LANES`` = 2 is simulated, because the testbench does not override
+  parameters.
+* The master always raises ``s_axil_awvalid`` and ``s_axil_wvalid`` together,
+  so a write address that waits for its data is never driven. No held
+  response meets a fall of ``cfg_rst_n``.
+* ``RUNNING`` is checked exactly only where no word is in flight. While the
+  back end holds words, a read or a locked write must come where ``RUNNING``
+  is certain, so a wrong fall within 35 edges of a word escapes. In the same
+  way ``SHORT_SHOT`` and ``SYNC_ERROR`` are read four edges or more after the
+  event or clear that changed them.
+* The fade flag shows an error in the power only when it moves a word's
+  power across a multiple of 512. The fade run places THRESHOLD at the words
+  closest to such a multiple. With the power made 16 too high or too low in
+  the RTL the fade run failed, and with it 4 too high the run passed.
+* The sign-off mutation check with seeds 1, 2 and 3 leaves four mutants that
+  no stimulus can show. Two change the sign of the x update in the CORDIC at
+  iterations 11 and 12. At iteration 12, y stays below 2^12, so the shifted
+  term is zero. At iteration 11, the change moved no angle in 400,000 random
+  vectors through the model. The third lets the core's copy of ``M_SEL``
+  follow the register during a run, where the lock holds the register and
+  ``cfg_rst_n`` resets it at the edge at which ``ENABLE`` falls. The fourth
+  loads a state register on a first dump, whose value no later dump reads.

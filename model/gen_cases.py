@@ -649,6 +649,18 @@ def fade():
     for first in (8, 16, 21, 30, 38):
         for shot, offset in zip(range(first, first + 3), (1, 0, -1)):
             thresholds[shot] = by_shot[shot][3].level + offset
+
+    # In the other shots THRESHOLD sits at the level of the word whose power lies
+    # closest below or above a multiple of 512, so a power a few units off flips its flag.
+    for shot, shot_words in sorted(by_shot.items()):
+        if shot in thresholds:
+            continue
+        if shot % 2:
+            word = max(shot_words, key=lambda w: w.power % 512)
+            thresholds[shot] = word.level + 1
+        else:
+            word = min(shot_words, key=lambda w: w.power % 512)
+            thresholds[shot] = word.level
     return fade_plan(thresholds)
 
 

@@ -214,6 +214,7 @@ class Word:
         self.untimed = untimed
         self.shot = None
         self.first = False
+        self.power = None
         self.level = None
 
     def data_bits(self):
@@ -749,7 +750,8 @@ class Block:
         word = Word(edge, b, phase, fade, last=int(b == self.last_bin))
         word.shot = self.shot_n
         word.first = first
-        word.level = power(state[0], state[1]) >> 9
+        word.power = power(state[0], state[1])
+        word.level = word.power >> 9
         self.words.append(word)
         self.dump_edges.append(edge)
 

@@ -51,3 +51,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the eight chains after synthesis"
+
+# planted bugs that the testbench must catch
+[[fault]]
+patch = "tests/faults/tlast_lost_on_drop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/settings_set_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/misplaced_sync_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cordic_last_atan.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/running_early.patch"
+fails = "bench"
