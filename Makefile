@@ -7,6 +7,7 @@ SIGNOFF := signoff run $(CONFIG)
 PYTHON  ?= python3
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: help
 help:
@@ -15,6 +16,7 @@ help:
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make place      flow through detailed placement, with the slice check and placed timing"
 	@echo "make signoff    whole flow to GDS, then the sign-off command and the project's own checks"
+	@echo "make own-checks the project's own checks on the final layout"
 
 # model and cases
 .PHONY: cases model-test
@@ -52,7 +54,61 @@ floorplan-check-fails: flow-ci
 	! $(MAKE) --no-print-directory floorplan-check FLOORPLAN_ODB=$(FLOW_RESULTS)/3_place.odb \
 	    FLOORPLAN_SETTINGS=$(CURDIR)/tests/cases/floorplan_bad_settings.mk
 
+# scan chains walked in the database against the chain report
+SCAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
+.PHONY: scan-chains-check scan-chains-check-fails
+scan-chains-check:
+	CHECK_ODB=$(SCAN_ODB) SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv \
+	  openroad -no_splash -exit scripts/check_scan_chains.tcl
+
+# a chain report that claims one flop more on chain 3 must be rejected
+scan-chains-check-fails:
+	mkdir -p $(BUILD)/checks
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "3" { $$3 = $$3 + 1 } { print }' \
+	  $(FLOW_RESULTS)/scan_chains.tsv > $(BUILD)/checks/scan_chains_bad.tsv
+	! CHECK_ODB=$(SCAN_ODB) SCAN_CHAINS=$(BUILD)/checks/scan_chains_bad.tsv \
+	  openroad -no_splash -exit scripts/check_scan_chains.tcl | tee $(BUILD)/checks/scan_chains_bad.log
+	grep -q 'chain 3 has [0-9]* flops, the chain report says' $(BUILD)/checks/scan_chains_bad.log
+
 # continuous integration
 .PHONY: test
 test:
 	@bash scripts/ci_suite.sh
+
+# feed points for the IR-drop run, regenerated from the routed database and
+# compared with the committed file, which the sign-off configuration includes
+.PHONY: power-sources
+power-sources:
+	mkdir -p $(BUILD)/checks
+	ODB=$(FLOW_RESULTS)/6_final.odb OUT=$(BUILD)/checks/power_sources.toml \
+	  openroad -no_splash -exit scripts/power_sources.tcl
+	diff -u signoff/power_sources.toml $(BUILD)/checks/power_sources.toml
+
+# the project's own checks on the final layout, each run even if another fails
+OWN_CHECKS := scan-flush xcheck floorplan-final scan-chains-final gds-layers power-sources
+.PHONY: own-checks floorplan-final scan-chains-final gds-layers
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAILED"; status=1; }; \
+	done; exit $$status
+
+floorplan-final:
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_ODB=$(FLOW_RESULTS)/6_final.odb
+
+scan-chains-final:
+	$(MAKE) --no-print-directory scan-chains-check SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
+
+gds-layers:
+	$(PYTHON) scripts/check_gds_layers.py $(FLOW_RESULTS)/6_final.gds
+
+# whole flow to GDS, every sign-off check in both modes, then the own checks;
+# fails when any of them fails (an item listed in signoff/pending leaves the
+# verdict OPEN, which passes here)
+.PHONY: signoff
+signoff: flow-final
+	@status=0; \
+	signoff run $(CONFIG) -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	tail -n 1 $(BUILD)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -110,7 +110,16 @@ chain 7 holds the ``cfg_clk`` registers, so no chain crosses clocks. In
 functional operation the chip must hold ``test_mode`` and ``scan_en`` low.
 For shift, both are high and both clocks run in phase at 40 ns from the
 tester. Every port then has 10 ns outside the block for input and for output.
-``test_mode`` holds every clock gate open.
+``test_mode`` holds every clock gate open and bypasses the reset
+synchronizers.
+
+Every flip-flop is a scan flop with an asynchronous reset. The flow stitches
+the chains after the first global placement, ordered by position: chains 0
+to 6 hold 584 or 585 flops each and chain 7 holds all 625 ``cfg_clk`` flops
+(figures of the current netlist; the flow writes them to ``scan_chains.tsv``).
+Each chain ends on a flop whose reset is its domain's reset, so ``scan_out``
+is known after a functional reset, and no chain ends on a synchronizer's
+first stage.
 
 Power
 -----

@@ -266,16 +266,16 @@ one to a copy of the project and expects the bench check to fail. The last
 column lists the runs that failed in the sign-off bench check of a patched
 copy, which passed all ten runs without the patch.
 
-==============================  ==================================================  =====================
-Patch                           Bug                                                 Runs that fail
-==============================  ==================================================  =====================
-``tlast_lost_on_drop``          a dropped word's ``phase_tlast`` is not moved to    events, backpressure
-                                the newest held word
-``settings_set_stuck``          the settings set index never toggles                all ten
-``misplaced_sync_ignored``      only a missing ``adc_sync`` sets ``SYNC_ERROR``     events, sync
-``cordic_last_atan``            ``ATAN[15]`` is 2 instead of 1                      all ten
-``running_early``               ``RUNNING`` falls one cycle early                   reconfig
-==============================  ==================================================  =====================
+=================================  ==================================================  =====================
+Patch                              Bug                                                 Runs that fail
+=================================  ==================================================  =====================
+``tlast_lost_on_drop``             a dropped word's ``phase_tlast`` is not moved to    events, backpressure
+                                   the newest held word
+``settings_set_stuck``             the settings set index never toggles                all ten
+``misplaced_sync_ignored``         only a missing ``adc_sync`` sets ``SYNC_ERROR``     events, sync
+``cordic_last_atan``               ``ATAN[15]`` is 2 instead of 1                      all ten
+``running_early``                  ``RUNNING`` falls one cycle early                   reconfig
+=================================  ==================================================  =====================
 
 Not covered
 -----------
@@ -311,3 +311,39 @@ No run reaches the following, so an error there would pass:
   follow the register during a run, where the lock holds the register and
   ``cfg_rst_n`` resets it at the edge at which ``ENABLE`` falls. The fourth
   loads a state register on a first dump, whose value no later dump reads.
+
+Checks on the netlist and layout
+--------------------------------
+
+The sign-off command checks the testbench on the synthesized and final
+netlists, equivalence, timing, layout and the decks. The project's own
+scripts cover what it does not:
+
+=================================  ==============================================================
+Script                             What it holds
+=================================  ==============================================================
+``scripts/scan_flush.py``          Shifts a pattern through all eight chains of the final netlist
+                                   (Icarus, the kit's cell models) with ``test_mode`` and
+                                   ``scan_en`` high, and checks that each ``scan_out`` gives it
+                                   after exactly the chain's length.
+``scripts/xcheck.py``              Starts the synthesized and the final netlist with every flop
+                                   and memory unknown, applies both resets at their minimum
+                                   length, and fails if a control output is unknown after reset.
+``scripts/check_scan_chains.tcl``  Walks each chain in the database from ``scan_in`` to
+                                   ``scan_out`` across repair buffers: one clock per chain, chain
+                                   7 on ``cfg_clk``, chains 0 to 6 within one flop, every scan
+                                   flop in one chain, every SCE on ``scan_en``.
+``scripts/check_floorplan.tcl``    Utilization, macro rows and orientations, channels and
+                                   keep-outs, pin edges and the clock pins' place, routing layers.
+``flow/check_slices.tcl``          No sliced register more than 5 µm from its site after
+                                   detailed placement.
+``scripts/check_gds_layers.py``    No shape on TopMetal2 in the GDS.
+``scripts/power_sources.tcl``      The committed IR-drop feed points match the routed grid.
+=================================  ==============================================================
+
+Each is seen to fail on a bad input: a chain cut short (``--bypass``), the core
+reset left out (``--core-reset-cycles 0``), a chain report that contradicts
+the netlist, a floorplan settings file and a moved slice site in
+``tests/cases``, and a generated GDS with a TopMetal2 shape
+(``tests/test_gds_layers.py``). No constraint limits the clock-path slew, so
+no slew measurement of the clock trees is owed.

@@ -70,7 +70,56 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slices.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL         = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/supplies.tcl
 export POST_RESIZE_TCL              = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL        = $(FLOW_DIR)/supplies.tcl
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too. Leaf clusters hold at
+# most 7 sinks, so that every leaf can take an sram clock pin after the tree
+# is built, and the trunk from the south pins gets buffers every 100 um.
+export CTS_CLUSTER_SIZE = 7
+export CTS_BUF_DISTANCE = 100
+
+# The sram clock pins are taken off before the tree is built and put on leaves
+# of the register tree after it, because the tree builder gives macros a tree
+# of their own with an earlier arrival.
+export PRE_CTS_TCL  = $(FLOW_DIR)/sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
+
+# The port delays count from the registers' mean arrival, which exists only
+# once the tree is built, so the stock repair after the tree is skipped and
+# clock_tree_repair.tcl reads the constraints again before repairing.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC        = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Hold is repaired 0.1 ns past zero at both corners, since the sram inputs
+# need up to 1 ns and the estimate at the tree runs ahead of the extracted
+# wires. Setup keeps 0.1 ns for the detours of detailed routing.
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.1
+
+# global route
+export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_margins.tcl
+
+# The stock antenna repair has no ratio margin, so it is replaced by the one
+# in global_route_antennas.tcl.
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_antennas.tcl
+
+# detailed route and fill
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_rules.tcl
+
+# Markers that survive the stubborn-tile passes were not cleared by more of
+# them, and each such pass takes about 6 minutes here, so routing stops after
+# 16 passes and leaves what remains to the routing check.
+export DETAILED_ROUTE_END_ITERATION = 16
+
+# Decap cells break M1.b beside some cells, so only plain fill is used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -9,6 +9,8 @@ NUM_CORES    ?= 4
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/okanogan_pgc/$(FLOW_VARIANT)
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/okanogan_pgc/$(FLOW_VARIANT)
 FLOW_STAMPS  = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_KLAYOUT ?= klayout
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
@@ -56,6 +58,32 @@ flow-place: flow-global-place
 	$(call flow_step,3_4_place_resized,place,3_3_place_gp.odb 2_floorplan.sdc,3_4_place_resized.odb,do-3_4_place_resized)
 	$(call flow_step,3_5_place_dp,place,3_4_place_resized.odb 2_floorplan.sdc,3_5_place_dp.odb 3_place.odb 3_place.sdc,do-3_5_place_dp do-3_place do-3_place.sdc)
 	$(call flow_script,$(FLOW_DIR)/check_slices.tcl,$(FLOW_RESULTS)/3_place.odb)
+
+# clock trees, then repair against the built trees
+.PHONY: flow-cts
+flow-cts: flow-place
+	$(call flow_step,4_1_cts,cts,3_place.odb 3_place.sdc,4_1_cts.odb 4_cts.odb 4_cts.sdc,do-4_1_cts do-4_cts)
+
+# global route, antenna repair and the congestion picture
+.PHONY: flow-global-route
+flow-global-route: flow-cts
+	$(call flow_step,5_1_grt,grt,4_cts.odb 4_cts.sdc,5_1_grt.odb 5_1_grt.sdc,do-5_1_grt)
+	$(call flow_script,$(FLOW_DIR)/congestion_image.tcl,$(FLOW_RESULTS)/5_1_grt.odb)
+
+# detailed route and fill
+.PHONY: flow-route
+flow-route: flow-global-route
+	$(call flow_step,5_2_route,route,5_1_grt.odb 5_1_grt.sdc,5_2_route.odb,do-5_2_route)
+	$(call flow_step,5_3_fillcell,route,5_2_route.odb 5_1_grt.sdc,5_3_fillcell.odb 5_route.odb 5_route.sdc,do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# extraction, final timing at both corners, gds and the layout picture
+.PHONY: flow-final
+flow-final: flow-route
+	$(call flow_step,6_report,final,5_route.odb 5_route.sdc,6_1_fill.odb 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call flow_step,6_gds,final,6_final.def 6_final.odb,6_final.gds,do-gds)
+	$(call flow_script,$(FLOW_DIR)/check_slices.tcl,$(FLOW_RESULTS)/6_final.odb)
+	$(FLOW_KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd layers=$(FLOW_PLATFORM)/sg13g2.lyp -rd image=$(FLOW_WORK)/okanogan_pgc_layout.png
 
 # sliced registers against their sites (slice_sites.tsv unless SLICE_SITES is given)
 SLICES_ODB ?= $(FLOW_RESULTS)/3_place.odb

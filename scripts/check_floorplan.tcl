@@ -44,8 +44,14 @@ set grid [$tech getManufacturingGrid]
 
 # outline and utilization
 # The target counts cells and macros over the core, as initialize_floorplan
-# does. Scan flops and the placer's buffers may add up to 8 points.
-set target [expr {[setting CORE_UTILIZATION] / 100.0}]
+# does; fill cells are left out. Scan flops, the clock trees and repair may
+# add up to 8 points. Once the outline is fixed the flow gives the target as
+# UTILIZATION_TARGET instead of CORE_UTILIZATION.
+if {[info exists ::env(UTILIZATION_TARGET)] && $::env(UTILIZATION_TARGET) ne ""} {
+  set target [expr {$::env(UTILIZATION_TARGET) / 100.0}]
+} else {
+  set target [expr {[setting CORE_UTILIZATION] / 100.0}]
+}
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -55,7 +61,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -66,7 +72,12 @@ check {$utilization >= $target - 0.01 && $utilization <= $target + 0.08} \
     [expr {100 * $utilization}] [expr {100 * $target}] [um [$core dx]] [um [$core dy]] \
     [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}]]
 set aspect [expr {double([$core dy]) / [$core dx]}]
-check {abs($aspect - [setting CORE_ASPECT_RATIO]) < 0.01 && [$core dx] > [$core dy]} \
+if {[info exists ::env(ASPECT_TARGET)] && $::env(ASPECT_TARGET) ne ""} {
+  set aspect_target $::env(ASPECT_TARGET)
+} else {
+  set aspect_target [setting CORE_ASPECT_RATIO]
+}
+check {abs($aspect - $aspect_target) < 0.01 && [$core dx] > [$core dy]} \
   [format "core is %.3f as high as wide, long side east-west" $aspect]
 
 # macro rows

@@ -42,14 +42,18 @@ mkdir -p build/ci
 # model and generated cases
 step model python3 -m pytest -q tests
 
-# testbench and mutants on the RTL
-step function signoff_step build/ci/function --only lock,design,bench,mutants
+# testbench, coverage, mutants and planted faults on the RTL
+step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants,faults
 
 # flow through detailed placement, with the constraint, placement and supply checks
 step flow make --no-print-directory flow-ci NUM_CORES=$NUM_CORES
 
 # constraints and taps on the placed database
 step early signoff_step build/ci/early --early build/flow/results/ihp-sg13g2/okanogan_pgc/base/3_place.odb
+
+# the scan chains in the placed database, and a chain report they contradict
+step scan-chains make --no-print-directory scan-chains-check
+step scan-chains-check-fails make --no-print-directory scan-chains-check-fails
 
 # the floorplan check rejects a bad settings file
 step floorplan-check-fails make --no-print-directory floorplan-check-fails NUM_CORES=$NUM_CORES

@@ -1,0 +1,174 @@
+set block [ord::get_db_block]
+
+# sram clock pins onto leaves of the register tree
+# Each pin joins the nearest leaf net that is fed from its old net through
+# buffers alone and still has fewer than 8 loads, so no clock gate comes
+# between the macro and its registers and the fanout limit holds.
+proc clock_source_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  dict set leaves [$net getName] [list $net [clock_source_of $net] $loads $x $y]
+}
+
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name source
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  dict for {name leaf} $leaves {
+    lassign $leaf net leaf_source loads x y
+    if {$leaf_source ne $source || $loads >= 8} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 831 "no leaf of $source with a free load for $inst_name/$pin_name"
+  }
+  lassign [dict get $leaves $best] net leaf_source loads x y
+  $iterm connect $net
+  dict set leaves $best [list $net $leaf_source [expr {$loads + 1}] $x $y]
+  puts [format "clock_tree_repair: %s/%s on %s, driver %.1f um away" $inst_name $pin_name $best \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# constraints against the built tree
+# The port delays now take the register nearest the mean arrival as their
+# reference pin.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+# cfg_clk insertion delay
+# cfg_clk is aligned with clk at the ports, but its tree is far shallower than
+# the one that spans the core, and transfers between the clocks would see the
+# whole difference as skew. A chain of buffers after the cfg_clk port brings
+# its mean arrival to that of clk. The first buffer mostly unloads the port,
+# so the step is measured on the second, and the chain length then minimizes
+# the gap summed over both corners.
+proc arrival_gaps {} {
+  set gaps {}
+  foreach corner {slow fast} {
+    lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival cfg_clk $corner]}]
+  }
+  return $gaps
+}
+proc delay_cfg_clk {index} {
+  upvar 1 chain_location location
+  insert_buffer -buffer_cell sg13g2_buf_8 -net cfg_clk -location $location \
+    -buffer_name cfg_clk_delay_$index -net_name cfg_clk_delay_$index
+  estimate_parasitics -placement
+}
+set port_box [[$block findBTerm cfg_clk] getBBox]
+set chain_location [list [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] \
+  [ord::dbu_to_microns [expr {[[$block getCoreArea] yMin] + 10000}]]]
+set gaps_before [arrival_gaps]
+delay_cfg_clk 0
+set gaps_first [arrival_gaps]
+delay_cfg_clk 1
+set gaps_second [arrival_gaps]
+set steps [lmap first $gaps_first second $gaps_second {expr {$first - $second}}]
+set extra 0
+set best_error ""
+for {set length 0} {$length <= 30} {incr length} {
+  set error [tcl::mathop::+ {*}[lmap gap $gaps_second step $steps {expr {abs($gap - $length * $step)}}]]
+  if {$best_error eq "" || $error < $best_error} {
+    set best_error $error
+    set extra $length
+  }
+}
+for {set index 2} {$index < $extra + 2} {incr index} {
+  delay_cfg_clk $index
+}
+puts [format "clock_tree_repair: cfg_clk delayed by %d buffers of %s ns, clk minus cfg_clk mean arrival %s ns before, %s ns after" \
+  [expr {$extra + 2}] [lmap step $steps {format %.3f $step}] [lmap gap $gaps_before {format %.3f $gap}] \
+  [lmap gap [arrival_gaps] {format %.3f $gap}]]
+
+# setup and hold at both corners, sram inputs included
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# The hold cells crowd the rows along the sram pin edges, and legalizing them
+# moves neighbours by up to 50 um, so setup is repaired once more.
+repair_timing_helper -setup
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# slack by corner and at the sram inputs
+proc worst_slack {corner delay args} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack {*}$args] 0]
+  return [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+}
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "clock_tree_repair: %s setup %s ns (TNS %.3f), hold %s ns (TNS %.3f), sram input hold %s ns" $corner \
+    [worst_slack $corner max] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [worst_slack $corner min] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] \
+    [worst_slack $corner min -to $sram_inputs]]
+  puts [format "clock_tree_repair: %s mean arrival clk %.3f ns, cfg_clk %.3f ns" $corner [mean_clock_arrival clk $corner] \
+    [mean_clock_arrival cfg_clk $corner]]
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name
+    set pin [get_pins $inst_name/$pin_name]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
+    puts [format "clock_tree_repair: %s %s/%s arrival %.3f ns" $corner $inst_name $pin_name [sta::time_sta_ui $arrival]]
+  }
+}
+report_clock_skew

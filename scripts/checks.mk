@@ -1,0 +1,46 @@
+PYTHON       ?= python3
+CHECKS_BUILD ?= build/checks
+
+# netlists and chain report of the flow, which these targets never run
+SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST  ?= $(FINAL_NETLIST)
+SCAN_CHAINS   ?= $(FLOW_RESULTS)/scan_chains.tsv
+
+checks_need = @for file in $(1); do \
+  test -f $$file || { echo "checks: $$file is missing; run the flow first" >&2; exit 1; }; done
+
+# scan shift through all eight chains
+.PHONY: scan-flush
+scan-flush:
+	$(call checks_need,$(SCAN_NETLIST) $(SCAN_CHAINS))
+	$(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --build $(CHECKS_BUILD)/scan_flush
+
+# chain 3 loses its last flop, and the flush must find the stream one edge early
+.PHONY: scan-flush-fails
+scan-flush-fails:
+	$(call checks_need,$(SCAN_NETLIST) $(SCAN_CHAINS))
+	mkdir -p $(CHECKS_BUILD)
+	! $(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --build $(CHECKS_BUILD)/scan_flush_bypass --bypass 3 | tee $(CHECKS_BUILD)/scan_flush_bypass.txt
+	grep -E '^chain 3: [0-9]+ mismatches after [0-9]+ edges; the stream comes out after [0-9]+ edges$$' \
+	  $(CHECKS_BUILD)/scan_flush_bypass.txt
+
+# four-state reset check, on the synthesized and the final netlist
+.PHONY: xcheck
+xcheck:
+	$(call checks_need,$(SYNTH_NETLIST) $(FINAL_NETLIST))
+	status=0; \
+	$(PYTHON) scripts/xcheck.py --netlist $(SYNTH_NETLIST) --build $(CHECKS_BUILD)/xcheck_synth || status=1; \
+	$(PYTHON) scripts/xcheck.py --netlist $(FINAL_NETLIST) --build $(CHECKS_BUILD)/xcheck_final || status=1; \
+	exit $$status
+
+# without rst_n the core's outputs must stay unknown
+.PHONY: xcheck-fails
+xcheck-fails:
+	$(call checks_need,$(SYNTH_NETLIST))
+	mkdir -p $(CHECKS_BUILD)
+	! $(PYTHON) scripts/xcheck.py --netlist $(SYNTH_NETLIST) --build $(CHECKS_BUILD)/xcheck_no_reset \
+	  --core-reset-cycles 0 | tee $(CHECKS_BUILD)/xcheck_no_reset.txt
+	grep '^phase_tvalid: unknown' $(CHECKS_BUILD)/xcheck_no_reset.txt

@@ -49,7 +49,7 @@ in `$FLOW_HOME` with the ihp-sg13g2 platform, the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration suite: model tests, testbench with mutants, flow through detailed placement with its checks, `signoff run --early`, and the floorplan check failing on a bad input. `.ci/run` installs pytest and calls it. |
+| `make test` | The continuous-integration suite: model tests, testbench with coverage, mutants and planted faults, flow through detailed placement with its checks, `signoff run --early`, and the floorplan check failing on a bad input. `.ci/run` installs pytest and calls it. |
 | `make cases` | Regenerates `tests/cases` from the model. |
 | `make bench` | The ten testbench runs on the RTL through the sign-off command. |
 | `make place` | The flow through detailed placement, the slice check and placed timing. |
