@@ -69,7 +69,8 @@ Bits         Content
 
 ``phase_tuser`` holds the bin (zero in an end word). Words of a shot come in
 bin order. While ``phase_tvalid`` is high and ``phase_tready`` low, the word
-on the port does not change.
+on the port does not change. While ``phase_tvalid`` is low, ``phase_tlast`` is
+low.
 
 Sample interface
 ~~~~~~~~~~~~~~~~

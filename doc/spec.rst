@@ -311,6 +311,12 @@ high: the core captures its first group at edge ``r + 2``. Counted from the
 first ``cfg_clk`` edge ``r`` that samples ``cfg_rst_n`` high: the AXI4-Lite
 slave first samples a request at edge ``r + 2``.
 
+RTL freeze
+----------
+
+The RTL is frozen. Later changes need a reason from a report, a review or a
+failing test, and the outline above stays as it is.
+
 Clocking
 --------
 
@@ -403,8 +409,23 @@ Floorplan
 The core is a 2:1 rectangle, long side east-west. Its area is the synthesized
 standard-cell area (without the buffers that abc inserts) plus the macro
 area, divided by 0.52, as OpenROAD's ``initialize_floorplan -utilization``
-counts it. The outline follows the synthesized netlist until RTL freeze and
-is then fixed.
+counts it. The outline was fixed at RTL freeze from the frozen netlist:
+
+==========================  ==============================================
+Item                        Value
+==========================  ==============================================
+Logic, without abc buffers  634,724 µm² in 45,332 cells
+Macros                      1,584,561 µm² (four 685.49 × 385.37 µm,
+                            two 784.48 × 336.46 µm)
+Core area at 52%            (634,724 + 1,584,561) / 0.52 = 4.268 mm²
+Core                        2,921.28 × 1,459.08 µm, from (10.08, 11.34)
+                            to (2,931.36, 1,470.42), on the site grid
+Die                         2,941.60 × 1,480.80 µm
+==========================  ==============================================
+
+Scan flops, tie cells, the clock trees and repair add to the cells after
+the outline is set, so the placed and routed utilization is higher (57.7%
+after routing).
 
 The SRAMs have every signal pin on one long edge, on Metal2, and block
 Metal1 to Metal4. They stand in two rows along the north and south core

@@ -189,6 +189,7 @@ Checks
   While ``cfg_rst_n`` is low, no AXI4-Lite ready is high.
 * While ``phase_tvalid`` is high and ``phase_tready`` low, the word on the port
   stays the same.
+* While ``phase_tvalid`` is low, ``phase_tlast`` is low.
 * Every AXI4-Lite response comes two edges after its handshake with the
   expected code, and a response with no transaction open fails. While the
   master holds its ready low, ``s_axil_bvalid`` and ``s_axil_bresp``, or

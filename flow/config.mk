@@ -38,12 +38,16 @@ export REMOVE_ABC_BUFFERS = 1
 # adding or resizing into more of them.
 
 # floorplan
-# The core is sized from the logic without abc's buffers, which
-# floorplan_area.tcl removes before the outline is computed.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN       = 10
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_area.tcl
+# The outline is fixed since RTL freeze. It is what initialize_floorplan
+# gave the frozen netlist at 52% utilization and aspect 0.5 with a 10 um
+# margin, counting the logic without abc's buffers (floorplan_area.tcl
+# removes them first) and the macros. check_floorplan.tcl holds the placed
+# design to the same targets.
+export DIE_AREA           = 0 0 2941.595 1480.795
+export CORE_AREA          = 10.08 11.34 2931.36 1470.42
+export UTILIZATION_TARGET = 52
+export ASPECT_TARGET      = 0.5
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_area.tcl
 export MAKE_TRACKS       = $(FLOW_DIR)/tracks.tcl
 
 # Flops become scan flops here because scan_replace fails once the power

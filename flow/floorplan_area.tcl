@@ -1,3 +1,3 @@
-# The buffers that abc inserted are removed before the core is sized, so the
-# utilization counts only the logic and the macros.
+# The buffers that abc inserted are removed before the floorplan is made, as
+# they were when the outline was sized, so the logic is placed without them.
 remove_buffers

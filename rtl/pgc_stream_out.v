@@ -161,7 +161,8 @@ module pgc_stream_out (
   assign phase_tvalid = out_valid_q;
   assign phase_tdata  = {6'd0, out_data_q[36:11]};
   assign phase_tuser  = out_data_q[10:0];
-  assign phase_tlast  = out_last_q;
+  // the output register has no reset, so tlast is held low with tvalid
+  assign phase_tlast  = out_valid_q & out_last_q;
   assign drop_count   = drop_count_q;
 
 endmodule

@@ -72,11 +72,3 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/running_early.patch"
 fails = "bench"
-
-[[retimed]]
-registers = [
-  "u_backend.cordic_a_chain[18]", "u_backend.cordic_a_chain[36]", "u_backend.cordic_a_chain[54]",
-  "u_backend.cordic_a_chain[72]", "u_backend.cordic_a_chain[90]", "u_backend.cordic_a_chain[108]",
-  "u_backend.cordic_a_chain[126]", "u_backend.cordic_a_chain[144]",
-]
-reason = "bit 0 of every CORDIC stage's angle register holds a constant (the angle steps add up to a fixed parity), so synthesis replaces those eight registers with constants"

@@ -524,6 +524,8 @@ module okanogan_pgc_tb;
   task automatic check_quiet();
     if (core_checked && !rst_n && (phase_tvalid || trace_out_valid))
       fail($sformatf("rst_n low but phase_tvalid %0d trace_out_valid %0d", phase_tvalid, trace_out_valid));
+    if (core_checked && !phase_tvalid && phase_tlast !== 1'b0)
+      fail($sformatf("phase_tlast %b while phase_tvalid is low", phase_tlast));
     if (cfg_checked && !cfg_rst_n && (s_axil_awready || s_axil_wready || s_axil_arready))
       fail($sformatf("cfg_rst_n low but awready %0d wready %0d arready %0d",
                      s_axil_awready, s_axil_wready, s_axil_arready));

@@ -3,7 +3,7 @@
 # TopMetal2. scripts/check_floorplan.tcl must fail on each of them.
 include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/config.mk
 
-export CORE_UTILIZATION = 40
+export UTILIZATION_TARGET = 40
 export MACRO_CHANNEL    = 80
 export MACRO_PLACE_HALO = 20 20
 export IO_PLACER_H      = Metal5
