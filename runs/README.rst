@@ -9,7 +9,11 @@ Run      Commit   Stage    Setup WNS  TNS (ns)  Hold WNS   Overflow  DRC    Area
                            (ns)                 (ns)                         (mm²)
 =======  =======  =======  =========  ========  =========  ========  =====  ======  ======
 place-1  5d8dc88  3_place  +0.294     0         -0.701     n/a       n/a    4.246   54,401
+route-1  88d54f2  6_final  +0.322     0         -0.273     0         0      4.246   58,369
 =======  =======  =======  =========  ========  =========  ========  =====  ======  ======
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
-``place-1.rst``.
+``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
+groups, congestion map). Setup and hold of route-1 are sign-off's, with
+extracted parasitics; its hold is the worst over the corners (fast). DRC is
+the router's marker count.

@@ -9,37 +9,46 @@ the previous vector, 16-iteration CORDIC) on an AXI4-Stream output. It also
 carries the raw-trace recorder's 128-bit bus through two register stages. The
 block is one flat IHP SG13G2 partition, `okanogan_pgc`, with six SRAM macros.
 
-![placed layout](runs/place-1.png)
+![routed layout](runs/route-1.png)
 
-The picture is the placed design of run place-1: lane RAMs at the west of
-both rows, state banks at the east, logic in the central band.
+The picture is the routed layout of run route-1: the lane RAMs at the west of
+both rows, the state banks at the east, the logic in the central band, and
+the TopMetal1 supply straps across the whole block.
 
 ## Targets and results
 
-Figures from the runs named; `runs/README.rst` has the table of runs.
+Figures from the runs named; `runs/README.rst` has the table of runs, and
+each run's record says which commit it comes from. The RTL is frozen
+(commit `4d187a7`); route-1 ran on the RTL just before the freeze, whose one
+change gates `phase_tlast` with `phase_tvalid`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 10 ns | setup WNS +0.294 ns placed, ideal clocks | place-1 |
-| Hold, both corners | ≥ 0 | -0.701 ns slow, -0.327 ns fast, before the clock tree (not repaired yet) | place-1 |
+| Core clock, slow corner (1.08 V, 125 C) | 10 ns | setup WNS +0.322 ns, extracted, both modes | route-1 |
+| Hold, every corner and mode | ≥ 0 | -0.081 ns slow, -0.273 ns fast (39 endpoints, `clk` to `cfg_clk`) | route-1 |
 | Throughput | 2.0 bins per cycle | 2.000 | bench, workload run |
 | Latency, port to port | ≤ 26 cycles | 23 | bench, all runs |
-| Bit-exact to the model | every word | 20,777 words in 10 runs, all equal | bench |
-| Outline | 2:1, 52% | 2,918 × 1,455 µm core, 52% at floorplan | place-1 |
-| Size | about 33,000 cells | 45,357 cells without abc buffers (1.5 × 66,000 allowed) | place-1 |
-| Bit slices | ≤ 5 µm from site | 1,022 registers, 0.000 µm | place-1 |
-| Pins | samples and trace in west, stream and trace out east, AXI4-Lite south, none north | held by `scripts/check_floorplan.tcl` | place-1 |
-| Static IR drop | ≤ 3% per rail | not run | |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run | |
+| Bit-exact to the model | every word | every word received in the ten runs equals the model's | bench |
+| Outline | 2:1, 52% at RTL freeze | 2,921.28 × 1,459.08 µm core, fixed at freeze | spec, Floorplan |
+| Size | about 33,000 cells | 45,349 logic cells (sign-off `size`, limit 99,000) | route-1 |
+| Bit slices | ≤ 5 µm from site | 1,022 registers, 0.000 µm after placement and after routing | route-1 |
+| Pins, layers | samples and trace in west, stream and trace out east, AXI4-Lite south, none north; signals Metal1 to Metal5 | held by `scripts/check_floorplan.tcl`; sign-off `routing` passed | route-1 |
+| Static IR drop | ≤ 3% per rail | 0.05% (0.62 mV), fed at the assumed TopMetal2 crossings | route-1 |
+| Scan | eight chains, chain 7 on `cfg_clk` | 7 × 584/585 and 625 flops; flush passes on the final netlist | route-1 |
+| DRC, LVS | clean | LVS: one short (an earlier, unfinished run); DRC not finished | route-1 |
+| Sign-off | SIGNOFF PASS | not reached: hold, `rtl` and the decks are open | |
 
 ## Status
 
-Closed: the specification, the reference model, the full-size RTL, the
-testbench with its ten runs, mutants and coverage on the RTL, the constraints
-for both modes, and the flow through detailed placement with its checks.
+Closed: the specification, the reference model, the full-size RTL (frozen),
+the testbench with its ten runs, coverage, mutants and planted faults on the
+RTL, the constraints for both modes, the flow to GDS with scan chains, clock
+trees and routing, and the layout groups of sign-off except hold.
 
-Open: scan chain stitching, clock trees, hold repair, routing, GDS and the
-first whole sign-off run. The design is not signed off.
+Open, and listed in `signoff/pending`: hold after routing (a scripted ECO
+stage on the routed database is the fix under way), the `rtl` equivalence of
+the CORDIC angle registers, the kit's DRC and the LVS short, and the first
+whole `make signoff` run. The design is not signed off.
 
 ## Use
 
@@ -49,10 +58,11 @@ in `$FLOW_HOME` with the ihp-sg13g2 platform, the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration suite: model tests, testbench with coverage, mutants and planted faults, flow through detailed placement with its checks, `signoff run --early`, and the floorplan check failing on a bad input. `.ci/run` installs pytest and calls it. |
+| `make test` | The continuous-integration suite: model tests, testbench with coverage, mutants and planted faults, flow through detailed placement with its checks, `signoff run --early`, the scan chain walk, and the floorplan and chain checks failing on bad inputs. `.ci/run` installs pytest and calls it. |
 | `make cases` | Regenerates `tests/cases` from the model. |
 | `make bench` | The ten testbench runs on the RTL through the sign-off command. |
 | `make place` | The flow through detailed placement, the slice check and placed timing. |
+| `make signoff` | The whole flow to GDS, then every sign-off check in both modes and the project's own checks (scan flush, four-state simulation, chain walk, floorplan, TopMetal2, IR-drop feed points). |
 
 ## Layout of the repository
 
