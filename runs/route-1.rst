@@ -153,6 +153,13 @@ netlist (1,250 bits through each chain after exactly 584, 585 or 625 edges),
 and the four-state check failed with ``phase_tlast`` unknown for 301 cycles
 after reset, which led to the RTL change at freeze.
 
-Not run on this layout: the kit's DRC and LVS through sign-off (an earlier
-attempt, stopped at the end of its session, found one LVS short at an
-``sg13g2_o21ai_1`` in the back end; its DRC had not finished).
+The kit's decks through sign-off (``--only drc,lvs``) on a copy of this
+layout::
+
+   PASS  drc          3 of 3 items passed, 2599 s
+   FAIL  lvs          10 of 11 items passed, 628 s
+         fail shorts: 1 shorts: u_backend.cmul_ii_high_q[12] [_136314_/B1 (2233.20, 757.89)] with u_backend.cmul_ii_low_q[22] [_136314_/A2 (2233.20, 757.89)]
+
+The DRC ran the main and the extra rules; density was not checked. The
+short sits at the pins B1 and A2 of one ``sg13g2_o21ai_1``, which neither the
+router's check nor sign-off's routing trace sees.

@@ -35,7 +35,7 @@ change gates `phase_tlast` with `phase_tvalid`.
 | Pins, layers | samples and trace in west, stream and trace out east, AXI4-Lite south, none north; signals Metal1 to Metal5 | held by `scripts/check_floorplan.tcl`; sign-off `routing` passed | route-1 |
 | Static IR drop | ≤ 3% per rail | 0.05% (0.62 mV), fed at the assumed TopMetal2 crossings | route-1 |
 | Scan | eight chains, chain 7 on `cfg_clk` | 7 × 584/585 and 625 flops; flush passes on the final netlist | route-1 |
-| DRC, LVS | clean | LVS: one short (an earlier, unfinished run); DRC not finished | route-1 |
+| DRC, LVS | clean | DRC clean (main and extra rules); LVS one short at an `sg13g2_o21ai_1` | route-1 |
 | Sign-off | SIGNOFF PASS | not reached: hold, `rtl` and the decks are open | |
 
 ## Status
@@ -47,8 +47,8 @@ trees and routing, and the layout groups of sign-off except hold.
 
 Open, and listed in `signoff/pending`: hold after routing (a scripted ECO
 stage on the routed database is the fix under way), the `rtl` equivalence of
-the CORDIC angle registers, the kit's DRC and the LVS short, and the first
-whole `make signoff` run. The design is not signed off.
+the CORDIC angle registers, the LVS short, and the first whole `make signoff`
+run. The design is not signed off.
 
 ## Use
 
