@@ -10,10 +10,13 @@ Run      Commit   Stage    Setup WNS  TNS (ns)  Hold WNS   Overflow  DRC    Area
 =======  =======  =======  =========  ========  =========  ========  =====  ======  ======
 place-1  5d8dc88  3_place  +0.294     0         -0.701     n/a       n/a    4.246   54,401
 route-1  88d54f2  6_final  +0.322     0         -0.273     0         0      4.246   58,369
+sign-1   6d779ee  6_final  +0.147     0         -0.308     0         0      4.262   58,544
 =======  =======  =======  =========  ========  =========  ========  =====  ======  ======
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
-groups, congestion map). Setup and hold of route-1 are sign-off's, with
-extracted parasitics; its hold is the worst over the corners (fast). DRC is
-the router's marker count.
+groups, congestion map), ``signoff-1.rst`` (run sign-1, the first
+``make signoff`` from a clean checkout). Setup and hold of route-1 and sign-1
+are sign-off's, with extracted parasitics; hold is the worst over the
+corners (fast). DRC is the router's marker count; the kit's DRC was clean on
+both.

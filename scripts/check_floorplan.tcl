@@ -290,9 +290,11 @@ foreach obstruction [$block getObstructions] {
     incr top_metal2_shapes
   }
 }
-# Only placed databases are read here: signal wiring would need a layer walk
-# that this script does not have, so a routed database fails.
-check {$routed_nets == 0} "no routed signal net to be judged ($routed_nets)"
+# On a routed database the wires' layers are held to Metal5 by the sign-off
+# command's routing check (routing.top_layer), so only pins are judged here.
+if {$routed_nets > 0} {
+  puts "check_floorplan: note  $routed_nets routed signal nets, whose layers the sign-off routing check judges"
+}
 check {$high_signal == 0} "no signal pin above Metal5 ($high_signal)"
 check {$top_metal2_shapes == 0} "no TopMetal2 shape ($top_metal2_shapes)"
 

@@ -9,46 +9,47 @@ the previous vector, 16-iteration CORDIC) on an AXI4-Stream output. It also
 carries the raw-trace recorder's 128-bit bus through two register stages. The
 block is one flat IHP SG13G2 partition, `okanogan_pgc`, with six SRAM macros.
 
-![routed layout](runs/route-1.png)
+![routed layout](runs/signoff-1.png)
 
-The picture is the routed layout of run route-1: the lane RAMs at the west of
+The picture is the routed layout of run sign-1: the lane RAMs at the west of
 both rows, the state banks at the east, the logic in the central band, and
 the TopMetal1 supply straps across the whole block.
 
 ## Targets and results
 
 Figures from the runs named; `runs/README.rst` has the table of runs, and
-each run's record says which commit it comes from. The RTL is frozen
-(commit `4d187a7`); route-1 ran on the RTL just before the freeze, whose one
-change gates `phase_tlast` with `phase_tvalid`.
+each run's record says which commit it comes from. sign-1 is the first
+`make signoff` from a clean checkout, of commit `6d779ee` (frozen RTL).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 10 ns | setup WNS +0.322 ns, extracted, both modes | route-1 |
-| Hold, every corner and mode | ≥ 0 | -0.081 ns slow, -0.273 ns fast (39 endpoints, `clk` to `cfg_clk`) | route-1 |
-| Throughput | 2.0 bins per cycle | 2.000 | bench, workload run |
-| Latency, port to port | ≤ 26 cycles | 23 | bench, all runs |
-| Bit-exact to the model | every word | every word received in the ten runs equals the model's | bench |
+| Core clock, slow corner (1.08 V, 125 C) | 10 ns | setup WNS +0.147 ns, extracted, both modes | sign-1 |
+| Hold, every corner and mode | ≥ 0 | +0.063 ns slow; -0.136 ns typical, -0.308 ns fast (37 endpoints, `clk` to `cfg_clk`) | sign-1 |
+| Throughput | 2.0 bins per cycle | 2.000 | sign-1, bench workload |
+| Latency, port to port | ≤ 26 cycles | 23 | sign-1, bench, all runs |
+| Bit-exact to the model | every word | every word received in the ten runs equals the model's, on RTL and both netlists | sign-1, bench and gatesim |
 | Outline | 2:1, 52% at RTL freeze | 2,921.28 × 1,459.08 µm core, fixed at freeze | spec, Floorplan |
-| Size | about 33,000 cells | 45,349 logic cells (sign-off `size`, limit 99,000) | route-1 |
-| Bit slices | ≤ 5 µm from site | 1,022 registers, 0.000 µm after placement and after routing | route-1 |
-| Pins, layers | samples and trace in west, stream and trace out east, AXI4-Lite south, none north; signals Metal1 to Metal5 | held by `scripts/check_floorplan.tcl`; sign-off `routing` passed | route-1 |
-| Static IR drop | ≤ 3% per rail | 0.05% (0.62 mV), fed at the assumed TopMetal2 crossings | route-1 |
-| Scan | eight chains, chain 7 on `cfg_clk` | 7 × 584/585 and 625 flops; flush passes on the final netlist | route-1 |
-| DRC, LVS | clean | DRC clean (main and extra rules); LVS one short at an `sg13g2_o21ai_1` | route-1 |
-| Sign-off | SIGNOFF PASS | not reached: hold, `rtl` and the decks are open | |
+| Size | about 33,000 cells | 45,330 logic cells (sign-off `size`, limit 99,000) | sign-1 |
+| Bit slices | ≤ 5 µm from site | 1,022 registers, 0.000 µm after placement and after routing | sign-1 |
+| Pins, layers | samples and trace in west, stream and trace out east, AXI4-Lite south, none north; signals Metal1 to Metal5 | `scripts/check_floorplan.tcl` passed; sign-off `routing` passed | sign-1 |
+| Static IR drop | ≤ 3% per rail | 0.05% (0.60 mV), fed at the assumed TopMetal2 crossings | sign-1 |
+| Scan | eight chains, chain 7 on `cfg_clk` | 7 × 584/585 and 625 flops; flush passes on the final netlist | sign-1 |
+| DRC, LVS | clean | both clean (DRC with the extra rules); route-1 had one LVS short | sign-1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; hold, one slew, `rtl` and `record` open | sign-1 |
 
 ## Status
 
 Closed: the specification, the reference model, the full-size RTL (frozen),
 the testbench with its ten runs, coverage, mutants and planted faults on the
-RTL, the constraints for both modes, the flow to GDS with scan chains, clock
-trees and routing, and the layout groups of sign-off except hold.
+RTL and gate-level simulation of both netlists, the constraints for both
+modes, the flow to GDS with scan chains, clock trees and routing, DRC, LVS,
+power and IR drop.
 
-Open, and listed in `signoff/pending`: hold after routing (a scripted ECO
-stage on the routed database is the fix under way), the `rtl` equivalence of
-the CORDIC angle registers, the LVS short, and the first whole `make signoff`
-run. The design is not signed off.
+Open, and listed in `signoff/pending`: hold after routing on 37 `clk` to
+`cfg_clk` endpoints (a scripted ECO stage on the routed database is the fix
+under way), one slew on a net that gained an antenna diode, the `rtl`
+equivalence of the CORDIC angle registers, and the first run with
+`--record`. The design is not signed off.
 
 ## Use
 
