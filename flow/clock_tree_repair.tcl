@@ -85,6 +85,15 @@ foreach entry $::sram_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# clock wires as extracted
+# With the platform's clock wires (2.49 ohm/um, 0.145 fF/um), the estimate put
+# clk's mean arrival 0.23 ns (slow) and 0.40 ns (fast) after that of the
+# extracted layout, while the cfg_clk chain, which is mostly cells, moved by
+# 0.07 ns at most. At 0.5 ohm/um and 0.17 fF/um both clocks came within
+# 0.06 ns at both corners, so the chain below and the repairs of this step
+# use those values.
+set_wire_rc -clock -resistance 5.0e-04 -capacitance 1.7e-04
+
 # constraints against the built tree
 # The port delays now take the register nearest the mean arrival as their
 # reference pin.

@@ -11,3 +11,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "detail_route_rules: $released nets back on the default rule"
+
+# via cut spacing
+# Magic rebuilds via arrays by merging cuts that stand 0.22 um apart, the
+# kit's minimum, so two vias of different nets at exactly that spacing (seen
+# on adjacent pins of sg13g2_nor3_1) extract as a short in LVS. The router
+# keeps cuts on Via1 to Via4 at least 0.23 um apart.
+set tech [ord::get_db_tech]
+set cut_spacing [ord::microns_to_dbu 0.23]
+foreach layer_name {Via1 Via2 Via3 Via4} {
+  foreach rule [[$tech findLayer $layer_name] getV54SpacingRules] {
+    if {[$rule getSpacing] < $cut_spacing} {
+      $rule setSpacing $cut_spacing
+    }
+  }
+}

@@ -1,3 +1,14 @@
+# extracted parasitics by corner
+# The final report reads one nominal SPEF for both corners. Its capacitance
+# is scaled by 1.12 for the slow corner and by 0.88 for the fast one, as in
+# sign-off, and read again for each corner.
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/6_final_slow.spef
+adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $::env(RESULTS_DIR)/6_final_fast.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_final_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_final_fast.spef
+
 # slack by corner on the extracted parasitics
 proc worst_slack {corner delay} {
   set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]

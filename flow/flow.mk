@@ -74,13 +74,19 @@ flow-global-route: flow-cts
 .PHONY: flow-route
 flow-route: flow-global-route
 	$(call flow_step,5_2_route,route,5_1_grt.odb 5_1_grt.sdc,5_2_route.odb,do-5_2_route)
-	$(call flow_step,5_3_fillcell,route,5_2_route.odb 5_1_grt.sdc,5_3_fillcell.odb 5_route.odb 5_route.sdc,do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_step,5_3_fillcell,route,5_2_route.odb 5_1_grt.sdc,5_3_fillcell.odb,do-5_3_fillcell)
+
+# hold repair on the extracted layout, antenna repair, routing and fill again
+.PHONY: flow-eco
+flow-eco: flow-route
+	$(call flow_step,5_4_eco,route,5_3_fillcell.odb 5_1_grt.sdc,5_route.odb 5_route.sdc,run RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl ECO_EXTRACT_SCRIPT=$(FLOW_DIR)/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # extraction, final timing at both corners, gds and the layout picture
 .PHONY: flow-final
-flow-final: flow-route
+flow-final: flow-eco
 	$(call flow_step,6_report,final,5_route.odb 5_route.sdc,6_1_fill.odb 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call flow_step,6_gds,final,6_final.def 6_final.odb,6_final.gds,do-gds)
+	$(FLOW_KLAYOUT) -zz -r $(FLOW_DIR)/check_via_spacing.py -rd gds=$(FLOW_RESULTS)/6_final.gds
 	$(call flow_script,$(FLOW_DIR)/check_slices.tcl,$(FLOW_RESULTS)/6_final.odb)
 	$(FLOW_KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
 	  -rd layers=$(FLOW_PLATFORM)/sg13g2.lyp -rd image=$(FLOW_WORK)/okanogan_pgc_layout.png

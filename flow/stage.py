@@ -94,6 +94,13 @@ def main():
         for word in values[name].split():
             if os.path.isfile(word):
                 items.append(f"file {word} {digest_file(word)}")
+    # a script that a target names, such as RUN_SCRIPT=..., counts as well
+    for target in args.targets:
+        name, equals, value = target.partition("=")
+        if equals:
+            items.append(f"target {target}")
+            if os.path.isfile(value):
+                items.append(f"file {value} {digest_file(value)}")
     items.extend(f"tool {version}" for version in tool_versions())
     input_digest = hashlib.sha256("\n".join(items).encode()).hexdigest()
 

@@ -1,0 +1,105 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# extracted parasitics by corner
+# extract_parasitics rewrites the wires that it reads, and the detailed router
+# then stops on them (DRT-1010), so the extraction runs in a session of its own.
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  $::env(ECO_EXTRACT_SCRIPT) >@ stdout 2>@ stderr
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_fast.spef
+
+proc worst_slack {corner delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+  return [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+}
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    puts [format "route_eco: %s %s setup %s ns, hold %s ns" $label $corner \
+      [worst_slack $corner max] [worst_slack $corner min]]
+  }
+}
+report_corners extracted
+
+# hold repair
+# Routing the new buffers took about 0.04 ns of the margin at the fast corner,
+# so hold is repaired to 0.08 ns. Buffers go in only where setup keeps 0.2 ns.
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pin_counts {}
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [llength [$net getITerms]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.2 -verbose
+detailed_placement
+check_placement -verbose
+report_corners repaired
+
+# Every net on a new, moved or resized cell, or with a changed pin count,
+# loses its wires and is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name]
+      && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route_eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+global_connect
+
+# detailed route, then antenna repair until clean
+source $::env(PRE_DETAIL_ROUTE_TCL)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < 4} {
+  repair_antennas
+  global_connect
+  detailed_route {*}$route_args
+  incr round
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]} {
+  error "route_eco: antenna violations remain after $round rounds of repair"
+}
+if {![design_is_routed]} {
+  error "route_eco: unrouted nets remain"
+}
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
