@@ -120,3 +120,18 @@ flow-ci: flow-place
 	test -f $(FLOW_LOGS)/1_synth.log -a -f $(FLOW_LOGS)/ci_checks.log
 	! grep -H -E '\[WARNING STA-[0-9]+\].*(not found|no valid objects)' $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/ci_checks.log
 	$(call flow_script,$(FLOW_PROJECT)/scripts/check_floorplan.tcl,$(FLOW_RESULTS)/3_place.odb)
+
+# hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout
+# Each corner's timing model is written in a session of its own, since with
+# several corners loaded the fast view takes the slow clock-to-output.
+VIEWS_DIR ?= $(FLOW_WORK)/views
+.PHONY: views
+views: flow-final
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(FLOW_RESULTS)/okanogan_pgc_$$corner.lib $(VIEWS_DIR)/ || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/okanogan_pgc.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
+	  $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
