@@ -77,12 +77,21 @@ test:
 
 # feed points for the IR-drop run, regenerated from the routed database and
 # compared with the committed file, which the sign-off configuration includes
+POWER_SOURCES ?= signoff/power_sources.toml
 .PHONY: power-sources
 power-sources:
 	mkdir -p $(BUILD)/checks
 	ODB=$(FLOW_RESULTS)/6_final.odb OUT=$(BUILD)/checks/power_sources.toml \
 	  openroad -no_splash -exit scripts/power_sources.tcl
-	diff -u signoff/power_sources.toml $(BUILD)/checks/power_sources.toml
+	diff -u $(POWER_SOURCES) $(BUILD)/checks/power_sources.toml
+
+# a committed file with one feed point moved must be rejected
+.PHONY: power-sources-fails
+power-sources-fails:
+	mkdir -p $(BUILD)/checks
+	sed '0,/TopMetal1", /s/TopMetal1", \([0-9]*\)\./TopMetal1", 1\1./' signoff/power_sources.toml \
+	  > $(BUILD)/checks/power_sources_moved.toml
+	! $(MAKE) --no-print-directory power-sources POWER_SOURCES=$(BUILD)/checks/power_sources_moved.toml
 
 # the project's own checks on the final layout, each run even if another fails
 OWN_CHECKS := scan-flush xcheck floorplan-final scan-chains-final gds-layers power-sources

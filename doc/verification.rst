@@ -340,11 +340,15 @@ Script                             What it holds
                                    detailed placement.
 ``scripts/check_gds_layers.py``    No shape on TopMetal2 in the GDS.
 ``scripts/power_sources.tcl``      The committed IR-drop feed points match the routed grid.
+``flow/check_via_spacing.py``      No two routed Via1 to Via4 cuts closer than 0.23 µm, which
+                                   Magic's extraction in LVS would merge.
 =================================  ==============================================================
 
 Each is seen to fail on a bad input: a chain cut short (``--bypass``), the core
 reset left out (``--core-reset-cycles 0``), a chain report that contradicts
 the netlist, a floorplan settings file and a moved slice site in
-``tests/cases``, and a generated GDS with a TopMetal2 shape
-(``tests/test_gds_layers.py``). No constraint limits the clock-path slew, so
+``tests/cases``, a generated GDS with a TopMetal2 shape
+(``tests/test_gds_layers.py``), a feed-point file with one point moved
+(``make power-sources-fails``), and the GDS of run route-1, whose two Via1
+cuts 0.22 µm apart the via spacing check found. No constraint limits the clock-path slew, so
 no slew measurement of the clock trees is owed.
