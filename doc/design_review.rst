@@ -202,3 +202,79 @@ difference. The findings that held concern the text.
      - minor
      - Wording corrected.
      - Bench (every word against the model).
+
+Review of the HOLD change
+-------------------------
+
+Revision 2 adds ``HOLD`` (release 1.1). The change was reviewed before its RTL
+was written, from the requirements, the specification and the change alone,
+by working through a fade on a first dump, ``HOLD`` written in the cycle
+before a shot start and in the cycle after it, a dropped word while its bin
+is held, and an end word. Those four cases hold. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - With the filter state written for a held word, the first word after a
+       fade takes its step against the last faded vector. Three words of one
+       bin, (1000, 0), (0, 10) and (1000, 0), with ``K`` = 0 and the middle
+       one faded, end a quarter turn away from the first in revision 2,
+       where revision 1 returns to it.
+     - serious
+     - None in revision 2. The change request asks for the filter state to
+       be written as before, so the specification states the offset (Back
+       end). Skipping the state write of a held word would remove it, and is
+       left for a later revision.
+     - ``test_revision_two_holds_faded_words_only`` in the model's tests
+       checks each word of a held run against the stated rule.
+   * - 19
+     - The text said that an end word is never held because its fade flag is
+       clear, without saying where the flag is cleared. Cleared only at the
+       output, an end word with ``HOLD`` set would carry a stale phase.
+     - major
+     - The specification states that the flag is cleared where it is
+       formed, at edge e+6.
+     - Bench run ``hold``: an end word with ``HOLD`` set.
+   * - 20
+     - Bit 8 of ``K`` changes meaning between revisions. A write of
+       0xFFFF_FFF5 reads back 0x5 in revision 1 and 0x105 in revision 2, and
+       holds faded words.
+     - major
+     - The interface says that reserved bits should be written as zero, and
+       that every write of ``K`` also writes ``HOLD``.
+     - Bench runs ``reconfig`` (that write and its read-back) and ``hold``.
+   * - 21
+     - ``K`` named both the register and its shift field, so the low-pass
+       could be read as a shift by the whole register value.
+     - major
+     - The register table names the fields, and the Back end section says
+       that ``K`` is bits 3 to 0.
+     - Bench run ``hold``: words with ``K`` = 0x101 against the model.
+   * - 22
+     - The list of revision 2's logic gave registers only, and left out the
+       read data of ``K`` bit 8 and the ``INFO`` revision.
+     - major
+     - Both are in the list.
+     - Bench run ``hold`` (reads of ``K`` and ``INFO``), and the sign-off
+       ``equiv`` and ``rtl`` checks of the ECO netlist.
+   * - 23
+     - The change did not say whether the new flops are scanned, nor which
+       chains grow.
+     - major
+     - The specification states the chains and the balance rule.
+     - Chain walk and scan flush on the ECO layout.
+   * - 24
+     - Wording. The model was not named as covering revision 2, the latency
+       table put the fade flag at e+15, the packet rule said that the phase
+       advances for dropped words, and the ``HOLD`` meeting left out that
+       only shots from shot M on load a settings set.
+     - minor
+     - Each corrected.
+     - Bench run ``hold``.

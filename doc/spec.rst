@@ -114,14 +114,15 @@ Back end
 ~~~~~~~~
 
 For each dump ``(I, Q)`` of bin ``b``, with the settings ``SHIFT``, ``GAIN``,
-``K`` and ``THRESHOLD`` in force at the start of the shot in which the window
-closed:
+``K``, ``THRESHOLD`` and ``HOLD`` in force at the start of the shot in which
+the window closed:
 
 1. Shift and saturate: ``xI = sat20(I >>> SHIFT)``, ``xQ = sat20(Q >>> SHIFT)``.
 2. Q gain (``GAIN`` unsigned Q2.14, rounded half up):
    ``xQ = sat20((xQ * GAIN + 8192) >>> 14)``.
 3. Low-pass, with the stored filter state ``(sI, sQ)`` of the bin:
-   ``yI = sI + ((xI - sI) >>> K)``, and the same for Q. The result always lies
+   ``yI = sI + ((xI - sI) >>> K)``, and the same for Q, where ``K`` is the
+   field in bits 3 to 0 of register ``K``. The result always lies
    between ``x`` and ``s`` and needs no saturation. On a first dump
    ``y = x``.
 4. Complex product of the new vector ``v = yI + j yQ`` with the conjugate of
@@ -152,14 +153,25 @@ closed:
 
    ``ATAN[i] = round(atan(2^-i) * 2^17 / pi)``:
    32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1.
-8. The phase step is ``A`` wrapped to plus or minus pi, that is the 18-bit
+8. Fade: ``P = yI^2 + yQ^2`` (41 bits, unsigned). The fade flag is set when
+   ``P >>> 9`` (the upper 32 bits) is below ``THRESHOLD``.
+9. The phase step is ``A`` wrapped to plus or minus pi, that is the 18-bit
    two's complement value of ``A mod 2^18`` (LSB pi/2^17). It is added to the
    bin's 24-bit phase modulo 2^24. On a first dump the phase is set to zero.
-9. Fade: ``P = yI^2 + yQ^2`` (41 bits, unsigned). The fade flag is set when
-   ``P >>> 9`` (the upper 32 bits) is below ``THRESHOLD``.
+   Otherwise, when ``HOLD`` is set and the fade flag is set, the step is not
+   added and the phase keeps its stored value.
 
 The new ``(yI, yQ)`` and phase are written back as the bin's state. The word
-carries the new phase and the fade flag.
+carries the new phase and the fade flag. With ``HOLD`` clear, every word and
+state is the same as in revision 1.
+
+A faded vector's angle is noise. Without ``HOLD``, the wrapped steps into and
+out of a fade can differ from the true change by a whole turn, which stays in
+the bin's phase. ``HOLD`` keeps the reported phase through the fade. The
+filter state is still updated, so the first word after the fade adds the
+angle between its vector and the last faded one, and the phase then differs
+from revision 1's by the angle between the last faded vector and the last
+unfaded one, which is not a whole turn in general (design review row 18).
 
 Operation
 ---------
@@ -225,9 +237,10 @@ has the modulator's phase whatever the moment at which ``ENABLE`` was set.
 Settings
 ~~~~~~~~
 
-``K``, ``SHIFT``, ``GAIN`` and ``THRESHOLD`` may be written at any time. At the
-start of every shot from shot M of a run on, the core copies them into the
-next of two settings sets, and each dump carries the index of its shot's set.
+``K``, ``SHIFT``, ``GAIN``, ``THRESHOLD`` and ``HOLD`` may be written at any
+time. At the start of every shot from shot M of a run on, the core copies them
+into the next of two settings sets, and each dump carries the index of its
+shot's set.
 A word therefore uses the settings in force at the start of the shot in which
 its window closed, never a mix. Priming shots load no set. Two set loads are
 at least one complete shot (22 cycles or more) apart, and no dump stays in the
@@ -254,8 +267,8 @@ the framing when words are lost or a shot is cut off:
   ``phase_tlast`` high. The end word follows the shot's other words and obeys
   the same full-FIFO rule.
 
-The phase state still advances for dropped words, so later words stay
-correct.
+The state is written for a dropped word as for a word that is sent, so
+later words stay correct.
 
 Clearing status
 ~~~~~~~~~~~~~~~
@@ -317,11 +330,49 @@ RTL freeze
 The RTL is frozen. Later changes need a reason from a report, a review or a
 failing test, and the outline above stays as it is.
 
-One change has been made since the freeze. The CORDIC stages carry direction
-bits in place of the running angle (see Latency), because the sign-off
+Two changes have been made since the freeze. The first, in release 1.0,
+makes the CORDIC stages carry direction bits in place of the running angle
+(see Latency), because the sign-off
 comparison of the RTL with the netlist found registers with constant bits
 that synthesis had removed. Every word is unchanged, and the worst latency is
 unchanged.
+
+The second change is revision 2 (release 1.1), which adds ``HOLD``. It is
+made as an engineering change order (ECO) on the routed database of
+release 1.0, so no cell of release 1.0 moves and the pins and outline stay as
+they are. The RTL and testbench changes are patches to the frozen sources, and
+the ECO script adds the new logic by hand. The reference model implements
+both revisions. Revision 2 keeps the latency and the rates. Its logic is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Logic
+     - Function
+   * - ``hold_q``
+     - ``HOLD``, bit 8 of register ``K``, written with the ``K`` field,
+       reset to 0 by ``cfg_rst_n``
+   * - read data bit 8
+     - ``hold_q`` for a read of ``K``
+   * - read data bits 17 and 16
+     - revision 2 for a read of ``INFO``
+   * - ``set0_hold_q``, ``set1_hold_q``
+     - ``HOLD`` in the two settings sets, loaded with the other settings
+   * - ``hold_6_q`` to ``hold_14_q``
+     - ``HOLD`` of the word's set, cleared for a first dump, carried with the
+       fade flag in stages 6, 8, 10, 12 and 14
+   * - ``word_phase_q``
+     - the stored phase ``phase_14_q`` when ``hold_14_q`` and ``fade_14_q``
+       are both set, otherwise as in revision 1
+
+The fade flag of an end word is cleared where it is formed, at edge e+6, so
+an end word is never held. The state write data is ``word_phase_q``, so a
+held phase is also what the state RAM keeps. The eight new registers are scan
+flops. ``hold_q`` joins chain 7, and each of the seven others joins the chain
+of a ``clk`` flop beside it, chosen so that chains 0 to 6 stay within one flop
+of each other.
 
 Clocking
 --------
@@ -367,9 +418,9 @@ e             shift and saturation, state read address registered
 e+1, e+2      gain, state data registered at e+2
 e+3           low-pass
 e+4, e+5      complex product
-e+6           normalization and quadrant correction
+e+6           normalization and quadrant correction, fade flag
 e+7 to e+14   CORDIC, two iterations a cycle
-e+15          phase step and phase sum, fade, state write data
+e+15          phase step and phase sum, word, state write data
 e+16          output port register
 ============  ============================================================
 

@@ -64,10 +64,11 @@ Case files
 ----------
 
 Each test ``NAME`` has ``tests/cases/NAME/stim.hex`` and
-``tests/cases/NAME/expect.hex``, read with ``$readmemh``. Both hold 64-bit
-words, one a line, and their first word is the number of words that follow.
-Both are generated files, and their first line is a ``//`` comment that says
-so, which ``$readmemh`` skips.
+``tests/cases/NAME/expect.hex``, read with ``$readmemh`` from the folder that
+``+cases=DIR`` names (``tests/cases`` by default). Both hold 64-bit words, one
+a line, and their first word is the number of words that follow. Both are
+generated files, and their first line is a ``//`` comment that says so, which
+``$readmemh`` skips.
 
 Stimulus
 ~~~~~~~~
@@ -220,7 +221,7 @@ Checks
   ``s_axil_rvalid``, ``s_axil_rdata`` and ``s_axil_rresp``, must stay as they
   were first seen. A handshake while the previous response of its kind is
   still open fails. After END the testbench reads ``INFO`` and checks
-  ``LANES``.
+  ``LANES`` and revision 2.
 * A latency over 26 cycles fails the run.
 * A watchdog ends a run that exceeds its cycle budget.
 
@@ -286,6 +287,15 @@ bus               Write address before its data and data before its address, by 
                   for its data; ``rst_n`` while a word waits on the port; an end
                   word that meets a full FIFO; ``ENABLE`` cleared and set again
                   while the run's words are in flight.
+hold              ``HOLD`` (revision 2) set and cleared by handshakes at the capture
+                  edge of a shot's first group, where that shot's first word and the
+                  last word of the shot before both fade, one ``cfg_clk`` cycle later,
+                  where the shot's first word is captured at the handshake edge, and
+                  in mid-shot; faded and unfaded words in one shot with ``HOLD`` on
+                  and off; faded first dumps with ``HOLD`` set; held words dropped at
+                  a full FIFO and the later words of their bins; an end word with
+                  ``HOLD`` set; ``K`` read back with bit 8 and reserved bits,
+                  ``INFO``, and ``HOLD`` cleared by ``cfg_rst_n``.
 ================  ====================================================================
 
 Every run uses a cosine carrier table and a free-running modulator that

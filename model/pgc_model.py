@@ -86,19 +86,24 @@ def step_angle(y_i, y_q, s_i, s_q):
     return phase_step(cordic(*quadrant(x0, y0)))
 
 
-def backend(dump_i, dump_q, state, shift, gain, k, threshold, first):
+def backend(dump_i, dump_q, state, shift, gain, k, threshold, first, hold=0):
     x_i = shift_saturate(dump_i, shift)
     x_q = apply_gain(shift_saturate(dump_q, shift), gain)
 
     if first:
-        y_i, y_q, phase = x_i, x_q, 0
+        y_i, y_q = x_i, x_q
     else:
         s_i, s_q, old_phase = state
         y_i = lowpass(x_i, s_i, k)
         y_q = lowpass(x_q, s_q, k)
-        phase = (old_phase + step_angle(y_i, y_q, s_i, s_q)) % PHASE_MOD
-
     fade = is_fade(y_i, y_q, threshold)
+
+    if first:
+        phase = 0
+    elif hold and fade:
+        phase = old_phase
+    else:
+        phase = (old_phase + step_angle(y_i, y_q, s_i, s_q)) % PHASE_MOD
     return phase, fade, (y_i, y_q, phase)
 
 
@@ -124,11 +129,29 @@ THRESHOLD = 0x24
 INFO = 0x28
 TABLE = 0x80
 
-INFO_VALUE = 0x00010000 | LANES
 RESET_VALUES = {CTRL: 0, M_SEL: 0, BINS: 0x800, K: 0, SHIFT: 0, GAIN: 0x4000, THRESHOLD: 0}
 FIELDS = {CTRL: 0x1, M_SEL: 0x3, BINS: 0xFFF, K: 0xF, SHIFT: 0xF, GAIN: 0xFFFF, THRESHOLD: 0xFFFFFFFF}
 READ_ONLY = {STATUS, DROP_COUNT, INFO}
 TABLE_ADDRESSES = range(TABLE, TABLE + 4 * 32, 4)
+
+# revision 1 is release 1.0, revision 2 adds HOLD in bit 8 of K
+REVISIONS = (1, 2)
+K_SHIFT = 0xF
+HOLD = 1 << 8
+
+
+def fields(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"no revision {revision}")
+    result = dict(FIELDS)
+    if revision >= 2:
+        result[K] |= HOLD
+    return result
+
+
+def info_value(revision):
+    return revision << 16 | LANES
+
 
 # RUNNING is taken as certainly high from three edges after a run starts until
 # the edge before it stops, and from three to 17 edges after a word's capture.
@@ -213,7 +236,9 @@ class Word:
         self.optional = 0
         self.untimed = untimed
         self.shot = None
+        self.hold = 0
         self.first = False
+        self.vector = None
         self.power = None
         self.level = None
 
@@ -280,8 +305,10 @@ class History:
 
 
 class Block:
-    def __init__(self, source=None):
+    def __init__(self, source=None, revision=1):
         self.source = source
+        self.revision = revision
+        self.fields = fields(revision)
 
     # run
 
@@ -451,7 +478,7 @@ class Block:
             if address == CLEAR and data & 1:
                 raise ScenarioError(f"{command}: CLEAR.CORE with partial strobes is left open")
             error = True
-        elif address in READ_ONLY or not (address in FIELDS or address == CLEAR or address in TABLE_ADDRESSES):
+        elif address in READ_ONLY or not (address in self.fields or address == CLEAR or address in TABLE_ADDRESSES):
             error = True
         elif address == M_SEL and data == 3 or address == BINS and not 64 <= data <= 2048:
             error = True
@@ -483,7 +510,7 @@ class Block:
             self.table[(address - TABLE) // 4] = signed(data, 16)
         else:
             before = self.regs[CTRL] & 1
-            self.regs[address] = data & FIELDS[address]
+            self.regs[address] = data & self.fields[address]
             if address == CTRL and before and not data & 1:
                 self.core_stop(edge)
 
@@ -513,7 +540,7 @@ class Block:
             command.drop = 1
             value = 0
         elif address == INFO:
-            value = INFO_VALUE
+            value = info_value(self.revision)
         elif address in TABLE_ADDRESSES:
             entry = self.table[(address - TABLE) // 4]
             if entry is None:
@@ -655,6 +682,7 @@ class Block:
     def end_word(self, edge):
         word = Word(edge, end=1, last=1, untimed=1)
         word.shot = self.shot_n
+        word.hold = self.settings[4]
         self.words.append(word)
         self.end_edges.append(edge)
 
@@ -676,7 +704,8 @@ class Block:
         residue = self.shot_n % self.run_m
         self.last_bin = residue + self.run_m * ((self.run_bins - 1 - residue) // self.run_m)
         if self.shot_n >= self.run_m:
-            self.settings = (self.regs[SHIFT], self.regs[GAIN], self.regs[K], self.regs[THRESHOLD])
+            k = self.regs[K]
+            self.settings = (self.regs[SHIFT], self.regs[GAIN], k & K_SHIFT, self.regs[THRESHOLD], int(bool(k & HOLD)))
 
     def on_group(self, edge, payload):
         shot, sync, samples = payload
@@ -744,12 +773,14 @@ class Block:
         self.group_n += 1
 
     def dump(self, edge, b, sum_i, sum_q, first):
-        shift, gain, k, threshold = self.settings
-        phase, fade, state = backend(sum_i, sum_q, self.state.get(b), shift, gain, k, threshold, first)
+        shift, gain, k, threshold, hold = self.settings
+        phase, fade, state = backend(sum_i, sum_q, self.state.get(b), shift, gain, k, threshold, first, hold)
         self.state[b] = state
         word = Word(edge, b, phase, fade, last=int(b == self.last_bin))
         word.shot = self.shot_n
         word.first = first
+        word.hold = hold
+        word.vector = state[:2]
         word.power = power(state[0], state[1])
         word.level = word.power >> 9
         self.words.append(word)

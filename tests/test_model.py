@@ -482,8 +482,8 @@ def test_bus_places_each_meeting():
 
 def test_lane_count_is_restored():
     with gen_cases.lane_count(3):
-        assert pm.LANES == 3 and pm.INFO_VALUE == 0x00010003
-    assert pm.LANES == 2 and pm.INFO_VALUE == 0x00010002
+        assert pm.LANES == 3 and pm.info_value(2) == 0x00020003
+    assert pm.LANES == 2 and pm.info_value(1) == 0x00010002
 
 
 def test_lanes_cover_the_full_range():
@@ -496,11 +496,166 @@ def test_lanes_cover_the_full_range():
         cut = min(c.edge for c in adc if c.groups != adc[0].groups)
         assert {w.bin for w in result.words if w.edge < cut} == set(range(2048))
         info = [c for c in result.commands if c.op == pm.READ and c.address == pm.INFO]
-        assert info[-1].expect == 0x00010000 | count
+        assert info[-1].expect == gen_cases.REVISION << 16 | count
 
 
 def even_after(edge):
     return edge + edge % 2
+
+
+# HOLD (revision 2)
+
+def held_pair(hold, threshold):
+    # a first dump, then a dump a quarter turn away
+    _, _, state = pm.backend(3000 << 6, 0, None, 6, 0x4000, 0, 0, True)
+    state = (state[0], state[1], 0x123456)
+    return state, pm.backend(0, 3000 << 6, state, 6, 0x4000, 1, threshold, False, hold)
+
+
+def test_hold_keeps_the_phase_of_a_faded_word():
+    state, (phase, fade, new_state) = held_pair(1, 1 << 20)
+    assert fade == 1 and phase == 0x123456
+    assert new_state == (1500, 1500, 0x123456)
+    _, (phase, fade, unheld) = held_pair(0, 1 << 20)
+    assert fade == 1 and phase == (0x123456 + (1 << 15)) % pm.PHASE_MOD
+    assert unheld[:2] == new_state[:2]
+
+
+def test_hold_leaves_an_unfaded_word_unchanged():
+    state, held = held_pair(1, 0)
+    assert held[1] == 0
+    assert held == pm.backend(0, 3000 << 6, state, 6, 0x4000, 1, 0, False)
+
+
+def test_hold_gives_a_faded_first_dump_phase_zero():
+    phase, fade, state = pm.backend(3000 << 6, 0, (5, 5, 0x123456), 6, 0x4000, 0, 1 << 20, True, 1)
+    assert (phase, fade, state) == (0, 1, (3000, 0, 0))
+
+
+def hold_run(revision, k_value, drop=False):
+    sc = Scenario("hold-unit", 0x4242)
+    sc.revision = revision
+    sc.setup(m_sel=0, bins=64, k=k_value, shift=6, threshold=0x07000000)
+    start(sc)
+    sc.modulator(8)
+    sc.shots(20)
+    if drop:
+        sc.tready(0)
+    sc.shots(6)
+    sc.tready(1)
+    sc.shots(10)
+    sc.shot(3)
+    sc.shot()
+    sc.after(sc.adc_edge)
+    sc.read(pm.K)
+    sc.read(pm.INFO)
+    sc.end()
+    return sc.run()
+
+
+def reads(result, address):
+    return [c.expect for c in result.commands if c.op == pm.READ and c.address == address]
+
+
+def test_revision_one_ignores_hold():
+    plain = hold_run(1, 1)
+    written = hold_run(1, 1 | pm.HOLD)
+    assert [w.encode() for w in written.words] == [w.encode() for w in plain.words]
+    assert reads(written, pm.K) == [1] and reads(written, pm.INFO) == [0x00010002]
+    assert not any(w.hold for w in written.words)
+
+
+def test_revision_two_holds_faded_words_only():
+    plain = hold_run(1, 1)
+    held = hold_run(2, 1 | pm.HOLD)
+    assert reads(held, pm.K) == [0x101] and reads(held, pm.INFO) == [0x00020002]
+    assert reads(hold_run(2, 1), pm.INFO) == [0x00020002]
+    assert [w.encode() for w in hold_run(2, 1).words] == [w.encode() for w in plain.words]
+
+    previous = {}
+    faded = 0
+    for old, new in zip(plain.words, held.words):
+        assert (old.bin, old.fade, old.vector, old.end, old.edge) == (new.bin, new.fade, new.vector, new.end, new.edge)
+        if new.end:
+            assert new.hold and new.data_bits() == 1 << 25 | 1 << 37
+        elif new.first:
+            assert new.phase == 0
+        elif new.fade:
+            faded += 1
+            assert new.phase == previous[new.bin].phase
+        else:
+            step = pm.step_angle(*new.vector, *previous[new.bin].vector)
+            assert new.phase == (previous[new.bin].phase + step) % pm.PHASE_MOD
+        previous[new.bin] = new
+    assert faded > 20 and any(w.first and w.fade for w in held.words)
+
+
+def test_dropped_held_word_keeps_the_state_phase():
+    # the words do not depend on phase_tready, and the word after a held one
+    # starts from the held phase
+    result = gen_cases.hold().run()
+    low, high = [c.edge for c in result.commands if c.op == pm.TREADY and c.edge > 0][:2]
+    checked = 0
+    for index, word in enumerate(result.words):
+        if not (low + 96 <= word.edge <= high - 32 and word.hold and word.fade and not word.first):
+            continue
+        later = next(w for w in result.words[index + 1:] if w.bin == word.bin and not w.end)
+        if later.hold and later.fade:
+            assert later.phase == word.phase
+        else:
+            step = pm.step_angle(*later.vector, *word.vector)
+            assert later.phase == (word.phase + step) % pm.PHASE_MOD
+        checked += 1
+    assert checked >= 3
+    assert [w.encode() for w in hold_run(2, pm.HOLD, drop=True).words] == \
+        [w.encode() for w in hold_run(2, pm.HOLD).words]
+
+
+def test_hold_change_across_a_shot_start():
+    # a handshake at the first group's capture edge applies to that shot, one
+    # cfg_clk cycle later only to the next
+    outcomes = []
+    for offset in (-2, 0, 2):
+        sc = Scenario("hold-edge", 0x77)
+        sc.revision = 2
+        sc.setup(m_sel=0, bins=64, k=1, shift=6, threshold=0x07000000)
+        start(sc)
+        sc.modulator(8)
+        sc.shots(20)
+        first = sc.next_shot()
+        sc.write_at(first + offset, pm.K, pm.HOLD | 1)
+        sc.shots(3)
+        sc.after(sc.adc_edge)
+        sc.end()
+        words = sc.run().words
+        shot = [w.hold for w in words if w.edge >= first and w.edge < first + 32]
+        before = [w.hold for w in words if first - 32 <= w.edge < first]
+        assert len(set(shot)) == 1 and before and not any(before)
+        outcomes.append(shot[0])
+    assert outcomes == [1, 1, 0]
+
+
+def test_revision_two_changes_only_reads():
+    # every case of release 1.0 keeps its words, and only reads of INFO and of K
+    # after a write with bit 8 set change
+    for build in gen_cases.SCENARIOS:
+        if gen_cases.FIRST_REVISION.get(build.__name__, 1) > 1:
+            continue
+        results = {}
+        for revision in (1, 2):
+            scenario = build()
+            scenario.revision = revision
+            results[revision] = scenario.run()
+        old, new = results[1], results[2]
+        assert [w.encode() for w in old.words] == [w.encode() for w in new.words], build.__name__
+        for before, after in zip(old.commands, new.commands):
+            if before.encode() != after.encode():
+                assert before.op == pm.READ and before.address in (pm.INFO, pm.K), (build.__name__, before)
+                if before.address == pm.INFO:
+                    assert (before.expect >> 16, after.expect >> 16) == (1, 2)
+                    assert before.expect & 0xFF == after.expect & 0xFF
+                else:
+                    assert after.expect == before.expect | pm.HOLD
 
 
 # generated cases
@@ -511,7 +666,8 @@ def test_generator_is_deterministic(tmp_path):
     gen_cases.generate(first)
     gen_cases.generate(second)
     names = sorted(p.name for p in first.iterdir() if p.is_dir())
-    assert names == sorted(build.__name__ for build in gen_cases.SCENARIOS)
+    assert names == sorted(build.__name__ for build in gen_cases.SCENARIOS
+                           if gen_cases.FIRST_REVISION.get(build.__name__, 1) <= gen_cases.REVISION)
     readme = (first / "README.rst").read_bytes()
     assert readme == (second / "README.rst").read_bytes()
     assert readme == (ROOT / "tests" / "cases" / "README.rst").read_bytes()
