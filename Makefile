@@ -9,6 +9,7 @@ PYTHON  ?= python3
 include flow/flow.mk
 include scripts/checks.mk
 include tests/lanes.mk
+include eco/eco.mk
 
 .PHONY: help
 help:

@@ -25,7 +25,10 @@ eco-src:
 # the testbench of revision 2 on the patched RTL
 .PHONY: eco-bench
 eco-bench: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco-bench
+	mkdir -p $(BUILD)/signoff
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco-bench 2>&1 \
+	  | tee $(BUILD)/signoff/eco-bench.log
+	tail -n 1 $(BUILD)/signoff/eco-bench.log | grep -q '^SIGNOFF PARTIAL'
 
 # the patched RTL synthesized by the flow's own synthesis stage
 .PHONY: eco-synth

@@ -45,6 +45,10 @@ step model python3 -m pytest -q tests
 # testbench, coverage, mutants and planted faults on the RTL
 step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants,faults
 
+# revision 2: the patched copy, its model tests and its testbench, with the
+# hold run, under the ECO's sign-off configuration
+step eco-function make --no-print-directory eco-bench
+
 # the testbench at LANES = 1 and 3, which the sign-off bench cannot set
 step lanes make --no-print-directory lanes
 
