@@ -54,35 +54,58 @@ unverified.
 Both clock ports are on the south edge, in the middle of the gap between the
 south row's macros, where the block's own trees start (``clk`` at x =
 1,791.36 µm, ``cfg_clk`` at x = 1,796.16 µm). Each is timed as if driven by
-``sg13g2_buf_4``. The insertion delay from the port to the block's registers
-is in the Liberty models:
+``sg13g2_buf_4``.
+
+The chip must balance each clock on the mean arrival at the block's
+registers, counted from the clock pin, because the port budgets count from
+that mean (see Port timing). On the release layouts the mean arrivals from the
+pin are:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 20 20 20
 
    * - Corner
-     - ``clk`` min (ns)
-     - ``clk`` max (ns)
-     - ``cfg_clk`` min (ns)
-     - ``cfg_clk`` max (ns)
+     - ``clk`` mean (ns)
+     - ``clk`` latest (ns)
+     - ``cfg_clk`` mean (ns)
+     - ``cfg_clk`` latest (ns)
    * - slow
-     - 1.818
+     - 2.041
      - 2.241
-     - 2.366
+     - 2.416
      - 2.497
    * - fast
-     - 0.856
+     - 0.947
      - 1.061
-     - 1.030
+     - 1.053
      - 1.085
+
+The Liberty models cannot hold a mean. Their minimum and maximum clock tree
+path arcs are the earliest and the latest arrival over every clocked pin,
+SRAM clock pins included, from an ideal edge at the pin and without on-chip
+variation. The latest ``clk`` pin is the clock pin of state bank 0, 0.200 ns
+after the mean at the slow corner. A chip that balances ``clk`` on the
+maximum arc therefore clocks the block's registers about 0.2 ns early, and
+OpenROAD's clock tree builder, which takes the mean of the rising and falling
+maximum arcs (2.302 ns at the slow corner), about 0.26 ns early.
+
+Sign-off counts the driving cell's load-dependent delay into every arrival
+(0.285 ns for ``sg13g2_buf_4`` into the 245 fF ``clk`` pin at the slow
+corner) and finds mean arrivals of 2.381 ns for ``clk`` and 2.457 ns for
+``cfg_clk`` at the slow corner, and 1.036 and 1.067 ns at the fast corner.
+The 2.709 ns that a sign-off path report shows at state bank 0 is the late
+arrival with the driver and the 5% on-chip variation, not an insertion delay.
+The models leave the driver out, so that the chip does not count its own
+driver twice. With the same driver in front of them they come within
+0.055 ns (slow) and 0.011 ns (fast) of sign-off's figures. The rest is the
+first tree stage, which is slower behind the driver's 0.40 ns edge than a
+single arc can show.
 
 The ``cfg_clk`` tree is far shallower than the ``clk`` tree, which spans the
 core. The tree repair therefore puts a chain of ``sg13g2_buf_8`` at the
 ``cfg_clk`` port to bring the mean arrival of ``cfg_clk`` at its registers to
-that of ``clk``. In run sign-5 the chain has 15 buffers, and sign-off found
-the mean arrivals of ``clk`` and ``cfg_clk`` at 2.381 and 2.457 ns at the slow
-corner and at 1.036 and 1.067 ns at the fast corner.
+that of ``clk``. In run sign-5 the chain has 15 buffers.
 
 The trace pipe's two register stages stand in columns in the west and east
 margins beside their ports (see Pin positions), each with its own clock gate,
@@ -460,8 +483,15 @@ on the north, LEF and GDS pins equal, no TopMetal1 outside the supply pins),
 and the netlist with both SPEF files and the SDC of each mode in OpenSTA
 (link, annotation, ``report_checks`` at both corners, failing on any warning
 of a missing object), with the Liberty models held to the netlist's ports.
+The read-back also measures each clock's earliest and latest arrival from the
+pin on the layout, as sign-off measures arrivals but without the driving
+cell, and fails where a model's rising minimum or maximum clock tree path arc
+differs by more than 0.02 ns, 1% of the slow insertion delay and the bar that
+sign-off sets for Liberty figures. It prints the driven mean arrivals too.
 ``make views-check-fails`` shows the read-back failing on a LEF cut off
-inside a pin and on a Liberty model with one pin group left open.
+inside a pin, on a Liberty model with one pin group left open, and on a slow
+model written with the driving cells, whose ``clk`` maximum of 2.580 ns it
+rejects against the 2.241 ns measured.
 
 On the views of the sign-5 layout the read-back gave sign-off's worst slacks:
 

@@ -430,8 +430,9 @@ Script                              What it holds
 ``scripts/check_views_layout.py``   The LEF and GDS views read in KLayout: top cell, pins on
                                     the edges, obstructions on Metal1 to Metal5 only.
 ``scripts/check_views_timing.tcl``  Netlist, SPEF and SDC of each mode linked and timed in
-                                    OpenSTA with no missing object, and the Liberty models
-                                    matching the netlist's ports.
+                                    OpenSTA with no missing object, the Liberty models
+                                    matching the netlist's ports, and their clock tree path
+                                    arcs within 0.02 ns of the arrivals on the layout.
 ``scripts/check_gds_layers.py``     No shape on TopMetal2 in the GDS.
 ``scripts/power_sources.tcl``       The committed IR-drop feed points match the routed grid.
 ``flow/check_via_spacing.py``       No two routed Via1 to Via4 cuts closer than 0.23 µm, which
@@ -441,8 +442,9 @@ Script                              What it holds
 Each is seen to fail on a bad input: a chain cut short (``--bypass``), the core
 reset left out (``--core-reset-cycles 0``), a chain report that contradicts
 the netlist, a floorplan settings file and moved slice and trace sites in
-``tests/cases``, a LEF cut off inside a pin and a Liberty model with a group
-left open (``make views-check-fails``), a generated GDS with a TopMetal2 shape
+``tests/cases``, a LEF cut off inside a pin, a Liberty model with a group
+left open and a slow model written with the clock ports' driving cells
+(``make views-check-fails``), a generated GDS with a TopMetal2 shape
 (``tests/test_gds_layers.py``), a feed-point file with one point moved
 (``make power-sources-fails``), and the GDS of run route-1, whose two Via1
 cuts 0.22 µm apart the via spacing check found. No constraint limits the clock-path slew, so

@@ -112,8 +112,9 @@ views-commit: views
 	python3 $(FLOW_PROJECT)/scripts/pin_table.py --lef $(VIEWS_COMMIT)/okanogan_pgc.lef \
 	  --out $(FLOW_PROJECT)/doc/pins.rst
 
-# the read-back must reject a LEF cut off inside a pin and a Liberty model
-# with one group left open
+# the read-back must reject a LEF cut off inside a pin, a Liberty model with
+# one group left open, and a slow model written with the clock ports' driving
+# cells, whose clock tree paths then take in the driver
 views-check-fails: views
 	mkdir -p $(VIEWS_WORK)/bad
 	head -n $$(( $$(wc -l < $(VIEWS_DIR)/okanogan_pgc.lef) / 2 )) $(VIEWS_DIR)/okanogan_pgc.lef \
@@ -130,3 +131,14 @@ views-check-fails: views
 	  VIEWS_MODELS="$(VIEWS_WORK)/bad/okanogan_pgc_slow.lib $(VIEWS_WORK)/bad/okanogan_pgc_fast.lib" \
 	  $(VIEWS_STA) $(FLOW_PROJECT)/scripts/check_views_timing.tcl 2>&1 | tee $(VIEWS_WORK)/bad/check_timing.log)
 	grep -q 'okanogan_pgc_slow.lib line [0-9]*, syntax error' $(VIEWS_WORK)/bad/check_timing.log
+	mkdir -p $(VIEWS_WORK)/driven
+	ln -sf $(addprefix $(VIEWS_DIR)/,okanogan_pgc.v okanogan_pgc_slow.spef okanogan_pgc_fast.spef \
+	  okanogan_pgc_func.sdc okanogan_pgc_fast.lib) $(VIEWS_WORK)/driven/
+	cd $(FLOW_PROJECT) && VIEWS_CORNER=slow VIEWS_LIBERTY="$(call views_libraries,slow)" \
+	  VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_DIR)/okanogan_pgc_slow.spef \
+	  VIEWS_SDC=$(FLOW_PROJECT)/constraints/func.sdc VIEWS_OUT=$(VIEWS_WORK)/driven/okanogan_pgc_slow.lib \
+	  $(VIEWS_OPENROAD) $(FLOW_DIR)/views_timing.tcl > $(VIEWS_WORK)/driven/views_timing.log 2>&1
+	! (cd $(FLOW_PROJECT) && $(VIEWS_BOTH_CORNERS) VIEWS_DIR=$(VIEWS_WORK)/driven VIEWS_MODE=func \
+	  VIEWS_MODELS="$(VIEWS_WORK)/driven/okanogan_pgc_slow.lib $(VIEWS_WORK)/driven/okanogan_pgc_fast.lib" \
+	  $(VIEWS_STA) $(FLOW_PROJECT)/scripts/check_views_timing.tcl 2>&1 | tee $(VIEWS_WORK)/driven/check_timing.log)
+	grep -q 'FAIL  okanogan_pgc_slow.lib clk max_clock_tree_path is' $(VIEWS_WORK)/driven/check_timing.log
