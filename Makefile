@@ -114,13 +114,22 @@ scan-chains-final:
 gds-layers:
 	$(PYTHON) scripts/check_gds_layers.py $(FLOW_RESULTS)/6_final.gds
 
-# whole flow to GDS, every sign-off check in both modes, then the own checks;
-# fails when any of them fails (an item listed in signoff/pending leaves the
-# verdict OPEN, which passes here)
+# Release 1.0 to GDS, then the ECO of release 1.1 on it, the views of both,
+# the sign-off command on both configurations side by side and the own checks
+# on both layouts. Fails when any of them fails (an item listed in
+# signoff/pending leaves a verdict OPEN, which passes here).
+SIGNOFF_THREADS ?= $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
+
 .PHONY: signoff
-signoff: flow-final views
+signoff: flow-final views eco-synth eco-views
 	@status=0; \
-	signoff run $(CONFIG) -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
-	tail -n 1 $(BUILD)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff.log 2>&1 & release=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-eco.log 2>&1 & change=$$!; \
+	wait $$release; wait $$change; \
+	for log in $(BUILD)/signoff.log $(BUILD)/signoff-eco.log; do \
+	  cat $$log; \
+	  tail -n 1 $$log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
