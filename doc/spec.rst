@@ -367,8 +367,10 @@ listed below.
      - the stored phase ``phase_14_q`` when ``hold_14_q`` and ``fade_14_q``
        are both set, otherwise as in revision 1
 
-The fade flag of an end word is cleared where it is formed, at edge e+6, so
-an end word is never held. The state write data is ``word_phase_q``, so a
+``HOLD`` enters the settings sets through a delay cell, as ``K`` does,
+because hold between ``cfg_clk`` and ``clk`` allows for 0.5 ns of skew
+between the clock ports. The fade flag of an end word is cleared where it is
+formed, at edge e+6, so an end word is never held. The state write data is ``word_phase_q``, so a
 held phase is also what the state RAM keeps. The eight new registers are scan
 flops. ``hold_q`` joins chain 7, and each of the seven others joins the chain
 of a ``clk`` flop beside it, chosen so that chains 0 to 6 stay within one flop

@@ -727,12 +727,16 @@ close $report
 # and add no slew, capacitance or fanout violation.
 set after [measure 6_1_fill.odb end]
 set failures 0
+set report [open $::env(RESULTS_DIR)/eco_timing.tsv w]
+puts $report "mode\tcorner\tcheck\tsignoff_ns\tbefore_ns\tafter_ns"
 foreach mode {func shift} {
   foreach corner $::env(CORNERS) {
     foreach check {setup hold} {
       set slack [dict get $after $mode $corner $check]
       puts [format "hold_phase: %s %s %s slack %.3f ns before, %.3f ns after" $mode $corner $check \
         [dict get $before $mode $corner $check] $slack]
+      puts $report [format "%s\t%s\t%s\t%.3f\t%.3f\t%.3f" $mode $corner $check \
+        [dict get $signoff $mode $corner $check] [dict get $before $mode $corner $check] $slack]
       if {$slack < 0} {
         incr failures
       }
@@ -745,6 +749,7 @@ foreach mode {func shift} {
     incr failures [expr {max(0, $count - $start_count)}]
   }
 }
+close $report
 if {$failures > 0} {
   error "hold_phase: $failures timing or electrical failures on the ECO layout"
 }

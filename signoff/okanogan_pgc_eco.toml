@@ -72,7 +72,7 @@ name = "hold_from_register"
 build = "sh eco/faults/plant.sh hold_from_register"
 fails = "bench"
 
-# the ECO's plan: 8 flops, 8 tie cells and 39 gates, fill cells under them
+# the ECO's plan: 8 flops, 8 tie cells and 40 gates, fill cells under them
 # replaced, about 150 nets with changed pins and the neighbours that the
 # router moves
 [[goal]]
