@@ -119,16 +119,17 @@ proc driver {net} {
   return "NULL"
 }
 
-# An input port's signal is taken after its input buffer.
+# An input port's signal is taken after its input buffer, or after the delay
+# cell that hold repair put in its place.
 proc port_signal {name} {
   set net [[$::block findBTerm $name] getNet]
   foreach iterm [$net getITerms] {
     set cell [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* $cell]} {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $cell]} {
       return [[[$iterm getInst] findITerm X] getNet]
     }
   }
-  return $net
+  error "hold_phase: port $name has no input buffer"
 }
 
 # A net with a free load slot: the given one, the nearest net that buffers

@@ -5,7 +5,8 @@ eco_timing $::env(ECO_TIMING_LABEL)
 
 # electrical limits
 # The timer's fanout count crashes here (CheckFanouts), so fanout is counted
-# from the database against the kit's limit of 8.
+# from the database against the kit's limit of 8, without antenna diodes, as
+# sign-off counts it.
 set fanout 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -13,7 +14,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
   set loads [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
       incr loads
     }
   }

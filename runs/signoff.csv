@@ -15,3 +15,19 @@ okanogan_pgc,setup_slack_ns,0.486149
 okanogan_pgc,synth_cells,90456
 okanogan_pgc,timed_endpoints,20249
 okanogan_pgc,wire_length_um,2.65624e+06
+okanogan_pgc_eco,bench_bins_per_cycle,2
+okanogan_pgc_eco,bench_cycles,172741
+okanogan_pgc_eco,bench_latency_cycles,23
+okanogan_pgc_eco,cell_area_um2,865467
+okanogan_pgc_eco,core_area_um2,4.26238e+06
+okanogan_pgc_eco,die_area_um2,4.3559e+06
+okanogan_pgc_eco,excepted_endpoints,476
+okanogan_pgc_eco,exceptions,6
+okanogan_pgc_eco,hold_slack_ns,0.074327
+okanogan_pgc_eco,max_delays_ns,10
+okanogan_pgc_eco,period_ns,10
+okanogan_pgc_eco,power_mw,73.1599
+okanogan_pgc_eco,setup_slack_ns,0.484052
+okanogan_pgc_eco,synth_cells,91081
+okanogan_pgc_eco,timed_endpoints,20281
+okanogan_pgc_eco,wire_length_um,2.66948e+06

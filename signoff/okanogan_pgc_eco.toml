@@ -17,8 +17,6 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells of release 1.0 give way to the new cells and are filled again around them"
 
 [[mode]]
 name = "func"
