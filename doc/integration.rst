@@ -9,13 +9,14 @@ and SDC for the functional and scan shift modes. The ports and registers are
 described in the OKANOGAN-PGC interface description, and the behaviour behind
 them in the OKANOGAN-PGC specification.
 
-The figures below come from run sign-5, the routed layout that
+Two releases stand. Release 1.0 is revision 1. Release 1.1 is revision 2,
+which adds the setting ``HOLD`` and was made as an ECO on the routed database
+of release 1.0, so both share pins, outline and every cell of release 1.0.
+The section Release 1.1 below gives what the chip sees of the change. The
+other figures come from run sign-5, the routed layout of release 1.0 that
 ``make signoff`` built in a clean clone at commit ``3238ade``, whose design
-inputs are those of the release. The views in the repository were generated
-from that layout. The sign-off of sign-5 ended SIGNOFF FAIL on the ``rebuilt``
-check alone, because the clone still held the older committed views, and the
-project's own checks passed. The release run (rel-1) repeats the sign-off on
-this layout.
+inputs are those of the release. The views in ``views/`` were generated from
+that layout, and those in ``views/eco`` from the ECO layout.
 
 Clocks
 ------
@@ -530,6 +531,44 @@ setup, hold and clock-to-output arcs. No timing run has used them in place of
 the block, so their agreement with the flat timing at the chip's boundary is
 not shown. Sign-off reads the committed constraints, not the SDC views, and
 the GDS view is the layout on which run sign-5 passed DRC and LVS.
+
+Release 1.1
+-----------
+
+Revision 2 changes the block's function in one setting and keeps every
+port, pin position and the outline. The chip sees these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision 2
+   * - ``INFO``
+     - Bits 23 to 16 read 2.
+   * - ``K`` bit 8
+     - ``HOLD``, read back. Every write of ``K`` writes it, so software must
+       write the bit it wants (zero keeps the words of revision 1).
+   * - Phase words
+     - With ``HOLD`` set, a faded word carries its bin's stored phase (see
+       the specification, Back end). With ``HOLD`` clear every word is that
+       of revision 1.
+   * - Scan chains
+     - 579 flops in chains 0 to 2 and 4 to 6, 580 in chain 3, 626 in chain 7.
+   * - Views
+     - ``views/eco`` holds the LEF and both Liberty models. The pins of the
+       LEF equal those of release 1.0 (``make eco-views-commit`` compares the
+       pin tables). ``make eco-views`` writes the other views into
+       ``build/flow/views-eco``.
+
+The ECO added 56 cells in place of fill and moved none. Sign-off of the ECO
+layout (run sign-6) found setup +0.484 ns at the slow corner and hold
++0.074 ns at the fast corner, the latter on the new path from ``hold_q`` into
+the settings sets, port registers within 0.154 ns of the mean arrival of
+``clk`` and 0.080 ns of ``cfg_clk``, the largest clock-pin slew 144 ps at the
+typical corner, 73.2 mW on the workload and an IR drop of 0.09%. The mean
+arrivals of ``clk`` and ``cfg_clk`` and the clock tree path arcs of the
+models differ from release 1.0's by at most 1 ps.
 
 Slice script
 ------------
