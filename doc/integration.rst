@@ -561,12 +561,12 @@ port, pin position and the outline. The chip sees these differences:
        pin tables). ``make eco-views`` writes the other views into
        ``build/flow/views-eco``.
 
-The ECO added 56 cells in place of fill and moved none. Sign-off of the ECO
-layout (run sign-6) found setup +0.484 ns at the slow corner and hold
-+0.074 ns at the fast corner, the latter on the new path from ``hold_q`` into
-the settings sets, port registers within 0.154 ns of the mean arrival of
-``clk`` and 0.080 ns of ``cfg_clk``, the largest clock-pin slew 144 ps at the
-typical corner, 73.2 mW on the workload and an IR drop of 0.09%. The mean
+The ECO added 57 cells in place of fill, one of them an antenna diode, and
+moved none. Sign-off of the ECO layout (run sign-7) found setup +0.484 ns at
+the slow corner and hold +0.078 ns at the fast corner, port registers within
+0.154 ns of the mean arrival of ``clk`` and 0.080 ns of ``cfg_clk``, the
+largest clock-pin slew 144 ps at the typical corner, 73.2 mW on the workload
+and an IR drop of 0.09%. The mean
 arrivals of ``clk`` and ``cfg_clk`` and the clock tree path arcs of the
 models differ from release 1.0's by at most 1 ps.
 

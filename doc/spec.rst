@@ -372,9 +372,9 @@ because hold between ``cfg_clk`` and ``clk`` allows for 0.5 ns of skew
 between the clock ports. The fade flag of an end word is cleared where it is
 formed, at edge e+6, so an end word is never held. The state write data is ``word_phase_q``, so a
 held phase is also what the state RAM keeps. The eight new registers are scan
-flops. ``hold_q`` joins chain 7, and each of the seven others joins the chain
-of a ``clk`` flop beside it, chosen so that chains 0 to 6 stay within one flop
-of each other.
+flops. ``hold_q`` joins chain 7, and each of the seven others enters one of
+chains 0 to 6 ahead of the nearest ``clk`` flop whose chain keeps chains 0 to
+6 within one flop of each other.
 
 Clocking
 --------

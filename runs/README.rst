@@ -107,6 +107,46 @@ run's own reports; slack at the slow corner unless marked.
      - 0
      - 4.262
      - 58,189
+   * - eco-1
+     - e951003
+     - eco 6_final
+     - +0.484
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 4.262
+     - 58,245
+   * - sign-6
+     - e951003
+     - eco 6_final
+     - +0.484
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 4.262
+     - 58,245
+   * - sign-7
+     - de56c6d
+     - 6_final, eco 6_final
+     - +0.484
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 4.262
+     - 58,246
+   * - rel-2
+     - de56c6d
+     - eco 6_final
+     - +0.484
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 4.262
+     - 58,246
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
@@ -116,12 +156,18 @@ stage, SIGNOFF OPEN with only ``rtl`` open), ``place-2.rst`` (the trace pipe
 placed by script, its route over the north macros, the chains stitched on the
 detailed placement), ``signoff-3.rst`` (the CORDIC change passes ``rtl``; one
 slew miss), ``signoff-4.rst`` (port skew at the trace registers),
-``signoff-5.rst`` (the release layout, report excerpts) and ``release-1.rst``
-(SIGNOFF PASS with ``--release`` at the release commit).
+``signoff-5.rst`` (the release layout, report excerpts), ``release-1.rst``
+(SIGNOFF PASS with ``--release`` at the release commit),
+``release-timing-view.rst`` (why the release flow's ECO stage read -0.122 ns
+of setup), ``eco-1.rst`` (the HOLD ECO of release 1.1 on the release 1.0
+database, and the sign-off of its layout, run sign-6) and ``signoff-7.rst``
+(release 1.1 from a fresh clone, and its release run).
 
 Setup and hold from route-1 on are sign-off's, with extracted parasitics;
 hold is the worst over the corners (fast). place-2's timing is placed timing
 with ideal clocks, and its overflow is that of the flow's global route before
 the routing layers were changed. DRC is the router's marker count; the kit's
-DRC was clean on every routed run. ``signoff.csv`` holds sign-5's figures,
-which rel-1 matched.
+DRC was clean on every routed run. ECO runs work on the release 1.0
+database in the flow variant ``eco``. ``signoff.csv`` holds sign-5's figures
+for the release configuration, which rel-1 matched, and sign-6's for the ECO
+configuration.

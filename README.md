@@ -9,21 +9,60 @@ the previous vector, 16-iteration CORDIC) on an AXI4-Stream output. It also
 carries the raw-trace recorder's 128-bit bus through two register stages. The
 block is one flat IHP SG13G2 partition, `okanogan_pgc`, with six SRAM macros.
 
-![routed layout](runs/signoff-5.png)
+![routed layout of release 1.1](runs/signoff-7.png)
 
-The picture is the release layout: the lane RAMs at the west of both rows,
-the state banks at the east, the logic in the central band, and the
-TopMetal1 supply straps across the whole block.
+The picture is the layout of release 1.1: the lane RAMs at the west of both
+rows, the state banks at the east, the logic in the central band, and the
+TopMetal1 supply straps across the whole block. White squares mark the 57
+cells that the ECO of release 1.1 added.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `e2036ae`. Its layout was built by `make signoff
-NUM_CORES=8` from a clean clone (run sign-5), and run rel-1 is the whole
-sign-off with `--release` on that layout at the release commit:
-**SIGNOFF PASS**, 32 checks passed, `frozen` and `levels` not applicable. `runs/release-1.rst` has the verdict lines, the figures and the
-time that each stage took.
+| Release | Revision | Commit | Made by | Sign-off |
+|---|---|---|---|---|
+| 1.0 | 1 | `e2036ae` (tag `v1.0`) | the flow (`make signoff`, run sign-5) | rel-1: SIGNOFF PASS with `--release` |
+| 1.1 | 2, adds `HOLD` | `de56c6d` (tag `v1.1`) | an ECO on the routed database of 1.0 (`eco/hold_phase.tcl`) | sign-7: SIGNOFF PASS on both configurations; rel-2: SIGNOFF PASS with `--release` |
 
-## Targets and results
+Release 1.1 adds one setting, `HOLD` (bit 8 of register `K`): with it set, a
+word whose fade flag is set keeps its bin's phase instead of adding a step
+taken from a noisy vector. `INFO` reads revision 2. The frozen sources of
+release 1.0 stay as they are, so `make` still rebuilds the release 1.0
+database, which sign-off passes under `signoff/okanogan_pgc.toml`. The RTL,
+testbench and case changes of revision 2 are patches in `eco/`, which make
+applies to a copy of the project in `build/eco/src`. The ECO script adds the
+new cells by query to the release 1.0 database, places them in fill near the
+logic that they join, moves no release 1.0 cell, stitches the new flops into
+the scan chains and routes only the changed nets. It has its own sign-off
+configuration, `signoff/okanogan_pgc_eco.toml`, with the same locked limits,
+a `[frozen]` table on the release 1.0 database and goals from its plan.
+`runs/eco-1.rst` is the ECO's record and `runs/signoff-7.rst` that of the
+release run.
+
+## Targets and results, release 1.1
+
+Figures from run sign-7 (`make signoff` in a fresh clone at `de56c6d`)
+unless another run is named.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C) | 10 ns | setup WNS +0.484 ns, extracted, 5% OCV, both modes | sign-7 |
+| Hold, every corner and mode | ≥ 0 | +0.219 ns slow, +0.133 ns typical, +0.078 ns fast | sign-7 |
+| Throughput | 2.0 bins per cycle | 2.000 | sign-7, bench run workload |
+| Latency, port to port | ≤ 26 cycles | 23 | sign-7, every bench run |
+| Bit-exact to the model | every word | every word of the twelve bench runs (with `hold`) equals the revision 2 model's, on the patched RTL and both netlists | sign-7 (bench, gatesim) |
+| ECO netlist against the patched RTL | equal | `equiv` against the patched RTL synthesized again, `rtl` against the patched RTL: both pass | sign-7 |
+| Release 1.0 unchanged | no pin, outline or placed cell changed | `frozen` passes (ports, pins, pin order, outline, placement) | sign-7 |
+| Size | about 33,000 cells | 44,957 logic cells in the patched RTL synthesized again; 91,081 with abc's buffers (limit 99,000) | sign-7 (`size`) |
+| ECO goals | cells moved 0, cells added ≤ 160, nets rerouted ≤ 400 | 0 moved, 56 added (and one antenna diode, which the figure leaves out), 0 removed, 185 nets rerouted | sign-7 (`goals`) |
+| Bit slices and trace registers | ≤ 5 µm from site | 1,232 registers, 0.000 µm | sign-7 (`check_slices.tcl`) |
+| Port registers | within 0.5 ns of the mean clock arrival | at most 0.154 ns | sign-7 (`clocks`) |
+| Static IR drop | ≤ 3% per rail | 0.09% (1.08 mV), fed at the assumed TopMetal2 crossings | sign-7 |
+| Scan | eight chains, chain 7 on `cfg_clk` | 6 × 579, 580 and 626 flops; flush passes on the ECO netlist | sign-7 |
+| DRC, LVS | clean | both clean, DRC with the kit's extra rules | sign-7 |
+| Power (workload, typical) | | 73.2 mW, 43.2 mW of it in the macros | sign-7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on both configurations from one `make signoff`, and with `--release` on the ECO configuration (33 checks passed) | sign-7, rel-2 |
+
+## Targets and results, release 1.0
 
 Figures from run rel-1 unless another run is named. `runs/README.rst` has
 the table of runs, and each run's record says which commit it comes from.
@@ -47,38 +86,66 @@ the table of runs, and each run's record says which commit it comes from.
 | Power (workload, typical) | | 73.1 mW, 43.2 mW of it in the macros | rel-1 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | rel-1 |
 
+The release 1.0 configuration also passed in run sign-7, at the release 1.1
+commit, on the rebuilt release 1.0 layout.
+
 ## Status
 
-Closed: the specification, the reference model, the RTL (frozen, with one
-recorded change: the CORDIC carries direction bits), the testbench with
-eleven runs and the `LANES` = 1 and 3 runs, coverage, mutants and planted
-faults, gate-level simulation of both netlists, the constraints for both
-modes, the flow to GDS with the slices and the trace pipe placed by script,
-scan chains stitched on the detailed placement, clock trees, routing and a
-hold ECO stage on the routed database, the hand-off views (`views/` holds
-the LEF and both Liberty models; `make views` builds the rest), and the
-integration notes.
+Closed: the specification of both revisions, the reference model, the RTL of
+release 1.0 (frozen, with one recorded change: the CORDIC carries direction
+bits) and the revision 2 patch, the testbench with eleven runs (twelve with
+`hold` in revision 2) and the `LANES` = 1 and 3 runs, coverage, mutants and
+planted faults for both revisions, gate-level simulation of all netlists,
+the constraints for both modes, the flow to GDS with the slices and the
+trace pipe placed by script, scan chains stitched on the detailed placement,
+clock trees, routing and a hold ECO stage on the routed database, the
+functional ECO of release 1.1, the hand-off views of both releases
+(`views/` and `views/eco`), and the integration notes.
+
+Findings of the review of release 1.0, closed in release 1.1:
+
+- The release flow's ECO stage timed with `constraints/flow.sdc`, which
+  leaves `test_mode` free, and so read -0.122 ns of setup where sign-off
+  reads +0.486 ns (`runs/release-timing-view.rst`). It cost one hold cell of
+  24. The ECO of release 1.1 times each mode as sign-off does and matched
+  sign-off within 7 ps before it changed anything.
+- The Liberty models' `clk` maximum (2.241 ns) is the latest arrival at an
+  SRAM clock pin from an ideal edge at the port, while sign-off's 2.381 and
+  2.709 ns include the driving cell (and OCV). The integration notes say that
+  the chip balances on the mean register arrival from the pin (2.041 ns), and
+  the view read-back now fails where a model's clock arc is more than
+  0.02 ns from the layout's arrivals.
+- The ECO of release 1.1 measures slew, capacitance and fanout before and
+  after, and stops on any new violation: none.
 
 Open: nothing is listed in `signoff/pending`. Not checked by sign-off:
-metal density (the release run says so; the block has no fill of its own,
-which the chip's fill must cover), and the clock-pin slew has little margin
-(144 ps at typical against 150).
+metal density (the block has no fill of its own, which the chip's fill must
+cover). The clock-pin slew has little margin (144 ps at typical against 150)
+in both releases.
 
 Known weaknesses, none of which a check reports:
 
+- `HOLD` keeps the reported phase through a fade, but the filter state is
+  still written, as the change asked, so the first word after a fade adds
+  the angle between its vector and the last faded one. The bin's phase then
+  keeps an offset that is not a whole turn (design review row 18). Skipping
+  the state write of a held word would remove it; that is not done.
+- Keeping chains 0 to 6 within one flop sent two new flops into chains whose
+  nearest flops are far away; the path between flops grew from 73.1 to
+  79.5 mm.
 - The IR-drop figure rests on an assumed chip TopMetal2 grid (straps every
   150 µm); a sparser grid must be checked at chip level.
 - The kit's SRAM fast view is at -55 C against the cells' -40 C, so the
   fast-corner figures on macro paths are estimates.
 - The kit gives one vetted set of extraction rules; both corners scale it
   (1.12 and 0.88), as sign-off does.
-- The ECO stage's hold repair can put a delay cell on a long net. In run
-  sign-3 one such cell broke an SRAM pin's slew limit; `repair_design` after
-  it cannot run on the routed database (RSZ-0074), so nothing in the flow
-  guards against it beyond the sign-off `electrical` check.
-- Six of the `rtl` check's compare points rest on random cycles, not on the
-  proof: bits that are constant or equal to a neighbour by construction
-  (`norm_x_q[23:22]` among them), which synthesis keeps.
+- The release flow's ECO stage can still put a delay cell on a long net (run
+  sign-3), and its clock tree stage times with the flow's constraints, which
+  put 13 hold cells on `test_mode` and `scan_en` in release 1.0. Both stages
+  are frozen with release 1.0.
+- Six of the `rtl` check's compare points of release 1.0 rest on random
+  cycles, not on the proof: bits that are constant or equal to a neighbour
+  by construction (`norm_x_q[23:22]` among them), which synthesis keeps.
 
 ## Tools
 
@@ -93,14 +160,18 @@ ImageMagick's `convert` scaled the pictures in `runs/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration suite: model tests, testbench with coverage, mutants and planted faults, the `LANES` = 1 and 3 runs, flow through detailed placement with its checks, `signoff run --early`, the scan chain walk, and the chain, slice and floorplan checks failing on bad inputs. `.ci/run` installs pytest and calls it. |
+| `make test` | The continuous-integration suite: model tests, testbench with coverage, mutants and planted faults, the revision 2 testbench on the patched copy, the `LANES` = 1 and 3 runs, flow through detailed placement with its checks, `signoff run --early`, the scan chain walk, and the chain, slice and floorplan checks failing on bad inputs. `.ci/run` installs pytest and calls it. |
 | `make cases` | Regenerates `tests/cases` from the model. |
 | `make bench` | The eleven testbench runs on the RTL through the sign-off command. |
 | `make lanes` | The testbench at `LANES` = 1 and 3 against the model. |
 | `make place` | The flow through detailed placement, the slice check and placed timing. |
-| `make signoff` | The whole flow to GDS, the views, every sign-off check in both modes and the project's own checks (scan flush, four-state simulation, chain walk, floorplan, TopMetal2, IR-drop feed points). |
+| `make signoff` | The whole flow of release 1.0 to GDS, the ECO of release 1.1, the views of both, every sign-off check of both configurations and the project's own checks on both layouts (scan flush, four-state simulation, chain walk, floorplan, slices and trace registers, TopMetal2, IR-drop feed points). |
 | `make views` | The hand-off views of the final layout in `build/flow/views`: GDS, LEF, Liberty at the slow and fast corners (one session each), netlist, SPEF at both corners, SDC for both modes and the scan chain table, each read back in KLayout or OpenSTA. |
 | `make views-commit` | Copies the LEF and Liberty views into `views/` and regenerates the pin table in `doc/pins.rst`. |
+| `make eco-bench` | Makes the patched copy of revision 2 in `build/eco/src`, runs its model tests and its testbench (twelve runs, with `hold`) under `signoff/okanogan_pgc_eco.toml`. Part of `make test`. |
+| `make eco-layout` | The ECO of release 1.1 on the release 1.0 database, then its final report, GDS and layout picture (flow variant `eco`). |
+| `make eco-views`, `make eco-views-commit` | The hand-off views of the ECO layout, and their copy into `views/eco`. |
+| `make eco-own-checks` | The project's own checks on the ECO layout. |
 | `make own-checks` | The project's own checks on the final layout. |
 
 ## Layout of the repository
@@ -116,5 +187,6 @@ ImageMagick's `convert` scaled the pictures in `runs/`.
 | `flow/` | ORFS configuration and the project's Tcl hooks |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and locked limits |
-| `views/` | The LEF and Liberty views of the release layout, generated by `make views` |
+| `eco/` | Release 1.1: the RTL and bench patches, the ECO script and its timing scripts, planted faults in the patched copy |
+| `views/` | The LEF and Liberty views of release 1.0 (`make views`), and of release 1.1 in `views/eco` (`make eco-views`) |
 | `runs/` | Table of runs and their records |
