@@ -93,8 +93,8 @@ Registers
 
 All registers are 32 bits wide. Reserved bits are ignored on write and read
 as zero, and should be written as zero. Bit 8 of ``K`` is reserved in
-revision 1. In revision 2 every write of ``K`` also writes ``HOLD``, so a
-write with bit 8 clear clears it.
+revision 1. From revision 2 on, every write of ``K`` also writes ``HOLD``,
+so a write with bit 8 clear clears it.
 
 =======  ===============  ======  ============  ====================================================
 Offset   Name             Access  Reset         Fields
@@ -108,12 +108,14 @@ Offset   Name             Access  Reset         Fields
 0x10     ``M_SEL``        RW, L   0x0000_0000   [1:0] 0: M = 8, 1: M = 16, 2: M = 32
 0x14     ``BINS``         RW, L   0x0000_0800   [11:0] bins per shot, 64 to 2,048
 0x18     ``K``            RW      0x0000_0000   [3:0] K, the low-pass shift, and [8] HOLD
-                                                (revision 2), which keeps the phase of a faded word
+                                                (revision 2 on), which keeps the phase of a faded
+                                                word (and, from revision 3, its bin's state)
 0x1C     ``SHIFT``        RW      0x0000_0000   [3:0] dump right shift
 0x20     ``GAIN``         RW      0x0000_4000   [15:0] Q gain, unsigned Q2.14
 0x24     ``THRESHOLD``    RW      0x0000_0000   [31:0] fade threshold
 0x28     ``INFO``         RO      0x000R_00LL   [7:0] LANES, [23:16] revision R (1 in
-                                                release 1.0, 2 in release 1.1)
+                                                release 1.0, 2 in release 1.1, 3 in
+                                                release 1.2)
 0x80 +   ``TABLE[i]``     RW, L   none          [15:0] carrier value i (0 to 31), signed Q1.15
 4i
 =======  ===============  ======  ============  ====================================================
@@ -225,20 +227,28 @@ edge that samples a reset high, as in the specification's reset timing.
      - Applies from the first shot whose first group is captured at or after
        the write's handshake edge. Words already closing keep their shot's
        settings.
-   * - ``HOLD`` written across a shot start (revision 2)
+   * - ``HOLD`` written across a shot start (revision 2 on)
      - As for the ``K`` field, which the same write sets: a handshake at or
        before the clk edge that captures the first group of a shot from
        shot M of a run on applies to that shot, a later one from the next
        shot. Words of earlier shots still in the back end keep their own
        set's ``HOLD``, so all words of one packet use one ``HOLD`` value.
-   * - ``HOLD`` set and a faded word that is a first dump (revision 2)
-     - The phase is set to zero, as without ``HOLD``, and the word carries the
-       fade flag.
-   * - ``HOLD`` set and a faded word that is dropped at the output (revision 2)
-     - The state keeps the held phase, as for a word that is sent, so later
-       words of the bin are the same whether or not it was dropped.
-   * - ``HOLD`` set and an end word (revision 2)
+   * - ``HOLD`` set and a faded word that is a first dump (revision 2 on)
+     - The phase is set to zero, as without ``HOLD``, the word carries the
+       fade flag, and the state is written as for any first dump.
+   * - ``HOLD`` set and a faded word that is dropped at the output (revision 2 on)
+     - The state is the same as for a word that is sent (revision 2: written
+       with the held phase, revision 3: not written), so later words of the
+       bin are the same whether or not it was dropped.
+   * - ``HOLD`` set and an end word (revision 2 on)
      - The end word is unchanged: phase and fade zero.
+   * - Word of a bin after one or more held words (revision 3)
+     - Low-pass and phase step are taken against the state of the bin's last
+       word that was not held, with the word's own settings. This holds
+       whether ``HOLD``, ``K`` or ``THRESHOLD`` changed during the fade.
+   * - Run started again while a bin is held (revision 3)
+     - The bin's first dump of the new run sets its state, so a state kept
+       from the earlier run is never used.
    * - ``ENABLE`` set while a shot is under way
      - The run starts at the next shot that carries ``adc_sync``. A handshake
        at the capture edge of such a shot start starts the run with that shot.

@@ -165,13 +165,25 @@ The new ``(yI, yQ)`` and phase are written back as the bin's state. The word
 carries the new phase and the fade flag. With ``HOLD`` clear, every word and
 state is the same as in revision 1.
 
+A held word is one with ``HOLD`` set, the fade flag set and no first dump. In
+revision 2 its state is written like any other, with the stored phase. In
+revision 3 a held word leaves its bin's state as it was, so neither the
+filter state nor the phase is written, and the next word of the bin takes its
+low-pass (step 3) and its complex product (step 4) against the state of the
+bin's last word that was not held. A bin that fades for several dumps then
+takes one step across the whole fade. The held word itself is the same in
+both revisions: the stored phase and the fade flag.
+
 A faded vector's angle is noise. Without ``HOLD``, the wrapped steps into and
 out of a fade can differ from the true change by a whole turn, which stays in
-the bin's phase. ``HOLD`` keeps the reported phase through the fade. The
-filter state is still updated, so the first word after the fade adds the
-angle between its vector and the last faded one, and the phase then differs
-from revision 1's by the angle between the last faded vector and the last
-unfaded one, which is not a whole turn in general (design review row 18).
+the bin's phase. ``HOLD`` keeps the reported phase through the fade. In
+revision 2 the filter state is still updated, so the first word after the
+fade adds the angle between its vector and the last faded one, and the phase
+then differs from revision 1's by the angle between the last faded vector
+and the last unfaded one, which is not a whole turn in general (design review
+row 18). For example, with ``K`` = 0 and three words of one bin at
+``(1000, 0)``, ``(0, 10)`` faded and ``(1000, 0)``, revision 2 ends a quarter
+turn from the first phase and revision 3 returns to it.
 
 Operation
 ---------
@@ -330,7 +342,7 @@ RTL freeze
 The RTL is frozen. Later changes need a reason from a report, a review or a
 failing test, and the outline above stays as it is.
 
-Two changes have been made since the freeze. The first, in release 1.0,
+Three changes have been made since the freeze. The first, in release 1.0,
 makes the CORDIC stages carry direction bits in place of the running angle
 (see Latency), because the sign-off
 comparison of the RTL with the netlist found registers with constant bits
@@ -375,6 +387,28 @@ held phase is also what the state RAM keeps. The eight new registers are scan
 flops. ``hold_q`` joins chain 7, and each of the seven others enters one of
 chains 0 to 6 ahead of the nearest ``clk`` flop whose chain keeps chains 0 to
 6 within one flop of each other.
+
+The third change is revision 3 (release 1.2), which leaves a held word's
+state unwritten (design review row 18). It is an ECO on the routed database
+of release 1.1, made in the same way, and its RTL and testbench changes are
+patches on top of revision 2's. Revision 3 keeps the latency and the rates,
+and adds no register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Logic
+     - Function
+   * - state write enable of each bank
+     - cleared when ``hold_14_q`` and ``fade_14_q`` are both set, so that the
+       bank's enable, write enable and address are those of a cycle without
+       a write
+   * - read data bits 17 and 16
+     - revision 3 for a read of ``INFO``
+
+The write slot of a held word is then free, and a read of the same bank in
+that cycle, which the timing of the dumps never produces, would take it.
 
 Clocking
 --------

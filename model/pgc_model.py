@@ -107,6 +107,12 @@ def backend(dump_i, dump_q, state, shift, gain, k, threshold, first, hold=0):
     return phase, fade, (y_i, y_q, phase)
 
 
+def writes_state(revision, first, hold, fade):
+    # From revision 3 on, a held word (HOLD set, fade flag set, not a first
+    # dump) leaves its bin's state as it was.
+    return revision < 3 or first or not (hold and fade)
+
+
 def angle_of(x, y):
     return math.atan2(y, x) * (1 << 17) / math.pi
 
@@ -134,8 +140,9 @@ FIELDS = {CTRL: 0x1, M_SEL: 0x3, BINS: 0xFFF, K: 0xF, SHIFT: 0xF, GAIN: 0xFFFF, 
 READ_ONLY = {STATUS, DROP_COUNT, INFO}
 TABLE_ADDRESSES = range(TABLE, TABLE + 4 * 32, 4)
 
-# revision 1 is release 1.0, revision 2 adds HOLD in bit 8 of K
-REVISIONS = (1, 2)
+# revision 1 is release 1.0, revision 2 (release 1.1) adds HOLD in bit 8 of K,
+# revision 3 (release 1.2) leaves the state of a held word's bin unwritten
+REVISIONS = (1, 2, 3)
 K_SHIFT = 0xF
 HOLD = 1 << 8
 
@@ -775,7 +782,9 @@ class Block:
     def dump(self, edge, b, sum_i, sum_q, first):
         shift, gain, k, threshold, hold = self.settings
         phase, fade, state = backend(sum_i, sum_q, self.state.get(b), shift, gain, k, threshold, first, hold)
-        self.state[b] = state
+        # from revision 3 on, a held word's bin keeps the state of its last word that was not held
+        if writes_state(self.revision, first, hold, fade):
+            self.state[b] = state
         word = Word(edge, b, phase, fade, last=int(b == self.last_bin))
         word.shot = self.shot_n
         word.first = first
