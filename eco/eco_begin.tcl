@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set start ../[file tail $::env(ECO_START)]
-set place_sdc [expr {[info exists ::env(ECO_PLACE_SDC)] ? $::env(ECO_PLACE_SDC) : "$start/3_place.sdc"}]
+# load_design takes paths from the results folder, of which the start's is a sibling
+set place_sdc $start/3_place.sdc
+if {[info exists ::env(ECO_PLACE_SDC)]} {
+  set place_sdc ../[file tail [file dirname $::env(ECO_PLACE_SDC)]]/[file tail $::env(ECO_PLACE_SDC)]
+}
 load_design $start/6_final.odb $start/6_final.sdc
 
 set db [ord::get_db]
