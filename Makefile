@@ -114,22 +114,41 @@ scan-chains-final:
 gds-layers:
 	$(PYTHON) scripts/check_gds_layers.py $(FLOW_RESULTS)/6_final.gds
 
-# Release 1.0 to GDS, then the ECO of release 1.1 on it, the views of both,
-# the sign-off command on both configurations side by side and the own checks
-# on both layouts. Fails when any of them fails (an item listed in
-# signoff/pending leaves a verdict OPEN, which passes here).
+# every tool and module that make signoff calls, checked before the flow starts
+.PHONY: preflight
+preflight:
+	PYTHON=$(PYTHON) VIEWS_PYTHON=$(VIEWS_PYTHON) bash scripts/preflight.sh
+
+# an interpreter without pytest must be named
+.PHONY: preflight-check-fails
+preflight-check-fails:
+	mkdir -p $(BUILD)/checks
+	rm -rf $(BUILD)/checks/bare_python
+	python3 -m venv --without-pip $(BUILD)/checks/bare_python
+	! $(MAKE) --no-print-directory preflight PYTHON=$(BUILD)/checks/bare_python/bin/python \
+	  | tee $(BUILD)/checks/preflight_bare.log
+	grep -q '^preflight: missing Python module pytest for ' $(BUILD)/checks/preflight_bare.log
+
+# Release 1.0 to GDS, the ECOs of releases 1.1 and 1.2 on it in turn, the
+# views of all three, the sign-off command on the three configurations side
+# by side and the own checks on each layout. Fails when any of them fails (an
+# item listed in signoff/pending leaves a verdict OPEN, which passes here).
 SIGNOFF_THREADS ?= $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
+SIGNOFF_CONFIGS := $(CONFIG) signoff/okanogan_pgc_eco.toml signoff/okanogan_pgc_eco3.toml
 
 .PHONY: signoff
-signoff: flow-final views eco-synth eco-views
-	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff.log 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-eco.log 2>&1 & change=$$!; \
-	wait $$release; wait $$change; \
-	for log in $(BUILD)/signoff.log $(BUILD)/signoff-eco.log; do \
+signoff: preflight flow-final views eco-synth eco-views eco3-synth eco3-views
+	@status=0; pids=(); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-$$(basename $$config .toml).log 2>&1 & pids+=($$!); \
+	done; \
+	wait "$${pids[@]}"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  log=$(BUILD)/signoff-$$(basename $$config .toml).log; \
 	  cat $$log; \
 	  tail -n 1 $$log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco3-own-checks || status=1; \
 	exit $$status

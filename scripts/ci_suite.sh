@@ -49,6 +49,13 @@ step function signoff_step build/ci/function --only lock,design,bench,coverage,m
 # hold run, under the ECO's sign-off configuration
 step eco-function make --no-print-directory eco-bench
 
+# revision 3 in the same way, with the hold_turn and hold_fade runs
+step eco3-function make --no-print-directory eco3-bench
+
+# the tools and modules that make signoff needs, and a missing module named
+step preflight make --no-print-directory preflight
+step preflight-check-fails make --no-print-directory preflight-check-fails
+
 # the testbench at LANES = 1 and 3, which the sign-off bench cannot set
 step lanes make --no-print-directory lanes
 
