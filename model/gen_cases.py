@@ -84,6 +84,8 @@ class Scenario:
         self.period = 8
         self.count = 0
         self.table = cosine_table(table_offset)
+        self.steering = {}
+        self.sections = {}
         self.add(SEED, 0, seed & 0xFFFFFFFF or 1)
         self.add(TRACE, 0, 1)
         self.add(TREADY, 0, 1)
@@ -732,11 +734,11 @@ HOLD_ON = pm.HOLD | 1
 HOLD_OFF = 1
 
 
-def hold_plan(threshold, changes, length):
+def hold_plan(threshold, changes, length, revision):
     # changes maps a shot to the offset of a K write's handshake from its first
     # capture edge, and the value written
     sc = Scenario("hold", 0x401D, table_offset=0.7)
-    sc.revision = 2
+    sc.revision = revision
     sc.setup(m_sel=0, bins=64, k=HOLD_ON, shift=6, threshold=threshold)
     start(sc)
     sc.modulator(8)
@@ -787,8 +789,13 @@ def hold_plan(threshold, changes, length):
     sc.read(INFO)
     sc.after(fall + 44)
     sc.read(STATUS)
-    sc.end()
     return sc
+
+
+def hold_pass(threshold, changes, length, revision):
+    sc = hold_plan(threshold, changes, length, revision)
+    sc.end()
+    return first_run(sc.run().words)
 
 
 def first_run(words):
@@ -823,10 +830,11 @@ def check_hold(words, changes, sc):
     assert any(w.end and w.hold for w in words)
 
 
-def hold():
-    # levels depend on neither THRESHOLD nor HOLD, so a first pass finds them
+def hold(revision=2):
+    # With THRESHOLD at zero nothing fades, so the levels of a first pass do not
+    # depend on HOLD in any revision
     search = 160
-    by_shot = first_run(hold_plan(0, {}, search).run().words)
+    by_shot = hold_pass(0, {}, search, revision)
     levels = sorted(w.level for n in range(16, 16 + search) for w in by_shot[n])
     threshold = levels[len(levels) // 2]
 
@@ -846,17 +854,180 @@ def hold():
             return n % 8 in (4, 5) and faded(n, 0) and faded(n + 1)
         return faded(n, after=first + offset) and faded(n + 1)
 
+    # From revision 3 on a held word changes the later levels of its bin, so
+    # each change is placed on a run that has the changes before it. A change
+    # at shot n leaves the levels up to shot n + 7 as they were.
     changes = {}
     n = 18
     for offset, value in ((0, HOLD_OFF), (2, HOLD_ON), (2, HOLD_OFF), (0, HOLD_ON), (16, HOLD_OFF), (20, HOLD_ON)):
+        by_shot = hold_pass(threshold, changes, search, revision)
         while not shows(n, offset):
             n += 1
         changes[n] = (offset, value)
         n += 3
     assert n < 16 + search
-    sc = hold_plan(threshold, changes, n - 16)
-    check_hold(sc.run().words, changes, sc)
+    sc = hold_plan(threshold, changes, n - 16, revision)
+
+    # The sign-off bench takes twelve runs at most, so revision 3 appends its
+    # situations to this one, in two sections that each enable the block anew.
+    if revision >= 3:
+        sc.sections["turn"] = hold_turn(sc)
+        sc.sections["fade"] = hold_fade(sc)
+    sc.end()
+
+    words = sc.run().words
+    check_hold([w for w in words if w.edge < min(sc.sections.values(), default=1 << 40)], changes, sc)
+    if revision >= 3:
+        check_turn([w for w in words if sc.sections["turn"] <= w.edge < sc.sections["fade"]], revision)
+        check_fade([w for w in words if w.edge >= sc.sections["fade"]], hold_fade_rounds())
     return sc
+
+
+def steered(shift, gain, k=0, hold=True, threshold=0x400):
+    return {K: (pm.HOLD if hold else 0) | k, SHIFT: shift, GAIN: gain, THRESHOLD: threshold}
+
+
+STRONG = steered(0, 0x4000)
+
+
+def steered_start(sc, settings):
+    # A flat carrier table and samples of 0 or -1 (amp 13) give every dump the
+    # direction (-1, -GAIN / 0x4000), so SHIFT sets a word's level and GAIN its
+    # angle: 0x4000 is 225 degrees, 0 is 180 and 0xFFFF is about 256.
+    sc.serial()
+    sc.table = [0x7FFF] * 32
+    sc.setup(m_sel=0, bins=64, k=settings[K], shift=settings[SHIFT], gain=settings[GAIN],
+             threshold=settings[THRESHOLD])
+    sc.steering = dict(settings)
+    enabled = sc.enable()
+    sc.adc_edge = max(sc.adc_edge, enabled + 2)
+    sc.align(0)
+    sc.modulator(8)
+    return enabled
+
+
+def retune(sc, settings):
+    # written in the shot before the one they apply to
+    changed = {address: value for address, value in settings.items() if sc.steering[address] != value}
+    if not changed:
+        return
+    first = sc.next_shot()
+    sc.after(first - 8 * len(changed))
+    handshakes = [sc.write(address, value) for address, value in changed.items()]
+    assert first - 32 < handshakes[0] and handshakes[-1] <= first
+    sc.steering.update(changed)
+
+
+def rounds(sc, plan):
+    # each round of eight shots dumps every bin once, the first round primes
+    for settings in plan:
+        retune(sc, settings)
+        sc.shots(8, amp=13)
+
+
+def is_held(word):
+    return word.hold and word.fade and not word.first and not word.end
+
+
+def fades(words):
+    # every span of held words of a bin within one run, with the bin's words
+    # just before and after it
+    spans = []
+    for b in {w.bin for w in words if not w.end}:
+        before = None
+        held = []
+        for word in (w for w in words if w.bin == b and not w.end):
+            if is_held(word):
+                held.append(word)
+                continue
+            if held and before is not None and not word.first:
+                spans.append((before, held, word))
+            before = word
+            held = []
+    return spans
+
+
+def hold_turn(sc):
+    # With K at zero a bin's vector turns away for one or three faded dumps and
+    # comes back. Revision 3 returns to the phase before the fade, revision 2
+    # keeps the angle between the last held vector and the signal.
+    plan = [STRONG, STRONG, STRONG, steered(8, 0), STRONG, steered(8, 0xFFFF), steered(8, 0), steered(8, 0xFFFF),
+            STRONG]
+    begin = steered_start(sc, plan[0])
+    rounds(sc, plan)
+    pause(sc)
+    return begin
+
+
+def check_turn(words, revision):
+    turns = [(before, held, after) for before, held, after in fades(words) if not before.fade and not after.fade]
+    assert len(turns) >= 120 and {len(held) for _, held, _ in turns} == {1, 3}
+    for before, held, after in turns:
+        assert abs(pm.step_angle(*after.vector, *held[-1].vector)) >= 1 << 14
+        if revision >= 3:
+            assert after.phase == before.phase
+
+
+def hold_fade_rounds():
+    plan = [STRONG, STRONG, STRONG]
+
+    # a fade of six dumps, after which the signal returns at another angle
+    plan += [steered(8, gain) for gain in (0, 0xFFFF, 0x8000, 0, 0xFFFF, 0)] + [steered(0, 0)]
+
+    # K changed across a fade
+    plan += [steered(8, 0x4000), steered(8, 0xFFFF), steered(0, 0x4000, k=2), STRONG]
+
+    # THRESHOLD cleared in mid-fade, so that a weak word is not faded, and
+    # changed across the fade
+    plan += [steered(8, 0), steered(8, 0, threshold=0), steered(8, 0xFFFF), steered(0, 0x4000, threshold=0x800)]
+
+    # HOLD cleared in mid-fade
+    plan += [steered(8, 0, threshold=0x800), steered(8, 0, hold=False, threshold=0x800),
+             steered(8, 0xFFFF, threshold=0x800), steered(0, 0x4000, threshold=0x800)]
+    return plan
+
+
+def hold_fade(sc):
+    plan = hold_fade_rounds()
+    begin = steered_start(sc, plan[0])
+    rounds(sc, plan)
+
+    # held words, then a shot cut short, so the run starts again with its bins held
+    weak = steered(8, 0, threshold=0x800)
+    retune(sc, weak)
+    sc.shots(5, amp=13)
+    sc.shot(3, amp=13)
+    sc.shot(amp=13)
+    sc.to_sync(amp=13)
+
+    # first dumps of the new run faded with HOLD set, then the signal at another angle
+    rounds(sc, [weak, weak, steered(0, 0x4000, threshold=0x800), steered(0, 0x4000, threshold=0x800)])
+    sc.after(sc.adc_edge)
+    sc.read(K)
+    sc.read(INFO)
+    return begin
+
+
+def check_fade(words, plan):
+    # the situations that the run is built for must still be there
+    cut = [index for index, word in enumerate(words) if word.end]
+    assert len(cut) == 1 and is_held(words[cut[0] - 1])
+    earlier, restarted = words[:cut[0]], words[cut[0] + 1:]
+
+    def changed(address, spans):
+        return sum(plan[before.shot // 8][address] != plan[after.shot // 8][address] for before, _, after in spans)
+
+    spans = fades(earlier)
+    back = [(before, held, after) for before, held, after in spans if not after.fade]
+    assert changed(GAIN, [span for span in back if len(span[1]) >= 6]) >= 32
+    assert changed(K, back) >= 32 and changed(THRESHOLD, back) >= 32
+    assert sum(plan[after.shot // 8][SHIFT] != 0 for _, _, after in back) >= 32
+    assert sum(after.fade and not after.hold for _, _, after in spans) >= 32
+
+    last = {}
+    for word in earlier:
+        last[word.bin] = word
+    assert sum(w.first and w.fade and w.hold and is_held(last[w.bin]) for w in restarted) >= 32
 
 
 def reconfigure(sc, fall, ready, access=True):
@@ -1498,18 +1669,31 @@ Cycles are counted to the edge of the run's END command. ``lanes1`` and
 other runs by the sign-off bench.
 {revision_note}"""
 
-REVISION_NOTE = """
+REVISION_NOTE = {
+    1: "",
+    2: """
 The cases are those of revision 2 (release 1.1), which adds ``HOLD`` and the
 ``hold`` run. ``python3 model/gen_cases.py --revision 1`` writes the cases of
 release 1.0 instead.
-"""
+""",
+    3: """
+The cases are those of revision 3 (release 1.2), in which a held word leaves
+its bin's state unwritten. Revision 2 (release 1.1) adds ``HOLD`` and the
+``hold`` run. Revision 3 appends two sections to that run, since the sign-off
+bench takes twelve runs at most. Each section enables the block anew. The
+first has a vector that turns away through a fade and back with ``K`` at zero,
+the second long fades across changes of ``K``, ``THRESHOLD`` and ``HOLD``, a
+shot cut short while bins are held and the run that follows.
+``python3 model/gen_cases.py --revision N`` writes the cases of revision N
+instead.
+""",
+}
 
 
 def write_readme(rows, directory, revision):
     lines = [f"{row['name']:16}  {row['cycles']:<8,}  {row['words']:<8,}  {row['end_words']:<9}  {row['optional']}"
              for row in rows]
-    note = REVISION_NOTE if revision >= 2 else ""
-    (directory / "README.rst").write_text(README.format(rows="\n".join(lines), revision_note=note))
+    (directory / "README.rst").write_text(README.format(rows="\n".join(lines), revision_note=REVISION_NOTE[revision]))
 
 
 def generate(directory=CASES, names=None, revision=REVISION):
@@ -1517,9 +1701,13 @@ def generate(directory=CASES, names=None, revision=REVISION):
     for build in SCENARIOS:
         if names and build.__name__ not in names:
             continue
-        if revision < FIRST_REVISION.get(build.__name__, 1):
+        first = FIRST_REVISION.get(build.__name__)
+        if first is None:
+            scenario = build()
+        elif revision < first:
             continue
-        scenario = build()
+        else:
+            scenario = build(revision)
         scenario.revision = revision
         result = scenario.run()
         write_case(scenario.name, result, directory)

@@ -635,27 +635,122 @@ def test_hold_change_across_a_shot_start():
     assert outcomes == [1, 1, 0]
 
 
-def test_revision_two_changes_only_reads():
+def test_later_revisions_change_only_reads():
     # every case of release 1.0 keeps its words, and only reads of INFO and of K
     # after a write with bit 8 set change
     for build in gen_cases.SCENARIOS:
         if gen_cases.FIRST_REVISION.get(build.__name__, 1) > 1:
             continue
         results = {}
-        for revision in (1, 2):
+        for revision in (1, 2, 3):
             scenario = build()
             scenario.revision = revision
             results[revision] = scenario.run()
-        old, new = results[1], results[2]
-        assert [w.encode() for w in old.words] == [w.encode() for w in new.words], build.__name__
-        for before, after in zip(old.commands, new.commands):
-            if before.encode() != after.encode():
-                assert before.op == pm.READ and before.address in (pm.INFO, pm.K), (build.__name__, before)
-                if before.address == pm.INFO:
-                    assert (before.expect >> 16, after.expect >> 16) == (1, 2)
-                    assert before.expect & 0xFF == after.expect & 0xFF
-                else:
-                    assert after.expect == before.expect | pm.HOLD
+        old = results[1]
+        for revision in (2, 3):
+            new = results[revision]
+            assert [w.encode() for w in old.words] == [w.encode() for w in new.words], (build.__name__, revision)
+            for before, after in zip(old.commands, new.commands):
+                if before.encode() != after.encode():
+                    assert before.op == pm.READ and before.address in (pm.INFO, pm.K), (build.__name__, before)
+                    if before.address == pm.INFO:
+                        assert (before.expect >> 16, after.expect >> 16) == (1, revision)
+                        assert before.expect & 0xFF == after.expect & 0xFF
+                    else:
+                        assert after.expect == before.expect | pm.HOLD
+
+
+# held words leave the state unwritten (revision 3)
+
+def bin_words(revision, vectors, k=0, threshold=1, hold=1):
+    # one bin's words, the first a first dump, with SHIFT 0 and unit gain
+    state = None
+    words = []
+    for index, (x_i, x_q) in enumerate(vectors):
+        first = index == 0
+        phase, fade, new_state = pm.backend(x_i, x_q, state, 0, 0x4000, k, threshold, first, hold)
+        if pm.writes_state(revision, first, hold, fade):
+            state = new_state
+        words.append((phase, fade))
+    return words
+
+
+def test_held_turn_returns_in_revision_three():
+    vectors = [(1000, 0), (0, 10), (1000, 0)]
+    assert bin_words(1, vectors, hold=0) == [(0, 0), (1 << 16, 1), (0, 0)]
+    assert bin_words(2, vectors) == [(0, 0), (0, 1), (pm.PHASE_MOD - (1 << 16), 0)]
+    assert bin_words(3, vectors) == [(0, 0), (0, 1), (0, 0)]
+    assert bin_words(3, vectors, hold=0) == bin_words(1, vectors, hold=0)
+
+
+def test_long_fade_takes_one_step_in_revision_three():
+    faded = [(0, 10), (-7, 3), (4, -9), (-5, -5), (8, 1), (0, -6)]
+    for k, back in ((0, (-200, 800)), (1, (-1000, 3000))):
+        vectors = [(1000, 0), (900, 300)] + faded + [back]
+        three = bin_words(3, vectors, k=k, threshold=1200)
+        assert [fade for _, fade in three] == [0, 0] + [1] * len(faded) + [0]
+        assert {phase for phase, _ in three[1:-1]} == {three[1][0]}
+        assert three[-1] == bin_words(3, vectors[:2] + [back], k=k, threshold=1200)[-1]
+        assert bin_words(2, vectors, k=k, threshold=1200)[-1] != three[-1]
+
+
+def test_revision_three_with_hold_clear_is_revision_one():
+    plain = hold_run(1, 1)
+    clear = hold_run(3, 1)
+    assert [w.encode() for w in clear.words] == [w.encode() for w in plain.words]
+    assert reads(clear, pm.K) == [1] and reads(clear, pm.INFO) == [0x00030002]
+    held = hold_run(3, 1 | pm.HOLD)
+    assert reads(held, pm.K) == [0x101] and any(gen_cases.is_held(w) for w in held.words)
+    assert [w.encode() for w in hold_run(3, pm.HOLD, drop=True).words] == \
+        [w.encode() for w in hold_run(3, pm.HOLD).words]
+
+
+@pytest.fixture(scope="module")
+def hold_words():
+    # the hold run of revision 3, played at every revision
+    scenario = gen_cases.hold(3)
+    words = {}
+    for revision in pm.REVISIONS:
+        scenario.revision = revision
+        words[revision] = scenario.run().words
+    return scenario.sections, words
+
+
+def section(words, sections, name):
+    begin = sections[name]
+    end = min([edge for edge in sections.values() if edge > begin] + [1 << 40])
+    return [w for w in words if begin <= w.edge < end]
+
+
+def test_word_after_a_fade_steps_from_the_last_word_not_held(hold_words):
+    _, words = hold_words
+    spans = gen_cases.fades(words[3])
+    assert len(spans) > 500
+    for before, held, after in spans:
+        assert all(w.phase == before.phase for w in held)
+        step = pm.step_angle(*after.vector, *before.vector)
+        assert after.phase == (before.phase + step) % pm.PHASE_MOD
+
+
+def test_revision_three_hold_run_differs_from_revision_two(hold_words):
+    sections, words = hold_words
+    parts = dict(sections, hold=0)
+    changed = {}
+    for name in parts:
+        old, new = section(words[2], parts, name), section(words[3], parts, name)
+        assert len(old) == len(new)
+        changed[name] = sum(before.encode() != after.encode() for before, after in zip(old, new))
+    assert changed["hold"] >= 20 and changed["turn"] >= 128 and changed["fade"] >= 400, changed
+    gen_cases.check_turn(section(words[3], sections, "turn"), 3)
+    with pytest.raises(AssertionError):
+        gen_cases.check_turn(section(words[2], sections, "turn"), 3)
+
+
+def test_fade_situations_need_hold(hold_words):
+    sections, words = hold_words
+    gen_cases.check_fade(section(words[3], sections, "fade"), gen_cases.hold_fade_rounds())
+    with pytest.raises(AssertionError):
+        gen_cases.check_fade(section(words[1], sections, "fade"), gen_cases.hold_fade_rounds())
 
 
 # generated cases
@@ -681,7 +776,7 @@ def test_generator_is_deterministic(tmp_path):
 
 def test_case_budgets():
     for build in gen_cases.SCENARIOS:
-        result = build().run()
+        result = (build(pm.REVISIONS[-1]) if build.__name__ in gen_cases.FIRST_REVISION else build()).run()
         limit = 175000 if build.__name__ == "workload" else 60000
         assert result.end_edge < limit, build.__name__
         assert len(result.words) > 0
