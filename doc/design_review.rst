@@ -230,10 +230,12 @@ is held, and an end word. Those four cases hold. The findings are below.
      - serious
      - None in revision 2. The change request asks for the filter state to
        be written as before, so the specification states the offset (Back
-       end). Skipping the state write of a held word would remove it, and is
-       left for a later revision.
-     - ``test_revision_two_holds_faded_words_only`` in the model's tests
-       checks each word of a held run against the stated rule.
+       end). Fixed in revision 3 (release 1.2), in which a held word leaves
+       its bin's state unwritten.
+     - ``test_revision_two_holds_faded_words_only`` and
+       ``test_held_turn_returns_in_revision_three`` in the model's tests;
+       bench run ``hold`` at revision 3, whose turn section brings the phase
+       back after fades of one and three dumps.
    * - 19
      - The text said that an end word is never held because its fade flag is
        clear, without saying where the flag is cleared. Cleared only at the
@@ -278,3 +280,100 @@ is held, and an end word. Those four cases hold. The findings are below.
      - minor
      - Each corrected.
      - Bench run ``hold``.
+
+Review of the state-hold change
+-------------------------------
+
+Revision 3 (release 1.2) leaves the state of a held word's bin unwritten. The
+change was reviewed from the requirements, the specification and the change
+alone, and its cases were worked through the reference model at revisions 1,
+2 and 3, for single bins step by step and as full runs. These cases hold: the
+three-word case of row 18 at ``K`` = 0, also at full scale, ``THRESHOLD`` = 0
+(no word held) and 0xFFFF_FFFF (every word after the first dump held at phase
+zero), a held word followed by an end word in the same shot, a run restarted
+by a short shot and by ``ENABLE`` while a bin is held (every later word as in
+revision 1), ``K`` changed from 0 to 15 during a fade, and the ``INFO`` value
+and the writable bits of ``K``. ``cfg_rst_n``, ``rst_n``, ``HOLD`` written
+across a shot start and a dropped held word were worked from the text only,
+not run. The RTL and the testbench were not read. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - A held bin keeps its state, and its fade flag is judged on a low-pass
+       taken from that state, so with ``K`` of 1 or more a bin can stay held
+       for good. With ``K`` = 4 and ``THRESHOLD`` = 175, a bin at (1000, 0)
+       that falls to (0, 0) for 30 dumps and comes back at (-1000, 0) keeps
+       the state (308, 0) of its last word above the threshold. Every later
+       word low-passes to (226, 0) and is held, to the end of the run, where
+       revisions 1 and 2 leave the fade seven dumps after the input returns.
+       The bin also stays held after a faded first dump ((10, 0), then
+       (1000, 0), five faded words in revision 1), with ``HOLD`` set during a
+       fade whose state was written with ``HOLD`` clear, with ``THRESHOLD``
+       raised during a fade, at ``K`` = 15 (revision 2 leaves after 12,755
+       dumps), and after a half-turn phase step with no fade at all. Full
+       model runs lock at M = 8, and at M = 32 with three lanes. With the input
+       20 dB above the threshold when it returns, 40% of return angles lock
+       the bin at ``K`` = 4.
+     - serious
+     - Open. The lock follows from the change as requested, which keeps the
+       state of the last word that was not held, so revision 3 keeps it and
+       the specification states it with its release (Back end, and the
+       interface's table of meetings): ``HOLD`` clear until the bin's fade
+       flag clears, a lower ``THRESHOLD`` or a run restart. One rule that
+       keeps the row 18 fix and cannot lock judges the fade of a word with
+       ``HOLD`` set, other than a first dump, on ``(xI, xQ)`` in place of
+       ``(yI, yQ)``. It changes nothing at ``K`` = 0, and a model variant with
+       it leaves the fade in each case above at the first word whose input is
+       above ``THRESHOLD``. It changes the fade flag of words with ``HOLD``
+       set and needs ``x`` at the power stage, and its RTL cost is not
+       assessed. It is left for a later revision.
+     - ``test_held_bin_stays_held_until_hold_clears`` in the model's tests
+       shows the lock and its release. Bench run ``hold`` at revision 3 has
+       bins that lock and are released by clearing ``HOLD``, and checks the
+       RTL's words against the model's.
+   * - 26
+     - The step across a fade is wrapped to plus or minus pi, which the
+       specification does not say, so a phase that turns by more than half a
+       turn during the fade loses a turn. With ``K`` = 0, vectors of length
+       1000 turning 0.15 turn per dump and words 3 to 7 faded by a raised
+       ``THRESHOLD``, revision 1 ends at 1.35 turns, the true phase, and
+       revision 3 at 0.35 turns, because the step of 0.9 turn from word 2 to
+       word 8 wraps to -0.1 turn.
+     - minor
+     - The Back end section states that the step is wrapped, so the phase
+       keeps its turn count only when it changes by less than half a turn
+       between the last word that was not held and the next word.
+     - None. The wrap is that of every step, which every bench run checks
+       against the model.
+   * - 27
+     - The Back end section says that with ``HOLD`` clear every word and
+       state is the same as in revision 1, which fails once ``HOLD`` has been
+       set in the run. With ``K`` = 2 and ``THRESHOLD`` = 175, a bin at
+       (1000, 0) falls to (0, 0), four words are held against the state
+       (315, 0), and ``HOLD`` is then cleared with the input at (0, 1000).
+       The first word with ``HOLD`` clear reads phase 0x84B2 and fade 0,
+       where revision 1 reads 0xD11A and fade 1.
+     - minor
+     - The sentence is limited to a bin whose ``HOLD`` has been clear since
+       its first dump of the run.
+     - Bench run ``hold`` at revision 3, whose fade section clears ``HOLD``
+       in mid-fade.
+   * - 28
+     - Wording. The State RAM section says that every word but a first dump
+       or an end word writes the state, the RTL freeze section says that the
+       model implements both revisions, step 9 is followed by a state write
+       without exception, and "the held word itself is the same in both
+       revisions" reads as equal words, where with ``K`` = 1 and
+       ``THRESHOLD`` = 750 the words (1000, 0), (0, 0) and (300, 0) end held
+       in revision 2 and unfaded in revision 3.
+     - minor
+     - Each corrected in the specification.
+     - Bench run ``hold`` at revision 3 for the skipped state write.

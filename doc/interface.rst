@@ -246,6 +246,11 @@ edge that samples a reset high, as in the specification's reset timing.
      - Low-pass and phase step are taken against the state of the bin's last
        word that was not held, with the word's own settings. This holds
        whether ``HOLD``, ``K`` or ``THRESHOLD`` changed during the fade.
+   * - ``HOLD`` set, ``K`` of 1 or more, and a held bin whose input returns
+       (revision 3)
+     - The bin stays held while one low-pass step from its kept state toward
+       the input stays below ``THRESHOLD``. Clearing ``HOLD``, lowering
+       ``THRESHOLD`` or starting the run again releases it.
    * - Run started again while a bin is held (revision 3)
      - The bin's first dump of the new run sets its state, so a state kept
        from the earlier run is never used.

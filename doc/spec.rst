@@ -161,9 +161,10 @@ the window closed:
    Otherwise, when ``HOLD`` is set and the fade flag is set, the step is not
    added and the phase keeps its stored value.
 
-The new ``(yI, yQ)`` and phase are written back as the bin's state. The word
-carries the new phase and the fade flag. With ``HOLD`` clear, every word and
-state is the same as in revision 1.
+The new ``(yI, yQ)`` and phase are written back as the bin's state, except
+for a held word in revision 3 (below). The word carries the new phase and the
+fade flag. For a bin whose ``HOLD`` has been clear since its first dump of the
+run, every word and state is the same as in revision 1.
 
 A held word is one with ``HOLD`` set, the fade flag set and no first dump. In
 revision 2 its state is written like any other, with the stored phase. In
@@ -171,8 +172,22 @@ revision 3 a held word leaves its bin's state as it was, so neither the
 filter state nor the phase is written, and the next word of the bin takes its
 low-pass (step 3) and its complex product (step 4) against the state of the
 bin's last word that was not held. A bin that fades for several dumps then
-takes one step across the whole fade. The held word itself is the same in
-both revisions: the stored phase and the fade flag.
+takes one step across the whole fade. That step is wrapped like any other, so
+the phase keeps its turn count only when it changes by less than half a turn
+between the last word that was not held and the next word (design review
+row 26). In both revisions a held word carries the stored phase and the fade
+flag. Which words are held can differ, because from the second word of a
+fade on the low-pass starts from a different state.
+
+With ``K`` of 1 or more a held bin can stay held in revision 3 (design review
+row 25). Its fade flag is judged on a low-pass taken from the kept state, so
+when one step from that state toward the present input stays below
+``THRESHOLD``, every later word is held as well. With ``K`` = 4 and
+``THRESHOLD`` = 175, a bin at ``(1000, 0)`` that falls to ``(0, 0)`` and comes
+back at ``(-1000, 0)`` keeps the state ``(308, 0)`` and every later word
+low-passes to ``(226, 0)``. Clearing ``HOLD`` until the bin's fade flag
+clears, lowering ``THRESHOLD`` or starting the run again releases it. At
+``K`` = 0 a bin cannot stay held.
 
 A faded vector's angle is noise. Without ``HOLD``, the wrapped steps into and
 out of a fade can differ from the true change by a whole turn, which stays in
@@ -354,7 +369,7 @@ made as an engineering change order (ECO) on the routed database of
 release 1.0, so no cell of release 1.0 moves and the pins and outline stay as
 they are. The RTL and testbench changes are patches to the frozen sources, and
 the ECO script adds the new logic by hand. The reference model implements
-both revisions. Revision 2 keeps the latency and the rates. Its logic is
+every revision. Revision 2 keeps the latency and the rates. Its logic is
 listed below.
 
 .. list-table::
@@ -512,7 +527,8 @@ use one edge of the back end's two-cycle slot and writes the other, so the
 depth from read to write-back is fixed and odd (15 edges). The state is read
 at edge e+1 and written at edge e+16, so a bin can enter the back end again
 from edge e+16 on. A first dump does not read the state, and an end word
-neither reads nor writes it.
+neither reads nor writes it. In revision 3 a held word reads the state and
+does not write it.
 
 Floorplan
 ---------

@@ -221,7 +221,7 @@ Checks
   ``s_axil_rvalid``, ``s_axil_rdata`` and ``s_axil_rresp``, must stay as they
   were first seen. A handshake while the previous response of its kind is
   still open fails. After END the testbench reads ``INFO`` and checks
-  ``LANES`` and revision 2.
+  ``LANES`` and the revision of the patched copy (2 or 3).
 * A latency over 26 cycles fails the run.
 * A watchdog ends a run that exceeds its cycle budget.
 
@@ -295,7 +295,14 @@ hold              ``HOLD`` (revision 2) set and cleared by handshakes at the cap
                   and off; faded first dumps with ``HOLD`` set; held words dropped at
                   a full FIFO and the later words of their bins; an end word with
                   ``HOLD`` set; ``K`` read back with bit 8 and reserved bits,
-                  ``INFO``, and ``HOLD`` cleared by ``cfg_rst_n``.
+                  ``INFO``, and ``HOLD`` cleared by ``cfg_rst_n``. In revision 3
+                  two sections follow, each with the block enabled again. The turn
+                  section fades bins for one and for three dumps between words at
+                  one angle, with ``K`` = 0 (design review row 18), and the phase
+                  must come back. The fade section holds bins through a six-dump
+                  fade that ends at a new angle, with ``K`` raised, ``THRESHOLD``
+                  changed and ``HOLD`` cleared across fades, a held word followed
+                  by an end word, and a run started again while bins are held.
 ================  ====================================================================
 
 Every run uses a cosine carrier table and a free-running modulator that
@@ -357,6 +364,34 @@ Patch                              Bug                                          
 ``cordic_last_atan``               ``ATAN[15]`` is 2 instead of 1                      all eleven
 ``running_early``                  ``RUNNING`` falls one cycle early                   reconfig
 =================================  ==================================================  =====================
+
+The patched copies of revisions 2 and 3 carry faults of their own in
+``eco/faults``, which ``eco/faults/plant.sh`` applies to the copy. Each
+made the copy's bench fail in the sign-off faults check (revision 2 in run
+sign-7; each revision 3 fault failed all twelve runs).
+
+============================  ===========  ===================================================
+Patch                         Revision     Bug
+============================  ===========  ===================================================
+``held_first_dump``           2            a faded first dump with ``HOLD`` set keeps the
+                                           stored phase instead of zero
+``hold_from_register``        2            the back end takes ``HOLD`` from the register,
+                                           not from the word's settings set
+``skip_without_hold``         3            the state write is skipped for every faded word,
+                                           with ``HOLD`` set or not
+``skip_on_first_dump``        3            the state write is also skipped for a faded first
+                                           dump with ``HOLD`` set
+============================  ===========  ===================================================
+
+Both revision 3 faults are first caught at faded first dumps, which every
+run has. In runs of the turn and fade sections alone, made outside sign-off,
+``skip_without_hold`` failed at the held word after ``HOLD`` was cleared in
+mid-fade and ``skip_on_first_dump`` at the word after a faded first dump of
+the restarted run. The turn section alone caught neither.
+
+The sign-off bench takes at most twelve runs, and revision 2 has twelve, so
+the revision 3 situations are sections of the ``hold`` run rather than runs
+of their own.
 
 Not covered
 -----------
