@@ -188,6 +188,17 @@ proc free_site {tx ty width} {
   return [lrange $best 1 2]
 }
 
+# An earlier ECO's fill cells and diodes keep their names, so numbering
+# skips the names in use.
+proc unused_name {prefix} {
+  while {1} {
+    set name "${prefix}_[incr ::name_index($prefix)]"
+    if {[$::block findInst $name] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
 proc refill {from to y orient} {
   while {$from < $to} {
     foreach width $::fill_widths {
@@ -196,7 +207,8 @@ proc refill {from to y orient} {
         break
       }
     }
-    set fill [odb::dbInst_create $::block [dict get $::fill_masters $length] "eco_fill_[incr ::fill_count]"]
+    incr ::fill_count
+    set fill [odb::dbInst_create $::block [dict get $::fill_masters $length] [unused_name eco_fill]]
     $fill setOrient $orient
     $fill setLocation $from $y
     $fill setPlacementStatus PLACED
@@ -316,7 +328,8 @@ while {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_$round.lo
   foreach violation [antenna_violations $::env(REPORTS_DIR)/6_eco_antennas_[expr {$round - 1}].log] {
     lassign $violation net_name inst_name
     set net [$block findNet $net_name]
-    set diode [new_cell sg13g2_antennanp "eco_antenna_[incr diodes]" [dict create A $net]]
+    incr diodes
+    set diode [new_cell sg13g2_antennanp [unused_name eco_antenna] [dict create A $net]]
     dict set offsets [$diode getName] [place_cell $diode [[inst $inst_name] getLocation]]
     odb::dbWire_destroy [$net getWire]
     puts "eco: diode [$diode getName] on $net_name at $inst_name"

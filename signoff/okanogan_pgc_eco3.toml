@@ -13,10 +13,13 @@ synth = "build/eco3/src/build/flow/results/ihp-sg13g2/okanogan_pgc/base/1_2_yosy
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-# release 1.1 stays as it is: the ECO only adds cells in place of fill
+# release 1.1 stays as it is: the ECO only adds cells in place of fill, and
+# removes the gate that revision 2 put ahead of read data bit 16
 [frozen]
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["eco_rdata_16"]
+reason = "INFO reads revision 3, whose bit 16 is set as in revision 1, so the revision 2 gate that cleared it is removed"
 
 [[mode]]
 name = "func"
@@ -70,9 +73,10 @@ name = "skip_on_first_dump"
 build = "sh eco/faults/plant.sh skip_on_first_dump build/eco3/src"
 fails = "bench"
 
-# the ECO's plan: one gate in each bank's write enable, and the nets that
-# change pins (the two enables, the two gates' inputs and the held-word
-# signals), with the neighbours that the router moves
+# the ECO's plan: one gate in each bank's write enable, the revision 2 gate
+# on read data bit 16 removed, and the nets that change pins (the two
+# enables, the two gates' inputs, the held-word signals and the read data
+# bit), with the neighbours that the router moves
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -83,7 +87,7 @@ max = 4
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 1
 
 [[goal]]
 figure = "nets_rerouted"
