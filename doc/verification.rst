@@ -295,14 +295,21 @@ hold              ``HOLD`` (revision 2) set and cleared by handshakes at the cap
                   and off; faded first dumps with ``HOLD`` set; held words dropped at
                   a full FIFO and the later words of their bins; an end word with
                   ``HOLD`` set; ``K`` read back with bit 8 and reserved bits,
-                  ``INFO``, and ``HOLD`` cleared by ``cfg_rst_n``. In revision 3
-                  two sections follow, each with the block enabled again. The turn
-                  section fades bins for one and for three dumps between words at
-                  one angle, with ``K`` = 0 (design review row 18), and the phase
-                  must come back. The fade section holds bins through a six-dump
-                  fade that ends at a new angle, with ``K`` raised, ``THRESHOLD``
-                  changed and ``HOLD`` cleared across fades, a held word followed
-                  by an end word, and a run started again while bins are held.
+                  ``INFO``, and ``HOLD`` cleared by ``cfg_rst_n``. In revision 3 three
+                  sections follow, each with the block enabled again. The turn section
+                  fades bins for one and for three dumps between words at one angle,
+                  with ``K`` = 0 (design review row 18), and the phase must come back.
+                  The fade section holds bins through a six-dump fade that ends at a
+                  new angle, with ``K`` raised, ``THRESHOLD`` changed and ``HOLD``
+                  cleared across fades, a held word followed by an end word, and a run
+                  started again while bins are held. The lock section fades bins
+                  quickly with ``HOLD`` clear and ``K`` = 1, then sets ``HOLD`` with
+                  ``K`` = 4 and brings the signal back at another angle, so a low-pass
+                  step from the kept state stays below ``THRESHOLD`` (design review
+                  row 25). At least 32 bins must stay held for the five dumps after
+                  the return, for three of which revision 2 has left the fade, and
+                  once ``HOLD`` is cleared each of them must write its state and leave
+                  the fade.
 ================  ====================================================================
 
 Every run uses a cosine carrier table and a free-running modulator that

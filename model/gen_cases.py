@@ -869,18 +869,30 @@ def hold(revision=2):
     sc = hold_plan(threshold, changes, n - 16, revision)
 
     # The sign-off bench takes twelve runs at most, so revision 3 appends its
-    # situations to this one, in two sections that each enable the block anew.
+    # situations to this one, in sections that each enable the block anew.
     if revision >= 3:
         sc.sections["turn"] = hold_turn(sc)
         sc.sections["fade"] = hold_fade(sc)
+        sc.sections["lock"] = hold_lock(sc)
     sc.end()
 
     words = sc.run().words
     check_hold([w for w in words if w.edge < min(sc.sections.values(), default=1 << 40)], changes, sc)
     if revision >= 3:
-        check_turn([w for w in words if sc.sections["turn"] <= w.edge < sc.sections["fade"]], revision)
-        check_fade([w for w in words if w.edge >= sc.sections["fade"]], hold_fade_rounds())
+        sc.revision = 2
+        reference = sc.run().words
+        sc.revision = revision
+        check_turn(section_words(words, sc.sections, "turn"), revision)
+        check_fade(section_words(words, sc.sections, "fade"), hold_fade_rounds())
+        check_lock(section_words(words, sc.sections, "lock"), section_words(reference, sc.sections, "lock"),
+                   hold_lock_rounds())
     return sc
+
+
+def section_words(words, sections, name):
+    begin = sections[name]
+    end = min([edge for edge in sections.values() if edge > begin] + [1 << 40])
+    return [w for w in words if begin <= w.edge < end]
 
 
 def steered(shift, gain, k=0, hold=True, threshold=0x400):
@@ -1028,6 +1040,56 @@ def check_fade(words, plan):
     for word in earlier:
         last[word.bin] = word
     assert sum(w.first and w.fade and w.hold and is_held(last[w.bin]) for w in restarted) >= 32
+
+
+LOCK_THRESHOLD = 0x300
+
+
+def hold_lock_rounds():
+    # A fast fade with HOLD clear at K = 1 leaves each bin's state well below
+    # THRESHOLD, then HOLD is set with K raised to 4 and the signal comes back
+    # at another angle. From revision 3 on one low-pass step from the kept state
+    # stays faded, so the bins stay held until HOLD is cleared.
+    def lock(shift, gain, k, hold=True):
+        return steered(shift, gain, k=k, hold=hold, threshold=LOCK_THRESHOLD)
+
+    plan = [lock(4, 0xFFFF, 1, hold=False)] * 2 + [lock(8, 0xFFFF, 1, hold=False)] * 3
+    plan += [lock(8, 0xFFFF, 4)]
+    plan += [lock(1, 0, 4)] * 5
+    plan += [lock(1, 0, 4, hold=False)] * 5
+    return plan
+
+
+def hold_lock(sc):
+    pause(sc)
+    plan = hold_lock_rounds()
+    begin = steered_start(sc, plan[0])
+    rounds(sc, plan)
+    return begin
+
+
+def check_lock(words, reference, plan):
+    # reference holds the words of revision 2 for the same stimulus
+    assert len(words) == len(reference) and not any(w.end for w in words)
+    back = next(n for n, settings in enumerate(plan) if settings[SHIFT] < 4 and settings[K] & pm.HOLD)
+    free = next(n for n in range(back, len(plan)) if not plan[n][K] & pm.HOLD)
+    by_bin = {}
+    for word, old in zip(words, reference):
+        assert (word.bin, word.shot) == (old.bin, old.shot)
+        by_bin.setdefault(word.bin, []).append((word.shot // 8, word, old))
+
+    # held from the return until HOLD clears, several dumps of them where
+    # revision 2 has left the fade
+    locked = [pairs for pairs in by_bin.values() if all(is_held(w) for n, w, _ in pairs if back <= n < free)]
+    assert len(locked) >= 32
+    assert sum(sum(back <= n < free and not old.fade for n, _, old in pairs) >= 3 for pairs in locked) >= 32
+
+    # the first word with HOLD clear writes the state, and the bin recovers
+    for pairs in locked:
+        later = [w for n, w, _ in pairs if n >= free]
+        assert len(later) >= 3 and not later[0].hold and not later[-1].fade
+        step = pm.step_angle(*later[1].vector, *later[0].vector)
+        assert later[1].phase == (later[0].phase + step) % pm.PHASE_MOD
 
 
 def reconfigure(sc, fall, ready, access=True):
@@ -1679,11 +1741,13 @@ release 1.0 instead.
     3: """
 The cases are those of revision 3 (release 1.2), in which a held word leaves
 its bin's state unwritten. Revision 2 (release 1.1) adds ``HOLD`` and the
-``hold`` run. Revision 3 appends two sections to that run, since the sign-off
-bench takes twelve runs at most. Each section enables the block anew. The
-first has a vector that turns away through a fade and back with ``K`` at zero,
-the second long fades across changes of ``K``, ``THRESHOLD`` and ``HOLD``, a
-shot cut short while bins are held and the run that follows.
+``hold`` run. Revision 3 appends three sections to that run, since the
+sign-off bench takes twelve runs at most. Each section enables the block anew.
+The first has a vector that turns away through a fade and back with ``K`` at
+zero, the second long fades across changes of ``K``, ``THRESHOLD`` and
+``HOLD``, a shot cut short while bins are held and the run that follows. In the
+third, bins stay held after their signal has come back, with ``K`` at 4, until
+``HOLD`` is cleared.
 ``python3 model/gen_cases.py --revision N`` writes the cases of revision N
 instead.
 """,

@@ -663,10 +663,12 @@ def test_later_revisions_change_only_reads():
 # held words leave the state unwritten (revision 3)
 
 def bin_words(revision, vectors, k=0, threshold=1, hold=1):
-    # one bin's words, the first a first dump, with SHIFT 0 and unit gain
+    # one bin's words, the first a first dump, with SHIFT 0 and unit gain; hold
+    # may also give HOLD for each word
+    holds = hold if isinstance(hold, list) else [hold] * len(vectors)
     state = None
     words = []
-    for index, (x_i, x_q) in enumerate(vectors):
+    for index, ((x_i, x_q), hold) in enumerate(zip(vectors, holds)):
         first = index == 0
         phase, fade, new_state = pm.backend(x_i, x_q, state, 0, 0x4000, k, threshold, first, hold)
         if pm.writes_state(revision, first, hold, fade):
@@ -694,6 +696,28 @@ def test_long_fade_takes_one_step_in_revision_three():
         assert bin_words(2, vectors, k=k, threshold=1200)[-1] != three[-1]
 
 
+def test_held_bin_stays_held_until_hold_clears():
+    # design review row 25: the low-pass step from the kept state (308, 0)
+    # toward the returned signal gives (226, 0), below THRESHOLD
+    vectors = [(1000, 0)] * 3 + [(0, 0)] * 30 + [(-1000, 0)] * 40
+    back = 33
+    two = bin_words(2, vectors, k=4, threshold=175)
+    three = bin_words(3, vectors, k=4, threshold=175)
+    assert [fade for _, fade in two[:back]] == [fade for _, fade in three[:back]] == [0] * 21 + [1] * 12
+    assert [fade for _, fade in two[back:]] == [1] * 7 + [0] * 33
+    assert all(fade for _, fade in three[back:]) and {phase for phase, _ in three[20:]} == {three[20][0]}
+
+    # the first word with HOLD clear is not held and writes the state, so the
+    # bin goes on as a bin whose first dump is the kept state
+    release = back + 20
+    freed = bin_words(3, vectors, k=4, threshold=175, hold=[1] * release + [0] * 20)
+    assert freed[:release] == three[:release]
+    fresh = bin_words(1, [(308, 0)] + vectors[release:], k=4, threshold=175, hold=0)[1:]
+    assert [fade for _, fade in freed[release:]] == [fade for _, fade in fresh] == [1] * 9 + [0] * 11
+    assert [(phase - three[20][0]) % pm.PHASE_MOD for phase, _ in freed[release:]] == [phase for phase, _ in fresh]
+    assert freed[-1][0] != three[-1][0]
+
+
 def test_revision_three_with_hold_clear_is_revision_one():
     plain = hold_run(1, 1)
     clear = hold_run(3, 1)
@@ -716,10 +740,7 @@ def hold_words():
     return scenario.sections, words
 
 
-def section(words, sections, name):
-    begin = sections[name]
-    end = min([edge for edge in sections.values() if edge > begin] + [1 << 40])
-    return [w for w in words if begin <= w.edge < end]
+section = gen_cases.section_words
 
 
 def test_word_after_a_fade_steps_from_the_last_word_not_held(hold_words):
@@ -751,6 +772,14 @@ def test_fade_situations_need_hold(hold_words):
     gen_cases.check_fade(section(words[3], sections, "fade"), gen_cases.hold_fade_rounds())
     with pytest.raises(AssertionError):
         gen_cases.check_fade(section(words[1], sections, "fade"), gen_cases.hold_fade_rounds())
+
+
+def test_lock_situation_needs_revision_three(hold_words):
+    sections, words = hold_words
+    reference = section(words[2], sections, "lock")
+    gen_cases.check_lock(section(words[3], sections, "lock"), reference, gen_cases.hold_lock_rounds())
+    with pytest.raises(AssertionError):
+        gen_cases.check_lock(reference, reference, gen_cases.hold_lock_rounds())
 
 
 # generated cases
