@@ -331,7 +331,11 @@ while {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_$round.lo
     incr diodes
     set diode [new_cell sg13g2_antennanp [unused_name eco_antenna] [dict create A $net]]
     dict set offsets [$diode getName] [place_cell $diode [[inst $inst_name] getLocation]]
-    odb::dbWire_destroy [$net getWire]
+    # a net with two failing pins loses its wire at the first
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
     puts "eco: diode [$diode getName] on $net_name at $inst_name"
   }
   global_route -end_incremental
