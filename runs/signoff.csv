@@ -31,3 +31,19 @@ okanogan_pgc_eco,setup_slack_ns,0.484052
 okanogan_pgc_eco,synth_cells,91081
 okanogan_pgc_eco,timed_endpoints,20281
 okanogan_pgc_eco,wire_length_um,2.66948e+06
+okanogan_pgc_eco3,bench_bins_per_cycle,2
+okanogan_pgc_eco3,bench_cycles,172741
+okanogan_pgc_eco3,bench_latency_cycles,23
+okanogan_pgc_eco3,cell_area_um2,865500
+okanogan_pgc_eco3,core_area_um2,4.26238e+06
+okanogan_pgc_eco3,die_area_um2,4.3559e+06
+okanogan_pgc_eco3,excepted_endpoints,476
+okanogan_pgc_eco3,exceptions,6
+okanogan_pgc_eco3,hold_slack_ns,0.078116
+okanogan_pgc_eco3,max_delays_ns,10
+okanogan_pgc_eco3,period_ns,10
+okanogan_pgc_eco3,power_mw,73.1595
+okanogan_pgc_eco3,setup_slack_ns,0.482074
+okanogan_pgc_eco3,synth_cells,90976
+okanogan_pgc_eco3,timed_endpoints,20281
+okanogan_pgc_eco3,wire_length_um,2.66981e+06
