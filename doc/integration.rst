@@ -9,14 +9,18 @@ and SDC for the functional and scan shift modes. The ports and registers are
 described in the OKANOGAN-PGC interface description, and the behaviour behind
 them in the OKANOGAN-PGC specification.
 
-Two releases stand. Release 1.0 is revision 1. Release 1.1 is revision 2,
+Three releases stand. Release 1.0 is revision 1. Release 1.1 is revision 2,
 which adds the setting ``HOLD`` and was made as an ECO on the routed database
-of release 1.0, so both share pins, outline and every cell of release 1.0.
-The section Release 1.1 below gives what the chip sees of the change. The
+of release 1.0. Release 1.2 is revision 3, in which a held word leaves its
+bin's state unwritten, made as an ECO on the routed database of release 1.1.
+All three share pins and outline, and each keeps every cell of the release
+before it but one gate of release 1.1 (see Release 1.2). The sections
+Release 1.1 and Release 1.2 below give what the chip sees of each change. The
 other figures come from run sign-5, the routed layout of release 1.0 that
 ``make signoff`` built in a clean clone at commit ``3238ade``, whose design
 inputs are those of the release. The views in ``views/`` were generated from
-that layout, and those in ``views/eco`` from the ECO layout.
+that layout, those in ``views/eco`` from the layout of release 1.1 and those
+in ``views/eco3`` from that of release 1.2.
 
 Clocks
 ------
@@ -569,6 +573,44 @@ largest clock-pin slew 144 ps at the typical corner, 73.2 mW on the workload
 and an IR drop of 0.09%. The mean
 arrivals of ``clk`` and ``cfg_clk`` and the clock tree path arcs of the
 models differ from release 1.0's by at most 1 ps.
+
+Release 1.2
+-----------
+
+Revision 3 changes what a held word does to its bin's state and keeps every
+port, pin position, scan chain and the outline. The chip sees these
+differences from release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision 3
+   * - ``INFO``
+     - Bits 23 to 16 read 3.
+   * - Phase words
+     - A held word (``HOLD`` set, fade flag set, no first dump) carries the
+       stored phase as before, and leaves its bin's state unwritten. The
+       next word of the bin steps from the last word that was not held, so a
+       fade leaves no offset (see the specification, Back end). With ``K`` of
+       1 or more a held bin can stay held until ``HOLD`` is cleared,
+       ``THRESHOLD`` is lowered or the run starts again (design review
+       row 25). Software that sets ``HOLD`` with ``K`` above 0 should clear
+       it for a while when words stay faded after the signal has returned.
+   * - Views
+     - ``views/eco3`` holds the LEF and both Liberty models, whose pins equal
+       those of release 1.0. ``make eco3-views`` writes the other views into
+       ``build/flow/views-eco3``.
+
+The ECO added two gates and two antenna diodes in place of fill, removed
+the revision 2 gate on read data bit 16, and moved no cell. Sign-off of the
+ECO layout (run eco3-try, on the layout of run eco-2) found setup +0.482 ns
+at the slow corner and hold +0.078 ns at the fast corner, port registers
+within 0.154 ns of the mean arrival of ``clk`` and 0.080 ns of ``cfg_clk``,
+the largest clock-pin slew 144 ps at the typical corner, 73.16 mW on the
+workload and an IR drop of 0.09%. The mean arrivals of both clocks are those
+of release 1.1 to the picosecond (2.382 and 2.458 ns at the slow corner).
 
 Slice script
 ------------

@@ -147,6 +147,26 @@ run's own reports; slack at the slow corner unless marked.
      - 0
      - 4.262
      - 58,246
+   * - eco-2
+     - 2a53ce6
+     - eco3 6_final
+     - +0.482
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 4.262
+     - 58,249
+   * - eco3-try
+     - 2a53ce6
+     - eco3 6_final
+     - +0.482
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 4.262
+     - 58,249
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
@@ -160,14 +180,18 @@ slew miss), ``signoff-4.rst`` (port skew at the trace registers),
 (SIGNOFF PASS with ``--release`` at the release commit),
 ``release-timing-view.rst`` (why the release flow's ECO stage read -0.122 ns
 of setup), ``eco-1.rst`` (the HOLD ECO of release 1.1 on the release 1.0
-database, and the sign-off of its layout, run sign-6) and ``signoff-7.rst``
-(release 1.1 from a fresh clone, and its release run).
+database, and the sign-off of its layout, run sign-6), ``signoff-7.rst``
+(release 1.1 from a fresh clone, and its release run), ``eco-2.rst`` (the
+state-hold ECO of release 1.2 on the release 1.1 database, and the sign-off
+of its layout, run eco3-try) and ``signoff-8.rst`` (the three releases from
+a fresh clone, and the release run of release 1.2).
 
 Setup and hold from route-1 on are sign-off's, with extracted parasitics;
 hold is the worst over the corners (fast). place-2's timing is placed timing
 with ideal clocks, and its overflow is that of the flow's global route before
 the routing layers were changed. DRC is the router's marker count; the kit's
-DRC was clean on every routed run. ECO runs work on the release 1.0
-database in the flow variant ``eco``. ``signoff.csv`` holds sign-5's figures
-for the release configuration, which rel-1 matched, and sign-6's for the ECO
-configuration.
+DRC was clean on every routed run. ECO runs of release 1.1 work on the
+release 1.0 database in the flow variant ``eco``, those of release 1.2 on the
+release 1.1 database in the flow variant ``eco3``. ``signoff.csv`` holds sign-5's figures
+for the release configuration, which rel-1 matched, sign-6's for the release 1.1
+configuration and eco3-try's for the release 1.2 configuration.
