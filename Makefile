@@ -18,8 +18,10 @@ help:
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make lanes      testbench at LANES = 1 and 3 against the model"
 	@echo "make place      flow through detailed placement, with the slice check and placed timing"
-	@echo "make signoff    whole flow to GDS, then the sign-off command and the project's own checks"
+	@echo "make signoff    release 1.0 to GDS, the ECOs of 1.1 and 1.2, sign-off and the own checks of all three"
 	@echo "make own-checks the project's own checks on the final layout"
+	@echo "make eco-bench  revision 2 testbench on its patched copy (eco3-bench: revision 3)"
+	@echo "make preflight  every tool and module that make signoff calls"
 
 # model and cases
 .PHONY: cases model-test

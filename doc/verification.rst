@@ -442,6 +442,11 @@ No run reaches the following, so an error there would pass:
   register and ``cfg_rst_n`` resets it at the edge at which ``ENABLE``
   falls. The fourth loads a state register on a first dump, whose value no
   later dump reads.
+* ``HOLD`` runs only at M = 8 and ``LANES`` = 2, in the ``hold`` run of the
+  patched copies. The lock of design review row 25 is run in the bench only
+  with a kept state well below ``THRESHOLD``, reached by a fade with ``HOLD``
+  clear. The review's own case, a kept state just above the threshold and a
+  signal back at the opposite angle, is a model test only.
 
 Checks on the netlist and layout
 --------------------------------
