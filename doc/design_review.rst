@@ -333,8 +333,9 @@ not run. The RTL and the testbench were not read. The findings are below.
        ``(yI, yQ)``. It changes nothing at ``K`` = 0, and a model variant with
        it leaves the fade in each case above at the first word whose input is
        above ``THRESHOLD``. It changes the fade flag of words with ``HOLD``
-       set and needs ``x`` at the power stage. In the RTL the squares are
-       formed at stage 4 from ``y_i_3_q`` and ``y_q_3_q``, so ``x`` would be
+       set and needs ``x`` at the power stage. In the RTL the squares come
+       from the stage 4 multipliers in their idle cycle, with ``y_i_3_q`` and
+       ``y_q_3_q`` as operands, so ``x`` would be
        carried into stage 3 (40 flops) and both operands of the squares
        switched to it for such a word (about 80 multiplexer bits), some 150
        to 200 cells as an ECO, on an operand path of the stage 4 multipliers.

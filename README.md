@@ -9,12 +9,12 @@ the previous vector, 16-iteration CORDIC) on an AXI4-Stream output. It also
 carries the raw-trace recorder's 128-bit bus through two register stages. The
 block is one flat IHP SG13G2 partition, `okanogan_pgc`, with six SRAM macros.
 
-![routed layout of release 1.1](runs/signoff-7.png)
+![routed layout of release 1.2](runs/signoff-9.png)
 
-The picture is the layout of release 1.1: the lane RAMs at the west of both
+The picture is the layout of release 1.2: the lane RAMs at the west of both
 rows, the state banks at the east, the logic in the central band, and the
-TopMetal1 supply straps across the whole block. White squares mark the 57
-cells that the ECO of release 1.1 added.
+TopMetal1 supply straps across the whole block. White squares mark the cells
+that the ECO of release 1.2 added.
 
 ## Releases
 
@@ -22,21 +22,54 @@ cells that the ECO of release 1.1 added.
 |---|---|---|---|---|
 | 1.0 | 1 | `e2036ae` (tag `v1.0`) | the flow (`make signoff`, run sign-5) | rel-1: SIGNOFF PASS with `--release` |
 | 1.1 | 2, adds `HOLD` | `de56c6d` (tag `v1.1`) | an ECO on the routed database of 1.0 (`eco/hold_phase.tcl`) | sign-7: SIGNOFF PASS on both configurations; rel-2: SIGNOFF PASS with `--release` |
+| 1.2 | 3, a held word leaves its bin's state unwritten | `2fdb2dc` (tag `v1.2`) | an ECO on the routed database of 1.1 (`eco/rev3/hold_state.tcl`) | sign-9: SIGNOFF PASS on the three configurations; rel-3: SIGNOFF PASS with `--release` |
 
 Release 1.1 adds one setting, `HOLD` (bit 8 of register `K`): with it set, a
 word whose fade flag is set keeps its bin's phase instead of adding a step
-taken from a noisy vector. `INFO` reads revision 2. The frozen sources of
-release 1.0 stay as they are, so `make` still rebuilds the release 1.0
-database, which sign-off passes under `signoff/okanogan_pgc.toml`. The RTL,
-testbench and case changes of revision 2 are patches in `eco/`, which make
-applies to a copy of the project in `build/eco/src`. The ECO script adds the
-new cells by query to the release 1.0 database, places them in fill near the
-logic that they join, moves no release 1.0 cell, stitches the new flops into
-the scan chains and routes only the changed nets. It has its own sign-off
-configuration, `signoff/okanogan_pgc_eco.toml`, with the same locked limits,
-a `[frozen]` table on the release 1.0 database and goals from its plan.
-`runs/eco-1.rst` is the ECO's record and `runs/signoff-7.rst` that of the
-release run.
+taken from a noisy vector. Release 1.2 also leaves the state of such a held
+word's bin unwritten, so the next word steps from the last word that was not
+held and a fade leaves no offset in the phase (design review row 18). `INFO`
+reads the revision. With `K` of 1 or more a held bin can stay held until
+`HOLD` is cleared (design review row 25, open).
+
+The frozen sources of release 1.0 stay as they are, so `make` still rebuilds
+the release 1.0 database, which sign-off passes under
+`signoff/okanogan_pgc.toml`. The RTL, testbench and case changes of each later
+revision are patches in `eco/` (revision 2) and `eco/rev3/` (revision 3, on
+top of revision 2's), which make applies to copies of the project in
+`build/eco/src` and `build/eco3/src`. Each ECO script finds what it needs in
+the database of the release before by query, places new cells in fill near
+the logic that they join, moves no cell of that release, routes only the
+changed nets, and times each mode as sign-off does before and after. Each
+release has its own sign-off configuration with the same locked limits, a
+`[frozen]` table on the release before and goals from its plan:
+`signoff/okanogan_pgc_eco.toml` (1.1) and `signoff/okanogan_pgc_eco3.toml`
+(1.2). `runs/eco-1.rst` and `runs/eco-2.rst` are the ECOs' records,
+`runs/signoff-7.rst` and `runs/signoff-9.rst` those of the release runs.
+
+## Targets and results, release 1.2
+
+Figures from run sign-9 (`make signoff` in a fresh clone at `2fdb2dc`)
+unless another run is named.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C) | 10 ns | setup WNS +0.482 ns, extracted, 5% OCV, both modes | sign-9 |
+| Hold, every corner and mode | ≥ 0 | +0.220 ns slow, +0.133 ns typical, +0.078 ns fast | sign-9 |
+| Throughput | 2.0 bins per cycle | 2.000 | sign-9, bench run workload |
+| Latency, port to port | ≤ 26 cycles | 23 | sign-9, every bench run |
+| Bit-exact to the model | every word | every word of the twelve bench runs (`hold` with its turn, fade and lock sections) equals the revision 3 model's, on the patched RTL and both netlists | sign-9 (bench, gatesim) |
+| ECO netlist against the patched RTL | equal | `equiv` against the revision 3 RTL synthesized again, `rtl` against the revision 3 RTL: both pass | sign-9 |
+| Release 1.1 unchanged | no pin, outline or placed cell changed | `frozen` passes (ports, pins, pin order, outline, placement), with the removed revision 2 gate listed | sign-9 |
+| ECO goals | cells moved 0, cells added ≤ 4, cells removed ≤ 1, nets rerouted ≤ 40 | 0 moved, 2 added (and two antenna diodes, which the figure leaves out), 1 removed (the revision 2 gate on read data bit 16), 19 nets rerouted | sign-9 (`goals`) |
+| Size | about 33,000 cells | 44,907 logic cells in the revision 3 RTL synthesized again; 90,976 with abc's buffers (limit 99,000) | sign-9 (`size`) |
+| Bit slices and trace registers | ≤ 5 µm from site | 1,232 registers, 0.000 µm | sign-9 (`check_slices.tcl`) |
+| Port registers | within 0.5 ns of the mean clock arrival | at most 0.154 ns | sign-9 (`clocks`) |
+| Static IR drop | ≤ 3% per rail | 0.09% (1.08 mV), fed at the assumed TopMetal2 crossings | sign-9 |
+| Scan | eight chains, chain 7 on `cfg_clk` | as release 1.1 (6 × 579, 580 and 626 flops); flush passes on the ECO netlist | sign-9 |
+| DRC, LVS | clean | both clean, DRC with the kit's extra rules | sign-9 |
+| Power (workload, typical) | | 73.2 mW, 43.2 mW of it in the macros | sign-9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on all three configurations from one `make signoff`, and with `--release` on the release 1.2 configuration (33 checks passed) | sign-9, rel-3 |
 
 ## Targets and results, release 1.1
 
@@ -91,16 +124,19 @@ commit, on the rebuilt release 1.0 layout.
 
 ## Status
 
-Closed: the specification of both revisions, the reference model, the RTL of
-release 1.0 (frozen, with one recorded change: the CORDIC carries direction
-bits) and the revision 2 patch, the testbench with eleven runs (twelve with
-`hold` in revision 2) and the `LANES` = 1 and 3 runs, coverage, mutants and
-planted faults for both revisions, gate-level simulation of all netlists,
-the constraints for both modes, the flow to GDS with the slices and the
-trace pipe placed by script, scan chains stitched on the detailed placement,
-clock trees, routing and a hold ECO stage on the routed database, the
-functional ECO of release 1.1, the hand-off views of both releases
-(`views/` and `views/eco`), and the integration notes.
+Closed: the specification of the three revisions, the reference model, the
+RTL of release 1.0 (frozen, with one recorded change: the CORDIC carries
+direction bits) and the revision 2 and 3 patches, the testbench with eleven
+runs (twelve with `hold` from revision 2 on; in revision 3 the `hold` run
+also has turn, fade and lock sections) and the `LANES` = 1 and 3 runs,
+coverage, mutants and planted faults for every revision, gate-level
+simulation of all netlists, the constraints for both modes, the flow to GDS
+with the slices and the trace pipe placed by script, scan chains stitched on
+the detailed placement, clock trees, routing and a hold ECO stage on the
+routed database, the functional ECOs of releases 1.1 and 1.2, the hand-off
+views of the three releases (`views/`, `views/eco` and `views/eco3`), the
+integration notes, and a check before `make signoff` that every tool and
+module it calls is there (`make preflight`).
 
 Findings of the review of release 1.0, closed in release 1.1:
 
@@ -118,18 +154,30 @@ Findings of the review of release 1.0, closed in release 1.1:
 - The ECO of release 1.1 measures slew, capacitance and fanout before and
   after, and stops on any new violation: none.
 
-Open: nothing is listed in `signoff/pending`. Not checked by sign-off:
-metal density (the block has no fill of its own, which the chip's fill must
-cover). The clock-pin slew has little margin (144 ps at typical against 150)
-in both releases.
+Open: nothing is listed in `signoff/pending`. Design review row 25 (a
+held bin that stays held in release 1.2, below) is open and serious; its fix
+changes how the fade flag is judged and is left for a decision. Not checked
+by sign-off: metal density (the block has no fill of its own, which the
+chip's fill must cover). The clock-pin slew has little margin (144 ps at
+typical against 150) in every release.
 
 Known weaknesses, none of which a check reports:
 
-- `HOLD` keeps the reported phase through a fade, but the filter state is
-  still written, as the change asked, so the first word after a fade adds
-  the angle between its vector and the last faded one. The bin's phase then
-  keeps an offset that is not a whole turn (design review row 18). Skipping
-  the state write of a held word would remove it; that is not done.
+- In release 1.2, with `K` of 1 or more, a held bin can stay held for good:
+  its fade flag is judged on a low-pass from the kept state, so when one
+  step toward the returned input stays below `THRESHOLD`, every later word
+  is held (design review row 25, serious, open). It follows from the change
+  as requested. Clearing `HOLD`, lowering `THRESHOLD` or a new run releases
+  the bin; judging the fade of a word with `HOLD` set on the input vector
+  would remove it and is left for a later revision. The bench's lock section
+  locks bins whose kept state lies well below the threshold; the review's
+  own case (kept state just above it) is only in the model's tests.
+- In release 1.1, `HOLD` leaves an offset that is not a whole turn after a
+  fade (design review row 18), which release 1.2 removes.
+- The sign-off bench takes at most twelve runs, so the revision 3 situations
+  are sections of the `hold` run rather than runs of their own. Both
+  revision 3 planted faults are first caught at faded first dumps, which
+  every run has.
 - Keeping chains 0 to 6 within one flop sent two new flops into chains whose
   nearest flops are far away; the path between flops grew from 73.1 to
   79.5 mm.
@@ -153,25 +201,28 @@ The project needs the machine's `signoff` command (version 1.6d, the
 project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its
 ihp-sg13g2 platform, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD and OpenSTA
 (`sta`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its
-Python module, Python 3 with PyYAML and pytest, jq and GNU make.
+Python module, Python 3 with PyYAML and pytest, jq, patch and GNU make. `make preflight`,
+which `make signoff` runs first, names any of them that is missing.
 ImageMagick's `convert` scaled the pictures in `runs/`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration suite: model tests, testbench with coverage, mutants and planted faults, the revision 2 testbench on the patched copy, the `LANES` = 1 and 3 runs, flow through detailed placement with its checks, `signoff run --early`, the scan chain walk, and the chain, slice and floorplan checks failing on bad inputs. `.ci/run` installs pytest and calls it. |
+| `make test` | The continuous-integration suite: model tests, testbench with coverage, mutants and planted faults, the revision 2 and 3 testbenches on the patched copies, the preflight check and its bad input, the `LANES` = 1 and 3 runs, flow through detailed placement with its checks, `signoff run --early`, the scan chain walk, and the chain, slice and floorplan checks failing on bad inputs. `.ci/run` installs pytest and calls it. |
 | `make cases` | Regenerates `tests/cases` from the model. |
 | `make bench` | The eleven testbench runs on the RTL through the sign-off command. |
 | `make lanes` | The testbench at `LANES` = 1 and 3 against the model. |
 | `make place` | The flow through detailed placement, the slice check and placed timing. |
-| `make signoff` | The whole flow of release 1.0 to GDS, the ECO of release 1.1, the views of both, every sign-off check of both configurations and the project's own checks on both layouts (scan flush, four-state simulation, chain walk, floorplan, slices and trace registers, TopMetal2, IR-drop feed points). |
+| `make signoff` | The preflight check, the whole flow of release 1.0 to GDS, the ECOs of releases 1.1 and 1.2, the views of all three, every sign-off check of the three configurations (side by side, `SIGNOFF_THREADS` each) and the project's own checks on the three layouts (scan flush, four-state simulation, chain walk, floorplan, slices and trace registers, TopMetal2, IR-drop feed points). |
 | `make views` | The hand-off views of the final layout in `build/flow/views`: GDS, LEF, Liberty at the slow and fast corners (one session each), netlist, SPEF at both corners, SDC for both modes and the scan chain table, each read back in KLayout or OpenSTA. |
 | `make views-commit` | Copies the LEF and Liberty views into `views/` and regenerates the pin table in `doc/pins.rst`. |
 | `make eco-bench` | Makes the patched copy of revision 2 in `build/eco/src`, runs its model tests and its testbench (twelve runs, with `hold`) under `signoff/okanogan_pgc_eco.toml`. Part of `make test`. |
 | `make eco-layout` | The ECO of release 1.1 on the release 1.0 database, then its final report, GDS and layout picture (flow variant `eco`). |
 | `make eco-views`, `make eco-views-commit` | The hand-off views of the ECO layout, and their copy into `views/eco`. |
 | `make eco-own-checks` | The project's own checks on the ECO layout. |
+| `make eco3-bench`, `make eco3-layout`, `make eco3-views`, `make eco3-views-commit`, `make eco3-own-checks` | The same for revision 3 (release 1.2): the patched copy in `build/eco3/src` (twelve runs; `hold` with its revision 3 sections), the ECO on the release 1.1 database (flow variant `eco3`), its views in `views/eco3`, and the own checks on its layout. `make eco3-bench` is part of `make test`. |
+| `make preflight` | Checks that every tool, Python module and kit folder that `make signoff` calls is there, and names any that is missing. `make test` runs it, and shows it naming pytest for an interpreter without it. |
 | `make own-checks` | The project's own checks on the final layout. |
 
 ## Layout of the repository
@@ -187,6 +238,6 @@ ImageMagick's `convert` scaled the pictures in `runs/`.
 | `flow/` | ORFS configuration and the project's Tcl hooks |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and locked limits |
-| `eco/` | Release 1.1: the RTL and bench patches, the ECO script and its timing scripts, planted faults in the patched copy |
-| `views/` | The LEF and Liberty views of release 1.0 (`make views`), and of release 1.1 in `views/eco` (`make eco-views`) |
+| `eco/` | Releases 1.1 and 1.2: the revision 2 RTL and bench patches and ECO script, `eco/rev3/` with revision 3's, the shared parts of the ECO scripts and their timing scripts, planted faults in the patched copies |
+| `views/` | The LEF and Liberty views of release 1.0 (`make views`), of release 1.1 in `views/eco` (`make eco-views`) and of release 1.2 in `views/eco3` (`make eco3-views`) |
 | `runs/` | Table of runs and their records |
