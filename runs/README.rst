@@ -167,6 +167,36 @@ run's own reports; slack at the slow corner unless marked.
      - 0
      - 4.262
      - 58,249
+   * - sign-8
+     - 99f9794 to 6d73b7c
+     - 6_final, eco and eco3 6_final
+     - +0.482
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 4.262
+     - 58,249
+   * - sign-9
+     - 2fdb2dc
+     - 6_final, eco and eco3 6_final
+     - +0.482
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 4.262
+     - 58,249
+   * - rel-3
+     - 2fdb2dc
+     - eco3 6_final
+     - +0.482
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 4.262
+     - 58,249
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
@@ -183,8 +213,9 @@ of setup), ``eco-1.rst`` (the HOLD ECO of release 1.1 on the release 1.0
 database, and the sign-off of its layout, run sign-6), ``signoff-7.rst``
 (release 1.1 from a fresh clone, and its release run), ``eco-2.rst`` (the
 state-hold ECO of release 1.2 on the release 1.1 database, and the sign-off
-of its layout, run eco3-try) and ``signoff-8.rst`` (the three releases from
-a fresh clone, and the release run of release 1.2).
+of its layout, run eco3-try) and ``signoff-9.rst`` (the three releases from
+a fresh clone, runs sign-8 and sign-9, and the release run of release 1.2,
+rel-3).
 
 Setup and hold from route-1 on are sign-off's, with extracted parasitics;
 hold is the worst over the corners (fast). place-2's timing is placed timing
