@@ -323,28 +323,21 @@ not run. The RTL and the testbench were not read. The findings are below.
        20 dB above the threshold when it returns, 40% of return angles lock
        the bin at ``K`` = 4.
      - serious
-     - Open. The lock follows from the change as requested, which keeps the
-       state of the last word that was not held, so revision 3 keeps it and
-       the specification states it with its release (Back end, and the
-       interface's table of meetings): ``HOLD`` clear until the bin's fade
-       flag clears, a lower ``THRESHOLD`` or a run restart. One rule that
-       keeps the row 18 fix and cannot lock judges the fade of a word with
-       ``HOLD`` set, other than a first dump, on ``(xI, xQ)`` in place of
-       ``(yI, yQ)``. It changes nothing at ``K`` = 0, and a model variant with
-       it leaves the fade in each case above at the first word whose input is
-       above ``THRESHOLD``. It changes the fade flag of words with ``HOLD``
-       set and needs ``x`` at the power stage. In the RTL the squares come
-       from the stage 4 multipliers in their idle cycle, with ``y_i_3_q`` and
-       ``y_q_3_q`` as operands, so ``x`` would be
-       carried into stage 3 (40 flops) and both operands of the squares
-       switched to it for such a word (about 80 multiplexer bits), some 150
-       to 200 cells as an ECO, on an operand path of the stage 4 multipliers.
-       This estimate is from reading the RTL, not from a trial. It is left
-       for a later revision.
-     - ``test_held_bin_stays_held_until_hold_clears`` in the model's tests
-       shows the lock and its release. Bench run ``hold`` at revision 3 has
-       bins that lock and are released by clearing ``HOLD``, and checks the
-       RTL's words against the model's.
+     - Closed by revision 4 (release 1.3). The lock follows from the change
+       as requested, so revision 3 keeps it and the specification states it
+       with its release (Back end, and the interface's table of meetings).
+       Revision 4 judges the fade of a word with ``HOLD`` set, other than a
+       first dump, on ``(xI, xQ)`` in place of ``(yI, yQ)``, which keeps the
+       row 18 fix and releases a held bin at its first word whose input is at
+       or above ``THRESHOLD``, for any ``K``. The RTL carries ``x`` into
+       stage 3 and switches the operands of the squares to it for such a word
+       (specification, RTL freeze). Rows 29 to 33 are the findings of its
+       review.
+     - Model tests of row 25 in ``tests/test_model.py`` and the revision 4
+       ``hold`` run's sections ``lock``, ``return`` and ``first``, whose
+       checks in the case generator assert the release.
+       ``test_held_bin_stays_held_until_hold_clears`` shows the lock of
+       revision 3.
    * - 26
      - The step across a fade is wrapped to plus or minus pi, which the
        specification does not say, so a phase that turns by more than half a
@@ -383,3 +376,182 @@ not run. The RTL and the testbench were not read. The findings are below.
      - minor
      - Each corrected in the specification.
      - Bench run ``hold`` at revision 3 for the skipped state write.
+
+Review of the input fade change
+-------------------------------
+
+Revision 4 (release 1.3) judges the fade of a word with ``HOLD`` set, other
+than a first dump, on its input vector. The change was reviewed from the
+requirements, the change and the revision 4 text of the specification and the
+interface description, and its cases were worked through the reference model
+at revisions 1 to 4, for single bins and as full runs. Every case below was
+run again on the project's model at revision 4. These cases hold:
+
+* Each case of row 25 is released at the first word whose input is at or
+  above ``THRESHOLD``. A ``THRESHOLD`` raised during a fade above the level of
+  the returning input keeps the bin held, as the rule says.
+* In full runs of the lock plan at M = 8 and M = 32, with one, two and three
+  lanes, no bin stays held from the return to the ``HOLD`` clear, where
+  revision 3 keeps 49 to 95 bins. With the input 20 dB above ``THRESHOLD``
+  at the return, revision 3 holds 96 of 360 return angles for good and
+  revision 4 none.
+* In 3,000 random single-bin sequences (``K`` 0 to 15, ``THRESHOLD`` from 0
+  to 0xFFFF_FFFF, ``HOLD`` drawn for each word) every held word has its input
+  below ``THRESHOLD``, and a bin with ``HOLD`` set only on its first dump
+  gives revision 1's words and states.
+* The thirteen release 1.0 cases give revision 1's words at revision 4. Only
+  the reads of ``INFO``, and of ``K`` after the write of 0xFFFF_FFF5,
+  differ. ``INFO`` reads 0x0004_0001 and 0x0004_0003 at one and three lanes.
+* A faded first dump with ``HOLD`` set reads phase zero and the fade flag and
+  writes its state. End words with ``HOLD`` set read phase and fade zero. The
+  revision 3 ``hold`` case gives the same words at revisions 3 and 4 in its
+  turn and fade sections, among them ``HOLD``, ``K`` and ``THRESHOLD``
+  written mid-run, a shot cut short after held words and a run started again
+  while bins are held.
+
+``cfg_rst_n``, ``rst_n`` and a held word dropped at the output were worked
+from the text only. Apart from the cost estimate in row 29, the RTL and the
+testbench were not read, and latency, rates, scan chains and the ECO's cells
+were not checked. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - With ``HOLD`` set, the fade flag of a word other than a first dump is
+       clear whenever its input is at or above ``THRESHOLD``, also while its
+       filtered vector, from which the phase step is taken, is below it. With
+       ``K`` = 8 and ``THRESHOLD`` = 175, a bin whose first dump is (0, 0)
+       (the run started inside a fade) and whose input then stays at
+       (250, 250), level 244, keeps ``y`` = (0, 0) for good, because
+       (250 - 0) >>> 8 = 0. Every later word reads fade clear and adds the
+       step of the zero vector, 72,730 LSB (the sum of ``ATAN``), so the
+       phase turns 0.277 of a turn a dump while the input stands still.
+       Revision 1 flags each of these words and revision 3 holds them. After
+       row 25's return, words 39 to 48 have levels of ``y`` from 0 to 167
+       and none is flagged, and word 43 takes a half-turn step from
+       (-20, 0). At ``K`` = 15 the same return gives 599 words in a row below
+       ``THRESHOLD``, none flagged, where revision 1 flags its 599. In the
+       full lock runs 82 to 123 words of each run have ``y`` below
+       ``THRESHOLD`` after the return, and one of them is flagged.
+     - serious
+     - Open, for a decision. The behaviour follows from the change as
+       requested, in which the fade of such a word is judged on ``x`` and a
+       held word is defined by its flag. The specification and the interface
+       state what the flag says with ``HOLD`` set, and the ``K`` = 8 case
+       (Back end, and the phase word). A fix that keeps the hold on ``x``
+       sets the flag when ``x`` or ``y`` is below ``THRESHOLD`` and holds a
+       word only when ``x`` is. In the model it changes the flags alone, and
+       flags words 39 to 48 above and all 599 at ``K`` = 15. It changes the
+       meaning of the flag and of a held word, and it needs the squares of
+       both vectors for one word. The units of ``zr`` form the squares of
+       ``x`` in the square cycle, and all four units form the complex product
+       at the stage 4 edge, so only the units of ``zi`` are free, in the
+       square cycle, where their products are not taken. Forming ``yQ^2``
+       and ``yI^2`` there needs 40 multiplexer bits on their second operands,
+       120 flops for the four partial products, a second 41-bit four-operand
+       sum and comparison with ``THRESHOLD`` at stage 6, and a flag bit beside
+       the fade bit through stages 6 to 14 (5 flops) so that the hold still
+       follows ``x``. The sum and comparison map to 709 cells of the slow
+       library in a scratch synthesis of those lines (Yosys and abc, not
+       kept), so the fix comes to some 870 cells, against 41 flops and 40
+       multiplexers in revision 4. Taking the squares into the ``zi`` product
+       registers would save the 120 flops but give those registers a clock
+       of their own. This estimate is from reading the RTL, not from a trial
+       of the ECO.
+     - ``test_open_row_29_clear_flag_on_a_weak_low_pass`` in the revision 4
+       review tests (``tests/test_review_revision4.py``) asserts the flags
+       as they stand. Bench run ``hold`` at revision 4 compares such words
+       with the model, which gives 90 in its ``lock`` section and 195 in its
+       ``first`` section.
+   * - 30
+     - With ``HOLD`` set, ``THRESHOLD`` is compared with the unfiltered
+       input, so the hold decision loses the noise gain of the low-pass,
+       which passes 2^-K / (2 - 2^-K) of white input noise (1/31 at ``K`` =
+       4). A ``THRESHOLD`` placed above the noise of ``y`` lies below that of
+       ``x`` and holds few words of a fade. In the model, a bin with a signal
+       of 150 at 0.522 turn and Gaussian noise of sigma 150 on each part of
+       every dump (input SNR per dump -3 dB), ``K`` = 4 and ``THRESHOLD`` =
+       10 runs 60 dumps with signal, 200 of noise alone and 120 with the
+       signal back at its old angle. Revision 4 holds 27 of the 200 faded
+       words and ends 1.01 turns from its phase before the fade. Revision 3
+       holds 65 and ends within 0.01 turn. Over 30 such fades at each level,
+       with the best ``THRESHOLD`` among those that hold at most 5% of the
+       words with signal, revision 4 slips a turn in 17, 14, 14, 3 and 0
+       fades at -3.0, +1.4, +4.3, +7.4 and +10.4 dB, revision 1 (no
+       ``HOLD``) in 15 to 17, and revision 3, with ``THRESHOLD`` = 10, in
+       none.
+     - serious
+     - Open. No fix fits the ECO. A power test on ``x`` cannot tell signal
+       from noise once they overlap, and a test with the low-pass's gain that
+       cannot lock needs a reference vector beside the filter state, about
+       40 more bits a bin, where the 64-bit state word is full. The
+       specification and the interface state the limit (Back end, and the
+       table of meetings). This is the trade against row 25. Revision 3 keeps
+       the gain and can lock a bin, and revision 4 cannot lock one and loses
+       the gain. A later revision with a wider state word could judge the fade on
+       ``y`` and step from a stored reference vector.
+     - ``test_open_row_30_hold_loses_the_noise_gain_of_the_low_pass`` in the
+       revision 4 review tests, a characterization with fixed seeds that
+       asserts the figures above. No bench run, because the figures are the
+       model's own.
+   * - 31
+     - ``HOLD`` cleared during a fade. With ``K`` = 4 and ``THRESHOLD`` =
+       175, a bin at (1000, 0) for three dumps falls to (0, 0), with ``HOLD``
+       set up to word 32 and clear from word 33. Revision 4 holds words 3 to
+       32 against the state (1000, 0), and from word 33 ``y`` decays from it,
+       so words 33 to 50 read fade clear with an input of zero. Revision 3
+       kept (308, 0) and flags from word 33, revision 1 from word 21. This
+       extends row 27 from one word to a whole decay.
+     - minor
+     - The interface's table of meetings states it. The bin low-passes from
+       its last word that was not held, and its words read fade clear for
+       about ``2^(K-1) * ln(|s|^2 / (512 * THRESHOLD))`` dumps (19 by this
+       rule, 18 in the case above), where ``s`` is the kept state. The
+       phase moves little, because ``y`` moves from the strong state by
+       2^-K of the input a dump. The fix of row 29 would not change it,
+       because ``HOLD`` is clear.
+     - ``test_row_31_hold_cleared_during_a_fade`` in the revision 4 review
+       tests.
+   * - 32
+     - The revision 3 ``hold`` case cannot be built at revision 4. With its
+       faded shots chosen on the levels of ``y``, the generator's check of
+       the first section stops, because words with ``HOLD`` set now fade on
+       ``x``. With them chosen on the larger of both levels, the lock
+       section's check stops, because no bin stays held from the return to
+       the ``HOLD`` clear (0 of 64, where revision 3 keeps 49).
+     - minor
+     - Fixed in the case generator at revision 4. It chooses faded shots on
+       the larger of both levels, turns the ``lock`` section into a release
+       check (at least 48 bins released, 32 of them at a word that revision
+       3 holds, each at its first word whose input is at or above
+       ``THRESHOLD``) and adds the ``return`` and ``first`` sections
+       (Verification plan). The check of flags that the fix of row 29 would
+       add is not in it, because that row is open.
+     - The generator's own checks when it writes the revision 4 cases,
+       ``test_revision_four_releases_the_bins_of_each_section`` in the
+       model's tests, and bench run ``hold`` at revision 4, with its
+       sections ``turn``, ``fade``, ``lock``, ``return`` and ``first``.
+   * - 33
+     - The specification said that at ``K`` = 0 revision 4 gives the words
+       and states of revision 3, which holds only for a bin that has had
+       ``K`` = 0 since its first dump. With ``HOLD`` set and ``THRESHOLD`` =
+       175, a bin at ``K`` = 4 runs row 25's fade and return, its input then
+       turns from 180 to 72 degrees at -0.005 turn a dump, and ``K`` is
+       written 0 for the last 10 dumps. Revision 3 stays held at (308, 0)
+       through most of the turn and ends at 0x00CCC8, revision 4 follows the
+       turn and ends at 0xFCCCE6, a turn away.
+     - minor
+     - The sentence is limited to a bin whose words have all had ``K`` = 0
+       since its first dump of the run (specification, Back end).
+     - ``test_row_33_k0_gives_revision_three_only_from_the_first_dump`` in
+       the revision 4 review tests (this case, and 500 random single-bin
+       sequences at ``K`` = 0 with ``THRESHOLD`` and ``HOLD`` drawn for each
+       word), and ``test_revision_four_at_k0_is_revision_three`` in the
+       model's tests (full runs).

@@ -67,6 +67,18 @@ Bits         Content
 31:26        zero
 ===========  ==========================================================
 
+The fade flag marks a word whose filtered vector is below ``THRESHOLD``. In
+revision 4, for a word with ``HOLD`` set that is not a first dump, it marks a
+word whose input is below ``THRESHOLD``, which is then a held word (see the
+specification, Back end). A clear flag on such a word says only that its input
+is at or above ``THRESHOLD``, not that its filtered vector, from which the
+phase step is taken, is. With ``K`` of 1 or more the filtered vector can stay
+below ``THRESHOLD`` for many words, or for good, while the flag is clear. With
+``K`` = 8 and ``THRESHOLD`` = 175, for example, a bin whose first dump is zero
+and whose input then stays at (250, 250) sends words with a clear flag and a
+phase that turns by 0.277 of a turn a dump (design review row 29). A host must
+not take a clear flag of such a word as a sign that its phase is good.
+
 ``phase_tuser`` holds the bin (zero in an end word). Words of a shot come in
 bin order. While ``phase_tvalid`` is high and ``phase_tready`` low, the word
 on the port does not change. While ``phase_tvalid`` is low, ``phase_tlast`` is
@@ -109,13 +121,15 @@ Offset   Name             Access  Reset         Fields
 0x14     ``BINS``         RW, L   0x0000_0800   [11:0] bins per shot, 64 to 2,048
 0x18     ``K``            RW      0x0000_0000   [3:0] K, the low-pass shift, and [8] HOLD
                                                 (revision 2 on), which keeps the phase of a faded
-                                                word (and, from revision 3, its bin's state)
+                                                word (and, from revision 3, its bin's state).
+                                                From revision 4 the fade of a word with HOLD set
+                                                is judged on its input, except on a first dump
 0x1C     ``SHIFT``        RW      0x0000_0000   [3:0] dump right shift
 0x20     ``GAIN``         RW      0x0000_4000   [15:0] Q gain, unsigned Q2.14
 0x24     ``THRESHOLD``    RW      0x0000_0000   [31:0] fade threshold
 0x28     ``INFO``         RO      0x000R_00LL   [7:0] LANES, [23:16] revision R (1 in
                                                 release 1.0, 2 in release 1.1, 3 in
-                                                release 1.2)
+                                                release 1.2, 4 in release 1.3)
 0x80 +   ``TABLE[i]``     RW, L   none          [15:0] carrier value i (0 to 31), signed Q1.15
 4i
 =======  ===============  ======  ============  ====================================================
@@ -238,11 +252,11 @@ edge that samples a reset high, as in the specification's reset timing.
        fade flag, and the state is written as for any first dump.
    * - ``HOLD`` set and a faded word that is dropped at the output (revision 2 on)
      - The state is the same as for a word that is sent (revision 2: written
-       with the held phase, revision 3: not written), so later words of the
-       bin are the same whether or not it was dropped.
+       with the held phase, revision 3 on: not written), so later words of
+       the bin are the same whether or not it was dropped.
    * - ``HOLD`` set and an end word (revision 2 on)
      - The end word is unchanged: phase and fade zero.
-   * - Word of a bin after one or more held words (revision 3)
+   * - Word of a bin after one or more held words (revision 3 on)
      - Low-pass and phase step are taken against the state of the bin's last
        word that was not held, with the word's own settings. This holds
        whether ``HOLD``, ``K`` or ``THRESHOLD`` changed during the fade.
@@ -251,7 +265,41 @@ edge that samples a reset high, as in the specification's reset timing.
      - The bin stays held while one low-pass step from its kept state toward
        the input stays below ``THRESHOLD``. Clearing ``HOLD``, lowering
        ``THRESHOLD`` or starting the run again releases it.
-   * - Run started again while a bin is held (revision 3)
+   * - ``HOLD`` set and a word, not a first dump, whose input ``x`` is below
+       ``THRESHOLD`` (revision 4)
+     - The word is held, whatever its filtered vector: it carries the fade
+       flag and the stored phase, and the state is not written. A word whose
+       input is at or above ``THRESHOLD`` is not held and carries a clear
+       fade flag, also when its filtered vector is below ``THRESHOLD``.
+   * - ``HOLD`` set and a held bin whose input returns (revision 4)
+     - The first word whose input is at or above ``THRESHOLD`` releases the
+       bin, for any ``K``. It takes its low-pass and phase step against the
+       state of the bin's last word that was not held, and writes the state.
+       Later words whose input stays at or above ``THRESHOLD`` are not held,
+       also while the low-pass settles and their filtered vector is below it,
+       and their fade flag is clear. With ``K`` of 1 or more this can last for
+       many words or for good (design review row 29).
+   * - ``HOLD`` set and an input whose power lies near ``THRESHOLD``
+       (revision 4)
+     - Each word is judged on its own input, so the bin can be held and
+       released from one word to the next. Every word that is not held
+       writes the state and adds its step. ``THRESHOLD`` is compared with
+       the unfiltered input, so it must lie above the input's noise per
+       dump, and ``HOLD`` protects a fade only on a bin whose input per dump
+       stands clear of that noise. In the reference model with Gaussian
+       noise and ``K`` = 4 that takes an input SNR per dump of about 10 dB
+       (see the specification, Back end, and design review row 30).
+   * - ``HOLD`` cleared while the input of a held bin is still faded
+       (revision 4)
+     - The bin low-passes from the state of its last word that was not held,
+       the vector from before the fade, so its words carry a clear fade flag
+       until ``y`` has decayed below ``THRESHOLD``, for about
+       ``2^(K-1) * ln(|s|^2 / (512 * THRESHOLD))`` dumps with the kept state
+       ``s``. With ``K`` = 4, ``THRESHOLD`` = 175 and the state (1000, 0),
+       18 words whose input is zero read fade clear. The phase moves little,
+       because ``y`` moves from the kept state by 2^-K of the input a dump
+       (design review row 31).
+   * - Run started again while a bin is held (revision 3 on)
      - The bin's first dump of the new run sets its state, so a state kept
        from the earlier run is never used.
    * - ``ENABLE`` set while a shot is under way

@@ -154,7 +154,9 @@ the window closed:
    ``ATAN[i] = round(atan(2^-i) * 2^17 / pi)``:
    32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1.
 8. Fade: ``P = yI^2 + yQ^2`` (41 bits, unsigned). The fade flag is set when
-   ``P >>> 9`` (the upper 32 bits) is below ``THRESHOLD``.
+   ``P >>> 9`` (the upper 32 bits) is below ``THRESHOLD``. In revision 4 a
+   word with ``HOLD`` set that is not a first dump takes
+   ``P = xI^2 + xQ^2`` instead, with ``x`` from steps 1 and 2.
 9. The phase step is ``A`` wrapped to plus or minus pi, that is the 18-bit
    two's complement value of ``A mod 2^18`` (LSB pi/2^17). It is added to the
    bin's 24-bit phase modulo 2^24. On a first dump the phase is set to zero.
@@ -162,32 +164,85 @@ the window closed:
    added and the phase keeps its stored value.
 
 The new ``(yI, yQ)`` and phase are written back as the bin's state, except
-for a held word in revision 3 (below). The word carries the new phase and the
-fade flag. For a bin whose ``HOLD`` has been clear since its first dump of the
-run, every word and state is the same as in revision 1.
+for a held word from revision 3 on (below). The word carries the new phase and
+the fade flag. For a bin whose ``HOLD`` has been clear since its first dump of
+the run, every word and state is the same as in revision 1.
+
+The fade flag says that the word's filtered vector ``y`` is below
+``THRESHOLD``, as in revision 1, except in revision 4 for a word with
+``HOLD`` set that is not a first dump. There it says that the word's input
+faded, that is, that the power of ``x`` is below ``THRESHOLD``, and such a
+word is held exactly when its flag is set. A clear flag on it says only that
+the input is at or above ``THRESHOLD``. It says nothing of ``y``, from which
+the phase step is taken, and which can stay below ``THRESHOLD`` for many words
+or for good (below). An end word carries no fade.
 
 A held word is one with ``HOLD`` set, the fade flag set and no first dump. In
-revision 2 its state is written like any other, with the stored phase. In
-revision 3 a held word leaves its bin's state as it was, so neither the
+revision 2 its state is written like any other, with the stored phase. From
+revision 3 on a held word leaves its bin's state as it was, so neither the
 filter state nor the phase is written, and the next word of the bin takes its
 low-pass (step 3) and its complex product (step 4) against the state of the
 bin's last word that was not held. A bin that fades for several dumps then
 takes one step across the whole fade. That step is wrapped like any other, so
 the phase keeps its turn count only when it changes by less than half a turn
 between the last word that was not held and the next word (design review
-row 26). In both revisions a held word carries the stored phase and the fade
-flag. Which words are held can differ, because from the second word of a
-fade on the low-pass starts from a different state.
+row 26). From revision 2 on a held word carries the stored phase and the
+fade flag. Which words are held can differ between revisions, because from the
+second word of a fade on revisions 2 and 3 low-pass from different states,
+and because revision 4 judges the fade on ``x``.
 
-With ``K`` of 1 or more a held bin can stay held in revision 3 (design review
-row 25). Its fade flag is judged on a low-pass taken from the kept state, so
-when one step from that state toward the present input stays below
-``THRESHOLD``, every later word is held as well. With ``K`` = 4 and
+In revision 4 a bin with ``HOLD`` set is held from the first word whose input
+is below ``THRESHOLD`` and keeps the state of its last word that was not
+held. It is released at the first word whose input is at or above
+``THRESHOLD``, which is not held and writes the state. While the low-pass
+then settles, ``y`` can stay below ``THRESHOLD``. Those words are not held
+either, carry a clear fade flag and add the step of a weak vector, whose
+angle is noise. With ``K`` of 1 or more this can last for good, because the
+low-pass does not move while ``0 <= x - s < 2^K`` in both parts (design
+review row 29). With ``K`` = 8 and ``THRESHOLD`` = 175, a bin whose first dump
+is ``(0, 0)`` and whose input then stays at ``(250, 250)`` (level 244) keeps
+``y = (0, 0)``. Every later word carries a clear fade flag and adds the step
+of the zero vector, 72,730 LSB (the sum of ``ATAN``), so the phase turns by
+0.277 of a turn a dump while the input stands still. Revision 1 flags each of
+these words and revision 3 holds them. With ``K`` = 15, the return at
+``(-1000, 0)`` of the case below gives 599 words in a row whose ``y`` is below
+``THRESHOLD``, and none is flagged. With ``HOLD`` set and ``K`` of 1 or more,
+a clear fade flag is therefore no sign that a word's phase step is good.
+
+Because ``x`` is not filtered, an input whose power lies near ``THRESHOLD``
+can hold and release its bin from one word to the next. With ``HOLD`` set,
+``THRESHOLD`` is compared with the power of the input before the low-pass,
+which passes only ``2^-K / (2 - 2^-K)`` of white input noise (1/31 at ``K`` =
+4). ``THRESHOLD`` must therefore lie above the noise of the input per dump,
+not only above that of ``y``, and ``HOLD`` then protects a fade only on a bin
+whose input per dump stands clear of its noise (design review row 30). In the
+reference model, with independent Gaussian noise of sigma 150 on both parts
+of every dump (``SHIFT`` 0, unit ``GAIN``), ``K`` = 4, 30 fades of 200 dumps at each level with the signal back at
+its old angle, and the best ``THRESHOLD`` among those that hold at most 5% of
+the words with signal, revision 4 keeps the turn count through every fade at
+an input SNR per dump (signal power over noise power) of +10.4 dB, loses it
+in 3 fades at +7.4 dB, and in 14 to 17 fades at +4.3 dB and below, about as
+often as without ``HOLD``. Revision 3, with ``THRESHOLD`` = 10, keeps it
+through all of them.
+
+For a bin whose words have all had ``K`` = 0 since its first dump of the run,
+``x`` equals ``y`` in every word and revision 4 gives the words and states of
+revision 3. Once a word of the bin has had ``K`` of 1 or more, the two
+revisions can hold different words and keep different states, and later
+words at ``K`` = 0 can differ by as much as a whole turn (design review
+row 33).
+
+In revision 3 (release 1.2) a held bin can stay held with ``K`` of 1 or more
+(design review row 25). Its fade flag is judged on a low-pass taken from the
+kept state, so when one step from that state toward the present input stays
+below ``THRESHOLD``, every later word is held as well. With ``K`` = 4 and
 ``THRESHOLD`` = 175, a bin at ``(1000, 0)`` that falls to ``(0, 0)`` and comes
 back at ``(-1000, 0)`` keeps the state ``(308, 0)`` and every later word
 low-passes to ``(226, 0)``. Clearing ``HOLD`` until the bin's fade flag
 clears, lowering ``THRESHOLD`` or starting the run again releases it. At
-``K`` = 0 a bin cannot stay held.
+``K`` = 0 a bin cannot stay held. In the same case revision 4 holds the bin
+from its first word at ``(0, 0)`` with the state ``(1000, 0)``, and the first
+word at ``(-1000, 0)`` is not held and low-passes to ``(875, 0)``.
 
 A faded vector's angle is noise. Without ``HOLD``, the wrapped steps into and
 out of a fade can differ from the true change by a whole turn, which stays in
@@ -198,7 +253,7 @@ then differs from revision 1's by the angle between the last faded vector
 and the last unfaded one, which is not a whole turn in general (design review
 row 18). For example, with ``K`` = 0 and three words of one bin at
 ``(1000, 0)``, ``(0, 10)`` faded and ``(1000, 0)``, revision 2 ends a quarter
-turn from the first phase and revision 3 returns to it.
+turn from the first phase and revisions 3 and 4 return to it.
 
 Operation
 ---------
@@ -357,7 +412,7 @@ RTL freeze
 The RTL is frozen. Later changes need a reason from a report, a review or a
 failing test, and the outline above stays as it is.
 
-Three changes have been made since the freeze. The first, in release 1.0,
+Four changes have been made since the freeze. The first, in release 1.0,
 makes the CORDIC stages carry direction bits in place of the running angle
 (see Latency), because the sign-off
 comparison of the RTL with the netlist found registers with constant bits
@@ -424,6 +479,44 @@ and adds no register.
 
 The write slot of a held word is then free, and a read of the same bank in
 that cycle, which the timing of the dumps never produces, would take it.
+
+The fourth change is revision 4 (release 1.3), which judges the fade of a
+word with ``HOLD`` set, other than a first dump, on its input vector and so
+releases a held bin when its input returns (design review row 25). It is an
+ECO on the routed database of release 1.2, made in the same way, and its RTL
+and testbench changes are patches on top of revision 3's. Revision 4 adds no
+stage, so it keeps the latency and the rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Logic
+     - Function
+   * - ``input_square``
+     - high in the cycle before the stage 4 edge of a word with ``HOLD`` in
+       its set and no first dump (``valid_q[3]`` and the word's set and first
+       flag in the stage 2 registers)
+   * - stage 3 clock enable
+     - ``valid_q[2]`` or ``input_square``
+   * - ``operand_i_q``, ``operand_q_q``
+     - 40 stage 3 flops, loaded through 40 multiplexers with the next ``yI``
+       and ``yQ``, or with ``xI`` and ``xQ`` of stage 2 while
+       ``input_square`` is set; they take the place of ``y_i_3_q`` and
+       ``y_q_3_q`` at the four stage 4 multipliers
+   * - read data bits 18 to 16
+     - revision 4 for a read of ``INFO``
+
+Stage 2 holds a word until its stage 4 edge. For a word with ``HOLD`` in its
+set and no first dump, the stage 3 clock also runs at that edge, when the
+complex product has already taken ``y``, and the operand registers take the
+word's ``x``. The other stage 3 registers load the same values again there.
+The units for ``yI sI`` and ``yQ sQ`` form the squares for the fade at the
+next edge, so the fade test at stage 6 sees ``P = xI^2 + xQ^2`` for such a
+word. ``y_i_3_q`` and ``y_q_3_q`` still feed ``y_5_q`` and hence the state
+write data. The multiplexers sit ahead of the operand registers, on the
+low-pass path, which has more slack than the multiplier path after them. The
+40 new flops are ``clk`` scan flops and join chains 0 to 6.
 
 Clocking
 --------
@@ -527,8 +620,8 @@ use one edge of the back end's two-cycle slot and writes the other, so the
 depth from read to write-back is fixed and odd (15 edges). The state is read
 at edge e+1 and written at edge e+16, so a bin can enter the back end again
 from edge e+16 on. A first dump does not read the state, and an end word
-neither reads nor writes it. In revision 3 a held word reads the state and
-does not write it.
+neither reads nor writes it. From revision 3 on a held word reads the state
+and does not write it.
 
 Floorplan
 ---------

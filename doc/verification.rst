@@ -60,6 +60,21 @@ that the testbench has counted every dropped word.
 file. ``python3 -m pytest tests`` runs the model's own tests, among them a PGC
 signal with a known phase modulation that the model must recover.
 
+For revision 4 the model's tests work through each case of design review row
+25 at revisions 3 and 4: the return at (-1000, 0), a faded first dump,
+``HOLD`` set during a fade whose state was written with ``HOLD`` clear,
+``THRESHOLD`` raised during a fade, ``K`` = 15, a half-turn step of a signal
+that never fades, and full runs at M = 8 with two lanes and at M = 32 with
+three. Revision 3 keeps each bin held, and each test asserts the word at which
+revision 4 releases it, which is the first whose input is at or above
+``THRESHOLD``. In the half-turn case revision 4 holds no word at all and gives
+the phases of revision 1. A property test over four short random runs (320
+words each, with ``K``, ``HOLD`` and the amplitude changed at random) checks
+that a word with ``HOLD`` set, other than a first dump, is held exactly when
+its input is below ``THRESHOLD``. Other tests check that revision 4 gives the
+words of revision 3 at ``K`` = 0, and the words and state of revision 1 for a
+bin whose ``HOLD`` has been clear since its first dump.
+
 Case files
 ----------
 
@@ -221,7 +236,7 @@ Checks
   ``s_axil_rvalid``, ``s_axil_rdata`` and ``s_axil_rresp``, must stay as they
   were first seen. A handshake while the previous response of its kind is
   still open fails. After END the testbench reads ``INFO`` and checks
-  ``LANES`` and the revision of the patched copy (2 or 3).
+  ``LANES`` and the revision of the patched copy (2, 3 or 4).
 * A latency over 26 cycles fails the run.
 * A watchdog ends a run that exceeds its cycle budget.
 
@@ -309,7 +324,20 @@ hold              ``HOLD`` (revision 2) set and cleared by handshakes at the cap
                   row 25). At least 32 bins must stay held for the five dumps after
                   the return, for three of which revision 2 has left the fade, and
                   once ``HOLD`` is cleared each of them must write its state and leave
-                  the fade.
+                  the fade. In revision 4 the lock section must instead release at
+                  least 48 bins, 32 of them at a word that revision 3 holds, and two
+                  sections follow. In the return section bins at about (-1000, 0)
+                  fall to zero for 20 dumps with ``HOLD`` set and ``K`` = 4, then
+                  come back from full-scale samples. At least 16 bins must come back
+                  at the opposite angle to a state that revision 3 keeps just above
+                  ``THRESHOLD`` (its level below 1.25 times ``THRESHOLD``), at a word
+                  that revision 3 holds (design review row 25). In the first section
+                  first dumps fade with ``HOLD`` set and ``K`` = 4 and the signal
+                  follows at full level, which revision 3 holds for good in at least
+                  48 bins. In each of the three sections every bin that is held when
+                  its input returns must stay held up to the first word whose input
+                  is at or above ``THRESHOLD``, and that word must be released, with
+                  its phase step taken from the bin's last word that was not held.
 ================  ====================================================================
 
 Every run uses a cosine carrier table and a free-running modulator that
@@ -372,10 +400,11 @@ Patch                              Bug                                          
 ``running_early``                  ``RUNNING`` falls one cycle early                   reconfig
 =================================  ==================================================  =====================
 
-The patched copies of revisions 2 and 3 carry faults of their own in
+The patched copies of revisions 2 to 4 carry faults of their own in
 ``eco/faults``, which ``eco/faults/plant.sh`` applies to the copy. Each
 made the copy's bench fail in the sign-off faults check (revision 2 in run
-sign-7; each revision 3 fault failed all twelve runs).
+sign-7, revision 4 in run eco4-faults-try; each revision 3 fault failed all
+twelve runs).
 
 ============================  ===========  ===================================================
 Patch                         Revision     Bug
@@ -388,6 +417,11 @@ Patch                         Revision     Bug
                                            with ``HOLD`` set or not
 ``skip_on_first_dump``        3            the state write is also skipped for a faded first
                                            dump with ``HOLD`` set
+``input_fade_without_hold``   4            every word but a first dump is judged on its
+                                           input, with ``HOLD`` set or not
+``input_fade_on_first_dump``  4            a first dump is taken as a word of the ``HOLD``
+                                           rule, so a faded first dump with ``HOLD`` set is
+                                           held and keeps a stale phase and state
 ============================  ===========  ===================================================
 
 Both revision 3 faults are first caught at faded first dumps, which every
@@ -396,9 +430,46 @@ run has. In runs of the turn and fade sections alone, made outside sign-off,
 mid-fade and ``skip_on_first_dump`` at the word after a faded first dump of
 the restarted run. The turn section alone caught neither.
 
+``input_fade_without_hold`` failed eleven of the twelve runs, every one but
+fade, whose ``K`` is 0, so that ``x`` equals ``y``.
+``input_fade_on_first_dump`` failed the ``hold`` run only, first at the word
+after a faded first dump with ``HOLD`` set. In runs of the revision 4 sections
+alone, made outside sign-off from the same generator,
+``input_fade_without_hold`` failed the lock section, whose fade has ``HOLD``
+clear, and passed the return and first sections, which keep ``HOLD`` set.
+``input_fade_on_first_dump`` failed the return and first sections, at faded
+first dumps, and passed the lock section, whose first dumps have ``HOLD``
+clear.
+
+Read literally, the change request switches the fade test to ``x`` for a word
+with ``HOLD`` set that is not a first dump, and leaves open whether the
+squares of a first dump are formed from ``x`` or from ``y``. Both give the
+same design, because a first dump sets ``y`` to ``x``, and the rule for held
+words leaves first dumps out whatever their fade. The RTL takes ``x`` only for
+words that are not first dumps. A copy of the revision 4 RTL in which the
+squares of first dumps take ``x`` as well (``hold_word_2`` without its
+first-dump term) passed all twelve runs of the bench under the revision 4
+sign-off configuration, as it must, so it is no fault and is not listed.
+
 The sign-off bench takes at most twelve runs, and revision 2 has twelve, so
-the revision 3 situations are sections of the ``hold`` run rather than runs
-of their own.
+the revision 3 and 4 situations are sections of the ``hold`` run rather than
+runs of their own.
+
+Revisions
+~~~~~~~~~
+
+Revisions 2 to 4 are tested in patched copies of the project
+(``build/eco/src``, ``build/eco3/src`` and ``build/eco4/src``), in which the
+generator and the testbench are set to the revision. ``make eco4-bench`` makes
+the revision 4 copy from the checkout and the six patches in turn, runs the
+copy's model tests and runs the sign-off bench on it under the revision's
+configuration. The CI step ``eco4-function`` runs it, as ``eco-function`` and
+``eco3-function`` run the targets of revisions 2 and 3. The cases of revisions
+3 and 4 come from ``eco/rev3/bench.patch`` and ``eco/rev4/bench.patch``, which
+``sh eco/bench_patch.sh 3`` and ``sh eco/bench_patch.sh 4`` write. The script
+applies the earlier patches to a copy of the checkout, sets the revision in
+the generator and the testbench, generates the cases and takes the difference.
+The cases of revisions 1 to 3 do not change when the model gains a revision.
 
 Not covered
 -----------
@@ -443,10 +514,18 @@ No run reaches the following, so an error there would pass:
   falls. The fourth loads a state register on a first dump, whose value no
   later dump reads.
 * ``HOLD`` runs only at M = 8 and ``LANES`` = 2, in the ``hold`` run of the
-  patched copies. The lock of design review row 25 is run in the bench only
-  with a kept state well below ``THRESHOLD``, reached by a fade with ``HOLD``
-  clear. The review's own case, a kept state just above the threshold and a
-  signal back at the opposite angle, is a model test only.
+  patched copies. In revision 3 the lock of design review row 25 is run in
+  the bench only with a kept state well below ``THRESHOLD``, reached by a fade
+  with ``HOLD`` clear, and the review's own case is a model test only.
+* The sections steer the dumps with a flat carrier table and samples of 0 or
+  -1, which keeps every vector in the third quadrant, because the table is
+  locked while the block runs and ``GAIN`` is unsigned. The return section
+  therefore takes its opposite angle from full-scale samples, whose sign is
+  random in each dump, and no run brings a signal back at a steady opposite
+  angle. Revision 3 would keep such a bin held only while its dumps stay
+  opposite, where the review's case stays held to the end of the run. That
+  case, ``THRESHOLD`` raised during a fade, ``K`` = 15, the half-turn step
+  without a fade, and M = 32 with three lanes are model tests only.
 
 Checks on the netlist and layout
 --------------------------------

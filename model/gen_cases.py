@@ -831,16 +831,21 @@ def check_hold(words, changes, sc):
 
 
 def hold(revision=2):
+    # From revision 4 on a word with HOLD set is judged on its input, so a word
+    # whose HOLD a change may flip must have both levels below THRESHOLD.
+    def level(word):
+        return word.level if revision < 4 else max(word.level, word.input_level)
+
     # With THRESHOLD at zero nothing fades, so the levels of a first pass do not
     # depend on HOLD in any revision
     search = 160
     by_shot = hold_pass(0, {}, search, revision)
-    levels = sorted(w.level for n in range(16, 16 + search) for w in by_shot[n])
+    levels = sorted(level(w) for n in range(16, 16 + search) for w in by_shot[n])
     threshold = levels[len(levels) // 2]
 
     def faded(n, index=None, after=None):
         shot_words = by_shot[n] if index is None else [by_shot[n][index]]
-        return any(w.level < threshold and (after is None or w.edge > after) for w in shot_words)
+        return any(level(w) < threshold and (after is None or w.edge > after) for w in shot_words)
 
     # A change at the first capture edge applies to that shot, so its first word
     # (captured at that edge) and the last word of the shot before, still in the
@@ -868,24 +873,35 @@ def hold(revision=2):
     assert n < 16 + search
     sc = hold_plan(threshold, changes, n - 16, revision)
 
-    # The sign-off bench takes twelve runs at most, so revision 3 appends its
-    # situations to this one, in sections that each enable the block anew.
+    # The sign-off bench takes twelve runs at most, so revisions 3 and 4 append
+    # their situations to this one, in sections that each enable the block anew.
     if revision >= 3:
         sc.sections["turn"] = hold_turn(sc)
         sc.sections["fade"] = hold_fade(sc)
         sc.sections["lock"] = hold_lock(sc)
+    if revision >= 4:
+        sc.sections["return"] = hold_return(sc)
+        sc.sections["first"] = hold_first(sc)
     sc.end()
 
     words = sc.run().words
     check_hold([w for w in words if w.edge < min(sc.sections.values(), default=1 << 40)], changes, sc)
     if revision >= 3:
-        sc.revision = 2
+        sc.revision = revision - 1
         reference = sc.run().words
         sc.revision = revision
+
+        def both(name):
+            return section_words(words, sc.sections, name), section_words(reference, sc.sections, name)
+
         check_turn(section_words(words, sc.sections, "turn"), revision)
         check_fade(section_words(words, sc.sections, "fade"), hold_fade_rounds())
-        check_lock(section_words(words, sc.sections, "lock"), section_words(reference, sc.sections, "lock"),
-                   hold_lock_rounds())
+        if revision == 3:
+            check_lock(*both("lock"), hold_lock_rounds())
+        else:
+            check_lock_released(*both("lock"), hold_lock_rounds())
+            check_return(*both("return"), hold_return_rounds())
+            check_first(*both("first"), hold_first_rounds())
     return sc
 
 
@@ -973,7 +989,8 @@ def hold_turn(sc):
 
 def check_turn(words, revision):
     turns = [(before, held, after) for before, held, after in fades(words) if not before.fade and not after.fade]
-    assert len(turns) >= 120 and {len(held) for _, held, _ in turns} == {1, 3}
+    lengths = [len(held) for _, held, _ in turns]
+    assert len(turns) >= 120 and lengths.count(1) >= 32 and lengths.count(3) >= 32
     for before, held, after in turns:
         assert abs(pm.step_angle(*after.vector, *held[-1].vector)) >= 1 << 14
         if revision >= 3:
@@ -1090,6 +1107,109 @@ def check_lock(words, reference, plan):
         assert len(later) >= 3 and not later[0].hold and not later[-1].fade
         step = pm.step_angle(*later[1].vector, *later[0].vector)
         assert later[1].phase == (later[0].phase + step) % pm.PHASE_MOD
+
+
+def released(words, reference, plan, back):
+    # Revision 4 releases a held bin at its first word from round back on
+    # whose input is at or above THRESHOLD. For every bin held, or faded at its
+    # first dump, before that round: the released word, the same word of the
+    # reference (revision 3) and the bin's last word that was not held.
+    assert len(words) == len(reference) and not any(w.end for w in words)
+    by_bin = {}
+    for word, old in zip(words, reference):
+        assert (word.bin, word.shot) == (old.bin, old.shot)
+        by_bin.setdefault(word.bin, []).append((word, old))
+
+    result = []
+    for pairs in by_bin.values():
+        before = [w for w, _ in pairs if w.shot // 8 < back]
+        if not (before and before[-1].hold and before[-1].fade):
+            continue
+        after = [(w, old) for w, old in pairs if w.shot // 8 >= back]
+        index = next((i for i, (w, _) in enumerate(after) if w.input_level >= plan[w.shot // 8][THRESHOLD]),
+                     len(after))
+        assert all(is_held(w) for w, _ in after[:index])
+        if index == len(after):
+            continue
+        word, old = after[index]
+        kept = [w for w in before if not is_held(w)][-1]
+        assert word.hold and not word.fade and not is_held(word)
+        assert word.phase == (kept.phase + pm.step_angle(*word.vector, *kept.vector)) % pm.PHASE_MOD
+        result.append((word, old, kept))
+    return result
+
+
+def check_lock_released(words, reference, plan):
+    # the bins that revision 3 keeps held in the lock section are released
+    back = next(n for n, settings in enumerate(plan) if settings[SHIFT] < 4 and settings[K] & pm.HOLD)
+    pairs = released(words, reference, plan, back)
+    assert len(pairs) >= 48 and sum(is_held(old) for _, old, _ in pairs) >= 32
+
+
+RETURN_THRESHOLD = 175
+
+
+def hold_return_rounds():
+    # A bin at about (-1000, 0) falls to (0, 0) for 20 dumps with HOLD set and
+    # K = 4, so revision 3 keeps the state of its last word above THRESHOLD,
+    # just above it. The signal comes back from full-scale samples, whose sign
+    # is random, so about half the bins return at the opposite angle.
+    def level(shift):
+        return steered(shift, 0, k=4, threshold=RETURN_THRESHOLD)
+
+    return [(level(3), 13)] * 5 + [(level(15), 13)] * 20 + [(level(15), 0)] * 2
+
+
+def hold_return(sc):
+    pause(sc)
+    plan = hold_return_rounds()
+    begin = steered_start(sc, plan[0][0])
+    for settings, amp in plan:
+        retune(sc, settings)
+        sc.shots(8, amp=amp)
+    return begin
+
+
+def check_return(words, reference, plan):
+    settings = [entry for entry, _ in plan]
+    back = next(n for n, (_, amp) in enumerate(plan) if amp == 0)
+    pairs = released(words, reference, settings, back)
+    assert len(pairs) >= 48
+
+    # revision 3 holds a word at the opposite angle from a kept state just
+    # above THRESHOLD, where revision 4 releases the bin
+    kept = {}
+    for old in reference:
+        if old.shot // 8 < back and not is_held(old):
+            kept[old.bin] = old
+    opposite = [word for word, old, _ in pairs if is_held(old) and word.input[0] > 0 > kept[word.bin].vector[0]
+                and RETURN_THRESHOLD <= kept[word.bin].level < RETURN_THRESHOLD * 5 // 4]
+    assert len(opposite) >= 16
+
+
+def hold_first_rounds():
+    # First dumps faded with HOLD set and K = 4, then the signal at full level,
+    # which revision 3 low-passes from the faded state and holds for good
+    def level(shift):
+        return steered(shift, 0x4000, k=4, threshold=RETURN_THRESHOLD)
+
+    return [level(10)] * 2 + [level(3)] * 4
+
+
+def hold_first(sc):
+    pause(sc)
+    plan = hold_first_rounds()
+    begin = steered_start(sc, plan[0])
+    rounds(sc, plan)
+    return begin
+
+
+def check_first(words, reference, plan):
+    back = next(n for n, settings in enumerate(plan) if settings[SHIFT] < 8)
+    pairs = released(words, reference, plan, back)
+    assert len(pairs) >= 48 and all(kept.first for _, _, kept in pairs)
+    assert sum(all(is_held(old) for old in reference if old.bin == word.bin and old.shot // 8 >= back)
+               for word, _, _ in pairs) >= 48
 
 
 def reconfigure(sc, fall, ready, access=True):
@@ -1748,6 +1868,23 @@ zero, the second long fades across changes of ``K``, ``THRESHOLD`` and
 ``HOLD``, a shot cut short while bins are held and the run that follows. In the
 third, bins stay held after their signal has come back, with ``K`` at 4, until
 ``HOLD`` is cleared.
+``python3 model/gen_cases.py --revision N`` writes the cases of revision N
+instead.
+""",
+    4: """
+The cases are those of revision 4 (release 1.3), in which the fade of a word
+with ``HOLD`` set, other than a first dump, is judged on its input. Revision 2
+(release 1.1) adds ``HOLD`` and the ``hold`` run, and revision 3 (release 1.2)
+leaves the state of a held word's bin unwritten. Revisions 3 and 4 append
+sections to that run, since the sign-off bench takes twelve runs at most. Each
+section enables the block anew. The first has a vector that turns away through
+a fade and back with ``K`` at zero, the second long fades across changes of
+``K``, ``THRESHOLD`` and ``HOLD``, a shot cut short while bins are held and the
+run that follows. In the third, bins faded with ``HOLD`` clear are held with
+``K`` at 4 and their signal comes back. Revision 4 adds the fourth, in which
+bins fall from about (-1000, 0) to zero for 20 dumps and come back from
+full-scale samples, about half of them at the opposite angle, and the fifth,
+in which first dumps fade and the signal follows at full level.
 ``python3 model/gen_cases.py --revision N`` writes the cases of revision N
 instead.
 """,

@@ -86,9 +86,18 @@ def step_angle(y_i, y_q, s_i, s_q):
     return phase_step(cordic(*quadrant(x0, y0)))
 
 
-def backend(dump_i, dump_q, state, shift, gain, k, threshold, first, hold=0):
-    x_i = shift_saturate(dump_i, shift)
-    x_q = apply_gain(shift_saturate(dump_q, shift), gain)
+def judges_input(revision, first, hold):
+    # From revision 4 on, a word with HOLD set that is not a first dump has its
+    # fade judged on its input, so a held bin is released when its input returns.
+    return revision >= 4 and hold and not first
+
+
+def input_vector(dump_i, dump_q, shift, gain):
+    return shift_saturate(dump_i, shift), apply_gain(shift_saturate(dump_q, shift), gain)
+
+
+def backend(dump_i, dump_q, state, shift, gain, k, threshold, first, hold=0, revision=1):
+    x_i, x_q = input_vector(dump_i, dump_q, shift, gain)
 
     if first:
         y_i, y_q = x_i, x_q
@@ -96,7 +105,10 @@ def backend(dump_i, dump_q, state, shift, gain, k, threshold, first, hold=0):
         s_i, s_q, old_phase = state
         y_i = lowpass(x_i, s_i, k)
         y_q = lowpass(x_q, s_q, k)
-    fade = is_fade(y_i, y_q, threshold)
+    if judges_input(revision, first, hold):
+        fade = is_fade(x_i, x_q, threshold)
+    else:
+        fade = is_fade(y_i, y_q, threshold)
 
     if first:
         phase = 0
@@ -141,8 +153,9 @@ READ_ONLY = {STATUS, DROP_COUNT, INFO}
 TABLE_ADDRESSES = range(TABLE, TABLE + 4 * 32, 4)
 
 # revision 1 is release 1.0, revision 2 (release 1.1) adds HOLD in bit 8 of K,
-# revision 3 (release 1.2) leaves the state of a held word's bin unwritten
-REVISIONS = (1, 2, 3)
+# revision 3 (release 1.2) leaves the state of a held word's bin unwritten,
+# revision 4 (release 1.3) judges the fade of a word with HOLD on its input
+REVISIONS = (1, 2, 3, 4)
 K_SHIFT = 0xF
 HOLD = 1 << 8
 
@@ -248,6 +261,8 @@ class Word:
         self.vector = None
         self.power = None
         self.level = None
+        self.input = None
+        self.input_level = None
 
     def data_bits(self):
         return self.phase | self.fade << 24 | self.end << 25 | self.bin << 26 | self.last << 37
@@ -781,7 +796,8 @@ class Block:
 
     def dump(self, edge, b, sum_i, sum_q, first):
         shift, gain, k, threshold, hold = self.settings
-        phase, fade, state = backend(sum_i, sum_q, self.state.get(b), shift, gain, k, threshold, first, hold)
+        phase, fade, state = backend(sum_i, sum_q, self.state.get(b), shift, gain, k, threshold, first, hold,
+                                     self.revision)
         # from revision 3 on, a held word's bin keeps the state of its last word that was not held
         if writes_state(self.revision, first, hold, fade):
             self.state[b] = state
@@ -792,6 +808,8 @@ class Block:
         word.vector = state[:2]
         word.power = power(state[0], state[1])
         word.level = word.power >> 9
+        word.input = input_vector(sum_i, sum_q, shift, gain)
+        word.input_level = power(*word.input) >> 9
         self.words.append(word)
         self.dump_edges.append(edge)
 

@@ -1,4 +1,5 @@
 import math
+import random
 import sys
 from pathlib import Path
 
@@ -642,12 +643,12 @@ def test_later_revisions_change_only_reads():
         if gen_cases.FIRST_REVISION.get(build.__name__, 1) > 1:
             continue
         results = {}
-        for revision in (1, 2, 3):
+        for revision in pm.REVISIONS:
             scenario = build()
             scenario.revision = revision
             results[revision] = scenario.run()
         old = results[1]
-        for revision in (2, 3):
+        for revision in pm.REVISIONS[1:]:
             new = results[revision]
             assert [w.encode() for w in old.words] == [w.encode() for w in new.words], (build.__name__, revision)
             for before, after in zip(old.commands, new.commands):
@@ -662,18 +663,22 @@ def test_later_revisions_change_only_reads():
 
 # held words leave the state unwritten (revision 3)
 
-def bin_words(revision, vectors, k=0, threshold=1, hold=1):
+def bin_words(revision, vectors, k=0, threshold=1, hold=1, states=None):
     # one bin's words, the first a first dump, with SHIFT 0 and unit gain; hold
-    # may also give HOLD for each word
+    # and threshold may also be given for each word, and states collects the
+    # bin's state after each word
     holds = hold if isinstance(hold, list) else [hold] * len(vectors)
+    thresholds = threshold if isinstance(threshold, list) else [threshold] * len(vectors)
     state = None
     words = []
-    for index, ((x_i, x_q), hold) in enumerate(zip(vectors, holds)):
+    for index, ((x_i, x_q), hold, threshold) in enumerate(zip(vectors, holds, thresholds)):
         first = index == 0
-        phase, fade, new_state = pm.backend(x_i, x_q, state, 0, 0x4000, k, threshold, first, hold)
+        phase, fade, new_state = pm.backend(x_i, x_q, state, 0, 0x4000, k, threshold, first, hold, revision)
         if pm.writes_state(revision, first, hold, fade):
             state = new_state
         words.append((phase, fade))
+        if states is not None:
+            states.append(state)
     return words
 
 
@@ -780,6 +785,250 @@ def test_lock_situation_needs_revision_three(hold_words):
     gen_cases.check_lock(section(words[3], sections, "lock"), reference, gen_cases.hold_lock_rounds())
     with pytest.raises(AssertionError):
         gen_cases.check_lock(reference, reference, gen_cases.hold_lock_rounds())
+
+
+# held bins released by their input (revision 4)
+
+ROW_25 = [(1000, 0)] * 3 + [(0, 0)] * 30 + [(-1000, 0)] * 40
+HALF_TURN = pm.PHASE_MOD - (1 << 17)
+
+
+def test_return_at_the_opposite_angle_is_released():
+    # design review row 25: revision 3 keeps the state (308, 0) and every later
+    # word low-passes to (226, 0), revision 4 keeps (1000, 0) from the first
+    # word at (0, 0) and releases the bin at the first word at (-1000, 0)
+    back = 33
+    assert all(pm.is_fade(*x, 175) for x in ROW_25[3:back]) and not pm.is_fade(*ROW_25[back], 175)
+    one = bin_words(1, ROW_25, k=4, threshold=175, hold=0)
+    assert [fade for _, fade in one[back:]] == [1] * 7 + [0] * 33
+    three = bin_words(3, ROW_25, k=4, threshold=175)
+    assert [fade for _, fade in three] == [0] * 21 + [1] * 52
+    states = []
+    four = bin_words(4, ROW_25, k=4, threshold=175, states=states)
+    assert four[:back] == [(0, 0)] * 3 + [(0, 1)] * 30
+    assert states[back - 1] == (1000, 0, 0)
+    assert four[back] == (0, 0) and states[back] == (875, 0, 0)
+    assert not any(fade for _, fade in four[back:]) and four[-1] == (HALF_TURN, 0)
+
+
+def test_faded_first_dump_is_released_at_the_next_word():
+    vectors = [(10, 0)] + [(1000, 0)] * 20
+    ones = []
+    one = bin_words(1, vectors, k=4, threshold=175, hold=0, states=ones)
+    assert [fade for _, fade in one] == [1] * 6 + [0] * 15
+    assert bin_words(3, vectors, k=4, threshold=175) == [(0, 1)] * 21
+    fours = []
+    assert bin_words(4, vectors, k=4, threshold=175, states=fours) == [(0, 1)] + [(0, 0)] * 20
+    assert fours == ones and fours[1] == (71, 0, 0)
+
+
+def test_hold_set_during_a_fade_written_with_hold_clear_is_released():
+    back = 33
+    hold = [0] * 31 + [1] * 42
+    three = bin_words(3, ROW_25, k=4, threshold=175, hold=hold)
+    assert all(fade for _, fade in three[21:]) and {phase for phase, _ in three[30:]} == {three[30][0]}
+    states = []
+    four = bin_words(4, ROW_25, k=4, threshold=175, hold=hold, states=states)
+    assert four[:31] == bin_words(1, ROW_25[:31], k=4, threshold=175, hold=0)
+    assert [fade for _, fade in four] == [0] * 21 + [1] * 12 + [0] * 40
+    assert four[31:back] == [four[30]] * 2 and states[30:back] == [(159, 0, 0)] * 3
+    assert states[back] == (86, 0, 0) and four[-1] == (HALF_TURN, 0)
+
+
+def test_threshold_raised_during_a_fade_is_released():
+    # the signal comes back at its old angle, which revision 3 leaves with
+    # THRESHOLD as it was
+    back = 33
+    vectors = ROW_25[:back] + [(1000, 0)] * 40
+    raised = [175] * 25 + [1000] * 48
+    assert not bin_words(3, vectors, k=4, threshold=175)[back][1]
+    three = bin_words(3, vectors, k=4, threshold=raised)
+    assert [fade for _, fade in three] == [0] * 21 + [1] * 52
+    four = bin_words(4, vectors, k=4, threshold=raised)
+    assert four == [(0, 0)] * 3 + [(0, 1)] * 30 + [(0, 0)] * 40
+
+
+def test_k15_is_released():
+    # with K = 15 the low-pass moves one unit a dump, so revision 3 holds from
+    # the first word below THRESHOLD to the end
+    back = 713
+    vectors = [(1000, 0)] * 3 + [(0, 0)] * 710 + [(-1000, 0)] * 60
+    three = bin_words(3, vectors, k=15, threshold=175)
+    assert [fade for _, fade in three] == [0] * 703 + [1] * 70
+    states = []
+    four = bin_words(4, vectors, k=15, threshold=175, states=states)
+    assert four == [(0, 0)] * 3 + [(0, 1)] * 710 + [(0, 0)] * 60
+    assert states[back] == (999, 0, 0) and states[-1] == (940, 0, 0)
+
+
+def test_half_turn_without_a_fade_is_never_held():
+    # the input never fades, but its low-pass passes near zero on a half-turn
+    vectors = [(1000, 0)] * 3 + [(-1000, 0)] * 40
+    three = bin_words(3, vectors, k=4, threshold=175)
+    assert [fade for _, fade in three] == [0] * 9 + [1] * 34
+    one = bin_words(1, vectors, k=4, threshold=175, hold=0)
+    four = bin_words(4, vectors, k=4, threshold=175)
+    assert four == [(phase, 0) for phase, _ in one] and four[-1] == (HALF_TURN, 0)
+
+
+def steered_run(plan, m_sel=0, lanes=2, seed=0x2525):
+    # the steering of the hold run's sections (flat table, samples 0 or -1),
+    # one round of M shots for each entry of plan
+    with gen_cases.lane_count(lanes):
+        sc = Scenario("steered", seed)
+        sc.table = [0x7FFF] * 32
+        settings = plan[0]
+        sc.setup(m_sel=m_sel, bins=64, k=settings[pm.K], shift=settings[pm.SHIFT], gain=settings[pm.GAIN],
+                 threshold=settings[pm.THRESHOLD])
+        sc.steering = dict(settings)
+        start(sc)
+        sc.modulator(8 << m_sel)
+        for settings in plan:
+            gen_cases.retune(sc, settings)
+            sc.shots(8 << m_sel, amp=13)
+        sc.after(sc.adc_edge)
+        sc.end()
+    return sc
+
+
+def by_bin(words):
+    result = {}
+    for word in words:
+        result.setdefault(word.bin, []).append(word)
+    return result
+
+
+@pytest.mark.parametrize("m_sel, lanes", [(0, 2), (2, 3)])
+def test_full_run_lock_is_released(m_sel, lanes):
+    # the lock section's plan, with SHIFT raised for the longer window
+    plan = [{**settings, pm.SHIFT: settings[pm.SHIFT] + m_sel} for settings in gen_cases.hold_lock_rounds()]
+    back = next(n for n, settings in enumerate(plan) if settings[pm.SHIFT] < 4 + m_sel and settings[pm.K] & pm.HOLD)
+    free = next(n for n in range(back, len(plan)) if not plan[n][pm.K] & pm.HOLD)
+    threshold = gen_cases.LOCK_THRESHOLD
+    m = 8 << m_sel
+    sc = steered_run(plan, m_sel, lanes)
+    sc.revision = 3
+    three = by_bin(sc.run().words)
+    sc.revision = 4
+    four = by_bin(sc.run().words)
+
+    # revision 3 keeps bins held from the return until HOLD clears
+    locked = [b for b, words in three.items() if all(gen_cases.is_held(w) for w in words if back <= w.shot // m < free)]
+    assert len(locked) >= 32
+
+    # revision 4 holds each of them until the first word whose input is at or above THRESHOLD
+    for b in locked:
+        words = [w for w in four[b] if w.shot // m >= back - 1]
+        assert gen_cases.is_held(words[0])
+        index = next(i for i, w in enumerate(words) if w.input_level >= threshold)
+        assert words[index].shot // m == back
+        assert all(gen_cases.is_held(w) for w in words[:index])
+        assert not words[index].fade and not any(gen_cases.is_held(w) for w in words[index:])
+
+
+def random_hold_run(seed, k_values, revision):
+    # a short run with settings changed at random, THRESHOLD at the median
+    # input level, and amplitudes that fade some dumps
+    def build(threshold):
+        rng = random.Random(seed)
+        sc = Scenario("random-hold", seed, table_offset=rng.random())
+        sc.revision = revision
+        sc.setup(m_sel=0, bins=64, k=pm.HOLD | rng.choice(k_values), shift=6, threshold=threshold)
+        start(sc)
+        sc.modulator(8)
+        sc.shots(16)
+        for _ in range(32):
+            sc.after(sc.next_shot() - 12)
+            if rng.random() < 0.5:
+                sc.write(pm.K, rng.choice([0, pm.HOLD]) | rng.choice(k_values))
+            sc.shot(amp=rng.choice([0, 0, 1, 2, 3, 5, 8]))
+        sc.after(sc.adc_edge)
+        sc.end()
+        return sc
+
+    levels = sorted(w.input_level for w in build(0).run().words)
+    threshold = levels[len(levels) // 2]
+    return build(threshold).run().words, threshold
+
+
+@pytest.mark.parametrize("seed", [0x41, 0x42, 0x43, 0x44])
+def test_no_word_with_its_input_above_threshold_is_held(seed):
+    words, threshold = random_hold_run(seed, [0, 1, 2, 4, 15], 4)
+    assert 300 <= len(words) <= 600
+    hold = [w for w in words if w.hold and not w.first]
+    assert len(hold) >= 50 and any(gen_cases.is_held(w) for w in hold)
+    assert not any(gen_cases.is_held(w) for w in hold if w.input_level >= threshold)
+    assert all(gen_cases.is_held(w) for w in hold if w.input_level < threshold)
+    assert all(w.fade == (w.level < threshold) for w in words if not w.end and (not w.hold or w.first))
+
+
+def test_revision_four_at_k0_is_revision_three():
+    for seed in (0x51, 0x52):
+        three, _ = random_hold_run(seed, [0], 3)
+        four, _ = random_hold_run(seed, [0], 4)
+        assert any(gen_cases.is_held(w) for w in four)
+        assert [w.encode() for w in four] == [w.encode() for w in three]
+    held = hold_run(4, pm.HOLD)
+    assert reads(held, pm.K) == [pm.HOLD] and reads(held, pm.INFO) == [0x00040002]
+    assert [w.encode() for w in held.words] == [w.encode() for w in hold_run(3, pm.HOLD).words]
+
+
+def test_bin_with_hold_clear_since_its_first_dump_is_revision_one():
+    # HOLD is set for the first four shots of every round of eight from shot
+    # 16 on, so it stays clear for bins 4 to 7 (mod 8)
+    blocks = {}
+    for revision in (1, 4):
+        sc = Scenario("hold-clear", 0x4343)
+        sc.revision = revision
+        sc.setup(m_sel=0, bins=64, k=1, shift=6, threshold=0x07000000)
+        start(sc)
+        sc.modulator(8)
+        sc.shots(16)
+        for n in range(16, 48):
+            first = sc.next_shot()
+            assert first % 2 == 0
+            if n % 4 == 0:
+                sc.write_at(first, pm.K, (pm.HOLD if n % 8 == 0 else 0) | 1)
+            sc.shot()
+        sc.after(sc.adc_edge)
+        sc.end()
+        sc.commands.sort(key=lambda command: command.edge)
+        block = pm.Block(None, revision)
+        blocks[revision] = block, block.run(sc.commands).words
+    (one, old), (four, new) = blocks[1], blocks[4]
+    clear = [b for b in range(64) if b % 8 >= 4]
+    assert all(w.hold for w in new if not w.first and w.bin % 8 < 4)
+    assert not any(w.hold for w in new if w.bin in clear)
+    assert [w.encode() for w in new if w.bin in clear] == [w.encode() for w in old if w.bin in clear]
+    assert sum(w.fade for w in new if w.bin in clear) >= 20
+    assert all(four.state[b] == one.state[b] for b in clear)
+    assert any(gen_cases.is_held(w) for w in new if w.bin % 8 < 4)
+
+
+@pytest.fixture(scope="module")
+def hold4_words():
+    # the hold run of revision 4, played at revisions 3 and 4
+    scenario = gen_cases.hold(4)
+    words = {}
+    for revision in (3, 4):
+        scenario.revision = revision
+        words[revision] = scenario.run().words
+    return scenario.sections, words
+
+
+def test_revision_four_releases_the_bins_of_each_section(hold4_words):
+    sections, words = hold4_words
+    checks = [("lock", gen_cases.check_lock_released, gen_cases.hold_lock_rounds()),
+              ("return", gen_cases.check_return, gen_cases.hold_return_rounds()),
+              ("first", gen_cases.check_first, gen_cases.hold_first_rounds())]
+    for name, check, plan in checks:
+        reference = section(words[3], sections, name)
+        check(section(words[4], sections, name), reference, plan)
+        with pytest.raises(AssertionError):
+            check(reference, reference, plan)
+    gen_cases.check_turn(section(words[4], sections, "turn"), 4)
+    assert [w.encode() for w in section(words[4], sections, "turn")] == \
+        [w.encode() for w in section(words[3], sections, "turn")]
 
 
 # generated cases
