@@ -18,9 +18,9 @@ help:
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make lanes      testbench at LANES = 1 and 3 against the model"
 	@echo "make place      flow through detailed placement, with the slice check and placed timing"
-	@echo "make signoff    release 1.0 to GDS, the ECOs of 1.1 and 1.2, sign-off and the own checks of all three"
+	@echo "make signoff    release 1.0 to GDS, the ECOs of 1.1 to 1.3, sign-off and the own checks of all four"
 	@echo "make own-checks the project's own checks on the final layout"
-	@echo "make eco-bench  revision 2 testbench on its patched copy (eco3-bench: revision 3)"
+	@echo "make eco-bench  revision 2 testbench on its patched copy (eco3-bench, eco4-bench: revisions 3 and 4)"
 	@echo "make preflight  every tool and module that make signoff calls"
 
 # model and cases
@@ -131,15 +131,16 @@ preflight-check-fails:
 	  | tee $(BUILD)/checks/preflight_bare.log
 	grep -q '^preflight: missing Python module pytest for ' $(BUILD)/checks/preflight_bare.log
 
-# Release 1.0 to GDS, the ECOs of releases 1.1 and 1.2 on it in turn, the
-# views of all three, the sign-off command on the three configurations side
+# Release 1.0 to GDS, the ECOs of releases 1.1 to 1.3 on it in turn, the
+# views of all four, the sign-off command on the four configurations side
 # by side and the own checks on each layout. Fails when any of them fails (an
 # item listed in signoff/pending leaves a verdict OPEN, which passes here).
 SIGNOFF_THREADS ?= $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
-SIGNOFF_CONFIGS := $(CONFIG) signoff/okanogan_pgc_eco.toml signoff/okanogan_pgc_eco3.toml
+SIGNOFF_CONFIGS := $(CONFIG) signoff/okanogan_pgc_eco.toml signoff/okanogan_pgc_eco3.toml \
+  signoff/okanogan_pgc_eco4.toml
 
 .PHONY: signoff
-signoff: preflight flow-final views eco-synth eco-views eco3-synth eco3-views
+signoff: preflight flow-final views eco-synth eco-views eco3-synth eco3-views eco4-synth eco4-views
 	@status=0; pids=(); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run $$config -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-$$(basename $$config .toml).log 2>&1 & pids+=($$!); \
@@ -153,4 +154,5 @@ signoff: preflight flow-final views eco-synth eco-views eco3-synth eco3-views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco3-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco4-own-checks || status=1; \
 	exit $$status

@@ -9,18 +9,21 @@ and SDC for the functional and scan shift modes. The ports and registers are
 described in the OKANOGAN-PGC interface description, and the behaviour behind
 them in the OKANOGAN-PGC specification.
 
-Three releases stand. Release 1.0 is revision 1. Release 1.1 is revision 2,
+Four releases stand. Release 1.0 is revision 1. Release 1.1 is revision 2,
 which adds the setting ``HOLD`` and was made as an ECO on the routed database
 of release 1.0. Release 1.2 is revision 3, in which a held word leaves its
 bin's state unwritten, made as an ECO on the routed database of release 1.1.
-All three share pins and outline, and each keeps every cell of the release
-before it but one gate of release 1.1 (see Release 1.2). The sections
-Release 1.1 and Release 1.2 below give what the chip sees of each change. The
-other figures come from run sign-5, the routed layout of release 1.0 that
-``make signoff`` built in a clean clone at commit ``3238ade``, whose design
-inputs are those of the release. The views in ``views/`` were generated from
-that layout, those in ``views/eco`` from the layout of release 1.1 and those
-in ``views/eco3`` from that of release 1.2.
+Release 1.3 is revision 4, in which the fade of a word with ``HOLD`` set is
+judged on its input, made as an ECO on the routed database of release 1.2.
+All four share pins and outline. Each ECO adds its cells in place of fill and
+moves no cell of the release before it, and the cells that an ECO removed
+are named in its section. The sections Release 1.1 to Release 1.3 below give
+what the chip sees of each change. The other figures come from run sign-5,
+the routed layout of release 1.0 that ``make signoff`` built in a clean clone
+at commit ``3238ade``, whose design inputs are those of the release. The
+views in ``views/`` were generated from that layout, those in ``views/eco``
+from the layout of release 1.1, those in ``views/eco3`` from that of
+release 1.2 and those in ``views/eco4`` from that of release 1.3.
 
 Clocks
 ------
@@ -598,6 +601,7 @@ differences from release 1.1:
        ``THRESHOLD`` is lowered or the run starts again (design review
        row 25). Software that sets ``HOLD`` with ``K`` above 0 should clear
        it for a while when words stay faded after the signal has returned.
+       Release 1.3 removes this lock.
    * - Views
      - ``views/eco3`` holds the LEF and both Liberty models, whose pins equal
        those of release 1.0. ``make eco3-views`` writes the other views into
@@ -611,6 +615,45 @@ within 0.154 ns of the mean arrival of ``clk`` and 0.080 ns of ``cfg_clk``,
 the largest clock-pin slew 144 ps at the typical corner, 73.16 mW on the
 workload and an IR drop of 0.09%. The mean arrivals of both clocks are those
 of release 1.1 to the picosecond (2.382 and 2.458 ns at the slow corner).
+
+Release 1.3
+-----------
+
+Revision 4 changes how the fade of a word with ``HOLD`` set is judged and
+keeps every port, pin position and the outline. It adds no pipeline stage,
+so latency and throughput are those of release 1.2. The chip sees these
+differences from release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision 4
+   * - ``INFO``
+     - Bits 23 to 16 read 4.
+   * - Phase words
+     - With ``HOLD`` set, the fade flag of a word other than a first dump
+       says that the word's input is below ``THRESHOLD``, and such a word is
+       held as in release 1.2. A held bin is released at the first word whose
+       input is at or above ``THRESHOLD``, for any ``K``, so the lock of
+       release 1.2 (design review row 25) is gone and software need not clear
+       ``HOLD`` to release a bin. With ``HOLD`` clear, and on a first dump,
+       the fade flag is that of revision 1. For a bin whose words have all
+       had ``K`` = 0 since its first dump, every word is that of release 1.2
+       (see the specification, Back end).
+   * - Scan chains
+     - The 40 new flops join chains 0 to 6. Chain 7 is unchanged.
+   * - Views
+     - ``views/eco4`` holds the LEF and both Liberty models, whose pins equal
+       those of release 1.0. ``make eco4-views`` writes the other views into
+       ``build/flow/views-eco4``.
+
+The ECO adds two 20-bit operand registers in stage 3 (``operand_i_q`` and
+``operand_q_q``) that take the place of ``y_i_3_q`` and ``y_q_3_q`` at the
+four stage 4 multipliers, the 40 multiplexers ahead of them that pass ``x``
+for the squares of a word with ``HOLD`` set, a term on the stage 3 clock
+enable, and changes the ``INFO`` read data.
 
 Slice script
 ------------

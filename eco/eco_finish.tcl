@@ -74,13 +74,21 @@ proc shortest_clk_chain {} {
   return [tcl::mathfunc::min {*}$shortest]
 }
 
+# An ECO can ask that a new flop already stitched count at its
+# partner's place, so that the next new flops of its chain join it rather
+# than a far flop of the release.
+set stitched {}
 foreach entry $new_flops {
   lassign $entry flop partner
   set domain [expr {[string match u_regs.* [$flop getName]] ? "cfg" : "clk"}]
   set candidates {}
   dict for {name chain} $chain_of {
     if {($domain eq "cfg") == ($chain == 7)} {
-      lappend candidates [list [distance [inst $name] [inst $partner]] [inst $name]]
+      set place [inst $name]
+      if {[info exists scan_join_new] && [dict exists $stitched $name]} {
+        set place [inst [dict get $stitched $name]]
+      }
+      lappend candidates [list [distance $place [inst $partner]] [inst $name]]
     }
   }
   set target "NULL"
@@ -102,7 +110,51 @@ foreach entry $new_flops {
   move_pin [$target getName] SCD [[$flop findITerm Q] getNet]
   dict incr lengths $chain
   dict set chain_of [$flop getName] $chain
+  dict set stitched [$flop getName] $partner
   puts "eco: [$flop getName] enters chain $chain ahead of [$target getName]"
+}
+
+# long scan hops
+# An ECO can also ask for a buffer at each end of a scan hop longer than
+# scan_buffer_um between a new flop and a flop of the release, beside the
+# flop that drives it, so that neither flop's output carries the long wire.
+set place_beside {}
+if {[info exists scan_buffer_um]} {
+  set limit [ord::microns_to_dbu $scan_buffer_um]
+  set new_names {}
+  foreach entry $new_flops {
+    dict set new_names [[lindex $entry 0] getName] [lindex $entry 1]
+  }
+  set hops 0
+  proc scan_buffer {net pin beside} {
+    set hop [new_net "eco_net_scan_hop_[incr ::hops]"]
+    set buffer [new_cell sg13g2_buf_1 "eco_scan_hop_$::hops" {}]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $hop
+    touch $net
+    $pin disconnect
+    $pin connect $hop
+    dict set ::place_beside [$buffer getName] $beside
+    puts "eco: scan hop buffer [$buffer getName] beside $beside"
+  }
+  dict for {name partner} $new_names {
+    set flop [inst $name]
+    set q_net [[$flop findITerm Q] getNet]
+    foreach iterm [$q_net getITerms] {
+      set target [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" && ![dict exists $new_names [$target getName]]
+          && [distance $target [inst $partner]] > $limit} {
+        scan_buffer $q_net $iterm $partner
+      }
+    }
+    set scan_in [$flop findITerm SCD]
+    set source [driver [$scan_in getNet]]
+    if {$source ne "NULL" && [[[$source getInst] getMaster] isSequential]
+        && ![dict exists $new_names [[$source getInst] getName]]
+        && [distance [$source getInst] [inst $partner]] > $limit} {
+      scan_buffer [$scan_in getNet] $scan_in [[$source getInst] getName]
+    }
+  }
 }
 
 # placement
@@ -266,6 +318,8 @@ set offsets {}
 foreach cell $order {
   if {[dict exists $partners [$cell getName]]} {
     dict set offsets [$cell getName] [place_cell $cell [dict get $partners [$cell getName]]]
+  } elseif {[dict exists $place_beside [$cell getName]]} {
+    dict set offsets [$cell getName] [place_cell $cell [[inst [dict get $place_beside [$cell getName]]] getLocation]]
   } else {
     dict set offsets [$cell getName] [place_cell $cell [target_of $cell]]
   }
@@ -329,7 +383,10 @@ while {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_$round.lo
     lassign $violation net_name inst_name
     set net [$block findNet $net_name]
     incr diodes
-    set diode [new_cell sg13g2_antennanp [unused_name eco_antenna] [dict create A $net]]
+    # a diode goes on the failing net itself, which may have no load slot
+    # left, since diodes do not count toward the fanout limit
+    set diode [new_cell sg13g2_antennanp [unused_name eco_antenna] {}]
+    [$diode findITerm A] connect $net
     dict set offsets [$diode getName] [place_cell $diode [[inst $inst_name] getLocation]]
     # a net with two failing pins loses its wire at the first
     set wire [$net getWire]

@@ -52,6 +52,9 @@ step eco-function make --no-print-directory eco-bench
 # revision 3 in the same way, with the hold_turn and hold_fade runs
 step eco3-function make --no-print-directory eco3-bench
 
+# revision 4, whose hold run carries the cases of the lock that it removes
+step eco4-function make --no-print-directory eco4-bench
+
 # the tools and modules that make signoff needs, and a missing module named
 step preflight make --no-print-directory preflight
 step preflight-check-fails make --no-print-directory preflight-check-fails

@@ -1,39 +1,5 @@
 source $::env(ECO_BEGIN)
 
-# the forward cone of a net up to registers and macros
-proc cone_sinks {net} {
-  set sinks {}
-  set seen {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    if {[dict exists $seen [$current getName]]} {
-      continue
-    }
-    dict set seen [$current getName] 1
-    foreach bterm [$current getBTerms] {
-      lappend sinks "port [$bterm getName]"
-    }
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-        continue
-      }
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-          lappend nets [$pin getNet]
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
 # state write enables
 # Each bank's write enable register takes write_here, which synthesis forms
 # in one gate and passes through buffers and inverters. That gate's output
