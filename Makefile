@@ -132,20 +132,23 @@ preflight-check-fails:
 	grep -q '^preflight: missing Python module pytest for ' $(BUILD)/checks/preflight_bare.log
 
 # Release 1.0 to GDS, the ECOs of releases 1.1 to 1.3 on it in turn, the
-# views of all four, the sign-off command on the four configurations side
-# by side and the own checks on each layout. Fails when any of them fails (an
+# views of all four, the sign-off command on the four configurations, two at
+# a time, and the own checks on each layout. Four runs side by side ran out
+# of memory in their DRC (run sign-10). Fails when any of them fails (an
 # item listed in signoff/pending leaves a verdict OPEN, which passes here).
 SIGNOFF_THREADS ?= $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CONFIGS := $(CONFIG) signoff/okanogan_pgc_eco.toml signoff/okanogan_pgc_eco3.toml \
   signoff/okanogan_pgc_eco4.toml
 
 .PHONY: signoff
 signoff: preflight flow-final views eco-synth eco-views eco3-synth eco3-views eco4-synth eco4-views
-	@status=0; pids=(); \
+	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run $$config -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-$$(basename $$config .toml).log 2>&1 & pids+=($$!); \
+	  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n || true; done; \
+	  signoff run $$config -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-$$(basename $$config .toml).log 2>&1 & \
 	done; \
-	wait "$${pids[@]}"; \
+	wait || true; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  log=$(BUILD)/signoff-$$(basename $$config .toml).log; \
 	  cat $$log; \
