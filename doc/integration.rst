@@ -643,7 +643,8 @@ differences from release 1.2:
        had ``K`` = 0 since its first dump, every word is that of release 1.2
        (see the specification, Back end).
    * - Scan chains
-     - The 40 new flops join chains 0 to 6. Chain 7 is unchanged.
+     - The 40 new flops join chains 0 to 6, which now hold 585 flops each
+       but chain 6 with 584. Chain 7 is unchanged at 626.
    * - Views
      - ``views/eco4`` holds the LEF and both Liberty models, whose pins equal
        those of release 1.0. ``make eco4-views`` writes the other views into
@@ -653,7 +654,19 @@ The ECO adds two 20-bit operand registers in stage 3 (``operand_i_q`` and
 ``operand_q_q``) that take the place of ``y_i_3_q`` and ``y_q_3_q`` at the
 four stage 4 multipliers, the 40 multiplexers ahead of them that pass ``x``
 for the squares of a word with ``HOLD`` set, a term on the stage 3 clock
-enable, and changes the ``INFO`` read data.
+enable, and changes the ``INFO`` read data. With its select, tie cells and
+14 buffers on long scan hops it added 111 cells and 22 antenna diodes in
+place of fill, removed the revision 2 gate on read data bit 17, and moved no
+cell. Sign-off of the ECO layout (run sign-10) found setup +0.354 ns at the
+slow corner and hold +0.077 ns at the fast corner, port registers within
+0.156 ns of the mean arrival of ``clk`` and 0.080 ns of ``cfg_clk``, the
+largest clock-pin slew 144 ps at the typical corner, 73.21 mW on the
+workload and an IR drop of 0.09%. The mean arrival of ``clk`` at the slow
+corner rose from 2.382 to 2.394 ns, because the 40 new flops hang on the
+stage 3 leaves, and that of ``cfg_clk`` stayed at 2.458 ns. The clock tree
+arcs of the Liberty models in ``views/eco4`` moved by 0.01 ns at most (the
+latest ``clk`` pin at 2.251 ns at the slow corner, against 2.241 ns), so the
+balancing figures above still hold to within that.
 
 Slice script
 ------------

@@ -403,7 +403,8 @@ Patch                              Bug                                          
 The patched copies of revisions 2 to 4 carry faults of their own in
 ``eco/faults``, which ``eco/faults/plant.sh`` applies to the copy. Each
 made the copy's bench fail in the sign-off faults check (revision 2 in run
-sign-7, revision 4 in run eco4-faults-try; each revision 3 fault failed all
+sign-7, revision 4 in run eco4-faults, the faults check alone on the patches
+of commit ``dbf710e``, and again in sign-10; each revision 3 fault failed all
 twelve runs).
 
 ============================  ===========  ===================================================
@@ -430,11 +431,12 @@ run has. In runs of the turn and fade sections alone, made outside sign-off,
 mid-fade and ``skip_on_first_dump`` at the word after a faded first dump of
 the restarted run. The turn section alone caught neither.
 
-``input_fade_without_hold`` failed eleven of the twelve runs, every one but
-fade, whose ``K`` is 0, so that ``x`` equals ``y``.
+In run eco4-faults ``input_fade_without_hold`` failed eleven of the twelve
+runs, every one but fade, whose ``K`` is 0, so that ``x`` equals ``y``.
 ``input_fade_on_first_dump`` failed the ``hold`` run only, first at the word
 after a faded first dump with ``HOLD`` set. In runs of the revision 4 sections
-alone, made outside sign-off from the same generator,
+alone, made outside sign-off from the same generator on an earlier
+arrangement of the revision 4 RTL with the same function,
 ``input_fade_without_hold`` failed the lock section, whose fade has ``HOLD``
 clear, and passed the return and first sections, which keep ``HOLD`` set.
 ``input_fade_on_first_dump`` failed the return and first sections, at faded
@@ -447,9 +449,11 @@ squares of a first dump are formed from ``x`` or from ``y``. Both give the
 same design, because a first dump sets ``y`` to ``x``, and the rule for held
 words leaves first dumps out whatever their fade. The RTL takes ``x`` only for
 words that are not first dumps. A copy of the revision 4 RTL in which the
-squares of first dumps take ``x`` as well (``hold_word_2`` without its
-first-dump term) passed all twelve runs of the bench under the revision 4
-sign-off configuration, as it must, so it is no fault and is not listed.
+squares of first dumps take ``x`` as well (``input_square`` without its
+first-dump term) passed all twelve runs of the bench under a copy of the
+revision 4 sign-off configuration pointed at it (run eco4-literal, on the
+patches of commit ``dbf710e``), as it must, so it is no fault and is not
+listed.
 
 The sign-off bench takes at most twelve runs, and revision 2 has twelve, so
 the revision 3 and 4 situations are sections of the ``hold`` run rather than

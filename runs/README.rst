@@ -197,6 +197,46 @@ run's own reports; slack at the slow corner unless marked.
      - 0
      - 4.262
      - 58,249
+   * - eco4-dev
+     - 7c82ea7 and working tree
+     - eco4 6_final
+     - +0.354
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 4.262
+     - 58,381
+   * - sign-10
+     - dbf710e
+     - 6_final, eco, eco3 and eco4 6_final
+     - +0.354
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 4.262
+     - 58,381
+   * - sign-10b
+     - dbf710e
+     - eco3 6_final
+     - +0.482
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 4.262
+     - 58,249
+   * - rel-4
+     - dbf710e
+     - eco4 6_final
+     - +0.354
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 4.262
+     - 58,381
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
@@ -213,9 +253,17 @@ of setup), ``eco-1.rst`` (the HOLD ECO of release 1.1 on the release 1.0
 database, and the sign-off of its layout, run sign-6), ``signoff-7.rst``
 (release 1.1 from a fresh clone, and its release run), ``eco-2.rst`` (the
 state-hold ECO of release 1.2 on the release 1.1 database, and the sign-off
-of its layout, run eco3-try) and ``signoff-9.rst`` (the three releases from
+of its layout, run eco3-try), ``signoff-9.rst`` (the three releases from
 a fresh clone, runs sign-8 and sign-9, and the release run of release 1.2,
-rel-3).
+rel-3), ``eco-3.rst`` (the input-fade ECO of release 1.3 on the release 1.2
+database, with its trial of three arrangements) and ``signoff-10.rst`` (the
+four releases from a fresh clone, the release 1.2 configuration again alone
+after it ran out of memory, run sign-10b, and the release run of release
+1.3, rel-4). Run eco4-dev is the sign-off of the ECO's last trial layout
+without DRC, LVS, gate-level simulation, coverage, mutants, faults and the
+views, which wrote the release 1.3 rows of ``signoff.csv``; eco4-faults and
+eco4-literal are the faults check and the bench on the literal first-dump
+variant, on the patches of ``dbf710e`` (verification plan).
 
 Setup and hold from route-1 on are sign-off's, with extracted parasitics;
 hold is the worst over the corners (fast). place-2's timing is placed timing
@@ -223,6 +271,8 @@ with ideal clocks, and its overflow is that of the flow's global route before
 the routing layers were changed. DRC is the router's marker count; the kit's
 DRC was clean on every routed run. ECO runs of release 1.1 work on the
 release 1.0 database in the flow variant ``eco``, those of release 1.2 on the
-release 1.1 database in the flow variant ``eco3``. ``signoff.csv`` holds sign-5's figures
+release 1.1 database in the flow variant ``eco3``, those of release 1.3 on
+the release 1.2 database in the flow variant ``eco4``. ``signoff.csv`` holds sign-5's figures
 for the release configuration, which rel-1 matched, sign-6's for the release 1.1
-configuration and eco3-try's for the release 1.2 configuration.
+configuration, eco3-try's for the release 1.2 configuration and eco4-dev's
+for the release 1.3 configuration.
