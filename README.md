@@ -154,8 +154,9 @@ the table of runs, and each run's record says which commit it comes from.
 | Power (workload, typical) | | 73.1 mW, 43.2 mW of it in the macros | rel-1 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | rel-1 |
 
-The release 1.0 configuration also passed in runs sign-7 and sign-9, and the
-release 1.1 configuration in run sign-9, at the later release commits, on
+The release 1.0 configuration also passed in runs sign-7, sign-9 and
+sign-10, the release 1.1 configuration in runs sign-9 and sign-10, and the
+release 1.2 configuration in run sign-10b, at the later release commits, on
 the rebuilt layouts (the same DEF and netlist).
 
 ## Status
