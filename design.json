@@ -39,7 +39,8 @@
       "+test=backpressure",
       "+test=sync",
       "+test=gaps",
-      "+test=bus"
+      "+test=bus",
+      "+test=hold"
     ]
   },
   "spec": "doc/spec.rst",

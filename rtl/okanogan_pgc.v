@@ -74,6 +74,7 @@ module okanogan_pgc #(
   wire [1:0]   m_sel;
   wire [11:0]  bin_count;
   wire [3:0]   k;
+  wire         hold;
   wire [3:0]   shift;
   wire [15:0]  gain;
   wire [31:0]  threshold;
@@ -115,6 +116,7 @@ module okanogan_pgc #(
     .m_sel          (m_sel),
     .bin_count      (bin_count),
     .k              (k),
+    .hold           (hold),
     .shift          (shift),
     .gain           (gain),
     .threshold      (threshold),
@@ -280,6 +282,7 @@ module okanogan_pgc #(
     .set_load   (set_load),
     .set_index  (set_index),
     .k          (k),
+    .hold       (hold),
     .shift      (shift),
     .gain       (gain),
     .threshold  (threshold),

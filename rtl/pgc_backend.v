@@ -14,6 +14,7 @@ module pgc_backend (
   input set_load,
   input set_index,
   input [3:0] k,
+  input hold,
   input [3:0] shift,
   input [15:0] gain,
   input [31:0] threshold,
@@ -127,7 +128,11 @@ module pgc_backend (
   assign be_busy = |valid_q;
 
   // stage clocks
-  wire [15:0] stage_enable = {valid_q[14:0], accept};
+  // Stage 3 also takes the stage 4 edge of a word judged on its input, to
+  // load x into the multiplier operands. Its other registers load the same
+  // values again there, because stage 2 still holds the word.
+  wire input_square;
+  wire [15:0] stage_enable = {valid_q[14:3], valid_q[2] | input_square, valid_q[1:0], accept};
   wire [15:0] stage_clk;
 
   genvar n;
@@ -149,10 +154,12 @@ module pgc_backend (
   reg [3:0] set0_shift_q;
   reg [15:0] set0_gain_q;
   reg [31:0] set0_threshold_q;
+  reg set0_hold_q;
   reg [3:0] set1_k_q;
   reg [3:0] set1_shift_q;
   reg [15:0] set1_gain_q;
   reg [31:0] set1_threshold_q;
+  reg set1_hold_q;
 
   pgc_clock_gate u_set0_gate (
     .clk(clk),
@@ -173,6 +180,7 @@ module pgc_backend (
     set0_shift_q <= shift;
     set0_gain_q <= gain;
     set0_threshold_q <= threshold;
+    set0_hold_q <= hold;
   end
 
   always @(posedge set1_clk) begin
@@ -180,6 +188,7 @@ module pgc_backend (
     set1_shift_q <= shift;
     set1_gain_q <= gain;
     set1_threshold_q <= threshold;
+    set1_hold_q <= hold;
   end
 
   // A dump loads each stage only at its own edge, and the next dump comes two
@@ -239,8 +248,13 @@ module pgc_backend (
   end
 
   // state banks
+  // A held word (HOLD of its set, fade flag set, not a first dump) leaves
+  // its bin's state as it was: neither bank is enabled for its write.
   reg [10:0] bin_14_q;
   reg end_14_q;
+  reg fade_14_q;
+  reg hold_14_q;
+  wire keep_phase = hold_14_q & fade_14_q;
   reg [23:0] word_phase_q;
   reg [39:0] y_15_q;
   wire [127:0] bank_data;
@@ -250,7 +264,7 @@ module pgc_backend (
     for (b = 0; b < 2; b = b + 1) begin : g_state
       localparam [0:0] BANK = b;
       wire read_here = accept & ~dq_first & ~dq_end & (dq_bin[0] == BANK);
-      wire write_here = valid_q[14] & ~end_14_q & (bin_14_q[0] == BANK);
+      wire write_here = valid_q[14] & ~end_14_q & ~keep_phase & (bin_14_q[0] == BANK);
       wire capture = valid_q[1] & ~first_0_q & ~end_0_q & (bin_0_q[0] == BANK);
       wire capture_clk;
       wire [63:0] read_data;
@@ -324,20 +338,31 @@ module pgc_backend (
   reg signed [19:0] y_q_3_q;
   reg signed [19:0] s_i_3_q;
   reg signed [19:0] s_q_3_q;
+  reg signed [19:0] operand_i_q;
+  reg signed [19:0] operand_q_q;
+  wire signed [19:0] y_i_next = first_2_q ? x_i_2_q : filter_i;
+  wire signed [19:0] y_q_next = first_2_q ? x_q_2_q : filter_q;
+
+  // A word of a set with HOLD that is not a first dump is judged for fade on
+  // its input vector, so the multiplier operands take x at its stage 4 edge,
+  // after the complex product has taken y.
+  assign input_square = valid_q[3] & (set_2_q ? set1_hold_q : set0_hold_q) & ~first_2_q;
 
   always @(posedge stage_clk[3]) begin
-    y_i_3_q <= first_2_q ? x_i_2_q : filter_i;
-    y_q_3_q <= first_2_q ? x_q_2_q : filter_q;
+    y_i_3_q <= y_i_next;
+    y_q_3_q <= y_q_next;
     s_i_3_q <= state_i;
     s_q_3_q <= state_q;
+    operand_i_q <= input_square ? x_i_2_q : y_i_next;
+    operand_q_q <= input_square ? x_q_2_q : y_q_next;
   end
 
   // stage 4: products, second operand split into ten-bit halves
   // The units for yI sI and yQ sQ are idle at the edge after stage 4, because
   // dumps are two edges apart, so they form the squares for the fade there.
   wire square = valid_q[4];
-  wire signed [19:0] second_i = square ? y_i_3_q : s_i_3_q;
-  wire signed [19:0] second_q = square ? y_q_3_q : s_q_3_q;
+  wire signed [19:0] second_i = square ? operand_i_q : s_i_3_q;
+  wire signed [19:0] second_q = square ? operand_q_q : s_q_3_q;
   wire signed [10:0] second_i_low = {1'b0, second_i[9:0]};
   wire signed [10:0] second_q_low = {1'b0, second_q[9:0]};
   wire signed [9:0] second_i_high = second_i[19:10];
@@ -346,10 +371,10 @@ module pgc_backend (
   wire signed [10:0] s_q_low = {1'b0, s_q_3_q[9:0]};
   wire signed [9:0] s_i_high = s_i_3_q[19:10];
   wire signed [9:0] s_q_high = s_q_3_q[19:10];
-  wire signed [29:0] product_ii_low = y_i_3_q * second_i_low;
-  wire signed [29:0] product_ii_high = y_i_3_q * second_i_high;
-  wire signed [29:0] product_qq_low = y_q_3_q * second_q_low;
-  wire signed [29:0] product_qq_high = y_q_3_q * second_q_high;
+  wire signed [29:0] product_ii_low = operand_i_q * second_i_low;
+  wire signed [29:0] product_ii_high = operand_i_q * second_i_high;
+  wire signed [29:0] product_qq_low = operand_q_q * second_q_low;
+  wire signed [29:0] product_qq_high = operand_q_q * second_q_high;
   reg signed [29:0] cmul_ii_low_q;
   reg signed [29:0] cmul_ii_high_q;
   reg signed [29:0] cmul_qq_low_q;
@@ -370,10 +395,10 @@ module pgc_backend (
     cmul_ii_high_q <= product_ii_high;
     cmul_qq_low_q <= product_qq_low;
     cmul_qq_high_q <= product_qq_high;
-    cmul_qi_low_q <= y_q_3_q * s_i_low;
-    cmul_qi_high_q <= y_q_3_q * s_i_high;
-    cmul_iq_low_q <= y_i_3_q * s_q_low;
-    cmul_iq_high_q <= y_i_3_q * s_q_high;
+    cmul_qi_low_q <= operand_q_q * s_i_low;
+    cmul_qi_high_q <= operand_q_q * s_i_high;
+    cmul_iq_low_q <= operand_i_q * s_q_low;
+    cmul_iq_high_q <= operand_i_q * s_q_high;
     phase_4_q <= state_phase;
     bin_4_q <= bin_2_q;
     first_4_q <= first_2_q;
@@ -421,6 +446,8 @@ module pgc_backend (
   wire [40:0] power = sum4({power_i_high_q[29], power_i_high_q, 10'd0}, {power_q_high_q[29], power_q_high_q, 10'd0},
     {{11{power_i_low_q[29]}}, power_i_low_q}, {{11{power_q_low_q[29]}}, power_q_low_q}, 2'b00);
   reg fade_6_q;
+  wire hold_sel = set_4_q ? set1_hold_q : set0_hold_q;
+  reg hold_6_q;
   reg [23:0] phase_6_q;
   reg [10:0] bin_6_q;
   reg first_6_q;
@@ -432,6 +459,7 @@ module pgc_backend (
     norm_y_q <= (turn & ~cmul_imag_q[40]) ? -norm_y_wide : norm_y_wide;
     quadrant_6_q <= {turn & cmul_imag_q[40], turn};
     fade_6_q <= ~end_4_q & ((power >> 9) < {9'd0, threshold_sel});
+    hold_6_q <= hold_sel & ~first_4_q;
     phase_6_q <= phase_4_q;
     bin_6_q <= bin_4_q;
     first_6_q <= first_4_q;
@@ -495,6 +523,7 @@ module pgc_backend (
   reg [1:0] quadrant_12_q;
   reg [1:0] quadrant_14_q;
   reg fade_8_q;
+  reg hold_8_q;
   reg [23:0] phase_8_q;
   reg [10:0] bin_8_q;
   reg first_8_q;
@@ -502,6 +531,7 @@ module pgc_backend (
   reg last_8_q;
   reg [39:0] y_9_q;
   reg fade_10_q;
+  reg hold_10_q;
   reg [23:0] phase_10_q;
   reg [10:0] bin_10_q;
   reg first_10_q;
@@ -509,13 +539,13 @@ module pgc_backend (
   reg last_10_q;
   reg [39:0] y_11_q;
   reg fade_12_q;
+  reg hold_12_q;
   reg [23:0] phase_12_q;
   reg [10:0] bin_12_q;
   reg first_12_q;
   reg end_12_q;
   reg last_12_q;
   reg [39:0] y_13_q;
-  reg fade_14_q;
   reg [23:0] phase_14_q;
   reg first_14_q;
   reg last_14_q;
@@ -527,6 +557,7 @@ module pgc_backend (
   always @(posedge stage_clk[8]) begin
     quadrant_8_q <= quadrant_6_q;
     fade_8_q <= fade_6_q;
+    hold_8_q <= hold_6_q;
     phase_8_q <= phase_6_q;
     bin_8_q <= bin_6_q;
     first_8_q <= first_6_q;
@@ -541,6 +572,7 @@ module pgc_backend (
   always @(posedge stage_clk[10]) begin
     quadrant_10_q <= quadrant_8_q;
     fade_10_q <= fade_8_q;
+    hold_10_q <= hold_8_q;
     phase_10_q <= phase_8_q;
     bin_10_q <= bin_8_q;
     first_10_q <= first_8_q;
@@ -555,6 +587,7 @@ module pgc_backend (
   always @(posedge stage_clk[12]) begin
     quadrant_12_q <= quadrant_10_q;
     fade_12_q <= fade_10_q;
+    hold_12_q <= hold_10_q;
     phase_12_q <= phase_10_q;
     bin_12_q <= bin_10_q;
     first_12_q <= first_10_q;
@@ -569,6 +602,7 @@ module pgc_backend (
   always @(posedge stage_clk[14]) begin
     quadrant_14_q <= quadrant_12_q;
     fade_14_q <= fade_12_q;
+    hold_14_q <= hold_12_q;
     phase_14_q <= phase_12_q;
     bin_14_q <= bin_12_q;
     first_14_q <= first_12_q;
@@ -590,13 +624,14 @@ module pgc_backend (
     (step_carry1[16:0] & step_high[16:0]), 1'b0};
   wire [17:0] phase_step = step_sum2 + step_carry2;
   wire [23:0] phase_sum = phase_14_q + {{6{phase_step[17]}}, phase_step};
+  // a held word carries the stored phase
   reg word_fade_q;
   reg word_end_q;
   reg [10:0] word_bin_q;
   reg word_last_q;
 
   always @(posedge stage_clk[15]) begin
-    word_phase_q <= (first_14_q | end_14_q) ? 24'd0 : phase_sum;
+    word_phase_q <= keep_phase ? phase_14_q : ((first_14_q | end_14_q) ? 24'd0 : phase_sum);
     word_fade_q <= fade_14_q;
     word_end_q <= end_14_q;
     word_bin_q <= bin_14_q;

@@ -34,6 +34,7 @@ module pgc_regs #(
   output wire [1:0]   m_sel,
   output wire [11:0]  bin_count,
   output wire [3:0]   k,
+  output wire         hold,
   output wire [3:0]   shift,
   output wire [15:0]  gain,
   output wire [31:0]  threshold,
@@ -43,7 +44,7 @@ module pgc_regs #(
 
   localparam [1:0]  OKAY     = 2'b00;
   localparam [1:0]  SLVERR   = 2'b10;
-  localparam [7:0]  REVISION = 8'd1;
+  localparam [7:0]  REVISION = 8'd4;
   localparam [7:0]  LANES_ID = LANES[7:0];
 
   reg         write_ready_q;
@@ -59,6 +60,7 @@ module pgc_regs #(
   reg  [1:0]  m_sel_q;
   reg  [11:0] bins_q;
   reg  [3:0]  k_q;
+  reg         hold_q;
   reg  [3:0]  shift_q;
   reg  [15:0] gain_q;
   reg  [31:0] threshold_q;
@@ -228,9 +230,11 @@ module pgc_regs #(
 
   always @(posedge k_clk) begin
     if (!cfg_rst_n) begin
-      k_q <= 4'd0;
+      k_q    <= 4'd0;
+      hold_q <= 1'b0;
     end else begin
-      k_q <= s_axil_wdata[3:0];
+      k_q    <= s_axil_wdata[3:0];
+      hold_q <= s_axil_wdata[8];
     end
   end
 
@@ -298,7 +302,7 @@ module pgc_regs #(
       8'h0C: read_value = drop_count;
       8'h10: read_value = {30'd0, m_sel_q};
       8'h14: read_value = {20'd0, bins_q};
-      8'h18: read_value = {28'd0, k_q};
+      8'h18: read_value = {23'd0, hold_q, 4'd0, k_q};
       8'h1C: read_value = {28'd0, shift_q};
       8'h20: read_value = {16'd0, gain_q};
       8'h24: read_value = threshold_q;
@@ -342,6 +346,7 @@ module pgc_regs #(
   assign m_sel      = m_sel_q;
   assign bin_count  = bins_q;
   assign k          = k_q;
+  assign hold       = hold_q;
   assign shift      = shift_q;
   assign gain       = gain_q;
   assign threshold  = threshold_q;

@@ -37,7 +37,8 @@ module okanogan_pgc_tb;
 
   localparam bit [7:0] ADDR_CLEAR = 8'h08;
   localparam bit [7:0] ADDR_INFO = 8'h28;
-  localparam bit [31:0] INFO_VALUE = {8'd0, 8'd1, 8'd0, 8'(LANES)};
+  localparam int REVISION = 4;
+  localparam bit [31:0] INFO_VALUE = {8'd0, 8'(REVISION), 8'd0, 8'(LANES)};
 
   // ports
   logic clk;
@@ -127,6 +128,7 @@ module okanogan_pgc_tb;
   // run state
   real period_ns;
   string test_name;
+  string case_folder;
   bit started;
   bit finished;
   int edge_now;
@@ -334,8 +336,11 @@ module okanogan_pgc_tb;
       failures++;
     end
 
-    stim_file = $sformatf("tests/cases/%s/stim.hex", test_name);
-    expect_file = $sformatf("tests/cases/%s/expect.hex", test_name);
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+
+    stim_file = $sformatf("%s/%s/stim.hex", case_folder, test_name);
+    expect_file = $sformatf("%s/%s/expect.hex", case_folder, test_name);
     stim[0] = '1;
     expected[0] = '1;
     $readmemh(stim_file, stim);
