@@ -96,7 +96,7 @@ def input_vector(dump_i, dump_q, shift, gain):
     return shift_saturate(dump_i, shift), apply_gain(shift_saturate(dump_q, shift), gain)
 
 
-def backend(dump_i, dump_q, state, shift, gain, k, threshold, first, hold=0, revision=1):
+def backend_word(dump_i, dump_q, state, shift, gain, k, threshold, first, hold=0, revision=1):
     x_i, x_q = input_vector(dump_i, dump_q, shift, gain)
 
     if first:
@@ -105,24 +105,35 @@ def backend(dump_i, dump_q, state, shift, gain, k, threshold, first, hold=0, rev
         s_i, s_q, old_phase = state
         y_i = lowpass(x_i, s_i, k)
         y_q = lowpass(x_q, s_q, k)
+
+    # Revision 5 holds a word on its input alone, and flags it also when its
+    # low-pass is weak, so no word with a weak y carries a clear flag.
     if judges_input(revision, first, hold):
-        fade = is_fade(x_i, x_q, threshold)
+        input_fade = is_fade(x_i, x_q, threshold)
+        fade = input_fade | is_fade(y_i, y_q, threshold) if revision >= 5 else input_fade
+        held = bool(input_fade)
     else:
         fade = is_fade(y_i, y_q, threshold)
+        held = bool(hold and fade and not first)
 
     if first:
         phase = 0
-    elif hold and fade:
+    elif held:
         phase = old_phase
     else:
         phase = (old_phase + step_angle(y_i, y_q, s_i, s_q)) % PHASE_MOD
-    return phase, fade, (y_i, y_q, phase)
+    return phase, fade, held, (y_i, y_q, phase)
 
 
-def writes_state(revision, first, hold, fade):
-    # From revision 3 on, a held word (HOLD set, fade flag set, not a first
-    # dump) leaves its bin's state as it was.
-    return revision < 3 or first or not (hold and fade)
+def backend(dump_i, dump_q, state, shift, gain, k, threshold, first, hold=0, revision=1):
+    phase, fade, _, new_state = backend_word(dump_i, dump_q, state, shift, gain, k, threshold, first, hold,
+                                             revision)
+    return phase, fade, new_state
+
+
+def writes_state(revision, held):
+    # From revision 3 on, a held word leaves its bin's state as it was.
+    return revision < 3 or not held
 
 
 def angle_of(x, y):
@@ -154,8 +165,9 @@ TABLE_ADDRESSES = range(TABLE, TABLE + 4 * 32, 4)
 
 # revision 1 is release 1.0, revision 2 (release 1.1) adds HOLD in bit 8 of K,
 # revision 3 (release 1.2) leaves the state of a held word's bin unwritten,
-# revision 4 (release 1.3) judges the fade of a word with HOLD on its input
-REVISIONS = (1, 2, 3, 4)
+# revision 4 (release 1.3) judges the fade of a word with HOLD on its input,
+# revision 5 (release 2.0) also flags such a word when its low-pass is weak
+REVISIONS = (1, 2, 3, 4, 5)
 K_SHIFT = 0xF
 HOLD = 1 << 8
 
@@ -796,10 +808,10 @@ class Block:
 
     def dump(self, edge, b, sum_i, sum_q, first):
         shift, gain, k, threshold, hold = self.settings
-        phase, fade, state = backend(sum_i, sum_q, self.state.get(b), shift, gain, k, threshold, first, hold,
-                                     self.revision)
+        phase, fade, held, state = backend_word(sum_i, sum_q, self.state.get(b), shift, gain, k, threshold,
+                                                first, hold, self.revision)
         # from revision 3 on, a held word's bin keeps the state of its last word that was not held
-        if writes_state(self.revision, first, hold, fade):
+        if writes_state(self.revision, held):
             self.state[b] = state
         word = Word(edge, b, phase, fade, last=int(b == self.last_bin))
         word.shot = self.shot_n

@@ -673,8 +673,9 @@ def bin_words(revision, vectors, k=0, threshold=1, hold=1, states=None):
     words = []
     for index, ((x_i, x_q), hold, threshold) in enumerate(zip(vectors, holds, thresholds)):
         first = index == 0
-        phase, fade, new_state = pm.backend(x_i, x_q, state, 0, 0x4000, k, threshold, first, hold, revision)
-        if pm.writes_state(revision, first, hold, fade):
+        phase, fade, held, new_state = pm.backend_word(x_i, x_q, state, 0, 0x4000, k, threshold, first, hold,
+                                                       revision)
+        if pm.writes_state(revision, held):
             state = new_state
         words.append((phase, fade))
         if states is not None:

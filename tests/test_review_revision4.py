@@ -29,12 +29,12 @@ def bin_words(revision, vectors, k=0, threshold=1, hold=1):
             zip(vectors, each(k), each(threshold), each(hold))):
         first = index == 0
         hold_value = hold_value if revision >= 2 else 0
-        phase, fade, new_state = pm.backend(x_i, x_q, state, 0, 0x4000, k_value, threshold_value, first,
-                                            hold_value, revision)
-        if pm.writes_state(revision, first, hold_value, fade):
+        phase, fade, held, new_state = pm.backend_word(x_i, x_q, state, 0, 0x4000, k_value, threshold_value,
+                                                       first, hold_value, revision)
+        if pm.writes_state(revision, held):
             state = new_state
         y = new_state[:2]
-        words.append(Out(phase, fade, bool(hold_value and fade and not first), y, pm.power(*y) >> 9,
+        words.append(Out(phase, fade, held, y, pm.power(*y) >> 9,
                          pm.power(x_i, x_q) >> 9, state))
     return words
 
