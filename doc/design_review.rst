@@ -441,35 +441,41 @@ were not checked. The findings are below.
        full lock runs 82 to 123 words of each run have ``y`` below
        ``THRESHOLD`` after the return, and one of them is flagged.
      - serious
-     - Open, for a decision. The behaviour follows from the change as
-       requested, in which the fade of such a word is judged on ``x`` and a
-       held word is defined by its flag. The specification and the interface
-       state what the flag says with ``HOLD`` set, and the ``K`` = 8 case
-       (Back end, and the phase word). A fix that keeps the hold on ``x``
-       sets the flag when ``x`` or ``y`` is below ``THRESHOLD`` and holds a
-       word only when ``x`` is. In the model it changes the flags alone, and
-       flags words 39 to 48 above and all 599 at ``K`` = 15. It changes the
-       meaning of the flag and of a held word, and it needs the squares of
-       both vectors for one word. The units of ``zr`` form the squares of
-       ``x`` in the square cycle, and all four units form the complex product
-       at the stage 4 edge, so only the units of ``zi`` are free, in the
-       square cycle, where their products are not taken. Forming ``yQ^2``
-       and ``yI^2`` there needs 40 multiplexer bits on their second operands,
-       120 flops for the four partial products, a second 41-bit four-operand
-       sum and comparison with ``THRESHOLD`` at stage 6, and a flag bit beside
-       the fade bit through stages 6 to 14 (5 flops) so that the hold still
-       follows ``x``. The sum and comparison map to 709 cells of the slow
-       library in a scratch synthesis of those lines (Yosys and abc, not
-       kept), so the fix comes to some 870 cells, against 41 flops and 40
-       multiplexers in revision 4. Taking the squares into the ``zi`` product
-       registers would save the 120 flops but give those registers a clock
-       of their own. This estimate is from reading the RTL, not from a trial
-       of the ECO.
-     - ``test_open_row_29_clear_flag_on_a_weak_low_pass`` in the revision 4
-       review tests (``tests/test_review_revision4.py``) asserts the flags
-       as they stand. Bench run ``hold`` at revision 4 compares such words
-       with the model, which gives 90 in its ``lock`` section and 195 in its
-       ``first`` section.
+     - Closed by revision 5 (release 2.0). The behaviour follows from the
+       change as requested, in which the fade of such a word is judged on
+       ``x`` and a held word is defined by its flag, so revision 4 keeps it
+       and the specification and the interface state it with its release
+       (Back end, and the phase word). Revision 5 keeps the hold on ``x``,
+       sets the flag when ``x`` or ``y`` is below ``THRESHOLD``, and holds a
+       word only when ``x`` is. It changes the flags alone, and the meaning
+       of the flag and of a held word. In the model every word after the
+       ``K`` = 8 first dump is flagged and none is held, words 39 to 48 after
+       row 25's return are flagged, and so are all 599 at ``K`` = 15. The
+       phase steps are those of revision 4, so the phase in the ``K`` = 8
+       case still turns and word 43 still takes its half-turn step, both now
+       flagged. The flag covers the word's own ``y`` and not the stored state
+       that its step is taken against, so the first word whose ``y`` is back
+       at or above ``THRESHOLD`` can carry a clear flag with a step taken
+       against a weak vector (specification, Back end). An ECO of release 1.3
+       was estimated at some 870 cells from reading the RTL. Release 2.0 is
+       built from RTL, which adds an operand register for ``y`` and the
+       registers of its squares, clocked only for a word with ``HOLD`` in its
+       set that is not a first dump, and a ``y`` fade bit that is ORed into
+       the flag alone (specification, RTL freeze).
+     - The revision 5 model tests (``tests/test_revision5.py``):
+       ``test_faded_first_dump_at_k8_flags_every_later_word``,
+       ``test_row_25_return_flags_the_weak_low_pass``,
+       ``test_k15_return_flags_its_599_weak_words``,
+       ``test_clear_flag_after_flagged_words_steps_against_their_state`` and
+       the property tests over 3,000 random single bins and four random
+       runs, in which no word with ``HOLD`` set and ``y`` below ``THRESHOLD``
+       has a clear flag and none whose input is at or above it is held.
+       ``test_open_row_29_clear_flag_on_a_weak_low_pass`` in the revision 4
+       review tests keeps revision 4's flags, and bench run ``hold`` at
+       revision 4 compares such words with the model (90 in its ``lock``
+       section and 195 in its ``first`` section). Sections of bench run
+       ``hold`` at revision 5 for these cases are planned (Verification
+       plan).
    * - 30
      - With ``HOLD`` set, ``THRESHOLD`` is compared with the unfiltered
        input, so the hold decision loses the noise gain of the low-pass,
@@ -488,18 +494,25 @@ were not checked. The findings are below.
        ``HOLD``) in 15 to 17, and revision 3, with ``THRESHOLD`` = 10, in
        none.
      - serious
-     - Open. No fix fits the ECO. A power test on ``x`` cannot tell signal
-       from noise once they overlap, and a test with the low-pass's gain that
-       cannot lock needs a reference vector beside the filter state, about
-       40 more bits a bin, where the 64-bit state word is full. The
-       specification and the interface state the limit (Back end, and the
-       table of meetings). This is the trade against row 25. Revision 3 keeps
-       the gain and can lock a bin, and revision 4 cannot lock one and loses
-       the gain. A later revision with a wider state word could judge the fade on
-       ``y`` and step from a stored reference vector.
+     - Open. No fix fits the ECO, nor revision 5 (release 2.0), which holds
+       the same words as revision 4 and keeps the limit. A power test on
+       ``x`` cannot tell signal from noise once they overlap, and a test with
+       the low-pass's gain that cannot lock needs a reference vector beside
+       the filter state, about 40 more bits a bin, where the 64-bit state
+       word (phase, ``yQ`` and ``yI``) is full. Release 2.0 keeps the state
+       RAM macros of release 1.0. The specification and the interface state
+       the limit (Back end, and the table of meetings). This is the trade
+       against row 25. Revision 3 keeps the gain and can lock a bin, and
+       revisions 4 and 5 cannot lock one and lose the gain. In the -3 dB
+       fade above, revision 5 flags 170 of the 200 faded words, holds the
+       same 27 and slips the same turn. A later revision with a wider state
+       word could judge the fade on ``y`` and step from a stored reference
+       vector.
      - ``test_open_row_30_hold_loses_the_noise_gain_of_the_low_pass`` in the
        revision 4 review tests, a characterization with fixed seeds that
-       asserts the figures above. No bench run, because the figures are the
+       asserts the figures above, and
+       ``test_row_30_fade_is_flagged_but_not_held`` in the revision 5 model
+       tests for the -3 dB fade. No bench run, because the figures are the
        model's own.
    * - 31
      - ``HOLD`` cleared during a fade. With ``K`` = 4 and ``THRESHOLD`` =

@@ -668,6 +668,37 @@ arcs of the Liberty models in ``views/eco4`` moved by 0.01 ns at most (the
 latest ``clk`` pin at 2.251 ns at the slow corner, against 2.241 ns), so the
 balancing figures above still hold to within that.
 
+Release 2.0
+-----------
+
+Release 2.0 is revision 5, built again from its RTL. To software it differs
+from release 1.3 only in the fade flag of words with ``HOLD`` set and in
+``INFO``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision 5
+   * - ``INFO``
+     - Bits 23 to 16 read 5.
+   * - Phase words
+     - With ``HOLD`` set, a word other than a first dump is held exactly as
+       in release 1.3, when its input is below ``THRESHOLD``, and carries
+       the same phase. Its fade flag is set when its input or its filtered
+       vector is below ``THRESHOLD``, so a clear flag says that both are at
+       or above it (design review row 29). A set flag no longer shows that
+       the word was held, because a flagged word whose input is at or above
+       ``THRESHOLD`` adds its phase step. Software that took the phase of a
+       flagged word as held must allow it to move, as the phase of a faded
+       word does without ``HOLD``. For a bin whose ``HOLD`` has been clear
+       since its first dump of the run, every word is that of release 1.0.
+
+The limit of design review row 30 stays. The hold is judged on the
+unfiltered input, so ``THRESHOLD`` must lie above the input's noise per dump
+for ``HOLD`` to protect a fade (see the specification, Back end).
+
 Slice script
 ------------
 

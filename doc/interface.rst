@@ -79,6 +79,12 @@ and whose input then stays at (250, 250) sends words with a clear flag and a
 phase that turns by 0.277 of a turn a dump (design review row 29). A host must
 not take a clear flag of such a word as a sign that its phase is good.
 
+In revision 5 the flag of a word with ``HOLD`` set that is not a first dump
+marks a word whose input or filtered vector is below ``THRESHOLD``, and the
+word is held only when its input is. The words of the example above all
+carry the flag. A set flag no longer tells whether the word was held, since a
+flagged word whose input is at or above ``THRESHOLD`` adds its phase step.
+
 ``phase_tuser`` holds the bin (zero in an end word). Words of a shot come in
 bin order. While ``phase_tvalid`` is high and ``phase_tready`` low, the word
 on the port does not change. While ``phase_tvalid`` is low, ``phase_tlast`` is
@@ -123,13 +129,16 @@ Offset   Name             Access  Reset         Fields
                                                 (revision 2 on), which keeps the phase of a faded
                                                 word (and, from revision 3, its bin's state).
                                                 From revision 4 the fade of a word with HOLD set
-                                                is judged on its input, except on a first dump
+                                                is judged on its input, except on a first dump.
+                                                From revision 5 such a word is also flagged when
+                                                its filtered vector is below THRESHOLD
 0x1C     ``SHIFT``        RW      0x0000_0000   [3:0] dump right shift
 0x20     ``GAIN``         RW      0x0000_4000   [15:0] Q gain, unsigned Q2.14
 0x24     ``THRESHOLD``    RW      0x0000_0000   [31:0] fade threshold
 0x28     ``INFO``         RO      0x000R_00LL   [7:0] LANES, [23:16] revision R (1 in
                                                 release 1.0, 2 in release 1.1, 3 in
-                                                release 1.2, 4 in release 1.3)
+                                                release 1.2, 4 in release 1.3, 5 in
+                                                release 2.0)
 0x80 +   ``TABLE[i]``     RW, L   none          [15:0] carrier value i (0 to 31), signed Q1.15
 4i
 =======  ===============  ======  ============  ====================================================
@@ -266,22 +275,32 @@ edge that samples a reset high, as in the specification's reset timing.
        the input stays below ``THRESHOLD``. Clearing ``HOLD``, lowering
        ``THRESHOLD`` or starting the run again releases it.
    * - ``HOLD`` set and a word, not a first dump, whose input ``x`` is below
-       ``THRESHOLD`` (revision 4)
+       ``THRESHOLD`` (revision 4 on)
      - The word is held, whatever its filtered vector: it carries the fade
-       flag and the stored phase, and the state is not written. A word whose
-       input is at or above ``THRESHOLD`` is not held and carries a clear
-       fade flag, also when its filtered vector is below ``THRESHOLD``.
-   * - ``HOLD`` set and a held bin whose input returns (revision 4)
+       flag and the stored phase, and the state is not written. In revision 4
+       a word whose input is at or above ``THRESHOLD`` is not held and
+       carries a clear fade flag, also when its filtered vector is below
+       ``THRESHOLD``.
+   * - ``HOLD`` set and a word, not a first dump, whose input is at or above
+       ``THRESHOLD`` and whose filtered vector is below it (revision 5)
+     - The word is not held. It carries the fade flag, adds its phase step
+       and writes the state. The next word takes its low-pass and step
+       against that state, so the first word whose filtered vector is back
+       at or above ``THRESHOLD`` carries a clear flag with a step taken
+       against a weak vector (see the specification, Back end).
+   * - ``HOLD`` set and a held bin whose input returns (revision 4 on)
      - The first word whose input is at or above ``THRESHOLD`` releases the
        bin, for any ``K``. It takes its low-pass and phase step against the
        state of the bin's last word that was not held, and writes the state.
        Later words whose input stays at or above ``THRESHOLD`` are not held,
-       also while the low-pass settles and their filtered vector is below it,
-       and their fade flag is clear. With ``K`` of 1 or more this can last for
-       many words or for good (design review row 29).
+       also while the low-pass settles and their filtered vector is below it.
+       With ``K`` of 1 or more this can last for many words or for good
+       (design review row 29). In revision 4 the fade flag of these words is
+       clear, and in revision 5 it is set while their filtered vector is
+       below ``THRESHOLD``.
    * - ``HOLD`` set and an input whose power lies near ``THRESHOLD``
-       (revision 4)
-     - Each word is judged on its own input, so the bin can be held and
+       (revision 4 on)
+     - Each word is held or not on its own input, so the bin can be held and
        released from one word to the next. Every word that is not held
        writes the state and adds its step. ``THRESHOLD`` is compared with
        the unfiltered input, so it must lie above the input's noise per
@@ -289,8 +308,13 @@ edge that samples a reset high, as in the specification's reset timing.
        stands clear of that noise. In the reference model with Gaussian
        noise and ``K`` = 4 that takes an input SNR per dump of about 10 dB
        (see the specification, Back end, and design review row 30).
+       Revision 5 keeps this limit, because it holds the same words as
+       revision 4. A hold on the filtered vector that cannot lock needs a
+       reference vector beside the filter state, and the 64-bit state word
+       has no room for one. Revision 5 can flag most words of such a fade
+       without holding them.
    * - ``HOLD`` cleared while the input of a held bin is still faded
-       (revision 4)
+       (revision 4 on)
      - The bin low-passes from the state of its last word that was not held,
        the vector from before the fade, so its words carry a clear fade flag
        until ``y`` has decayed below ``THRESHOLD``, for about
@@ -298,7 +322,8 @@ edge that samples a reset high, as in the specification's reset timing.
        ``s``. With ``K`` = 4, ``THRESHOLD`` = 175 and the state (1000, 0),
        18 words whose input is zero read fade clear. The phase moves little,
        because ``y`` moves from the kept state by 2^-K of the input a dump
-       (design review row 31).
+       (design review row 31). Revision 5 is the same, because ``HOLD`` is
+       clear.
    * - Run started again while a bin is held (revision 3 on)
      - The bin's first dump of the new run sets its state, so a state kept
        from the earlier run is never used.

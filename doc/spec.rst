@@ -154,14 +154,17 @@ the window closed:
    ``ATAN[i] = round(atan(2^-i) * 2^17 / pi)``:
    32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1.
 8. Fade: ``P = yI^2 + yQ^2`` (41 bits, unsigned). The fade flag is set when
-   ``P >>> 9`` (the upper 32 bits) is below ``THRESHOLD``. In revision 4 a
-   word with ``HOLD`` set that is not a first dump takes
-   ``P = xI^2 + xQ^2`` instead, with ``x`` from steps 1 and 2.
+   ``P >>> 9`` (the upper 32 bits) is below ``THRESHOLD``. From revision 4
+   on, a word with ``HOLD`` set that is not a first dump also forms
+   ``Px = xI^2 + xQ^2`` from ``x`` of steps 1 and 2, and its input has faded
+   when ``Px >>> 9`` is below ``THRESHOLD``. In revision 4 the fade flag of
+   such a word is this input test alone. In revision 5 it is set when the
+   input has faded or ``P >>> 9`` is below ``THRESHOLD``.
 9. The phase step is ``A`` wrapped to plus or minus pi, that is the 18-bit
    two's complement value of ``A mod 2^18`` (LSB pi/2^17). It is added to the
    bin's 24-bit phase modulo 2^24. On a first dump the phase is set to zero.
-   Otherwise, when ``HOLD`` is set and the fade flag is set, the step is not
-   added and the phase keeps its stored value.
+   Otherwise, for a held word (below), the step is not added and the phase
+   keeps its stored value.
 
 The new ``(yI, yQ)`` and phase are written back as the bin's state, except
 for a held word from revision 3 on (below). The word carries the new phase and
@@ -169,16 +172,21 @@ the fade flag. For a bin whose ``HOLD`` has been clear since its first dump of
 the run, every word and state is the same as in revision 1.
 
 The fade flag says that the word's filtered vector ``y`` is below
-``THRESHOLD``, as in revision 1, except in revision 4 for a word with
-``HOLD`` set that is not a first dump. There it says that the word's input
-faded, that is, that the power of ``x`` is below ``THRESHOLD``, and such a
-word is held exactly when its flag is set. A clear flag on it says only that
-the input is at or above ``THRESHOLD``. It says nothing of ``y``, from which
-the phase step is taken, and which can stay below ``THRESHOLD`` for many words
-or for good (below). An end word carries no fade.
+``THRESHOLD``, as in revision 1, except in revisions 4 and 5 for a word with
+``HOLD`` set that is not a first dump. In revision 4 it says there that the
+word's input faded, that is, that the power of ``x`` is below ``THRESHOLD``,
+and such a word is held exactly when its flag is set. A clear flag on it says
+only that the input is at or above ``THRESHOLD``. It says nothing of ``y``,
+from which the phase step is taken, and which can stay below ``THRESHOLD``
+for many words or for good (below). In revision 5 the flag of such a word is
+set when ``x`` or ``y`` is below ``THRESHOLD``, so a clear flag says that both
+are at or above it, and the word is held exactly when its input faded. A set
+flag then no longer tells whether the word was held. An end word carries no
+fade.
 
-A held word is one with ``HOLD`` set, the fade flag set and no first dump. In
-revision 2 its state is written like any other, with the stored phase. From
+A held word is one with ``HOLD`` set and no first dump whose fade flag is set
+(revisions 2 to 4) or whose input faded (revision 5). In revision 2 its state
+is written like any other, with the stored phase. From
 revision 3 on a held word leaves its bin's state as it was, so neither the
 filter state nor the phase is written, and the next word of the bin takes its
 low-pass (step 3) and its complex product (step 4) against the state of the
@@ -189,7 +197,7 @@ between the last word that was not held and the next word (design review
 row 26). From revision 2 on a held word carries the stored phase and the
 fade flag. Which words are held can differ between revisions, because from the
 second word of a fade on revisions 2 and 3 low-pass from different states,
-and because revision 4 judges the fade on ``x``.
+and because revisions 4 and 5 judge the hold on ``x``.
 
 In revision 4 a bin with ``HOLD`` set is held from the first word whose input
 is below ``THRESHOLD`` and keeps the state of its last word that was not
@@ -209,26 +217,51 @@ these words and revision 3 holds them. With ``K`` = 15, the return at
 ``THRESHOLD``, and none is flagged. With ``HOLD`` set and ``K`` of 1 or more,
 a clear fade flag is therefore no sign that a word's phase step is good.
 
+Revision 5 (release 2.0) holds the same words as revision 4, gives the same
+phases and states, and changes only the fade flag. A word with ``HOLD`` set,
+other than a first dump, whose input is at or above ``THRESHOLD`` and whose
+``y`` is below it is not held, writes the state, adds its step and carries the
+flag. In the ``K`` = 8 case above every word after the first dump carries the
+flag and none is held, so the words and states are those of revision 1, and
+the phase still turns by 0.277 of a turn a dump. In the case below, with three
+words at ``(1000, 0)`` and 30 at ``(0, 0)`` before the return (design review
+row 25), words 39 to 48, whose ``y`` has a level of 0 to 167, carry the flag,
+and word 43 still takes a half-turn step from ``y = (-20, 0)``. At ``K`` = 15
+all 599 words whose ``y`` is below ``THRESHOLD`` carry it. The flag judges the
+word's own ``y``, while its step is taken against the stored state, which a
+flagged word that is not held writes like any other. The first word whose
+``y`` comes back above ``THRESHOLD`` can therefore carry a clear flag and a
+step taken against a weak vector. In the ``K`` = 8 case, an input that jumps
+to ``(100000, 0)`` gives ``y = (390, 0)`` (level 297) and a clear flag, and
+the word adds the step of the zero vector.
+
 Because ``x`` is not filtered, an input whose power lies near ``THRESHOLD``
-can hold and release its bin from one word to the next. With ``HOLD`` set,
-``THRESHOLD`` is compared with the power of the input before the low-pass,
+can hold and release its bin from one word to the next. With ``HOLD`` set, the
+hold compares ``THRESHOLD`` with the power of the input before the low-pass,
 which passes only ``2^-K / (2 - 2^-K)`` of white input noise (1/31 at ``K`` =
 4). ``THRESHOLD`` must therefore lie above the noise of the input per dump,
 not only above that of ``y``, and ``HOLD`` then protects a fade only on a bin
 whose input per dump stands clear of its noise (design review row 30). In the
-reference model, with independent Gaussian noise of sigma 150 on both parts
-of every dump (``SHIFT`` 0, unit ``GAIN``), ``K`` = 4, 30 fades of 200 dumps at each level with the signal back at
-its old angle, and the best ``THRESHOLD`` among those that hold at most 5% of
-the words with signal, revision 4 keeps the turn count through every fade at
-an input SNR per dump (signal power over noise power) of +10.4 dB, loses it
-in 3 fades at +7.4 dB, and in 14 to 17 fades at +4.3 dB and below, about as
-often as without ``HOLD``. Revision 3, with ``THRESHOLD`` = 10, keeps it
-through all of them.
+reference model, with independent Gaussian noise of sigma 150 on both parts of
+every dump (``SHIFT`` 0, unit ``GAIN``), ``K`` = 4, 30 fades of 200 dumps at
+each level with the signal back at its old angle, and the best ``THRESHOLD``
+among those that hold at most 5% of the words with signal, revision 4 keeps
+the turn count through every fade at an input SNR per dump (signal power over
+noise power) of +10.4 dB, loses it in 3 fades at +7.4 dB, and in 14 to 17
+fades at +4.3 dB and below, about as often as without ``HOLD``. Revision 3,
+with ``THRESHOLD`` = 10, keeps it through all of them. Revision 5 holds the
+same words as revision 4 and has the same limit. In the first of those fades
+at -3 dB, with ``THRESHOLD`` = 10, it flags 170 of the 200 faded words, holds
+27 of them and ends 1.01 turns from its phase before the fade. A hold with the
+low-pass's noise gain that cannot lock, as revision 3's can, needs a reference
+vector of about 40 bits a bin beside the filter state, and the 64-bit state
+word, which holds the phase and ``y``, has no room for it (design review row
+30).
 
 For a bin whose words have all had ``K`` = 0 since its first dump of the run,
-``x`` equals ``y`` in every word and revision 4 gives the words and states of
-revision 3. Once a word of the bin has had ``K`` of 1 or more, the two
-revisions can hold different words and keep different states, and later
+``x`` equals ``y`` in every word and revisions 4 and 5 give the words and
+states of revision 3. Once a word of the bin has had ``K`` of 1 or more, they
+can hold different words and keep different states, and later
 words at ``K`` = 0 can differ by as much as a whole turn (design review
 row 33).
 
@@ -240,9 +273,9 @@ below ``THRESHOLD``, every later word is held as well. With ``K`` = 4 and
 back at ``(-1000, 0)`` keeps the state ``(308, 0)`` and every later word
 low-passes to ``(226, 0)``. Clearing ``HOLD`` until the bin's fade flag
 clears, lowering ``THRESHOLD`` or starting the run again releases it. At
-``K`` = 0 a bin cannot stay held. In the same case revision 4 holds the bin
-from its first word at ``(0, 0)`` with the state ``(1000, 0)``, and the first
-word at ``(-1000, 0)`` is not held and low-passes to ``(875, 0)``.
+``K`` = 0 a bin cannot stay held. In the same case revisions 4 and 5 hold the
+bin from its first word at ``(0, 0)`` with the state ``(1000, 0)``, and the
+first word at ``(-1000, 0)`` is not held and low-passes to ``(875, 0)``.
 
 A faded vector's angle is noise. Without ``HOLD``, the wrapped steps into and
 out of a fade can differ from the true change by a whole turn, which stays in
@@ -412,7 +445,7 @@ RTL freeze
 The RTL is frozen. Later changes need a reason from a report, a review or a
 failing test, and the outline above stays as it is.
 
-Four changes have been made since the freeze. The first, in release 1.0,
+Five changes have been made since the freeze. The first, in release 1.0,
 makes the CORDIC stages carry direction bits in place of the running angle
 (see Latency), because the sign-off
 comparison of the RTL with the netlist found registers with constant bits
@@ -517,6 +550,44 @@ word. ``y_i_3_q`` and ``y_q_3_q`` still feed ``y_5_q`` and hence the state
 write data. The multiplexers sit ahead of the operand registers, on the
 low-pass path, which has more slack than the multiplier path after them. The
 40 new flops are ``clk`` scan flops and join chains 0 to 6.
+
+The fifth change is revision 5 (release 2.0), which also sets the fade flag
+of a word with ``HOLD`` set whose ``y`` is below ``THRESHOLD`` (design review
+row 29). Release 2.0 is not an ECO. The block is built again from the
+revision 5 RTL, with the outline, pins, macros, targets and limits of
+release 1.0. Revision 5 keeps the logic of revision 4 and adds a second fade
+test on ``y`` for a word with ``HOLD`` in its set and no first dump, beside
+the test on ``x`` that such a word already takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Logic
+     - Function
+   * - ``y`` operand register
+     - 40 flops that take the word's ``yI`` and ``yQ`` from the pipeline,
+       behind a clock gate that opens only for a word with ``HOLD`` in its
+       set that is neither a first dump nor an end word
+   * - ``y`` square registers
+     - the partial products of ``yI^2`` and ``yQ^2``, with the second operand
+       split into ten-bit halves as for the other squares, behind a clock
+       gate that opens only for such a word
+   * - ``y`` fade bit
+     - the 41-bit sum of the ``y`` squares compared with ``THRESHOLD`` (upper
+       32 bits), set only for such a word and carried with it beside the
+       fade bit to the output stage, where it is ORed into the word's fade
+       flag and into nothing else
+   * - read data bits 18 to 16
+     - revision 5 for a read of ``INFO``
+
+The hold, that is the stored phase and the skipped state write, still takes
+the fade bit of the input test alone, so a word whose input is at or above
+``THRESHOLD`` is never held. With ``HOLD`` clear the ``y`` operand and
+square registers take no clock and the ``y`` fade bit stays low, so the
+workload, which runs with ``HOLD`` clear, spends next to no power on the new
+logic. Revision 5 keeps the latency within the limit of 26 cycles and the
+throughput of 2.0 bins per cycle, and the testbench measures both.
 
 Clocking
 --------

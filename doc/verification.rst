@@ -75,6 +75,34 @@ its input is below ``THRESHOLD``. Other tests check that revision 4 gives the
 words of revision 3 at ``K`` = 0, and the words and state of revision 1 for a
 bin whose ``HOLD`` has been clear since its first dump.
 
+For revision 5 the tests in ``tests/test_revision5.py`` work through the
+cases of design review row 29 at revisions 1, 4 and 5, with ``THRESHOLD`` =
+175. After a faded first dump at ``K`` = 8 with the input then at
+(250, 250), every later word is flagged and none is held, and the words and
+states are those of revision 1. After row 25's return at ``K`` = 4, words
+39 to 48 are flagged, and at ``K`` = 15 all 599 words whose ``y`` is below
+``THRESHOLD``, where revision 1 flags its own 599. In each case the held
+words, phases and states are those of revision 4. Two characterizations pin
+down what the flag leaves open: the first word whose ``y`` is back above
+``THRESHOLD`` after flagged words steps against their weak state with a
+clear flag, and row 30's fade at -3 dB is flagged in 170 of its 200 faded
+words and held in 27, as in revision 4. Two property tests check the rule on
+every word. One takes 3,000 random single bins (183,796 words) with fades
+and turns, ``K`` from 0 to 15, ``THRESHOLD`` at fixed values and near the
+signal level, and ``HOLD`` drawn for each word. The other takes four random
+runs of 450 words with ``K``, ``HOLD`` and ``THRESHOLD`` written at random,
+amplitudes that fade some dumps, and a short shot that restarts the run.
+With ``HOLD`` set and no first dump a word must be held exactly when its
+input is below ``THRESHOLD`` and flagged exactly when its input or ``y`` is,
+so no word whose ``y`` is below ``THRESHOLD`` has a clear flag and none whose
+input is at or above it is held. The single bins must also give revision 4's
+held words, phases and states, both tests must give revision 1's words with
+``HOLD`` clear, and the runs must read ``INFO`` as 0x0005_0002. Every test
+failed on a copy of the tests set to revision 4, and on a copy of the model
+that holds a word on its combined flag. The property tests also failed on a
+copy of the model that applies the input test with ``HOLD`` clear, and still
+failed at their comparison with revision 1 with the rule checks taken out.
+
 Case files
 ----------
 
@@ -338,6 +366,14 @@ hold              ``HOLD`` (revision 2) set and cleared by handshakes at the cap
                   its input returns must stay held up to the first word whose input
                   is at or above ``THRESHOLD``, and that word must be released, with
                   its phase step taken from the bin's last word that was not held.
+                  In revision 5 the run is planned to gain sections for design review
+                  row 29: row 25's case, a faded first dump at ``K`` = 8 with the
+                  input then at about (250, 250), the words after row 25's return
+                  whose ``y`` is below ``THRESHOLD`` (words 39 to 48 of the review's
+                  case) and a return at ``K`` = 15. In each, every word with ``HOLD``
+                  set whose ``y`` is below ``THRESHOLD`` must carry the fade flag, and
+                  a word must be held only when its input is below ``THRESHOLD``.
+                  These sections are described as planned, ahead of their cases.
 ================  ====================================================================
 
 Every run uses a cosine carrier table and a free-running modulator that
