@@ -7,9 +7,10 @@ SIGNOFF := signoff run $(CONFIG)
 PYTHON  ?= python3
 
 include flow/flow.mk
+include scripts/clock_tree.mk
 include scripts/checks.mk
+include scripts/spare_cells.mk
 include tests/lanes.mk
-include eco/eco.mk
 
 .PHONY: help
 help:
@@ -18,9 +19,8 @@ help:
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make lanes      testbench at LANES = 1 and 3 against the model"
 	@echo "make place      flow through detailed placement, with the slice check and placed timing"
-	@echo "make signoff    release 1.0 to GDS, the ECOs of 1.1 to 1.3, sign-off and the own checks of all four"
+	@echo "make signoff    release 2.0 to GDS, its views, sign-off and the own checks"
 	@echo "make own-checks the project's own checks on the final layout"
-	@echo "make eco-bench  revision 2 testbench on its patched copy (eco3-bench, eco4-bench: revisions 3 and 4)"
 	@echo "make preflight  every tool and module that make signoff calls"
 
 # model and cases
@@ -99,7 +99,8 @@ power-sources-fails:
 	! $(MAKE) --no-print-directory power-sources POWER_SOURCES=$(BUILD)/checks/power_sources_moved.toml
 
 # the project's own checks on the final layout, each run even if another fails
-OWN_CHECKS := scan-flush xcheck floorplan-final scan-chains-final gds-layers power-sources
+OWN_CHECKS := scan-flush xcheck floorplan-final scan-chains-final gds-layers power-sources \
+  spare-cells-check clock-tree-check clock-tree-check-fails lef-compare lef-compare-fails
 .PHONY: own-checks floorplan-final scan-chains-final gds-layers
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
@@ -131,31 +132,16 @@ preflight-check-fails:
 	  | tee $(BUILD)/checks/preflight_bare.log
 	grep -q '^preflight: missing Python module pytest for ' $(BUILD)/checks/preflight_bare.log
 
-# Release 1.0 to GDS, the ECOs of releases 1.1 to 1.3 on it in turn, the
-# views of all four, the sign-off command on the four configurations, two at
-# a time, and the own checks on each layout. Four runs side by side ran out
-# of memory in their DRC (run sign-10). Fails when any of them fails (an
-# item listed in signoff/pending leaves a verdict OPEN, which passes here).
-SIGNOFF_THREADS ?= $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
-SIGNOFF_PARALLEL ?= 2
-SIGNOFF_CONFIGS := $(CONFIG) signoff/okanogan_pgc_eco.toml signoff/okanogan_pgc_eco3.toml \
-  signoff/okanogan_pgc_eco4.toml
+# The release to GDS, its views, the sign-off command and the own checks,
+# each run even if another fails (an item listed in signoff/pending leaves a
+# verdict OPEN, which passes here).
+SIGNOFF_THREADS ?= $(NUM_CORES)
 
 .PHONY: signoff
-signoff: preflight flow-final views eco-synth eco-views eco3-synth eco3-views eco4-synth eco4-views
+signoff: preflight flow-final views
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n || true; done; \
-	  signoff run $$config -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-$$(basename $$config .toml).log 2>&1 & \
-	done; \
-	wait || true; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  log=$(BUILD)/signoff-$$(basename $$config .toml).log; \
-	  cat $$log; \
-	  tail -n 1 $$log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
-	done; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-okanogan_pgc.log 2>&1 || true; \
+	cat $(BUILD)/signoff-okanogan_pgc.log; \
+	tail -n 1 $(BUILD)/signoff-okanogan_pgc.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco3-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco4-own-checks || status=1; \
 	exit $$status

@@ -7,6 +7,12 @@ create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk cfg_clk}]
 
+# clock-path slew
+# 0.17 ns at the slow corner keeps every tree pin within the 150 ps that
+# sign-off allows at typical, since no pin of the release trees slowed by
+# less than 1.18 times from typical to slow.
+set_max_transition 0.17 -clock_path [get_clocks {clk cfg_clk}]
+
 # the 0.5 ns skew allowed between the clock ports holds in test too
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks cfg_clk] -setup 0.8
 set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk] -setup 0.8

@@ -780,6 +780,112 @@ and would take tracks from the slices. TopMetal2 belongs to the chip. The
 static IR drop limit is 3% per rail, with the block fed where the chip's
 TopMetal2 straps cross its TopMetal1 straps.
 
+Clock trees
+-----------
+
+Each clock has a tree of its own from its port: ``clk`` reaches about 4,100
+registers and the ten SRAM clock pins, ``cfg_clk`` about 630 registers. The
+tree builder forms leaves of at most seven sinks, so that each leaf can take
+an SRAM clock pin after the tree is built within the kit's fanout limit of
+8, and buffers the trunk from the south pins every 100 µm. The SRAM clock
+pins are taken off before the tree is built and put on the nearest leaf fed
+from the same port through buffers alone, because the tree builder gives
+macros an earlier tree of their own. Clock gates (``sg13g2_slgcp_1``) stand
+at the roots of their register groups.
+
+Three corrections follow the data flow rather than the tree builder's
+settings. The trace pipe's stages sit at the far ends of the ``clk`` tree in
+the margin columns, and each gets a chain of buffers ahead of its gate's
+clock pin when its registers arrive before the mean. The ``cfg_clk`` tree
+is far shallower than the ``clk`` tree, so a chain of ``sg13g2_buf_8`` at
+its port brings its mean arrival to that of ``clk``, since the two clocks
+exchange data every ``cfg_clk`` cycle. The repair after the tree times each
+mode with sign-off's constraints, where ``test_mode`` and ``scan_en`` are
+held by case analysis, so no hold cell is put on their nets.
+
+The clock-path slew is limited in the constraints to 0.17 ns at the slow
+corner. Sign-off allows 150 ps at the register clock pins at typical. On the
+release 1.3 layout no pin of either tree slowed by less than 1.18 times from
+typical to slow (the wire-dominated pins, the least), and the register clock
+pins by at least 1.24 times, so 0.17 ns at slow keeps every tree pin within
+144 ps and every register clock pin within 137 ps at typical. On that layout
+the limit was broken at ten pins at the slow corner, for three reasons, and
+the tree is shaped against each:
+
+=============================  =============================  ==========================================
+Pins over the limit            Cause                          Correction
+=============================  =============================  ==========================================
+``clk`` port and root buffers  the port drives 1.5 mm to the  a ``sg13g2_buf_16`` at the port
+(456 ps at slow)               root buffers
+Clock gate outputs (178 ps)    ``sg13g2_slgcp_1`` drives a    a ``sg13g2_buf_4`` after each gate
+                               ``sg13g2_buf_16`` input
+Trace stage gates, margin      one leaf drives both margin    a repeater on every clock wire longer
+registers (420 ps)             columns across the core        than 400 µm
+=============================  =============================  ==========================================
+
+A ``sg13g2_buf_16`` drives 400 µm of clock wire with its loads to about
+80 ps at the slow corner, half the limit. The project's own clock-tree check
+reads the slew at every pin of both trees (ports, buffers, gates, register
+and SRAM clock pins) at the slow, typical and fast corners in both modes,
+against 0.17 ns at slow and fast and 150 ps at typical, and fails on any pin
+over its limit.
+
+The same check measures each clock's skew, as the spread of the register
+arrivals from the port at the slow corner in the functional mode, and its
+insertion delay, as the mean and the latest of those arrivals. The targets
+for release 2.0 are set against release 1.3's figures from the same check:
+
+=============================  ===============  ==================
+Figure, slow corner            Release 1.3      Release 2.0 target
+=============================  ===============  ==================
+``clk`` spread                 0.427 ns         0.40 ns or less
+``cfg_clk`` spread             0.131 ns         0.40 ns or less
+``clk`` mean arrival           2.394 ns         2.70 ns or less
+Latest register arrival        2.594 ns         2.95 ns or less
+=============================  ===============  ==================
+
+The port buffer, the gate buffers and the repeaters add to the insertion
+delay, about 0.17 ns in the tree step's estimate on a placement of
+revision 4, and the spare flops add 120 sinks. The chip balances on the
+mean arrival, which the integration notes give for each release.
+
+Spare cells
+-----------
+
+Spare cells let a later fix of the size of releases 1.1 and 1.2 go in by
+changing metal and via layers alone. Release 1.1 took 25 multiplexers,
+8 flops and 15 other gates in the back end, and release 1.2 two gates.
+Release 1.3 took 40 flops and 41 multiplexers and would need more spares
+than a cluster grid can hold in one place. The spares stand in clusters on
+a grid over the core:
+
+============================  ===================================================
+Item                          Value
+============================  ===================================================
+Cluster                       2 ``sg13g2_mux2_1``, 2 ``sg13g2_nand2_1``,
+                              2 ``sg13g2_nor2_1``, ``sg13g2_and2_1``,
+                              ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
+                              ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
+                              2 ``sg13g2_inv_1``, ``sg13g2_buf_4``,
+                              2 ``sg13g2_sdfrbpq_1``, 5 ``sg13g2_tielo``,
+                              ``sg13g2_tiehi``
+Grid                          12 × 6 sites at about 243 µm, moved off the macros
+                              and their channels; sites closer than half a pitch
+                              merged
+Reach                         any standard cell within 250 µm (Manhattan) of a
+                              cluster; the own check fails beyond 300 µm
+============================  ===================================================
+
+A fix of a few dozen gates then finds three or four clusters within reach.
+The gate inputs are tied to the cluster's tie cells, five low ones so that
+no tie net has more than eight loads, and the gates are marked
+``dont_touch`` so that repair leaves them. The spare flops hold ``D`` and
+``SCD`` low and ``RESET_B`` high, but their clock pins are on ``clk`` and
+they join the scan chains, because an unclocked flop breaks the timer's
+check of unclocked registers and a flop off the chains would break the
+chain that took it. The integration notes list the clusters, their cells and
+their positions.
+
 Sizes and margins
 -----------------
 

@@ -95,11 +95,50 @@ foreach entry $::sram_clock_pins {
 set_wire_rc -clock -resistance 5.0e-04 -capacitance 1.7e-04
 
 # constraints against the built tree
+# The stage times with sign-off's constraints of each mode, which hold
+# test_mode and scan_en by case analysis, so no hold cell goes on their nets.
 # The port delays now take the register nearest the mean arrival as their
-# reference pin.
+# reference pin. The mode files name their includes from the project's root.
+proc read_mode_constraints {mode} {
+  set file [lsearch -inline $::env(MODE_SDC_FILES) */$mode.sdc]
+  set directory [pwd]
+  cd [file dirname [file dirname $file]]
+  read_sdc $file
+  cd $directory
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
+read_mode_constraints func
+
+# tree shaping against the clock-path slew limit
+# The built tree leaves three kinds of pin over the limit: the clk port
+# driving 1.5 mm of wire to the root buffers, each clock gate
+# (sg13g2_slgcp_1) driving a sg13g2_buf_16 input, and leaves that reach the
+# margin columns across the core. A buffer at the port, a small buffer after
+# each gate and repeaters on every clock wire longer than the limit below
+# take these out before the delay chains are sized.
+set clk_box [[$block findBTerm clk] getBBox]
+insert_buffer -buffer_cell sg13g2_buf_16 -net clk -buffer_name clk_port_buffer -net_name clk_port \
+  -location [list [ord::dbu_to_microns [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {[[$block getCoreArea] yMin] + 4000}]]]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set name [string map {. _ [ _ ] _} [$inst getName]]_out
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name $name -net_name $name \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr gate_count
+}
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_UM)
 estimate_parasitics -placement
+puts "clock_tree_repair: port buffer on clk, $gate_count gate output buffers, clock wires over $::env(CLOCK_WIRE_UM) um repeated"
 
 # cfg_clk insertion delay
 # cfg_clk is aligned with clk at the ports, but its tree is far shallower than
@@ -177,6 +216,14 @@ proc delay_trace_gate {gate index} {
 foreach {gate registers} {u_trace_pipe.u_gate1 u_trace_pipe.data1_q* u_trace_pipe.u_gate2 u_trace_pipe.data2_q*} {
   set pins [get_pins -hierarchical $registers/CLK]
   set gaps_before [trace_gaps $pins]
+
+  # With the margin wires repeated, a stage can already arrive at or after
+  # the mean, and a chain would only move it further.
+  if {[lindex $gaps_before 0] < 0.06} {
+    puts [format "clock_tree_repair: %s not delayed, mean minus its registers' arrival %s ns" $gate \
+      [lmap gap $gaps_before {format %.3f $gap}]]
+    continue
+  }
   delay_trace_gate $gate 0
   set gaps_first [trace_gaps $pins]
   set steps [lmap before $gaps_before first $gaps_first {expr {$before - $first}}]
@@ -201,6 +248,14 @@ foreach {gate registers} {u_trace_pipe.u_gate1 u_trace_pipe.data1_q* u_trace_pip
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+# Shift paths into SCD are timed in the functional mode too, since the
+# flops' SCD checks have no condition on SCE, so the shift mode adds hold
+# repair only where its own clocks and ports differ.
+read_mode_constraints shift
+repair_timing_helper -hold
+detailed_placement
+read_mode_constraints func
 
 # The hold cells crowd the rows along the sram pin edges, and legalizing them
 # moves neighbours by up to 50 um, so setup is repaired once more.

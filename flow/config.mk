@@ -78,7 +78,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slices.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL         = $(FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/supplies.tcl
+# Spare cell clusters for metal-only ECOs are added on the first global
+# placement, and spare_cells.tcl ends with supplies.tcl.
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/spare_cells.tcl
 export POST_RESIZE_TCL              = $(FLOW_DIR)/supplies.tcl
 # scan_chains.tcl ends with supplies.tcl, so the detailed placement's hook
 # still connects the supply pins of the cells that repair added.
@@ -97,11 +99,16 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL  = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
 
+# A sg13g2_buf_16 drives 400 um of clock wire with its loads to about 80 ps
+# at the slow corner, half the clock-path limit, so clock_tree_repair.tcl
+# repeats every clock wire longer than that.
+export CLOCK_WIRE_UM = 400
+
 # The port delays count from the registers' mean arrival, which exists only
 # once the tree is built, so the stock repair after the tree is skipped and
 # clock_tree_repair.tcl reads the constraints again before repairing.
 export SKIP_CTS_REPAIR_TIMING = 1
-export CONSTRAINTS_SDC        = $(PROJECT_DIR)/constraints/flow.sdc
+export MODE_SDC_FILES         = $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 
 # Hold is repaired 0.1 ns past zero at both corners, since the sram inputs
 # need up to 1 ns and the estimate at the tree runs ahead of the extracted
@@ -120,6 +127,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_antennas.tcl
 
 # detailed route and fill
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_rules.tcl
+
+# hold repair on the routed layout
+# A delay cell's output stage is about as weak as sg13g2_buf_1's, so its
+# output net is kept within 30 um and the wire beyond is left to its driver.
+export DELAY_CELL_TCL    = $(FLOW_DIR)/delay_cells.tcl
+export DELAY_CELL_NET_UM = 30
 
 # Markers that survive the stubborn-tile passes were not cleared by more of
 # them, and each such pass takes about 6 minutes here, so routing stops after

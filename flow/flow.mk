@@ -51,7 +51,7 @@ flow-floorplan: flow-synth
 flow-global-place: flow-floorplan
 	$(call flow_step,3_1_place_gp_skip_io,place,2_floorplan.odb 2_floorplan.sdc,3_1_place_gp_skip_io.odb slice_sites.tsv,do-3_1_place_gp_skip_io)
 	$(call flow_step,3_2_place_iop,place,3_1_place_gp_skip_io.odb,3_2_place_iop.odb,do-3_2_place_iop)
-	$(call flow_step,3_3_place_gp,place,3_2_place_iop.odb 2_floorplan.sdc,3_3_place_gp.odb,do-3_3_place_gp)
+	$(call flow_step,3_3_place_gp,place,3_2_place_iop.odb 2_floorplan.sdc,3_3_place_gp.odb spare_cells.tsv,do-3_3_place_gp)
 
 # repair and detailed placement
 .PHONY: flow-place

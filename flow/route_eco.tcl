@@ -52,8 +52,13 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.2 -verbose
 fix_trace_registers
+source $::env(DELAY_CELL_TCL)
+puts "route_eco: [move_delay_cells_to_loads $::env(DELAY_CELL_NET_UM)] delay cells moved to their loads"
 detailed_placement
 check_placement -verbose
+if {[delay_cell_report repaired $::env(DELAY_CELL_NET_UM)]} {
+  error "route_eco: a delay cell still drives a net longer than $::env(DELAY_CELL_NET_UM) um"
+}
 report_corners repaired
 
 # Every net on a new, moved or resized cell, or with a changed pin count,

@@ -44,3 +44,25 @@ xcheck-fails:
 	! $(PYTHON) scripts/xcheck.py --netlist $(SYNTH_NETLIST) --build $(CHECKS_BUILD)/xcheck_no_reset \
 	  --core-reset-cycles 0 | tee $(CHECKS_BUILD)/xcheck_no_reset.txt
 	grep '^phase_tvalid: unknown' $(CHECKS_BUILD)/xcheck_no_reset.txt
+
+# ports, pins and outline of the abstract against release 1.3's, read from
+# the release commit, so that the chip takes this block where 1.3 sat
+LEF_REFERENCE_COMMIT ?= dbf710e
+LEF_REFERENCE_PATH   ?= views/eco4/okanogan_pgc.lef
+LEF_CANDIDATE        ?= $(VIEWS_DIR)/okanogan_pgc.lef
+.PHONY: lef-compare lef-compare-fails
+lef-compare:
+	$(call checks_need,$(LEF_CANDIDATE))
+	mkdir -p $(CHECKS_BUILD)
+	git show $(LEF_REFERENCE_COMMIT):$(LEF_REFERENCE_PATH) > $(CHECKS_BUILD)/reference.lef
+	$(PYTHON) scripts/compare_lef.py $(CHECKS_BUILD)/reference.lef $(LEF_CANDIDATE)
+
+# one pin moved by a track must be found
+lef-compare-fails:
+	mkdir -p $(CHECKS_BUILD)
+	git show $(LEF_REFERENCE_COMMIT):$(LEF_REFERENCE_PATH) > $(CHECKS_BUILD)/reference.lef
+	sed '0,/RECT  0 785.72 0.72 785.92/s//RECT  0 785.30 0.72 785.50/' $(CHECKS_BUILD)/reference.lef \
+	  > $(CHECKS_BUILD)/moved_pin.lef
+	! $(PYTHON) scripts/compare_lef.py $(CHECKS_BUILD)/reference.lef $(CHECKS_BUILD)/moved_pin.lef \
+	  | tee $(CHECKS_BUILD)/moved_pin.txt
+	grep -q '^compare_lef: pin adc_data\[0\] shapes' $(CHECKS_BUILD)/moved_pin.txt

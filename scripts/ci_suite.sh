@@ -45,16 +45,6 @@ step model python3 -m pytest -q tests
 # testbench, coverage, mutants and planted faults on the RTL
 step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants,faults
 
-# revision 2: the patched copy, its model tests and its testbench, with the
-# hold run, under the ECO's sign-off configuration
-step eco-function make --no-print-directory eco-bench
-
-# revision 3 in the same way, with the hold_turn and hold_fade runs
-step eco3-function make --no-print-directory eco3-bench
-
-# revision 4, whose hold run carries the cases of the lock that it removes
-step eco4-function make --no-print-directory eco4-bench
-
 # the tools and modules that make signoff needs, and a missing module named
 step preflight make --no-print-directory preflight
 step preflight-check-fails make --no-print-directory preflight-check-fails
@@ -67,6 +57,13 @@ step flow make --no-print-directory flow-ci NUM_CORES=$NUM_CORES
 
 # constraints and taps on the placed database
 step early signoff_step build/ci/early --early build/flow/results/ihp-sg13g2/okanogan_pgc/base/3_place.odb
+
+# spare cell clusters in the placed database, and a database with one spare
+# gate removed and one spare input open
+step spare-cells make --no-print-directory spare-cells-check \
+  SPARE_ODB=build/flow/results/ihp-sg13g2/okanogan_pgc/base/3_place.odb
+step spare-cells-check-fails make --no-print-directory spare-cells-check-fails \
+  SPARE_ODB=build/flow/results/ihp-sg13g2/okanogan_pgc/base/3_place.odb
 
 # the scan chains in the placed database, and a chain report they contradict
 step scan-chains make --no-print-directory scan-chains-check

@@ -1,4 +1,4 @@
-read_db $::env(ECO_TIMING_ODB)
+read_db $::env(EXTRACT_ODB)
 
 # cut resistances as sign-off sets them
 # They equal the tech LEF's values today, and sign-off sets them anyway.
@@ -15,5 +15,5 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach corner $::env(CORNERS) {
   set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-  write_spef $::env(ECO_TIMING_SPEF)_$corner.spef
+  write_spef $::env(EXTRACT_SPEF)_$corner.spef
 }

@@ -1,103 +1,0 @@
-include = ["signoff/okanogan_pgc.limits.toml", "signoff/power_sources.toml"]
-name = "okanogan_pgc_eco"
-design = "build/eco/design.json"
-patience = 4
-related_clocks = [["clk", "cfg_clk"]]
-
-[vars]
-results = "build/flow/results/ihp-sg13g2/okanogan_pgc/eco"
-release = "build/flow/results/ihp-sg13g2/okanogan_pgc/base"
-
-[files]
-synth = "build/eco/src/build/flow/results/ihp-sg13g2/okanogan_pgc/base/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
-
-# release 1.0 stays as it is: the ECO only adds cells in place of fill
-[frozen]
-start = "$release/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[allow]]
-what = "constant_output"
-names = [
-  "phase_tdata[26]", "phase_tdata[27]", "phase_tdata[28]",
-  "phase_tdata[29]", "phase_tdata[30]", "phase_tdata[31]",
-  "s_axil_bresp[0]", "s_axil_rresp[0]",
-]
-reason = "phase word bits 31 to 26 are zero, and a response is OKAY or SLVERR, whose bit 0 is zero"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset inputs, each taken by the two-stage synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the synchronizers, and the tester holds both resets released while it shifts"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps in scan flops and stitches the eight chains after synthesis"
-
-# planted bugs in the patched copy that the testbench must catch
-[[fault]]
-name = "held_first_dump"
-build = "sh eco/faults/plant.sh held_first_dump"
-fails = "bench"
-
-[[fault]]
-name = "hold_from_register"
-build = "sh eco/faults/plant.sh hold_from_register"
-fails = "bench"
-
-# the ECO's plan: 8 flops, 8 tie cells and 40 gates, fill cells under them
-# replaced, about 150 nets with changed pins and the neighbours that the
-# router moves
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 160
-
-[[goal]]
-figure = "cells_removed"
-max = 160
-
-[[goal]]
-figure = "nets_rerouted"
-max = 400
-
-# hand-off views of release 1.1, committed by make eco-views-commit
-[[rebuilt]]
-committed = "views/eco/okanogan_pgc.lef"
-built = "build/flow/views-eco/okanogan_pgc.lef"
-
-[[rebuilt]]
-committed = "views/eco/okanogan_pgc_slow.lib"
-built = "build/flow/views-eco/okanogan_pgc_slow.lib"
-
-[[rebuilt]]
-committed = "views/eco/okanogan_pgc_fast.lib"
-built = "build/flow/views-eco/okanogan_pgc_fast.lib"
