@@ -248,11 +248,12 @@ module pgc_backend (
   end
 
   // state banks
-  // A held word (HOLD of its set, fade flag set, not a first dump) leaves
-  // its bin's state as it was: neither bank is enabled for its write.
+  // A held word (HOLD of its set, input below THRESHOLD, not a first dump)
+  // leaves its bin's state as it was: neither bank is enabled for its write.
   reg [10:0] bin_14_q;
   reg end_14_q;
   reg fade_14_q;
+  reg y_fade_14_q;
   reg hold_14_q;
   wire keep_phase = hold_14_q & fade_14_q;
   reg [23:0] word_phase_q;
@@ -453,6 +454,7 @@ module pgc_backend (
   reg first_6_q;
   reg end_6_q;
   reg last_6_q;
+  reg set_6_q;
 
   always @(posedge stage_clk[6]) begin
     norm_x_q <= (turn & cmul_imag_q[40]) ? -norm_x_wide : norm_x_wide;
@@ -465,6 +467,76 @@ module pgc_backend (
     first_6_q <= first_4_q;
     end_6_q <= end_4_q;
     last_6_q <= last_4_q;
+    set_6_q <= set_4_q;
+  end
+
+  // stages 6 to 8: fade of y for a word of the HOLD rule
+  // The power above is that of x for a word with HOLD in its set that is not
+  // a first dump. Its y is squared here on clocks that run for such words
+  // alone, so nothing below toggles while HOLD is clear. The bit only adds to
+  // the flag, because the hold follows fade_*_q.
+  wire y_square = hold_sel & ~first_4_q & ~end_4_q;
+  wire y_square_6 = hold_6_q & ~end_6_q;
+  wire y_operand_clk;
+  wire y_power_clk;
+
+  pgc_clock_gate u_y_operand_gate (
+    .clk(clk),
+    .enable(valid_q[5] & y_square),
+    .test_mode(test_mode),
+    .gclk(y_operand_clk)
+  );
+
+  pgc_clock_gate u_y_power_gate (
+    .clk(clk),
+    .enable(valid_q[6] & y_square_6),
+    .test_mode(test_mode),
+    .gclk(y_power_clk)
+  );
+
+  reg signed [19:0] y_operand_i_q;
+  reg signed [19:0] y_operand_q_q;
+
+  always @(posedge y_operand_clk) begin
+    y_operand_i_q <= y_5_q[19:0];
+    y_operand_q_q <= y_5_q[39:20];
+  end
+
+  // squares, second operand split into ten-bit halves as in stage 4
+  // y * y[19:10] is never negative and stays below 2^29, and bits 1 and 0
+  // of y * y[9:0] are those of y^2, which carry nothing into bit 2 of the
+  // sum. Those bits stay out of the registers, because synthesis would
+  // remove them and leave their RTL registers without a partner.
+  wire signed [10:0] y_operand_i_low = {1'b0, y_operand_i_q[9:0]};
+  wire signed [10:0] y_operand_q_low = {1'b0, y_operand_q_q[9:0]};
+  wire signed [9:0] y_operand_i_high = y_operand_i_q[19:10];
+  wire signed [9:0] y_operand_q_high = y_operand_q_q[19:10];
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire signed [29:0] y_product_i_low = y_operand_i_q * y_operand_i_low;
+  wire signed [29:0] y_product_i_high = y_operand_i_q * y_operand_i_high;
+  wire signed [29:0] y_product_q_low = y_operand_q_q * y_operand_q_low;
+  wire signed [29:0] y_product_q_high = y_operand_q_q * y_operand_q_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  reg [29:2] y_power_i_low_q;
+  reg [28:0] y_power_i_high_q;
+  reg [29:2] y_power_q_low_q;
+  reg [28:0] y_power_q_high_q;
+
+  always @(posedge y_power_clk) begin
+    y_power_i_low_q <= y_product_i_low[29:2];
+    y_power_i_high_q <= y_product_i_high[28:0];
+    y_power_q_low_q <= y_product_q_low[29:2];
+    y_power_q_high_q <= y_product_q_high[28:0];
+  end
+
+  // sum and comparison as in stage 6
+  wire [31:0] y_threshold_sel = set_6_q ? set1_threshold_q : set0_threshold_q;
+  wire [40:0] y_power = sum4({2'b00, y_power_i_high_q, 10'd0}, {2'b00, y_power_q_high_q, 10'd0},
+    {{11{y_power_i_low_q[29]}}, y_power_i_low_q, 2'b00}, {{11{y_power_q_low_q[29]}}, y_power_q_low_q, 2'b00}, 2'b00);
+  reg y_fade_8_q;
+
+  always @(posedge stage_clk[8]) begin
+    y_fade_8_q <= y_square_6 & ((y_power >> 9) < {9'd0, y_threshold_sel});
   end
 
   // stages 7 to 14: CORDIC, iterations 2c and 2c+1 in stage 7+c
@@ -531,6 +603,7 @@ module pgc_backend (
   reg last_8_q;
   reg [39:0] y_9_q;
   reg fade_10_q;
+  reg y_fade_10_q;
   reg hold_10_q;
   reg [23:0] phase_10_q;
   reg [10:0] bin_10_q;
@@ -539,6 +612,7 @@ module pgc_backend (
   reg last_10_q;
   reg [39:0] y_11_q;
   reg fade_12_q;
+  reg y_fade_12_q;
   reg hold_12_q;
   reg [23:0] phase_12_q;
   reg [10:0] bin_12_q;
@@ -572,6 +646,7 @@ module pgc_backend (
   always @(posedge stage_clk[10]) begin
     quadrant_10_q <= quadrant_8_q;
     fade_10_q <= fade_8_q;
+    y_fade_10_q <= y_fade_8_q;
     hold_10_q <= hold_8_q;
     phase_10_q <= phase_8_q;
     bin_10_q <= bin_8_q;
@@ -587,6 +662,7 @@ module pgc_backend (
   always @(posedge stage_clk[12]) begin
     quadrant_12_q <= quadrant_10_q;
     fade_12_q <= fade_10_q;
+    y_fade_12_q <= y_fade_10_q;
     hold_12_q <= hold_10_q;
     phase_12_q <= phase_10_q;
     bin_12_q <= bin_10_q;
@@ -602,6 +678,7 @@ module pgc_backend (
   always @(posedge stage_clk[14]) begin
     quadrant_14_q <= quadrant_12_q;
     fade_14_q <= fade_12_q;
+    y_fade_14_q <= y_fade_12_q;
     hold_14_q <= hold_12_q;
     phase_14_q <= phase_12_q;
     bin_14_q <= bin_12_q;
@@ -624,7 +701,7 @@ module pgc_backend (
     (step_carry1[16:0] & step_high[16:0]), 1'b0};
   wire [17:0] phase_step = step_sum2 + step_carry2;
   wire [23:0] phase_sum = phase_14_q + {{6{phase_step[17]}}, phase_step};
-  // a held word carries the stored phase
+  // a held word carries the stored phase, and the flag takes both fade bits
   reg word_fade_q;
   reg word_end_q;
   reg [10:0] word_bin_q;
@@ -632,7 +709,7 @@ module pgc_backend (
 
   always @(posedge stage_clk[15]) begin
     word_phase_q <= keep_phase ? phase_14_q : ((first_14_q | end_14_q) ? 24'd0 : phase_sum);
-    word_fade_q <= fade_14_q;
+    word_fade_q <= fade_14_q | y_fade_14_q;
     word_end_q <= end_14_q;
     word_bin_q <= bin_14_q;
     word_last_q <= last_14_q;

@@ -44,7 +44,7 @@ module pgc_regs #(
 
   localparam [1:0]  OKAY     = 2'b00;
   localparam [1:0]  SLVERR   = 2'b10;
-  localparam [7:0]  REVISION = 8'd4;
+  localparam [7:0]  REVISION = 8'd5;
   localparam [7:0]  LANES_ID = LANES[7:0];
 
   reg         write_ready_q;

@@ -73,6 +73,18 @@ fails = "bench"
 patch = "tests/faults/running_early.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/flag_on_input_alone.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_on_low_pass.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/low_pass_squares_without_hold.patch"
+fails = "bench"
+
 # hand-off views, committed by make views-commit
 [[rebuilt]]
 committed = "views/okanogan_pgc.lef"

@@ -37,7 +37,7 @@ module okanogan_pgc_tb;
 
   localparam bit [7:0] ADDR_CLEAR = 8'h08;
   localparam bit [7:0] ADDR_INFO = 8'h28;
-  localparam int REVISION = 4;
+  localparam int REVISION = 5;
   localparam bit [31:0] INFO_VALUE = {8'd0, 8'(REVISION), 8'd0, 8'(LANES)};
 
   // ports
@@ -149,6 +149,8 @@ module okanogan_pgc_tb;
   bit adc_first_shot;
   bit adc_first_sync;
   int adc_shift;
+  bit adc_constant;
+  logic signed [13:0] adc_value;
 
   // stream checker
   bit core_checked;
@@ -430,6 +432,8 @@ module okanogan_pgc_tb;
     adc_first_shot = 1'b0;
     adc_first_sync = 1'b0;
     adc_shift = 0;
+    adc_constant = 1'b0;
+    adc_value = '0;
     core_checked = 1'b0;
     core_reset_edge = -1;
     stall_held = 1'b0;
@@ -981,6 +985,8 @@ module okanogan_pgc_tb;
           adc_first_shot = argument[16];
           adc_first_sync = argument[17];
           adc_shift = int'(argument[21:18]);
+          adc_constant = argument[22];
+          adc_value = 14'($signed(argument[31:23]));
         end
         OP_WRITE: begin
           stim_ptr++;
@@ -1083,6 +1089,7 @@ module okanogan_pgc_tb;
     s_axil_araddr <= addr;
   endtask
 
+  // a constant command still advances the generator
   task automatic next_group(output logic [14*LANES-1:0] group);
     logic signed [13:0] sample;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1090,7 +1097,7 @@ module okanogan_pgc_tb;
       noise = noise ^ (noise >> 17);
       noise = noise ^ (noise << 5);
       sample = noise[13:0];
-      group[14*lane +: 14] = sample >>> adc_shift;
+      group[14*lane +: 14] = adc_constant ? adc_value : sample >>> adc_shift;
     end
   endtask
 

@@ -1056,7 +1056,8 @@ def test_generator_is_deterministic(tmp_path):
 def test_case_budgets():
     for build in gen_cases.SCENARIOS:
         result = (build(pm.REVISIONS[-1]) if build.__name__ in gen_cases.FIRST_REVISION else build()).run()
-        limit = 175000 if build.__name__ == "workload" else 60000
+        # the hold run carries the 599 words of the K = 15 section
+        limit = {"workload": 175000, "hold": 200000}.get(build.__name__, 60000)
         assert result.end_edge < limit, build.__name__
         assert len(result.words) > 0
 
