@@ -473,9 +473,16 @@ were not checked. The findings are below.
        ``test_open_row_29_clear_flag_on_a_weak_low_pass`` in the revision 4
        review tests keeps revision 4's flags, and bench run ``hold`` at
        revision 4 compares such words with the model (90 in its ``lock``
-       section and 195 in its ``first`` section). Sections of bench run
-       ``hold`` at revision 5 for these cases are planned (Verification
-       plan).
+       section and 195 in its ``first`` section). At revision 5 bench run
+       ``hold`` adds three sections in 64 bins each: ``opposite`` (row 25's
+       return at ``K`` = 4, words 39 to 48 flagged, word 43's half-turn
+       step), ``standing`` (the ``K`` = 8 first dump, every later word
+       flagged and none held) and ``crawl`` (``K`` = 15, 599 flagged words in
+       a row). The generator asserts the rule on every word of the run
+       (Verification plan). It passed in run rtl-bench, and the faults
+       ``flag_on_input_alone``, ``hold_on_low_pass`` and
+       ``low_pass_squares_without_hold`` failed it in run rtl-faults, both on
+       the branch at commit ``006c214``.
    * - 30
      - With ``HOLD`` set, ``THRESHOLD`` is compared with the unfiltered
        input, so the hold decision loses the noise gain of the low-pass,

@@ -557,7 +557,8 @@ row 29). Release 2.0 is not an ECO. The block is built again from the
 revision 5 RTL, with the outline, pins, macros, targets and limits of
 release 1.0. Revision 5 keeps the logic of revision 4 and adds a second fade
 test on ``y`` for a word with ``HOLD`` in its set and no first dump, beside
-the test on ``x`` that such a word already takes.
+the test on ``x`` that such a word already takes. It adds 159 flops and two
+clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -565,29 +566,49 @@ the test on ``x`` that such a word already takes.
 
    * - Logic
      - Function
-   * - ``y`` operand register
-     - 40 flops that take the word's ``yI`` and ``yQ`` from the pipeline,
-       behind a clock gate that opens only for a word with ``HOLD`` in its
-       set that is neither a first dump nor an end word
-   * - ``y`` square registers
-     - the partial products of ``yI^2`` and ``yQ^2``, with the second operand
-       split into ten-bit halves as for the other squares, behind a clock
-       gate that opens only for such a word
-   * - ``y`` fade bit
-     - the 41-bit sum of the ``y`` squares compared with ``THRESHOLD`` (upper
-       32 bits), set only for such a word and carried with it beside the
-       fade bit to the output stage, where it is ORed into the word's fade
-       flag and into nothing else
+   * - ``set_6_q``
+     - the word's settings set index in stage 6, so that the ``y`` test
+       reads the ``THRESHOLD`` of the word's own set
+   * - ``y_operand_i_q``, ``y_operand_q_q``
+     - 40 flops that take the word's ``yI`` and ``yQ`` from ``y_5_q`` at the
+       stage 6 edge, on clock gate ``u_y_operand_gate``, which opens only
+       for a word with ``HOLD`` in its set that is neither a first dump nor
+       an end word (``valid_q[5]`` and ``y_square``)
+   * - ``y_power_i_low_q``, ``y_power_i_high_q``, ``y_power_q_low_q``,
+       ``y_power_q_high_q``
+     - 114 flops that take the partial products of ``yI^2`` and ``yQ^2`` at
+       the stage 7 edge, with the second operand split into ten-bit halves
+       as in stage 4, on clock gate ``u_y_power_gate``, which opens for the
+       same words (``valid_q[6]``, ``hold_6_q`` and not ``end_6_q``)
+   * - ``y_fade_8_q``
+     - set on the stage 8 clock when the sum of the ``y`` squares, shifted
+       right by 9, is below ``THRESHOLD``, and only for such a word
+       (``hold_6_q`` and not ``end_6_q``)
+   * - ``y_fade_10_q``, ``y_fade_12_q``, ``y_fade_14_q``
+     - the ``y`` fade bit, carried beside ``fade_10_q`` to ``fade_14_q``
+   * - ``word_fade_q``
+     - ``fade_14_q`` or ``y_fade_14_q``
    * - read data bits 18 to 16
      - revision 5 for a read of ``INFO``
 
-The hold, that is the stored phase and the skipped state write, still takes
-the fade bit of the input test alone, so a word whose input is at or above
-``THRESHOLD`` is never held. With ``HOLD`` clear the ``y`` operand and
-square registers take no clock and the ``y`` fade bit stays low, so the
-workload, which runs with ``HOLD`` clear, spends next to no power on the new
-logic. Revision 5 keeps the latency within the limit of 26 cycles and the
-throughput of 2.0 bins per cycle, and the testbench measures both.
+Six bits of the ``y`` products are never registered: the sign bit of each
+high part, which is always zero because ``y * y[19:10]`` is never negative
+and stays below 2^29, and bits 1 and 0 of each low part, which are those of
+``y^2`` and carry nothing into the comparison. Synthesis would remove them
+and leave their RTL registers without a partner, so the RTL leaves them out.
+
+The hold, that is the stored phase (``keep_phase``) and the skipped state
+write of each bank, still takes ``fade_14_q``, the fade bit of the input
+test, alone, so a word whose input is at or above ``THRESHOLD`` is never
+held. With ``HOLD`` clear the ``y`` operand and square registers take no
+clock and the ``y`` fade bit stays low, so the workload, which runs with
+``HOLD`` clear, spends next to no power on the new logic. The ``y`` test
+reads ``THRESHOLD`` at the stage 8 edge, two edges after the input test. A
+set is loaded again no sooner than about 22 edges after that (Settings),
+which is reasoned and not asserted. Revision 5 keeps the latency within the
+limit of 26 cycles and the throughput of 2.0 bins per cycle, and the
+testbench measures both (21 to 23 cycles and 2.0 bins per cycle in run
+rtl-bench, on the branch at commit ``006c214``).
 
 Clocking
 --------

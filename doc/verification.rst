@@ -128,7 +128,8 @@ Opcode  Name      Argument and action
 0       END       Stop driving new work. Wait until every expected word has arrived or
                   been counted as dropped (at most 2,000 cycles), then finish.
 1       ADC       ``[15:0]`` groups G, ``[16]`` adc_shot of the first group, ``[17]``
-                  adc_sync of the first group, ``[21:18]`` amplitude shift. Drives
+                  adc_sync of the first group, ``[21:18]`` amplitude shift, ``[22]``
+                  constant samples, ``[31:23]`` the constant sample (signed). Drives
                   G groups captured at edges E+1 to E+G.
 2       WRITE     ``[7:0]`` address, ``[11:8]`` strobes, ``[13:12]`` expected BRESP,
                   ``[14]`` handshake edge not checked, ``[18:15]`` response hold W,
@@ -154,10 +155,12 @@ Opcode  Name      Argument and action
 Samples come from a 32-bit xorshift generator (``x ^= x << 13``,
 ``x ^= x >> 17``, ``x ^= x << 5``), advanced once per lane in lane order for
 every group driven. Lane ``l``'s sample is bits 13 to 0 of the new state, taken
-as signed and shifted right (arithmetic) by the amplitude shift. On cycles
-without a group the testbench drives ``adc_valid`` low, ``adc_shot`` and
-``adc_sync`` high and every sample as 14'h2AAA, so that the block must ignore
-them.
+as signed and shifted right (arithmetic) by the amplitude shift. A command
+with bit 22 set drives its constant sample on every lane of its groups
+instead, and the generator still advances for each group, so the samples of
+later commands are the same as without it. On cycles without a group the
+testbench drives ``adc_valid`` low, ``adc_shot`` and ``adc_sync`` high and
+every sample as 14'h2AAA, so that the block must ignore them.
 
 The AXI4-Lite master raises its valid signals just after edge E and holds
 them until the handshake. With a lead D, a write raises the address (or with
@@ -264,7 +267,8 @@ Checks
   ``s_axil_rvalid``, ``s_axil_rdata`` and ``s_axil_rresp``, must stay as they
   were first seen. A handshake while the previous response of its kind is
   still open fails. After END the testbench reads ``INFO`` and checks
-  ``LANES`` and the revision of the patched copy (2, 3 or 4).
+  ``LANES`` and the revision that the testbench is set to (5 in this
+  release, 1 to 4 for the cases of releases 1.0 to 1.3).
 * A latency over 26 cycles fails the run.
 * A watchdog ends a run that exceeds its cycle budget.
 
@@ -366,22 +370,48 @@ hold              ``HOLD`` (revision 2) set and cleared by handshakes at the cap
                   its input returns must stay held up to the first word whose input
                   is at or above ``THRESHOLD``, and that word must be released, with
                   its phase step taken from the bin's last word that was not held.
-                  In revision 5 the run is planned to gain sections for design review
-                  row 29: row 25's case, a faded first dump at ``K`` = 8 with the
-                  input then at about (250, 250), the words after row 25's return
-                  whose ``y`` is below ``THRESHOLD`` (words 39 to 48 of the review's
-                  case) and a return at ``K`` = 15. In each, every word with ``HOLD``
-                  set whose ``y`` is below ``THRESHOLD`` must carry the fade flag, and
-                  a word must be held only when its input is below ``THRESHOLD``.
-                  These sections are described as planned, ahead of their cases.
+                  In revision 5 that word must also carry the fade flag exactly when
+                  its ``y`` is below ``THRESHOLD``, and three more sections follow for
+                  design review row 29. They drive constant samples of 1 or -1 (bit 22
+                  of the ADC command) through a flat carrier table, so every input
+                  vector is exact, and each runs 64 bins with ``HOLD`` set and
+                  ``THRESHOLD`` = 175. The opposite section is row 25's own case at
+                  ``K`` = 4: three dumps at (1000, 0), 30 at zero, then (-1000, 0). In
+                  revision 3 the state stays at (308, 0) and every word from the
+                  return on is held. Revision 5 must hold the 30 faded words, release
+                  each bin at the return, flag words 39 to 48, whose ``y`` is below
+                  ``THRESHOLD``, and give word 43 a half-turn step from (-20, 0). The
+                  standing section is row 29's case at ``K`` = 8: a first dump at
+                  (0, 0), then the input stands at (250, 250), so ``y`` stays at
+                  (0, 0), and every later word must be flagged, not held, and add
+                  72,730 LSB to the phase. In the crawl section, at ``K`` = 15, the
+                  state starts at (300, 0), whose level equals ``THRESHOLD``. After
+                  two faded dumps the input stands at (-2400, 0), and ``y`` moves from
+                  (299, 0) to (-299, 0) through 599 words in a row below
+                  ``THRESHOLD``, each of which must be flagged. Over the whole run, a
+                  word with ``HOLD`` set other than a first dump must be held exactly
+                  when its input is below ``THRESHOLD``, and every word must be
+                  flagged exactly when its ``y`` is below ``THRESHOLD`` or it is held.
+                  So no word whose ``y`` is below ``THRESHOLD`` has a clear flag, and
+                  none whose input is at or above it is held. At least 1,000 words of
+                  the run must have ``HOLD`` set and ``y`` below ``THRESHOLD`` with
+                  the input at or above it, which revision 4 leaves unflagged (the
+                  committed cases have 39,717). The generator asserts all of this on
+                  the model's words, and the testbench requires the RTL to give each
+                  of those words.
 ================  ====================================================================
 
-Every run uses a cosine carrier table and a free-running modulator that
-raises ``adc_sync`` on every M-th shot. The workload drives ``adc_valid`` in
-every cycle and runs 3M shots for each M, and its throughput windows cover
-shots M to 2M of each run, whose bins all reach words inside the run. The
-other sign-off runs use small shots (``BINS`` from 64 to 256) to stay under
-60,000 cycles.
+Every run uses a cosine carrier table, apart from the sections of the
+``hold`` run, and a free-running modulator that raises ``adc_sync`` on every
+M-th shot. The workload drives ``adc_valid`` in every cycle and runs 3M shots
+for each M, and its throughput windows cover shots M to 2M of each run, whose
+bins all reach words inside the run. The other sign-off runs use small shots
+(``BINS`` from 64 to 256). Each of them stays under 60,000 cycles except
+``hold``, whose crawl section needs some 155,000 cycles for its 599 words in
+a row, so the run takes 198,913 cycles and 48,156 words. The model test
+``test_case_budgets`` holds the workload to 175,000 cycles, ``hold`` to
+200,000 and every other case to 60,000. In run rtl-bench, on the branch at
+commit ``006c214``, the twelve runs took 1.7 s of simulation together.
 
 Lane counts
 ~~~~~~~~~~~
@@ -422,19 +452,33 @@ Faults
 Each patch in ``tests/faults`` plants one bug in the RTL and applies with
 ``patch -p1`` from the project root. The sign-off faults check applies each
 one to a copy of the project and expects the bench check to fail. The last
-column lists the runs that failed in the sign-off bench check of a patched
-copy, which passed all eleven runs without the patch.
+column lists the runs that failed in run rtl-faults, the faults check on the
+branch at commit ``006c214``, whose bench passed all twelve runs without a
+patch.
 
 =================================  ==================================================  =====================
 Patch                              Bug                                                 Runs that fail
 =================================  ==================================================  =====================
 ``tlast_lost_on_drop``             a dropped word's ``phase_tlast`` is not moved to    events, backpressure,
-                                   the newest held word                                bus
-``settings_set_stuck``             the settings set index never toggles                all eleven
+                                   the newest held word                                bus, hold
+``settings_set_stuck``             the settings set index never toggles                all twelve
 ``misplaced_sync_ignored``         only a missing ``adc_sync`` sets ``SYNC_ERROR``     events, sync
-``cordic_last_atan``               ``ATAN[15]`` is 2 instead of 1                      all eleven
+``cordic_last_atan``               ``ATAN[15]`` is 2 instead of 1                      all twelve
 ``running_early``                  ``RUNNING`` falls one cycle early                   reconfig
+``flag_on_input_alone``            with ``HOLD`` set the flag takes the input's test   hold
+                                   alone, as in revision 4
+``hold_on_low_pass``               a word with ``HOLD`` set is held when its ``y``     hold
+                                   is below ``THRESHOLD`` instead of its input
+``low_pass_squares_without_hold``  the ``y`` operand and square registers are          hold
+                                   clocked for words with ``HOLD`` clear instead of
+                                   set
 =================================  ==================================================  =====================
+
+The three revision 5 faults each failed first at edges 865 to 913, in the
+opening part of the ``hold`` run, which is revision 2's and has 71 words with
+``HOLD`` set whose ``y`` is below ``THRESHOLD`` and whose input is not. No run
+of the opposite, standing and crawl sections alone was made, so it is not
+known whether they would catch these faults by themselves.
 
 The patched copies of revisions 2 to 4 carry faults of their own in
 ``eco/faults``, which ``eco/faults/plant.sh`` applies to the copy. Each
@@ -492,7 +536,7 @@ patches of commit ``dbf710e``), as it must, so it is no fault and is not
 listed.
 
 The sign-off bench takes at most twelve runs, and revision 2 has twelve, so
-the revision 3 and 4 situations are sections of the ``hold`` run rather than
+the revision 3 to 5 situations are sections of the ``hold`` run rather than
 runs of their own.
 
 Revisions
@@ -523,6 +567,9 @@ No run reaches the following, so an error there would pass:
   reports as missed, and the clock gates held open are left to scan test.
   With every gate open, registers that use their gate as a load enable take
   new data in every cycle, so the block has no function to compare there.
+  In run rtl-coverage, on the branch at commit ``006c214``, the twelve runs
+  reached 553 of 553 lines and 222 of 223 branches, and the branch missed is
+  that bypass (``rtl/pgc_reset_sync.v``, line 22).
 * ``LANES`` = 1 and 3 are simulated only in the two short runs of ``make
   lanes``, outside the sign-off bench, so coverage, mutants and the
   gate-level runs see ``LANES`` = 2 alone. No register, reset or
@@ -540,32 +587,43 @@ No run reaches the following, so an error there would pass:
   power across a multiple of 512. The fade run places THRESHOLD at the words
   closest to such a multiple. With the power made 16 too high or too low in
   the RTL the fade run failed, and with it 4 too high the run passed.
-* The sign-off mutation check with the eleven runs catches all 50 mutants of
-  seed 1 (two more were proved equivalent). Seeds 2 and 3 each leave one
-  mutant of 30 and one of 20 in control logic, and no stimulus can show any
-  of the four. The first turns the sign of the x update at CORDIC iteration
-  11, which moved no angle in 400,000 random vectors through the model. The
-  second holds ``step_carry1[1]`` at 1 in the phase-step adder. Each of
-  ``step_low`` and ``step_mid_low`` sums exactly one odd arctangent (10,221
-  and 1,303), so both are always odd and ``step_carry1[1]`` is 1 for every
-  one of the 65,536 direction patterns. The third lets the core's copy of
-  ``M_SEL`` follow the register during a run, where the lock holds the
-  register and ``cfg_rst_n`` resets it at the edge at which ``ENABLE``
-  falls. The fourth loads a state register on a first dump, whose value no
-  later dump reads.
-* ``HOLD`` runs only at M = 8 and ``LANES`` = 2, in the ``hold`` run of the
-  patched copies. In revision 3 the lock of design review row 25 is run in
-  the bench only with a kept state well below ``THRESHOLD``, reached by a fade
-  with ``HOLD`` clear, and the review's own case is a model test only.
-* The sections steer the dumps with a flat carrier table and samples of 0 or
-  -1, which keeps every vector in the third quadrant, because the table is
-  locked while the block runs and ``GAIN`` is unsigned. The return section
-  therefore takes its opposite angle from full-scale samples, whose sign is
-  random in each dump, and no run brings a signal back at a steady opposite
-  angle. Revision 3 would keep such a bin held only while its dumps stay
-  opposite, where the review's case stays held to the end of the run. That
-  case, ``THRESHOLD`` raised during a fade, ``K`` = 15, the half-turn step
-  without a fade, and M = 32 with three lanes are model tests only.
+* In run rtl-mutants, on the branch at commit ``006c214``, the twelve runs
+  caught 30 of 30 mutants over all modules and 20 of 20 in control logic, and
+  one more of each was proved equivalent. Two of them lie in the revision 5
+  logic (a bit of the ``y`` power sum and the enable of the ``y`` square
+  registers), and the ``hold`` run caught both. No other seed has been run on
+  revision 5. On the release 1.0 RTL with its eleven runs, seeds 2 and 3 each
+  left one mutant of 30 and one of 20 in control logic, and no stimulus can
+  show any of the four. The first turns the sign of the x update at CORDIC
+  iteration 11, which moved no angle in 400,000 random vectors through the
+  model. The second holds ``step_carry1[1]`` at 1 in the phase-step adder.
+  Each of ``step_low`` and ``step_mid_low`` sums exactly one odd arctangent
+  (10,221 and 1,303), so both are always odd and ``step_carry1[1]`` is 1 for
+  every one of the 65,536 direction patterns. The third lets the core's copy
+  of ``M_SEL`` follow the register during a run, where the lock holds the
+  register and ``cfg_rst_n`` resets it at the edge at which ``ENABLE`` falls.
+  The fourth loads a state register on a first dump, whose value no later dump
+  reads.
+* ``HOLD`` runs only at M = 8 and ``LANES`` = 2, in the ``hold`` run. The
+  bench runs revision 5 alone, so what revision 3 does with the review's
+  case of row 25 in the opposite section (its state kept at (308, 0) and
+  every word after the return held) is asserted on the model only.
+* The turn, fade, lock, return and first sections steer the dumps with a
+  flat carrier table and samples of 0 or -1, which keeps every vector in the
+  third quadrant, because the table is locked while the block runs and
+  ``GAIN`` is unsigned. The return section therefore takes its opposite
+  angle from full-scale samples, whose sign is random in each dump. The
+  opposite, standing and crawl sections drive constant samples of 1 or -1
+  instead, so the opposite section brings a signal back at a steady opposite
+  angle and the crawl section runs ``K`` = 15. ``THRESHOLD`` raised during a
+  fade, the half-turn step of a signal that never fades, and M = 32 with
+  three lanes remain model tests only. The half-turn step of word 43 in the
+  opposite section follows a fade.
+* The ``y`` test reads ``THRESHOLD`` from the word's settings set at the
+  stage 8 edge, two edges after the input test. No assertion checks that the
+  set is not loaded again in between. That is reasoned from the spacing of
+  set loads, a complete shot (22 cycles or more) apart, and the time a dump
+  stays in the back end (specification, Settings).
 
 Checks on the netlist and layout
 --------------------------------
