@@ -1,7 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
-read_sdc $::env(PROJECT_DIR)/constraints/flow.sdc
+# functional mode, as sign-off times it, from the project's root
+cd $::env(PROJECT_DIR)
+read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
