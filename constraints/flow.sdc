@@ -8,9 +8,8 @@ set_clock_uncertainty -setup 0.3 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk cfg_clk}]
 
 # clock-path slew
-# 0.17 ns at the slow corner keeps every tree pin within the 150 ps that
-# sign-off allows at typical, since no pin of the release trees slowed by
-# less than 1.18 times from typical to slow.
+# 0.17 ns at the slow corner is about 150 ps at typical, sign-off's limit
+# on clock pins, at the least slowing tree pin of release 1.3 (1.179 times).
 set_max_transition 0.17 -clock_path [get_clocks {clk cfg_clk}]
 
 # cfg_clk is divided outside the block, so transfers between the clocks also

@@ -575,3 +575,210 @@ were not checked. The findings are below.
        sequences at ``K`` = 0 with ``THRESHOLD`` and ``HOLD`` drawn for each
        word), and ``test_revision_four_at_k0_is_revision_three`` in the
        model's tests (full runs).
+
+Review of revision 5 and the release 2.0 plan
+---------------------------------------------
+
+Revision 5 (release 2.0) also flags a word with ``HOLD`` set, other than a
+first dump, when its low-pass ``y`` is below ``THRESHOLD``, and still holds it
+on its input alone. Release 2.0 builds the block again from RTL with spare
+cells and a clock tree shaped against a clock-path slew limit, and the ECO
+chain leaves the tree. The change was reviewed from the requirements, the
+release 2.0 plan, the specification at revision 5 (with its sections Clock
+trees and Spare cells) and the interface description. Its cases were worked
+through the reference model at revisions 1, 3, 4 and 5 for single bins, and
+the revision 5 model tests and the revision 4 review tests were run again.
+These cases hold:
+
+* Row 29's three cases flag as the specification says, with the words, phases
+  and states of revision 4. ``THRESHOLD`` = 0 flags nothing, and
+  0xFFFF_FFFF flags every word and holds every word after the first dump at
+  phase zero.
+* At ``K`` = 0 the flag of revision 5 equals that of revision 4 on every word
+  (26,541 words of 2,000 random single bins with ``K`` drawn for each word),
+  because ``y`` equals ``x``.
+* In 3,000 random single bins and four random runs, with ``K``, ``HOLD`` and
+  ``THRESHOLD`` written in mid-run, a short shot with its end word and a new
+  start, every word follows the rule, and with ``HOLD`` clear the words are
+  those of revision 1.
+* The back-end RTL forms the ``y`` test only for a word with ``HOLD`` in its
+  set that is neither a first dump nor an end word (``rtl/pgc_backend.v``
+  lines 478, 479 and 539), ORs it into the word's flag alone (line 712) and
+  keeps the hold on the input test (line 258). Its ``THRESHOLD`` is read at
+  stage 8, well before the next load of the same settings set.
+* The slew limit's arithmetic holds, and the clock-tree check's tables of the
+  release 1.0 and 1.3 layouts hold ten pins each over 0.17 ns at slow. In two
+  trial clock-tree stages with the shaping (rev4base, and spares-trial
+  without the spare flops of grid row 0) the port buffer, 76 gate buffers
+  and 21 or 30 repeated clock nets went in. In spares-trial every SRAM clock
+  pin found a leaf with a free load, the farthest 130 µm away.
+* In spares-trial the spare check, run on a copy of its database with one
+  gate removed and one input opened, reports those two faults and nothing
+  else, and finds the farthest standard cell 246.1 µm from a cluster. Chains
+  0 to 6 hold 595 or 596 flops, and the scan flush passes through all eight
+  chains.
+
+The trial runs are placements and clock-tree stages of the revision 4 netlist
+with versions of the release 2.0 flow scripts, spares-trial with the clusters,
+nospares without them and rev4base with the tree shaping. They are not yet
+recorded in ``runs/``. Figures on release 1.0's layout come from read-only
+OpenROAD sessions on the final database of run sign-10, which applied the
+flow's procedures in memory. The physical flow was
+not run, and no release 2.0 layout exists yet, so no slew, skew, insertion,
+scan or power figure of release 2.0 was measured. The testbench, the case
+generator, the planted faults and the ``hold`` cases were not read, the RTL
+was read but not simulated, and resets, latency and rates were not checked.
+The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - With ``HOLD`` set, a flagged word whose input is at or above
+       ``THRESHOLD`` is not held and writes its weak ``y`` as the state, and
+       the next word whose input and ``y`` are both at or above
+       ``THRESHOLD`` carries a clear flag with a step taken against that
+       state. In row 25's return (``K`` = 4, ``THRESHOLD`` = 175) words 44
+       to 48 are flagged and keep the phase, and word 49 is clear and steps
+       against (-293, 0), level 167. A bin held through a fade ((1000, 0)
+       three times, (0, 0) five times, then (1000, 0)) shows the same flags
+       and phases, and its clear word steps against the kept (1000, 0), so a
+       host cannot tell the two apart. In row 30's 30 fades at -3 dB
+       (``K`` = 4, ``THRESHOLD`` = 10) revision 5 has 147 such words,
+       revision 4 has 4,865, revision 1 has 152 and revision 3 one. With
+       ``K`` = 0 and ``HOLD`` set from the first dump, it happens only after
+       a faded first dump.
+     - minor
+     - Open, for a decision. The specification and the interface state the
+       case, and the steps are those of revision 4. The flag would cover it
+       if it also judged the level of the stored state, which needs a third
+       pair of squares, as for ``y``. Without new logic, the interface can
+       tell a host to take the first clear word after a flagged word of the
+       bin as possibly stepped against a weak vector, which also discards
+       good steps after a held fade.
+     - ``test_open_row_34_clear_flag_steps_against_a_weak_state`` and
+       ``test_open_row_34_at_k0_only_a_faded_first_dump_leaves_a_weak_state``
+       in the revision 5 review tests.
+   * - 35
+     - The flow's route ECO stage measures a delay cell's output net, and the
+       point it moves the cell to, from the outlines of the loads
+       (``flow/delay_cells.tcl`` lines 20 and 43), so a delay cell that
+       drives an SRAM pin is measured to the macro's centre, at least 168 µm
+       away, and is moved into the macro. The stage then stops with an error
+       (``flow/route_eco.tcl`` line 60). On release 1.0's layout 186 delay
+       cells drive one SRAM pin alone, 139 of them within 30 µm of it, and
+       all 186 are measured over 30 µm and moved inside a macro outline.
+       Measured to the pins, 404 of the 1,654 delay cells drive more than
+       30 µm and 194 still do after the move, because 142 of them are fed by
+       another delay cell, which then drives the long wire, and 99 have
+       loads more than 30 µm apart. After the clock-tree stage of
+       spares-trial, 316 of its 1,339 delay cells stand within 40 µm of an
+       SRAM pin edge.
+     - serious
+     - The length and the load centre are taken from the pins
+       (``$iterm getBBox``) in place of the load instances. The move and the
+       check apply only to the delay cells that the stage's own hold repair
+       adds, a chain of delay cells moves as one to its load, and a net whose
+       loads alone lie more than the limit apart is reported and not failed.
+     - None yet. The route stage of the first release 2.0 run.
+   * - 36
+     - The scan target of 73.1 mm, release 1.0's path, cannot be met with
+       the spare flops in the chains. The chains measure 80.05 mm in
+       spares-trial and 73.06 mm in nospares. Ordered again on spares-trial's
+       own positions by the stitch's rule, which reproduces its 80.05 mm
+       within 0.1%, the chains measure 73.60 mm without the 120 spare flops,
+       so the spares cost 6.4 mm, and the hops over 200 µm rise from 13 to 32
+       (the longest 541 µm, to ``spare_5_8_flop1``). Inserting each spare
+       flop at its cheapest hop would cost 8.0 mm, so the cost lies in the
+       clusters' positions and not in the order. Revision 5's 159 added
+       flops come on top and were not placed.
+     - serious
+     - Open, for a decision. Either the target becomes release 1.0's path
+       plus the spare flops' share, measured on the release placement as
+       above and reported apart, or the spare flops leave the chains, which
+       the specification now rejects (Spare cells). The run record gives the
+       cause either way.
+     - The chain report and the run record of the release 2.0 run.
+   * - 37
+     - The Spare cells section says that a fix of a few dozen gates finds
+       three or four clusters within reach (250 µm). In spares-trial 1,786
+       of the 54,659 standard cells have one cluster within 250 µm, 43,567
+       have two, 8,905 three and 401 four or five. Release 1.1's fix, the section's
+       example, took 25 multiplexers, 8 flops and 15 other gates in the back
+       end. At two multiplexers a cluster, its multiplexers come from 13
+       clusters, which a back-end cell finds within 656 µm (median, and
+       1,024 µm at worst), and its flops from four clusters within 326 µm.
+     - serious
+     - Open, for a decision. The fixes of releases 1.1 and 1.3 were about
+       half multiplexers, and all three ECOs went into the back end. Four
+       more ``sg13g2_mux2_1`` in each cluster (about 4,400 µm²) bring 1.1's
+       multiplexers to five clusters (379 µm, median), and a finer pitch over
+       the back end brings them closer. The section gives the count within
+       reach from the trial.
+     - The spare check's report of the release 2.0 run, with the count of
+       clusters within reach added.
+   * - 38
+     - The Clock trees section sets release 2.0 targets for each clock's
+       spread (0.40 ns), the ``clk`` mean arrival (2.70 ns) and the latest
+       register arrival (2.95 ns), and ``make signoff`` enforces none of them.
+       ``CLOCK_TREE_SKEW`` and ``CLOCK_TREE_INSERTION`` are empty in
+       ``scripts/clock_tree.mk`` (lines 30 and 31) and set nowhere, so
+       ``scripts/check_clock_tree.tcl`` skips both limits (lines 356 and
+       359), and no code compares the mean arrival with a limit.
+     - minor
+     - Defaults of 0.40 and 2.95 in ``scripts/clock_tree.mk``, and a limit of
+       2.70 ns on the ``clk`` mean arrival in the check beside the other
+       two. Otherwise the section says that the targets are reported only.
+     - The clock-tree check in ``make signoff`` once the limits are set. Its
+       failure check (``clock-tree-check-fails``) covers the slew limit only.
+   * - 39
+     - The spare flops take ``clk`` in every cycle, and nothing in the plan
+       counts them against the workload target of 73.21 mW plus 2% (1.46 mW
+       of margin). Their 120 clock pins alone take 0.30 mW at typical
+       (0.021 pJ of internal energy a cycle and 2.9 fF each in the typical
+       Liberty, at 100 MHz and 1.2 V), a fifth of the margin. In the trial
+       clock-tree stages they raise the register tree's sink clusters from
+       235 (nospares) to 291 (spares-trial) and the mean ``clk`` arrival at
+       slow from 2.442 to 2.532 ns.
+     - minor
+     - Open, for a decision. Either the plan counts their share with the
+       leaves from the trial, or the spare flops stand behind a clock gate
+       whose enable is tied low and which ``test_mode`` opens, so that they
+       stay clocked for the timer and in the chains for scan and take no
+       clock in the workload. An ECO that uses a spare flop then ties that
+       enable high.
+     - The workload power of the release 2.0 run, with the spare flops'
+       share reported.
+   * - 40
+     - After the fold the release table must name, for each of releases 1.0
+       to 1.3, a commit that rebuilds and signs it off. At ``dbf710e``, the
+       commit of release 1.3, ``make signoff`` runs the four sign-offs side
+       by side, which ran out of memory in run sign-10, where release 1.2
+       passed only alone (sign-10b). The recipe that runs two at a time
+       (``07fde9e``) has not run whole, so no recorded run rebuilds and signs
+       off the four releases in one ``make signoff``.
+     - minor
+     - Before the fold lands, one ``make signoff`` from a fresh clone at
+       ``0e9150d``, the last commit of the main tree before the fold,
+       recorded in ``runs/``. The table names that commit for releases 1.0
+       to 1.3 beside the commit that made each.
+     - That run and its record.
+   * - 41
+     - Wording. The Clock trees section and the comments of both mode
+       constraints say that no pin of the release trees slowed by less than
+       1.18 times from typical to slow. On release 1.3's layout the least
+       ratio is 1.179 (167.6 against 142.2 ps, at a buffer on the net of the
+       back end's stage 4 clock gate), so 0.17 ns at slow bounds a tree pin
+       at 144.2 ps at typical. The pins with the least ratios are on gate
+       output nets, which release 2.0 changes with a buffer after each gate.
+     - minor
+     - The ratio is given as 1.179, and the section says that the typical
+       limit rests on the check at typical, which reads every tree pin
+       against 150 ps, and not on the ratio.
+     - The clock-tree check at typical on the release 2.0 layout.

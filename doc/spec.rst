@@ -826,10 +826,11 @@ held by case analysis, so no hold cell is put on their nets.
 
 The clock-path slew is limited in the constraints to 0.17 ns at the slow
 corner. Sign-off allows 150 ps at the register clock pins at typical. On the
-release 1.3 layout no pin of either tree slowed by less than 1.18 times from
-typical to slow (the wire-dominated pins, the least), and the register clock
-pins by at least 1.24 times, so 0.17 ns at slow keeps every tree pin within
-144 ps and every register clock pin within 137 ps at typical. On that layout
+release 1.3 layout the smallest ratio of slow to typical slew at a tree pin
+was 1.179 (at wire-dominated pins) and at a register clock pin 1.244, so
+0.17 ns at slow would keep every tree pin within 144 ps and every register
+clock pin within 137 ps at typical on a tree like that one. The typical
+limit itself rests on the check at typical below, not on the ratio. On that layout
 the limit was broken at ten pins at the slow corner, for three reasons, and
 the tree is shaped against each:
 
@@ -853,8 +854,10 @@ over its limit.
 
 The same check measures each clock's skew, as the spread of the register
 arrivals from the port at the slow corner in the functional mode, and its
-insertion delay, as the mean and the latest of those arrivals. The targets
-for release 2.0 are set against release 1.3's figures from the same check:
+insertion delay, as the mean and the latest of those arrivals. It fails
+where a spread or a latest arrival is over its target. The mean is reported
+against its target, not checked. The targets for release 2.0 were set
+against release 1.3's figures from the same check before the first layout:
 
 =============================  ===============  ==================
 Figure, slow corner            Release 1.3      Release 2.0 target
@@ -883,12 +886,12 @@ a grid over the core:
 ============================  ===================================================
 Item                          Value
 ============================  ===================================================
-Cluster                       2 ``sg13g2_mux2_1``, 2 ``sg13g2_nand2_1``,
+Cluster                       6 ``sg13g2_mux2_1``, 2 ``sg13g2_nand2_1``,
                               2 ``sg13g2_nor2_1``, ``sg13g2_and2_1``,
                               ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
                               ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
                               2 ``sg13g2_inv_1``, ``sg13g2_buf_4``,
-                              2 ``sg13g2_sdfrbpq_1``, 5 ``sg13g2_tielo``,
+                              2 ``sg13g2_sdfrbpq_1``, 6 ``sg13g2_tielo``,
                               ``sg13g2_tiehi``
 Grid                          12 × 6 sites at about 243 µm, moved off the macros
                               and their channels; sites closer than half a pitch
@@ -897,15 +900,17 @@ Reach                         any standard cell within 250 µm (Manhattan) of a
                               cluster; the own check fails beyond 300 µm
 ============================  ===================================================
 
-A fix of a few dozen gates then finds three or four clusters within reach.
-The gate inputs are tied to the cluster's tie cells, five low ones so that
-no tie net has more than eight loads, and the gates are marked
-``dont_touch`` so that repair leaves them. The spare flops hold ``D`` and
-``SCD`` low and ``RESET_B`` high, but their clock pins are on ``clk`` and
-they join the scan chains, because an unclocked flop breaks the timer's
-check of unclocked registers and a flop off the chains would break the
-chain that took it. The integration notes list the clusters, their cells and
-their positions.
+Most cells have two clusters within 250 µm, and a fix of release 1.1's size
+(25 multiplexers) finds its multiplexers in five clusters. Multiplexers are
+the commonest cell of the earlier fixes, hence six to a cluster. The inputs
+are tied to the cluster's tie cells, six low ones so that no tie net has
+more than eight loads, and the gates are marked ``dont_touch`` so that
+repair leaves them. The spare flops hold ``D``, ``SCD`` and ``SCE`` low and
+``RESET_B`` high and stay out of the scan chains, where a detour to every
+cluster added about 7 mm to the scan path. Their clock pins are on ``clk``,
+because an unclocked flop breaks the timer's check of unclocked registers,
+so they cost some clock power. The integration notes list the clusters,
+their cells and their positions.
 
 Sizes and margins
 -----------------

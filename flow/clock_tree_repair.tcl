@@ -245,6 +245,10 @@ foreach {gate registers} {u_trace_pipe.u_gate1 u_trace_pipe.data1_q* u_trace_pip
 }
 
 # setup and hold at both corners, sram inputs included
+set earlier {}
+foreach inst [$block getInsts] {
+  dict set earlier [$inst getName] 1
+}
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
@@ -256,6 +260,14 @@ read_mode_constraints shift
 repair_timing_helper -hold
 detailed_placement
 read_mode_constraints func
+
+# hold cells kept off long nets, as in the routed layout's repair
+source $::env(DELAY_CELL_TCL)
+puts [format "clock_tree_repair: %d delay cells moved to their loads, %d buffered" \
+  [move_delay_cells_to_loads $earlier $::env(DELAY_CELL_MOVE_UM)] \
+  [buffer_spread_delay_cells $earlier $::env(DELAY_CELL_MOVE_UM)]]
+detailed_placement
+estimate_parasitics -placement
 
 # The hold cells crowd the rows along the sram pin edges, and legalizing them
 # moves neighbours by up to 50 um, so setup is repaired once more.

@@ -116,6 +116,16 @@ export MODE_SDC_FILES         = $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DI
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.1
 
+# Both the repair after the clock tree and the one on the routed layout keep
+# their delay cells off long nets, since a delay cell's output stage is about
+# as weak as sg13g2_buf_1's. One whose output net is longer than 30 um moves
+# to its load, or gets a buffer beside it where its loads are spread, and the
+# stage fails on any output net still over 100 um, about the capacitance of a
+# dozen gate inputs.
+export DELAY_CELL_TCL     = $(FLOW_DIR)/delay_cells.tcl
+export DELAY_CELL_MOVE_UM = 30
+export DELAY_CELL_NET_UM  = 100
+
 # global route
 export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_margins.tcl
@@ -127,12 +137,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_antennas.tcl
 
 # detailed route and fill
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_rules.tcl
-
-# hold repair on the routed layout
-# A delay cell's output stage is about as weak as sg13g2_buf_1's, so its
-# output net is kept within 30 um and the wire beyond is left to its driver.
-export DELAY_CELL_TCL    = $(FLOW_DIR)/delay_cells.tcl
-export DELAY_CELL_NET_UM = 30
 
 # Markers that survive the stubborn-tile passes were not cleared by more of
 # them, and each such pass takes about 6 minutes here, so routing stops after

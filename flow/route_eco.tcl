@@ -53,11 +53,13 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.2 -verbose
 fix_trace_registers
 source $::env(DELAY_CELL_TCL)
-puts "route_eco: [move_delay_cells_to_loads $::env(DELAY_CELL_NET_UM)] delay cells moved to their loads"
+puts [format "route_eco: %d delay cells moved to their loads, %d buffered" \
+  [move_delay_cells_to_loads $places $::env(DELAY_CELL_MOVE_UM)] \
+  [buffer_spread_delay_cells $places $::env(DELAY_CELL_MOVE_UM)]]
 detailed_placement
 check_placement -verbose
-if {[delay_cell_report repaired $::env(DELAY_CELL_NET_UM)]} {
-  error "route_eco: a delay cell still drives a net longer than $::env(DELAY_CELL_NET_UM) um"
+if {[delay_cell_report $places repaired $::env(DELAY_CELL_NET_UM)]} {
+  error "route_eco: a new delay cell still drives a net longer than $::env(DELAY_CELL_NET_UM) um"
 }
 report_corners repaired
 

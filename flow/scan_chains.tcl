@@ -260,10 +260,15 @@ foreach inst $registers {
 set domains {}
 set left_out {}
 set unknown {}
+set spare_flops 0
 foreach inst $registers {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend left_out [list [$inst getName] "macro [$master getName], no scan pins"]
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set scan_data [$inst findITerm SCD]
@@ -304,6 +309,7 @@ if {[llength $unknown] > 0} {
 foreach item $left_out {
   puts "scan_chains: left out [join $item {: }]"
 }
+puts "scan_chains: left out $spare_flops spare flops"
 
 # A chain ends on a flop with an asynchronous reset from its domain's reset
 # net, so scan_out is known after a functional reset. That rules out the reset

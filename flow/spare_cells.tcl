@@ -11,16 +11,16 @@ namespace eval spare_cells {
 set spare_cells::site_width $site_width
 
 # cluster contents
-# Gate inputs and the flops' D and SCD are tied low, RESET_B high. A low tie
-# cell takes at most eight loads, the kit's fanout limit, although the timer
-# leaves constant nets out of its fanout check. The flops' CLK and SCE hang
-# on clk and scan_en, and the chain stitch after detailed placement takes
-# their SCD off the tie and stitches them in by location. With the clock pin
-# tied, check_setup lists them as unclocked registers, and with SCE tied,
-# that stitch would break a chain at each of them.
+# Gate inputs and the flops' D, SCD and SCE are tied low, RESET_B high. A low
+# tie cell takes at most eight loads, the kit's fanout limit, although the
+# timer leaves constant nets out of its fanout check. The flops' clock pins
+# hang on clk, since check_setup lists a flop with a tied clock as an
+# unclocked register. The chain stitch leaves them out: in the chains they
+# added 7 mm to the scan path, a detour to every cluster.
 set contents {
   flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1
-  mux0 sg13g2_mux2_1 mux1 sg13g2_mux2_1
+  mux0 sg13g2_mux2_1 mux1 sg13g2_mux2_1 mux2 sg13g2_mux2_1
+  mux3 sg13g2_mux2_1 mux4 sg13g2_mux2_1 mux5 sg13g2_mux2_1
   nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1
   nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
   and sg13g2_and2_1 or sg13g2_or2_1
@@ -29,7 +29,7 @@ set contents {
   inverter0 sg13g2_inv_1 inverter1 sg13g2_inv_1
   buffer sg13g2_buf_4
 }
-set flop_pins {D low SCD low RESET_B high CLK clock SCE scan}
+set flop_pins {D low SCD low RESET_B high CLK clock SCE low}
 set tie_fanout 8
 set low_loads 0
 foreach {suffix master_name} $contents {
@@ -55,7 +55,7 @@ foreach master_name {sg13g2_tielo sg13g2_tiehi} {
   }
 }
 
-# clock and scan enable nets
+# clock net
 # Each port's loads hang behind its input buffer, where there is one.
 proc spare_cells::behind_port {block port} {
   set bterm [$block findBTerm $port]
@@ -78,7 +78,6 @@ proc spare_cells::behind_port {block port} {
   return $net
 }
 set clock_net [spare_cells::behind_port $block clk]
-set scan_net [spare_cells::behind_port $block scan_en]
 set cluster_size [expr {[llength $contents] / 2}]
 
 # rows by level
@@ -317,7 +316,6 @@ if {$existing == 0} {
           low {lappend low_pins $iterm}
           high {lappend high_pins $iterm}
           clock {$iterm connect $clock_net}
-          scan {$iterm connect $scan_net}
         }
       }
     }

@@ -119,8 +119,10 @@ proc root_port {iterm} {
 
 # scan flops of the design
 set scan_flops {}
+# Spare flops stay out of the chains, with their scan pins tied.
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"
+      && ![string match spare_* [$inst getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }

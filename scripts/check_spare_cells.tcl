@@ -26,7 +26,8 @@ puts "check_spare_cells: $::env(CHECK_ODB)"
 # be any drive strength of the scan flop.
 set contents {
   flop0 sg13g2_sdfrbpq_* flop1 sg13g2_sdfrbpq_*
-  mux0 sg13g2_mux2_1 mux1 sg13g2_mux2_1
+  mux0 sg13g2_mux2_1 mux1 sg13g2_mux2_1 mux2 sg13g2_mux2_1
+  mux3 sg13g2_mux2_1 mux4 sg13g2_mux2_1 mux5 sg13g2_mux2_1
   nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1
   nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
   and sg13g2_and2_1 or sg13g2_or2_1
@@ -35,7 +36,7 @@ set contents {
   inverter0 sg13g2_inv_1 inverter1 sg13g2_inv_1
   buffer sg13g2_buf_4
   tie_low0 sg13g2_tielo tie_low1 sg13g2_tielo tie_low2 sg13g2_tielo
-  tie_low3 sg13g2_tielo tie_low4 sg13g2_tielo
+  tie_low3 sg13g2_tielo tie_low4 sg13g2_tielo tie_low5 sg13g2_tielo
   tie_high sg13g2_tiehi
 }
 set max_fanout 8
@@ -204,16 +205,6 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
             fail "clock pin $pin does not come from clk"
           }
         }
-        SCE {
-          if {[root_port $iterm] ne "scan_en"} {
-            fail "scan enable $pin does not come from scan_en"
-          }
-        }
-        SCD {
-          if {$driver ne "" || [driver_of $net] eq "NULL" && [llength [$net getBTerms]] == 0} {
-            fail "scan data $pin is in no chain"
-          }
-        }
         RESET_B {
           if {![string match *_tie_high $driver]} {
             fail "reset $pin is not tied high by its cluster's tie cell"
@@ -244,14 +235,6 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
             if {![string match ${cluster}_* [[$load getInst] getName]]} {
               fail "tie cell $name drives [[$load getInst] getName], outside its cluster"
             }
-          }
-        }
-      } elseif {$flop} {
-        if {$net eq "NULL"} {
-          fail "flop output $pin is in no chain"
-        } else {
-          foreach load [foreign_scan_loads $net] {
-            fail "flop output $pin drives $load"
           }
         }
       } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

@@ -27,8 +27,8 @@ CLOCK_TREE_SPEF_typ  ?= $(CLOCK_TREE_OUT)/6_final_typ.spef
 CLOCK_TREE_SLEW_slow ?= 170
 CLOCK_TREE_SLEW_typ  ?= 150
 CLOCK_TREE_SLEW_fast ?= 170
-CLOCK_TREE_SKEW      ?=
-CLOCK_TREE_INSERTION ?=
+CLOCK_TREE_SKEW      ?= 0.40
+CLOCK_TREE_INSERTION ?= 2.95
 CLOCK_TREE_JOBS      ?= 4
 
 CLOCK_TREE_RUNS := func_slow func_typ func_fast shift_slow shift_typ shift_fast
