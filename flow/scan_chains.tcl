@@ -4,6 +4,11 @@ namespace eval scan_chains {
   variable registers {}
 }
 
+# Spare flops stay out of the chains, with their scan pins tied.
+proc scan_chains::is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc scan_chains::is_repeater {inst} {
   set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
   return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
@@ -180,7 +185,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set restitch 0
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
-  if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL"} {
+  if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL" && ![scan_chains::is_spare $inst]} {
     set restitch 1
     break
   }
@@ -242,7 +247,7 @@ if {$restitch} {
   }
   foreach inst [$block getInsts] {
     set scan_data [$inst findITerm SCD]
-    if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL"} {
+    if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL" && ![scan_chains::is_spare $inst]} {
       lappend touched [[$scan_data getNet] getName]
       $scan_data disconnect
     }
@@ -267,7 +272,7 @@ foreach inst $registers {
     lappend left_out [list [$inst getName] "macro [$master getName], no scan pins"]
     continue
   }
-  if {[string match spare_* [$inst getName]]} {
+  if {[scan_chains::is_spare $inst]} {
     incr spare_flops
     continue
   }
@@ -623,6 +628,9 @@ set open 0
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
   set scan_select [$inst findITerm SCE]
+  if {[scan_chains::is_spare $inst]} {
+    continue
+  }
   if {$scan_data ne "NULL" && ([$scan_data getNet] eq "NULL" || [$scan_select getNet] eq "NULL")} {
     puts "scan_chains: [$inst getName] left unstitched"
     incr open
