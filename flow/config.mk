@@ -130,6 +130,12 @@ export DELAY_CELL_NET_UM  = 100
 export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_margins.tcl
 
+# The stock repair at global route is skipped. On this layout the incremental
+# route after it ran for over 20 minutes in maze routing without ending
+# (release 1.0 took 5 s there), and the repairs after the clock tree and on
+# the routed layout cover setup and hold.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # The stock antenna repair has no ratio margin, so it is replaced by the one
 # in global_route_antennas.tcl.
 export SKIP_ANTENNA_REPAIR   = 1
