@@ -120,8 +120,8 @@ export SETUP_SLACK_MARGIN = 0.1
 # their delay cells off long nets, since a delay cell's output stage is about
 # as weak as sg13g2_buf_1's. One whose output net is longer than 30 um moves
 # to its load, or gets a buffer beside it where its loads are spread, and the
-# stage fails on any output net still over 100 um, about the capacitance of a
-# dozen gate inputs.
+# routed layout's repair fails on any output net still over 100 um, about the
+# capacitance of a dozen gate inputs.
 export DELAY_CELL_TCL     = $(FLOW_DIR)/delay_cells.tcl
 export DELAY_CELL_MOVE_UM = 30
 export DELAY_CELL_NET_UM  = 100

@@ -76,13 +76,11 @@ def main():
     lines += [rule, ""]
 
     lines += textwrap.wrap(
-        "Every gate input and each flop's ``D`` and ``SCD`` are tied low by the cluster's low tie "
-        "cells, at most eight pins to each, and each flop's ``RESET_B`` is tied high. The gates and "
-        "tie cells are dont_touch, so that repair leaves them. The flops are clocked by ``clk`` and "
-        "take ``scan_en``, and the chain stitch after detailed placement takes them into chains 0 "
-        "to 6 by location. An ECO that takes a spare gate moves its inputs from the tie nets to "
-        "signal nets and connects its output. A spare flop is already clocked and in a chain, so an "
-        "ECO moves only its ``D`` and takes its ``Q``.", 79) + [""]
+        "Every gate input and each flop's ``D``, ``SCD`` and ``SCE`` are tied low by the cluster's "
+        "low tie cells, at most eight pins to each, and each flop's ``RESET_B`` is tied high. The "
+        "gates and tie cells are dont_touch, so that repair leaves them. The flops are clocked by "
+        "``clk`` and stay out of the scan chains. An ECO that takes a spare cell moves its inputs "
+        "from the tie nets to signal nets and connects its output.", 79) + [""]
     lines += textwrap.wrap(
         "The table gives the centre of each cluster's cells as the flow placed them after global "
         "placement. Detailed placement legalizes them nearby, and ``make spare-cells-check`` "
