@@ -131,7 +131,9 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  set name [string map {. _ [ _ ] _} [$inst getName]]_out
+  # plain names, since SPEF takes no escaped bracket
+  regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ name
+  append name _out
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name $name -net_name $name \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   incr gate_count
