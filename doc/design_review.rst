@@ -681,12 +681,17 @@ The findings are below.
        spares-trial, 316 of its 1,339 delay cells stand within 40 µm of an
        SRAM pin edge.
      - serious
-     - The length and the load centre are taken from the pins
-       (``$iterm getBBox``) in place of the load instances. The move and the
-       check apply only to the delay cells that the stage's own hold repair
-       adds, a chain of delay cells moves as one to its load, and a net whose
-       loads alone lie more than the limit apart is reported and not failed.
-     - None yet. The route stage of the first release 2.0 run.
+     - Fixed. Lengths and load centres are taken from the pins. Only the
+       delay cells that the stage's own hold repair adds move, a chain
+       settles in two passes from its load end, and a delay cell whose loads
+       lie further apart than 30 µm gets a ``sg13g2_buf_2`` beside it that
+       drives them. The repair after the clock tree does the same. On the
+       clock-tree database of the first release 2.0 trial, 403 cells moved
+       and 86 were buffered, leaving no output net over 100 µm (67 µm the
+       longest).
+     - The routed layout's repair fails on a new delay cell that drives more
+       than 100 µm (``flow/route_eco.tcl``). The release 2.0 run's figures
+       are in its run record.
    * - 36
      - The scan target of 73.1 mm, release 1.0's path, cannot be met with
        the spare flops in the chains. The chains measure 80.05 mm in
@@ -699,11 +704,10 @@ The findings are below.
        clusters' positions and not in the order. Revision 5's 159 added
        flops come on top and were not placed.
      - serious
-     - Open, for a decision. Either the target becomes release 1.0's path
-       plus the spare flops' share, measured on the release placement as
-       above and reported apart, or the spare flops leave the chains, which
-       the specification now rejects (Spare cells). The run record gives the
-       cause either way.
+     - Fixed by taking the spare flops out of the chains, with ``SCE`` tied
+       low beside ``D`` and ``SCD`` (Spare cells). The stitch leaves them
+       alone and the chain walk does not count them. Revision 5's flops
+       still lengthen the path, which the run record gives with its cause.
      - The chain report and the run record of the release 2.0 run.
    * - 37
      - The Spare cells section says that a fix of a few dozen gates finds
@@ -715,12 +719,11 @@ The findings are below.
        clusters, which a back-end cell finds within 656 µm (median, and
        1,024 µm at worst), and its flops from four clusters within 326 µm.
      - serious
-     - Open, for a decision. The fixes of releases 1.1 and 1.3 were about
-       half multiplexers, and all three ECOs went into the back end. Four
-       more ``sg13g2_mux2_1`` in each cluster (about 4,400 µm²) bring 1.1's
-       multiplexers to five clusters (379 µm, median), and a finer pitch over
-       the back end brings them closer. The section gives the count within
-       reach from the trial.
+     - Fixed in part. Each cluster holds six ``sg13g2_mux2_1``, so 1.1's
+       multiplexers come from five clusters, and the section gives the count
+       within reach from the trial (two for most cells). The grid is not
+       finer over the back end, and the spare check reports the farthest
+       cell only, not the count of clusters within reach.
      - The spare check's report of the release 2.0 run, with the count of
        clusters within reach added.
    * - 38
@@ -732,9 +735,9 @@ The findings are below.
        ``scripts/check_clock_tree.tcl`` skips both limits (lines 356 and
        359), and no code compares the mean arrival with a limit.
      - minor
-     - Defaults of 0.40 and 2.95 in ``scripts/clock_tree.mk``, and a limit of
-       2.70 ns on the ``clk`` mean arrival in the check beside the other
-       two. Otherwise the section says that the targets are reported only.
+     - Fixed. ``scripts/clock_tree.mk`` sets the spread and latest-arrival
+       limits to 0.40 and 2.95 ns, which the check enforces, and the section
+       says that the mean is reported against its target, not checked.
      - The clock-tree check in ``make signoff`` once the limits are set. Its
        failure check (``clock-tree-check-fails``) covers the slew limit only.
    * - 39
@@ -764,10 +767,10 @@ The findings are below.
        (``07fde9e``) has not run whole, so no recorded run rebuilds and signs
        off the four releases in one ``make signoff``.
      - minor
-     - Before the fold lands, one ``make signoff`` from a fresh clone at
-       ``0e9150d``, the last commit of the main tree before the fold,
-       recorded in ``runs/``. The table names that commit for releases 1.0
-       to 1.3 beside the commit that made each.
+     - Open. No whole run at ``0e9150d`` was made: it takes about three
+       hours of the machine, which the release 2.0 runs needed. The table
+       names ``dbf710e``, where sign-10 and sign-10b rebuilt and signed off
+       all four releases, the release 1.2 configuration alone.
      - That run and its record.
    * - 41
      - Wording. The Clock trees section and the comments of both mode
@@ -778,7 +781,6 @@ The findings are below.
        at 144.2 ps at typical. The pins with the least ratios are on gate
        output nets, which release 2.0 changes with a buffer after each gate.
      - minor
-     - The ratio is given as 1.179, and the section says that the typical
-       limit rests on the check at typical, which reads every tree pin
-       against 150 ps, and not on the ratio.
+     - Fixed. The section and both comments give 1.179, and the section
+       says that the typical limit rests on the check at typical.
      - The clock-tree check at typical on the release 2.0 layout.
