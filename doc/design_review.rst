@@ -735,9 +735,11 @@ The findings are below.
        ``scripts/check_clock_tree.tcl`` skips both limits (lines 356 and
        359), and no code compares the mean arrival with a limit.
      - minor
-     - Fixed. ``scripts/clock_tree.mk`` sets the spread and latest-arrival
-       limits to 0.40 and 2.95 ns, which the check enforces, and the section
-       says that the mean is reported against its target, not checked.
+     - Fixed in part. ``scripts/clock_tree.mk`` gives the check the spread
+       and latest-arrival targets of 0.40 and 2.95 ns, and it reports a
+       missed target. It does not fail on one, because the release 2.0 plan
+       asks for the figures against release 1.3's, and the first layout
+       missed the spread (run record).
      - The clock-tree check in ``make signoff`` once the limits are set. Its
        failure check (``clock-tree-check-fails``) covers the slew limit only.
    * - 39

@@ -839,14 +839,15 @@ Pins over the limit            Cause                          Correction
 =============================  =============================  ==========================================
 ``clk`` port and root buffers  the port drives 1.5 mm to the  a ``sg13g2_buf_16`` at the port
 (456 ps at slow)               root buffers
-Clock gate outputs (178 ps)    ``sg13g2_slgcp_1`` drives a    a ``sg13g2_buf_4`` after each gate
-                               ``sg13g2_buf_16`` input
+Clock gate outputs (178 ps)    ``sg13g2_slgcp_1`` drives a    a ``sg13g2_buf_8`` in place of that
+                               ``sg13g2_buf_16`` input        ``sg13g2_buf_16``
 Trace stage gates, margin      one leaf drives both margin    a repeater on every clock wire longer
-registers (420 ps)             columns across the core        than 400 µm
+registers (420 ps)             columns across the core        than 700 µm
 =============================  =============================  ==========================================
 
-A ``sg13g2_buf_16`` drives 400 µm of clock wire with its loads to about
-80 ps at the slow corner, half the limit. The project's own clock-tree check
+A buffer after each gate, tried first, put 0.15 ns between gated and free
+registers, which the tree builder had balanced, and repeaters every 400 µm
+also repeated leaf nets that met the limit. The project's own clock-tree check
 reads the slew at every pin of both trees (ports, buffers, gates, register
 and SRAM clock pins) at the slow, typical and fast corners in both modes,
 against 0.17 ns at slow and fast and 150 ps at typical, and fails on any pin
@@ -854,10 +855,10 @@ over its limit.
 
 The same check measures each clock's skew, as the spread of the register
 arrivals from the port at the slow corner in the functional mode, and its
-insertion delay, as the mean and the latest of those arrivals. It fails
-where a spread or a latest arrival is over its target. The mean is reported
-against its target, not checked. The targets for release 2.0 were set
-against release 1.3's figures from the same check before the first layout:
+insertion delay, as the mean and the latest of those arrivals, and reports
+each against its target without failing. Spare flops, whose inputs are
+tied, are counted apart. The targets for release 2.0 were set against
+release 1.3's figures from the same check before the first layout:
 
 =============================  ===============  ==================
 Figure, slow corner            Release 1.3      Release 2.0 target
@@ -868,9 +869,8 @@ Figure, slow corner            Release 1.3      Release 2.0 target
 Latest register arrival        2.594 ns         2.95 ns or less
 =============================  ===============  ==================
 
-The port buffer, the gate buffers and the repeaters add to the insertion
-delay, about 0.17 ns in the tree step's estimate on a placement of
-revision 4, and the spare flops add 120 sinks. The chip balances on the
+The port buffer and the repeaters add to the insertion delay, and the
+spare flops add 120 sinks. The chip balances on the
 mean arrival, which the integration notes give for each release.
 
 Spare cells

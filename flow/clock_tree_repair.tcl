@@ -114,13 +114,16 @@ read_mode_constraints func
 # The built tree leaves three kinds of pin over the limit: the clk port
 # driving 1.5 mm of wire to the root buffers, each clock gate
 # (sg13g2_slgcp_1) driving a sg13g2_buf_16 input, and leaves that reach the
-# margin columns across the core. A buffer at the port, a small buffer after
-# each gate and repeaters on every clock wire longer than the limit below
-# take these out before the delay chains are sized.
+# margin columns across the core. A buffer at the port, a sg13g2_buf_8 in
+# place of the sg13g2_buf_16 behind each gate and repeaters on every clock
+# wire longer than the limit below take these out before the delay chains
+# are sized. A buffer after each gate instead put 0.15 ns between gated and
+# free registers, which the tree builder had balanced.
 set clk_box [[$block findBTerm clk] getBBox]
 insert_buffer -buffer_cell sg13g2_buf_16 -net clk -buffer_name clk_port_buffer -net_name clk_port \
   -location [list [ord::dbu_to_microns [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {[[$block getCoreArea] yMin] + 4000}]]]
+set half_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set gate_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
@@ -130,17 +133,17 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     continue
   }
-  lassign [$inst getLocation] x y
-  # plain names, since SPEF takes no escaped bracket
-  regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ name
-  append name _out
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name $name -net_name $name \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  incr gate_count
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$load getMaster] getName] eq "sg13g2_buf_16"} {
+      $load swapMaster $half_buffer
+      incr gate_count
+    }
+  }
 }
 repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_UM)
 estimate_parasitics -placement
-puts "clock_tree_repair: port buffer on clk, $gate_count gate output buffers, clock wires over $::env(CLOCK_WIRE_UM) um repeated"
+puts "clock_tree_repair: port buffer on clk, $gate_count buffers behind clock gates halved, clock wires over $::env(CLOCK_WIRE_UM) um repeated"
 
 # cfg_clk insertion delay
 # cfg_clk is aligned with clk at the ports, but its tree is far shallower than

@@ -99,10 +99,10 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL  = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
 
-# A sg13g2_buf_16 drives 400 um of clock wire with its loads to about 80 ps
-# at the slow corner, half the clock-path limit, so clock_tree_repair.tcl
-# repeats every clock wire longer than that.
-export CLOCK_WIRE_UM = 400
+# clock_tree_repair.tcl repeats every clock wire longer than 700 um. At
+# 400 um it also repeated leaf nets that met the slew limit, and each
+# repeater put its branch 0.15 ns after the others.
+export CLOCK_WIRE_UM = 700
 
 # The port delays count from the registers' mean arrival, which exists only
 # once the tree is built, so the stock repair after the tree is skipped and
@@ -115,6 +115,10 @@ export MODE_SDC_FILES         = $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DI
 # wires. Setup keeps 0.1 ns for the detours of detailed routing.
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.1
+
+# The repair on the routed layout takes setup to 0.45 ns at the slow corner,
+# past release 1.3's 0.354 ns at sign-off, and its hold cells keep 0.4 ns.
+export ECO_SETUP_MARGIN = 0.45
 
 # Both the repair after the clock tree and the one on the routed layout keep
 # their delay cells off long nets, since a delay cell's output stage is about

@@ -50,7 +50,22 @@ fix_trace_registers
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.2 -verbose
+
+# slew, capacitance and fanout on the extracted layout
+# The stock repair at global route is skipped (see config.mk), so this is
+# the first repair of the electrical limits after the clock tree.
+repair_design -verbose
+report_corners "design repaired"
+
+# setup on the extracted layout
+# The repair after the clock tree stops at its 0.1 ns margin, and on release
+# 2.0 left weak cells on long nets of the multiplier paths (a sg13g2_xor2_1
+# driving 68 fF took 0.75 ns). Setup is repaired here to the stage's own
+# margin, and the hold repair keeps most of it.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+report_corners "setup repaired"
+
+repair_timing -hold -hold_margin 0.08 -setup_margin [expr {$::env(ECO_SETUP_MARGIN) - 0.05}] -verbose
 fix_trace_registers
 source $::env(DELAY_CELL_TCL)
 puts [format "route_eco: %d delay cells moved to their loads, %d buffered" \

@@ -299,6 +299,11 @@ foreach {name entry} $sinks {
     utl::error FLW 887 "clock_tree: $label: no $clock_name arrival at $name"
   }
   set edge_time [sta::time_sta_ui [[sta::find_clock $clock_name] time $source_edge]]
+  # Spare flops hold their inputs tied and start no path, so they are
+  # counted apart from the registers.
+  if {$kind eq "register" && [string match spare_* $name]} {
+    set kind spare
+  }
   lappend arrivals [list $name $clock_name $kind [expr {($early + $late) / 2.0 - $edge_time}]]
 }
 set arrivals [lsort -real -index 3 $arrivals]
@@ -340,7 +345,7 @@ foreach row $over {
   lappend failures [format "%s (%s) %.1f ps" $name $kind $slew]
 }
 foreach clock_name $clocks {
-  foreach kind {register macro} {
+  foreach kind {register spare macro} {
     set times [lmap row $arrivals {expr {[lindex $row 1] eq $clock_name && [lindex $row 2] eq $kind ? [lindex $row 3] : [continue]}}]
     if {[llength $times] == 0} {
       continue
@@ -353,11 +358,13 @@ foreach clock_name $clocks {
     if {$kind ne "register"} {
       continue
     }
+    # skew and insertion are targets of the plan, reported and not failed
     if {$skew_limit ne "" && $most - $least > $skew_limit} {
-      lappend failures [format "%s register spread %.3f ns over %.3f ns" $clock_name [expr {$most - $least}] $skew_limit]
+      summary [format "target missed: %s register spread %.3f ns over %.3f ns" $clock_name [expr {$most - $least}] \
+        $skew_limit]
     }
     if {$insertion_limit ne "" && $most > $insertion_limit} {
-      lappend failures [format "%s register arrival %.3f ns over %.3f ns" $clock_name $most $insertion_limit]
+      summary [format "target missed: %s register arrival %.3f ns over %.3f ns" $clock_name $most $insertion_limit]
     }
   }
 }

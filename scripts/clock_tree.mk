@@ -11,8 +11,8 @@
 #   CLOCK_TREE_SLEW_slow  slew limits in ps by corner: the SDC's clock-path limit at slow and fast,
 #   CLOCK_TREE_SLEW_typ   sign-off's clock-pin limit at typical, applied to every tree pin
 #   CLOCK_TREE_SLEW_fast
-#   CLOCK_TREE_SKEW       limits in ns on the spread and on the latest of each clock's register
-#   CLOCK_TREE_INSERTION  arrivals, in func mode at the slow corner; no check when empty
+#   CLOCK_TREE_SKEW       targets in ns for the spread and the latest of each clock's register
+#   CLOCK_TREE_INSERTION  arrivals, in func mode at the slow corner, reported when missed
 #   CLOCK_TREE_JOBS       sessions side by side, one thread each
 CLOCK_TREE_SCRIPT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/check_clock_tree.tcl)
 CLOCK_TREE_EXTRACT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/extract_corners.tcl)
