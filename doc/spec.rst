@@ -842,7 +842,7 @@ Pins over the limit            Cause                          Correction
 Clock gate outputs (178 ps)    ``sg13g2_slgcp_1`` drives a    a ``sg13g2_buf_8`` in place of that
                                ``sg13g2_buf_16`` input        ``sg13g2_buf_16``
 Trace stage gates, margin      one leaf drives both margin    a repeater on every clock wire longer
-registers (420 ps)             columns across the core        than 700 µm
+registers (420 ps)             columns across the core        than 500 µm
 =============================  =============================  ==========================================
 
 A buffer after each gate, tried first, put 0.15 ns between gated and free

@@ -99,10 +99,11 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL  = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
 
-# clock_tree_repair.tcl repeats every clock wire longer than 700 um. At
-# 400 um it also repeated leaf nets that met the slew limit, and each
-# repeater put its branch 0.15 ns after the others.
-export CLOCK_WIRE_UM = 700
+# clock_tree_repair.tcl repeats every clock wire longer than 500 um. Gated
+# branches of 500 to 700 um reached 143 to 168 ps at the slow corner on
+# release 1.3, close to the limit. At 400 um it also repeated leaf nets that
+# met the limit, and each repeater puts its branch about 0.15 ns later.
+export CLOCK_WIRE_UM = 500
 
 # The port delays count from the registers' mean arrival, which exists only
 # once the tree is built, so the stock repair after the tree is skipped and
