@@ -78,6 +78,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slices.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL         = $(FLOW_DIR)/pins.tcl
+export PIN_POSITIONS                = $(FLOW_DIR)/pin_positions.tsv
 # Spare cell clusters for metal-only ECOs are added on the first global
 # placement, and spare_cells.tcl ends with supplies.tcl.
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/spare_cells.tcl

@@ -6,6 +6,39 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
+# pins of the released abstract
+# Release 2.0 takes release 1.3's place in the chip, so every signal pin is
+# placed where that release's abstract has it. The groups below placed them
+# for release 1.0, from the placement of the day.
+if {[info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) ne ""} {
+  set channel [open $::env(PIN_POSITIONS)]
+  set placed 0
+  while {[gets $channel line] >= 0} {
+    if {[string match #* $line] || [string match pin\t* $line]} {
+      continue
+    }
+    lassign [split $line \t] name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      utl::error FLW 813 "pins: $name of $::env(PIN_POSITIONS) is no port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+      -force_to_die_boundary
+    incr placed
+  }
+  close $channel
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$placed != $signal_ports} {
+    utl::error FLW 814 "pins: $placed pins placed from $::env(PIN_POSITIONS), the design has $signal_ports"
+  }
+  puts "pins: $placed pins placed from $::env(PIN_POSITIONS)"
+  return
+}
+
 # macro rows
 # The band lies between the pin edges of the two rows. The open gap of the
 # south row is its widest space between macros, or between a macro and the
