@@ -67,10 +67,27 @@ report_corners "setup repaired"
 
 repair_timing -hold -hold_margin 0.08 -setup_margin [expr {$::env(ECO_SETUP_MARGIN) - 0.05}] -verbose
 fix_trace_registers
+
+# delay cells off long nets
+# Here a delay cell is buffered rather than moved to its load. A move hands
+# the long wire to the cell before it, often a small gate, and the moved
+# nets keep their extracted parasitics, so the repair cannot see it: on the
+# first release 2.0 layout with moves, setup read +0.435 ns here and +0.201 ns
+# once routed, behind a sg13g2_nand2_1 that drove 116 fF.
 source $::env(DELAY_CELL_TCL)
-puts [format "route_eco: %d delay cells moved to their loads, %d buffered" \
-  [move_delay_cells_to_loads $places $::env(DELAY_CELL_MOVE_UM)] \
-  [buffer_spread_delay_cells $places $::env(DELAY_CELL_MOVE_UM)]]
+set buffered 0
+foreach inst [new_delay_cells $places] {
+  if {[llength [delay_cell_loads $inst]] == 0 || [delay_cell_net_length $inst] <= $::env(DELAY_CELL_MOVE_UM)} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set name [$inst getName]_load
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [[delay_cell_output_net $inst] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+  incr buffered
+}
+puts "route_eco: $buffered delay cells buffered"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 if {[delay_cell_report $places repaired $::env(DELAY_CELL_NET_UM)]} {
