@@ -9,21 +9,23 @@ and SDC for the functional and scan shift modes. The ports and registers are
 described in the OKANOGAN-PGC interface description, and the behaviour behind
 them in the OKANOGAN-PGC specification.
 
-Four releases stand. Release 1.0 is revision 1. Release 1.1 is revision 2,
-which adds the setting ``HOLD`` and was made as an ECO on the routed database
-of release 1.0. Release 1.2 is revision 3, in which a held word leaves its
-bin's state unwritten, made as an ECO on the routed database of release 1.1.
-Release 1.3 is revision 4, in which the fade of a word with ``HOLD`` set is
-judged on its input, made as an ECO on the routed database of release 1.2.
-All four share pins and outline. Each ECO adds its cells in place of fill and
-moves no cell of the release before it, and the cells that an ECO removed
-are named in its section. The sections Release 1.1 to Release 1.3 below give
-what the chip sees of each change. The other figures come from run sign-5,
-the routed layout of release 1.0 that ``make signoff`` built in a clean clone
-at commit ``3238ade``, whose design inputs are those of the release. The
-views in ``views/`` were generated from that layout, those in ``views/eco``
-from the layout of release 1.1, those in ``views/eco3`` from that of
-release 1.2 and those in ``views/eco4`` from that of release 1.3.
+Release 2.0 is revision 5, built again from its RTL with the outline, pins,
+macros and limits of release 1.0. The chip takes it where release 1.3 sat.
+Every pin, pin shape and the outline of its abstract equal those of release
+1.3's LEF, which ``make lef-compare`` reads from commit ``dbf710e`` and
+compares with the new one. Everything inside the outline is new, so the
+views, the clock arrivals and the scan chains of release 2.0 replace those
+of release 1.3, and the section Release 2.0 lists what the chip sees of the
+change. The figures in these notes come from run sign-11, the release
+2.0 layout that ``make signoff`` built in a fresh clone at
+``5955cf1``, where a section names no other run, and the views in
+``views/`` were generated from that layout.
+
+Releases 1.0 to 1.3 were one layout built from RTL and three ECOs on it.
+Each is rebuilt from its own commit (1.0 ``e2036ae``, 1.1 ``de56c6d``, 1.2
+``2fdb2dc``, 1.3 ``dbf710e``), which holds its views and its integration
+notes. The sections Release 1.0 to Release 1.3 below keep what the chip saw
+of each.
 
 Clocks
 ------
@@ -55,18 +57,29 @@ The chip must hold the skew between the two clock ports within 0.5 ns either
 way, at every corner and in both modes. The block is timed with this skew
 added to the uncertainty between the two clocks, which is 0.8 ns for setup and
 0.55 ns for hold, against 0.3 ns and 0.05 ns within each clock. With these
-values run sign-5 met setup and hold in both modes at the slow, typical and
-fast corners. A larger skew leaves the transfers between the domains
-unverified.
+values sign-off met setup and hold in both modes at the slow, typical and
+fast corners in run sign-11, as it did for releases 1.0 to 1.3. A
+larger skew leaves the transfers between the domains unverified.
 
 Both clock ports are on the south edge, in the middle of the gap between the
 south row's macros, where the block's own trees start (``clk`` at x =
 1,791.36 µm, ``cfg_clk`` at x = 1,796.16 µm). Each is timed as if driven by
 ``sg13g2_buf_4``.
 
+The trees are shaped against a clock-path slew limit of 0.17 ns at the slow
+corner (specification, Clock trees). The ``clk`` port drives a
+``sg13g2_buf_16``, which drives the tree's root buffers, so the
+``clk`` pin presents 19.0 fF to the chip's driver (251.1 fF in release 1.3).
+Every clock gate drives a ``sg13g2_buf_8``, and every clock wire longer than
+500 µm is repeated. The SRAM clock pins hang on leaves of the register tree.
+The project's clock-tree check reads the slew at every pin of both trees. On
+the layout the worst is 151.6 ps at the slow corner and
+104.2 ps at the typical corner, against 0.17 ns and
+sign-off's 150 ps.
+
 The chip must balance each clock on the mean arrival at the block's
 registers, counted from the clock pin, because the port budgets count from
-that mean (see Port timing). On the release layouts the mean arrivals from the
+that mean (see Port timing). On the release 2.0 layout the arrivals from the
 pin are:
 
 .. list-table::
@@ -79,41 +92,38 @@ pin are:
      - ``cfg_clk`` mean (ns)
      - ``cfg_clk`` latest (ns)
    * - slow
-     - 2.041
-     - 2.241
-     - 2.416
-     - 2.497
+     - 2.532
+     - 2.928
+     - 2.515
+     - 2.570
    * - fast
-     - 0.947
-     - 1.061
-     - 1.053
-     - 1.085
+     - 1.116
+     - 1.302
+     - 1.091
+     - 1.111
 
 The Liberty models cannot hold a mean. Their minimum and maximum clock tree
 path arcs are the earliest and the latest arrival over every clocked pin,
 SRAM clock pins included, from an ideal edge at the pin and without on-chip
-variation. The latest ``clk`` pin is the clock pin of state bank 0, 0.200 ns
-after the mean at the slow corner. A chip that balances ``clk`` on the
-maximum arc therefore clocks the block's registers about 0.2 ns early, and
-OpenROAD's clock tree builder, which takes the mean of the rising and falling
-maximum arcs (2.302 ns at the slow corner), about 0.26 ns early.
+variation. The latest ``clk`` pin arrives at 2.928 ns,
+0.396 ns after the mean at the slow
+corner, so a chip that balances ``clk`` on the maximum arc clocks the
+block's registers that much early.
 
 Sign-off counts the driving cell's load-dependent delay into every arrival
-(0.285 ns for ``sg13g2_buf_4`` into the 245 fF ``clk`` pin at the slow
-corner) and finds mean arrivals of 2.381 ns for ``clk`` and 2.457 ns for
-``cfg_clk`` at the slow corner, and 1.036 and 1.067 ns at the fast corner.
-The 2.709 ns that a sign-off path report shows at state bank 0 is the late
-arrival with the driver and the 5% on-chip variation, not an insertion delay.
+and finds mean arrivals of 2.587 ns for ``clk`` and 2.554 ns for
+``cfg_clk`` at the slow corner, and 1.136 and 1.105 ns at the fast corner
+(the read-back of the views gives 2.587 and 2.554 ns, and 1.136 and
+1.105 ns).
 The models leave the driver out, so that the chip does not count its own
-driver twice. With the same driver in front of them they come within
-0.055 ns (slow) and 0.011 ns (fast) of sign-off's figures. The rest is the
-first tree stage, which is slower behind the driver's 0.40 ns edge than a
-single arc can show.
+driver twice. The read-back of the views (see Read-back) prints the mean
+arrivals with the driver too.
 
 The ``cfg_clk`` tree is far shallower than the ``clk`` tree, which spans the
 core. The tree repair therefore puts a chain of ``sg13g2_buf_8`` at the
 ``cfg_clk`` port to bring the mean arrival of ``cfg_clk`` at its registers to
-that of ``clk``. In run sign-5 the chain has 15 buffers.
+that of ``clk``. On the release 2.0 layout the chain has
+14 buffers.
 
 The trace pipe's two register stages stand in columns in the west and east
 margins beside their ports (see Pin positions), each with its own clock gate,
@@ -122,12 +132,11 @@ every ``clk`` register on a port path within 0.5 ns of the mean arrival of
 ``clk``, at every corner. To keep the trace registers within this limit, the
 tree repair puts a short chain of ``sg13g2_buf_4`` ahead of the clock pin of
 each trace stage gate, whose length it chooses from the delay of the first
-buffer. In run sign-5 each chain has
-two buffers. The clock tree step estimated that the stage 1 and stage 2
-registers received ``clk`` 0.363 and 0.372 ns before the mean at the slow
-corner without the chains, and 0.096 and 0.108 ns before it with them. On the
-extracted layout sign-off found every ``clk`` port register within 0.154 ns
-of the mean.
+buffer. On the release 2.0 layout the stage 1 gate
+needed none and the stage 2 gate has two, and sign-off found every ``clk``
+port register within 0.281 ns of the
+mean and every ``cfg_clk`` port register within 0.087 ns, at the slow
+corner (run rel-5).
 
 Resets
 ------
@@ -306,12 +315,15 @@ Scan chains
 -----------
 
 The block holds eight scan chains. Chains 0 to 6 hold ``clk`` registers and
-chain 7 the ``cfg_clk`` registers, so no chain crosses clocks. For shift,
+are stitched to within one flop of each other in length, and chain 7 holds
+the ``cfg_clk`` registers, so no chain crosses clocks. For shift,
 ``test_mode`` and ``scan_en`` are high and both clocks run in phase at 40 ns
 from the tester. ``test_mode`` holds every clock gate open and bypasses the
-reset synchronizers. Every flip-flop of the block is a scan flop in one of
-the chains, and each chain ends on a flop that its domain's reset clears, so
-``scan_out`` is known after a functional reset.
+reset synchronizers. Every flip-flop of the block's logic is a scan flop in
+one of the chains, and each chain ends on a flop that its domain's reset
+clears, so ``scan_out`` is known after a functional reset. The spare flops
+(see Spare cells) are scan flops outside the chains, with ``SCD`` and
+``SCE`` tied low, so shift leaves them alone and scan does not test them.
 
 .. list-table::
    :header-rows: 1
@@ -322,26 +334,46 @@ the chains, and each chain ends on a flop that its domain's reset clears, so
      - Output
      - Clock
      - Flops
-   * - 0 to 5
-     - ``scan_in[0]`` to ``scan_in[5]``
-     - ``scan_out[0]`` to ``scan_out[5]``
+   * - 0 to 6
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
-     - 578 each
-   * - 6
-     - ``scan_in[6]``
-     - ``scan_out[6]``
-     - ``clk``
-     - 579
+     - 607 or 608
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``cfg_clk``
-     - 625
+     - 626
 
-The lengths are those of run sign-5. The order of each chain, from its input,
-is written by ``make views`` with the chain table (``okanogan_pgc_scan.tsv``
-and ``scan/chain_N.order``), walked through the netlist view and held to the
-flow's own chain report.
+The order of each chain, from its input, is written by ``make views`` with
+the chain table (``okanogan_pgc_scan.tsv`` and ``scan/chain_N.order``),
+walked through the netlist view and held to the flow's own chain report.
+
+.. include:: spare_cells.rst
+
+Using a spare cell
+~~~~~~~~~~~~~~~~~~
+
+An ECO on the routed layout builds its logic from the spares of the
+clusters near the cells that it joins, and changes only metal and via
+layers. The gates and tie cells are ``dont_touch``, and OpenDB refuses to
+connect or disconnect a pin of a ``dont_touch`` instance (ODB-0369,
+ODB-0370) or to delete one (ODB-0362). The ECO therefore clears the flag
+(``unset_dont_touch``) on each gate and tie cell that it edits before it
+changes a connection, and sets it again on the cells that stay spare.
+
+Every input of a spare gate hangs on one of its cluster's low tie nets
+(``spare_R_C_low0`` to ``spare_R_C_low5``, at most eight pins each), and its
+output is on no net. The ECO moves the inputs that it uses from the tie net
+to its signal nets, leaves the others tied and connects the output.
+
+The spare flops are not ``dont_touch``, because the clock tree builder stops
+on a ``dont_touch`` register, and repair may have sized one up. Each is
+clocked by ``clk`` and holds ``D``, ``SCD`` and ``SCE`` low and ``RESET_B``
+high (``spare_R_C_high``). The ECO moves ``D``, and ``RESET_B`` where the
+new register needs a reset, to its nets and takes ``Q``. Such a register
+stays outside the scan chains, so the chain lengths do not change. A spare
+flop clocked by ``cfg_clk`` would need a change to that tree.
 
 Supply
 ------
@@ -360,9 +392,9 @@ crossings adds to it and must be budgeted by the chip. The sign-off IR-drop
 run assumes that the chip's TopMetal2 straps run east-west over the block,
 a ``VDD`` strap every 150 µm from y = 37.5 µm and a ``VSS`` strap halfway
 between (y = 112.5 µm and every 150 µm on), so that every TopMetal1 strap is
-fed every 150 µm along its length. With these feed points run sign-5 gave
-0.09% (1.08 mV) on ``VDD`` and 0.08% (0.97 mV) on ``VSS``. A sparser chip
-grid must be checked again at chip level.
+fed every 150 µm along its length. With these feed points run sign-11
+gave 0.061% (0.73 mV) on ``VDD`` and 0.046% (0.56 mV) on ``VSS``. A
+sparser chip grid must be checked again at chip level.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR:
 5.0 µm between two TopMetal2 lines where one of them is wider than 5.0 µm and
@@ -373,11 +405,14 @@ minimum space of TM2.b.
 Power
 -----
 
-Run sign-5 gave 73.1 mW at the typical corner, of which 43.2 mW is in the six
-SRAM macros and 12.2 mW in the clock trees. The activity is that of the
-testbench's workload run on the final netlist with extracted parasitics:
-back-to-back shots of 2,048 bins at two bins per clock for M = 8, 16 and 32,
-with ``clk`` at 10 ns.
+Run sign-11 gave 75.60 mW at the typical corner, of which 43.23 mW is in
+the six SRAM macros and 14.17 mW in the clock trees. The clock pins of the
+spare flops take about 0.30 mW by the Liberty data, which sign-off does not
+give apart. The
+activity is that of the testbench's workload run on the final netlist with
+extracted parasitics: back-to-back shots of 2,048 bins at two bins per clock
+for M = 8, 16 and 32, with ``clk`` at 10 ns. Release 1.3 took 73.21 mW on
+the same workload (run sign-10).
 
 Hand-off views
 --------------
@@ -404,7 +439,7 @@ date first.
    * - ``okanogan_pgc_slow.lib``, ``okanogan_pgc_fast.lib``
      - Timing models at 1.08 V, 125 C and at 1.32 V, -40 C.
    * - ``okanogan_pgc.v``
-     - The scan-inserted final netlist, with its 70 antenna diodes
+     - The scan-inserted final netlist, with its antenna diodes
        (``sg13g2_antennanp``), whose pins the SPEF carries, and without fill
        cells.
    * - ``okanogan_pgc_slow.spef``, ``okanogan_pgc_fast.spef``
@@ -430,12 +465,13 @@ Parasitics
 The kit gives one set of OpenRCX extraction rules, at the nominal corner. The
 flow's ``rcx_patterns.rules`` is that set, the same file that the kit's own
 LibreLane set-up uses and describes as made with a reference extractor. The
-block is extracted once with it, and the capacitance is scaled by 1.12 for the slow corner and by
-0.88 for the fast one, as sign-off does. Resistance is not scaled. The kit's
-LibreLane folder also holds min, nom and max rule sets made with open-source
-tools, which its own configuration leaves commented out. On the sign-5 layout
-they gave 936, 1,058 and 1,178 pF of total net capacitance, against 402.0 pF
-from the reference set, so they are not used.
+block is extracted once with it, and the capacitance is scaled by 1.12 for the
+slow corner and by 0.88 for the fast one, as sign-off does. Resistance is not
+scaled. The kit's LibreLane folder also holds min, nom and max rule sets made
+with open-source tools, which its own configuration leaves commented out. On
+the layout of release 1.0 (run sign-5) they gave 936, 1,058 and 1,178 pF of
+total net capacitance, against 402.0 pF from the reference set, so they are
+not used.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -463,12 +499,13 @@ The models are the same with and without the derates and the uncertainty in
 the constraints. They also leave out the SDC's driving cell. With it, every
 input arc and both clock arcs took in the delay of ``sg13g2_buf_4`` driving
 the port, and at the slow corner the setup and hold arcs of the inputs moved
-by up to 0.36 ns (0.10 ns on average), by the difference between the
-driver's delay into the data port and into its clock port. The models are
-therefore written from a copy of the functional constraints without
-``set_driving_cell``, and every port is taken with an ideal edge. The chip's
-timer adds its own driver into the pin capacitance that the model gives. The
-setup and hold arcs are single values that do not depend on the input slew.
+by up to 0.36 ns (0.10 ns on average, on the views of release 1.0), by the
+difference between the driver's delay into the data port and into its clock
+port. The models are therefore written from a copy of the functional
+constraints without ``set_driving_cell``, and every port is taken with an
+ideal edge. The chip's timer adds its own driver into the pin capacitance that
+the model gives. The setup and hold arcs are single values that do not depend
+on the input slew.
 
 SRAM fast view
 ~~~~~~~~~~~~~~
@@ -477,9 +514,9 @@ The kit has the SRAM macros' fast view only at 1.32 V and -55 C, while the
 standard cells' fast corner is at -40 C. The block's fast corner in sign-off
 and the fast timing model both use the -55 C view of the macros. The figures
 of paths that start or end at a macro at the fast corner are therefore
-estimates. In run sign-5 the worst hold slack at the fast corner (+0.078 ns)
-is at a register, and the worst at a macro pin, an ``A_ADDR`` pin of a lane
-RAM, is +0.08 ns in the read-back report.
+estimates. On the layout of release 1.0 (run sign-5) the worst hold slack at
+the fast corner (+0.078 ns) is at a register, and the worst at a macro pin, an
+``A_ADDR`` pin of a lane RAM, is +0.08 ns in the read-back report.
 
 Read-back
 ~~~~~~~~~
@@ -498,10 +535,13 @@ differs by more than 0.02 ns, 1% of the slow insertion delay and the bar that
 sign-off sets for Liberty figures. It prints the driven mean arrivals too.
 ``make views-check-fails`` shows the read-back failing on a LEF cut off
 inside a pin, on a Liberty model with one pin group left open, and on a slow
-model written with the driving cells, whose ``clk`` maximum of 2.580 ns it
-rejects against the 2.241 ns measured.
+model written with the driving cells, whose ``clk`` maximum it rejects (on
+the views of release 1.0, 2.580 ns against the 2.241 ns measured).
 
-On the views of the sign-5 layout the read-back gave sign-off's worst slacks:
+On the views of release 2.0 the read-back gave setup +0.254 ns and hold
++0.246 ns at the slow corner and setup +3.86 ns and hold +0.048 ns at the
+fast corner in the functional mode, sign-off's figures (run sign-11).
+On those of release 1.0 (run sign-5) it gave sign-off's worst slacks:
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +577,61 @@ The timing models were read and held to the netlist's pins, and each has
 setup, hold and clock-to-output arcs. No timing run has used them in place of
 the block, so their agreement with the flat timing at the chip's boundary is
 not shown. Sign-off reads the committed constraints, not the SDC views, and
-the GDS view is the layout on which run sign-5 passed DRC and LVS.
+the GDS view is the layout that run sign-11 checked with DRC and LVS.
+
+Release 1.0
+-----------
+
+Release 1.0 is revision 1, built from RTL by the flow. Its figures come from
+run sign-5, the routed layout that ``make signoff`` built in a clean clone
+at commit ``3238ade``, whose design inputs are those of the release. Its
+``clk`` port drove the tree's root buffers directly, through a pin of
+245 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - ``clk`` mean (ns)
+     - ``clk`` latest (ns)
+     - ``cfg_clk`` mean (ns)
+     - ``cfg_clk`` latest (ns)
+   * - slow
+     - 2.041
+     - 2.241
+     - 2.416
+     - 2.497
+   * - fast
+     - 0.947
+     - 1.061
+     - 1.053
+     - 1.085
+
+The arrivals are counted from the pin without the driver. The latest ``clk``
+pin was the clock pin of state bank 0, 0.200 ns after the mean at the slow
+corner, so a chip that balanced ``clk`` on the maximum arc clocked the
+block's registers about 0.2 ns early, and OpenROAD's clock tree builder,
+which takes the mean of the rising and falling maximum arcs (2.302 ns at the
+slow corner), about 0.26 ns early. Sign-off, with the driver's 0.285 ns into
+the 245 fF pin at the slow corner, found mean arrivals of 2.381 ns for
+``clk`` and 2.457 ns for ``cfg_clk`` at the slow corner, and 1.036 and
+1.067 ns at the fast corner. The 2.709 ns that a sign-off path report showed
+at state bank 0 is the late arrival with the driver and the 5% on-chip
+variation, not an insertion delay. With the same driver in front of them
+the models came within 0.055 ns (slow) and 0.011 ns (fast) of sign-off's
+figures.
+
+The ``cfg_clk`` chain had 15 buffers and each trace gate chain two. The
+clock tree step estimated that the stage 1 and stage 2 trace registers
+received ``clk`` 0.363 and 0.372 ns before the mean at the slow corner
+without the chains, and 0.096 and 0.108 ns before it with them. Sign-off
+found every ``clk`` port register within 0.154 ns of the mean.
+
+Chains 0 to 5 held 578 flops each, chain 6 579 and chain 7 625. The netlist
+had 70 antenna diodes. The IR drop was 0.09% (1.08 mV) on ``VDD`` and 0.08%
+(0.97 mV) on ``VSS``, and the workload took 73.1 mW at the typical corner,
+43.2 mW of it in the macros and 12.2 mW in the clock trees.
 
 Release 1.1
 -----------
@@ -563,9 +657,10 @@ port, pin position and the outline. The chip sees these differences:
    * - Scan chains
      - 579 flops in chains 0 to 2 and 4 to 6, 580 in chain 3, 626 in chain 7.
    * - Views
-     - ``views/eco`` holds the LEF and both Liberty models. The pins of the
-       LEF equal those of release 1.0 (``make eco-views-commit`` compares the
-       pin tables). ``make eco-views`` writes the other views into
+     - ``views/eco`` holds the LEF and both Liberty models at the commits of
+       releases 1.1 to 1.3. The pins of the LEF equal those of release 1.0
+       (``make eco-views-commit`` there compares the pin tables), and
+       ``make eco-views`` there writes the other views into
        ``build/flow/views-eco``.
 
 The ECO added 57 cells in place of fill, one of them an antenna diode, and
@@ -603,8 +698,9 @@ differences from release 1.1:
        it for a while when words stay faded after the signal has returned.
        Release 1.3 removes this lock.
    * - Views
-     - ``views/eco3`` holds the LEF and both Liberty models, whose pins equal
-       those of release 1.0. ``make eco3-views`` writes the other views into
+     - ``views/eco3`` holds the LEF and both Liberty models at the commits of
+       releases 1.2 and 1.3, and their pins equal those of release 1.0.
+       ``make eco3-views`` there writes the other views into
        ``build/flow/views-eco3``.
 
 The ECO added two gates and two antenna diodes in place of fill, removed
@@ -646,9 +742,11 @@ differences from release 1.2:
      - The 40 new flops join chains 0 to 6, which now hold 585 flops each
        but chain 6 with 584. Chain 7 is unchanged at 626.
    * - Views
-     - ``views/eco4`` holds the LEF and both Liberty models, whose pins equal
-       those of release 1.0. ``make eco4-views`` writes the other views into
-       ``build/flow/views-eco4``.
+     - ``views/eco4`` holds the LEF and both Liberty models at commit
+       ``dbf710e``, and their pins equal those of release 1.0.
+       ``make eco4-views`` there writes the other views into
+       ``build/flow/views-eco4``. ``make lef-compare`` reads this LEF as the
+       reference for release 2.0.
 
 The ECO adds two 20-bit operand registers in stage 3 (``operand_i_q`` and
 ``operand_q_q``) that take the place of ``y_i_3_q`` and ``y_q_3_q`` at the
@@ -666,7 +764,7 @@ corner rose from 2.382 to 2.394 ns, because the 40 new flops hang on the
 stage 3 leaves, and that of ``cfg_clk`` stayed at 2.458 ns. The clock tree
 arcs of the Liberty models in ``views/eco4`` moved by 0.01 ns at most (the
 latest ``clk`` pin at 2.251 ns at the slow corner, against 2.241 ns), so the
-balancing figures above still hold to within that.
+balancing figures of release 1.0 still held to within that.
 
 Release 2.0
 -----------
@@ -699,6 +797,48 @@ The limit of design review row 30 stays. The hold is judged on the
 unfiltered input, so ``THRESHOLD`` must lie above the input's noise per dump
 for ``HOLD`` to protect a fade (see the specification, Back end).
 
+Release 2.0 is not an ECO. The block is built again from the revision 5
+RTL, so its cells, clock trees, scan chains and parasitics are new, and the
+chip must take its views afresh and time it again. Its boundary is release
+1.3's. The chip sees these physical differences from release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.0
+   * - Pins and outline
+     - Equal to those of release 1.3, pin by pin and shape by shape, supply
+       pins included (``make lef-compare``,
+       457 pins and the outline, 0 differences, run sign-11).
+   * - ``clk`` pin
+     - A ``sg13g2_buf_16`` stands behind the port, so the pin presents
+       19.0 fF where release 1.3 presented 251.1 fF, the tree's
+       root buffers.
+   * - Clock arrivals
+     - As in Clocks. Sign-off's mean ``clk`` arrival at the slow corner,
+       with the driver, is 2.587 ns against release
+       1.3's 2.394 ns, and that of ``cfg_clk``
+       2.554 ns against 2.458 ns (run sign-10).
+       The chip must balance both clocks again.
+   * - Clock-path slew
+     - At most 92.1 ps at a register clock pin
+       at the typical corner, against 144 ps in release 1.3.
+   * - Scan chains
+     - 607 or 608 flops in chains 0 to 6 and
+       626 in chain 7, against 585 in chains 0 to 5,
+       584 in chain 6 and 626 in chain 7 in release 1.3. The spare flops
+       stand outside the chains.
+   * - Spare cells
+     - 60 clusters of spare cells for metal-only
+       ECOs (see Spare cells).
+   * - Power
+     - 75.60 mW on the workload at the typical corner,
+       against 73.21 mW (run sign-10).
+   * - Views
+     - ``views/`` holds the LEF and both Liberty models of release 2.0.
+
 Slice script
 ------------
 
@@ -715,6 +855,8 @@ query.
 step that holds the slice script runs again whenever the script, its
 settings or its input database change. ``make slices-check
 SLICES_ODB=FILE`` holds a placed or routed database to the recorded sites and
-fails on any sliced register more than 5 µm from its site. In run sign-5 all
-972 sliced registers, and the 258 registers and two clock gates of the trace
-columns, were on their sites after placement and after routing.
+fails on any sliced register more than 5 µm from its site. In run sign-5
+(release 1.0) all 972 sliced registers, and the 258 registers and two clock
+gates of the trace columns, were on their sites after placement and after
+routing. In run sign-11 (release 2.0) the same 1,232 registers were
+on their sites, 0.000 µm from each.

@@ -480,12 +480,16 @@ opening part of the ``hold`` run, which is revision 2's and has 71 words with
 of the opposite, standing and crawl sections alone was made, so it is not
 known whether they would catch these faults by themselves.
 
-The patched copies of revisions 2 to 4 carry faults of their own in
-``eco/faults``, which ``eco/faults/plant.sh`` applies to the copy. Each
-made the copy's bench fail in the sign-off faults check (revision 2 in run
-sign-7, revision 4 in run eco4-faults, the faults check alone on the patches
-of commit ``dbf710e``, and again in sign-10; each revision 3 fault failed all
-twelve runs).
+Up to release 1.3 (commit ``dbf710e``) revisions 2 to 4 were tested in
+patched copies of the project (see Revisions), which carried faults of their
+own in ``eco/faults``, applied to the copy by ``eco/faults/plant.sh``. Those
+faults left the tree with the copies at the fold. Each made its copy's bench
+fail in the sign-off faults check (revision 2 in run sign-7, revision 4 in
+run eco4-faults, the faults check alone on the patches of commit
+``dbf710e``, and again in sign-10, and each revision 3 fault failed all
+twelve runs). None of them has been planted in the revision 5 RTL, so the
+revision 2 to 4 logic that revision 5 keeps has no planted fault of its own
+in the tree.
 
 ============================  ===========  ===================================================
 Patch                         Revision     Bug
@@ -505,7 +509,7 @@ Patch                         Revision     Bug
                                            held and keeps a stale phase and state
 ============================  ===========  ===================================================
 
-Both revision 3 faults are first caught at faded first dumps, which every
+Both revision 3 faults were first caught at faded first dumps, which every
 run has. In runs of the turn and fade sections alone, made outside sign-off,
 ``skip_without_hold`` failed at the held word after ``HOLD`` was cleared in
 mid-fade and ``skip_on_first_dump`` at the word after a faded first dump of
@@ -542,18 +546,26 @@ runs of their own.
 Revisions
 ~~~~~~~~~
 
-Revisions 2 to 4 are tested in patched copies of the project
-(``build/eco/src``, ``build/eco3/src`` and ``build/eco4/src``), in which the
-generator and the testbench are set to the revision. ``make eco4-bench`` makes
-the revision 4 copy from the checkout and the six patches in turn, runs the
-copy's model tests and runs the sign-off bench on it under the revision's
-configuration. The CI step ``eco4-function`` runs it, as ``eco-function`` and
-``eco3-function`` run the targets of revisions 2 and 3. The cases of revisions
-3 and 4 come from ``eco/rev3/bench.patch`` and ``eco/rev4/bench.patch``, which
-``sh eco/bench_patch.sh 3`` and ``sh eco/bench_patch.sh 4`` write. The script
-applies the earlier patches to a copy of the checkout, sets the revision in
-the generator and the testbench, generates the cases and takes the difference.
-The cases of revisions 1 to 3 do not change when the model gains a revision.
+The RTL, the testbench, the generator and the cases in the tree are those
+of revision 5, and ``make bench`` and the CI's function step run them. The
+model implements every revision, and ``python3 model/gen_cases.py
+--revision N`` writes the cases of an earlier one over those in
+``tests/cases``. The testbench checks the revision that its ``REVISION``
+parameter names in ``INFO``.
+
+Up to release 1.3 (commit ``dbf710e``) the RTL in the tree was that of
+revision 1, and revisions 2 to 4 were tested in patched copies of the
+project (``build/eco/src``, ``build/eco3/src`` and ``build/eco4/src``), in
+which the generator and the testbench were set to the revision. ``make
+eco4-bench`` made the revision 4 copy from the checkout and the six patches
+in turn, ran the copy's model tests and ran the sign-off bench on it under
+the revision's configuration, and the CI steps ``eco-function``,
+``eco3-function`` and ``eco4-function`` ran the targets of revisions 2 to 4.
+The cases of revisions 3 and 4 came from ``eco/rev3/bench.patch`` and
+``eco/rev4/bench.patch``, which ``sh eco/bench_patch.sh 3`` and ``4`` wrote
+from the model. The copies, their patches, their sign-off configurations
+and their faults left the tree at the fold and stand at ``dbf710e``, and
+the revision 5 bench is now the tree's own.
 
 Not covered
 -----------
@@ -645,7 +657,8 @@ Script                              What it holds
 ``scripts/check_scan_chains.tcl``   Walks each chain in the database from ``scan_in`` to
                                     ``scan_out`` across repair buffers: one clock per chain, chain
                                     7 on ``cfg_clk``, chains 0 to 6 within one flop, every scan
-                                    flop in one chain, every SCE on ``scan_en``.
+                                    flop but the spare flops in one chain, every SCE on
+                                    ``scan_en``.
 ``scripts/check_floorplan.tcl``     Utilization, macro rows and orientations, channels and
                                     keep-outs, pin edges and the clock pins' place, routing
                                     layers, the trace stages in their margin columns.
@@ -661,6 +674,20 @@ Script                              What it holds
 ``scripts/power_sources.tcl``       The committed IR-drop feed points match the routed grid.
 ``flow/check_via_spacing.py``       No two routed Via1 to Via4 cuts closer than 0.23 µm, which
                                     Magic's extraction in LVS would merge.
+``scripts/check_spare_cells.tcl``   Every cluster holds its cells, each gate input and each
+                                    flop's ``D``, ``SCD`` and ``SCE`` on its cluster's low tie,
+                                    ``RESET_B`` on its high tie, the clock pins from ``clk``, tie
+                                    cells with one to eight loads in their cluster, no output
+                                    connected, the gates and ties ``dont_touch`` and the flops
+                                    not, the table's cells all present, and every standard cell
+                                    within 300 µm of a cluster.
+``scripts/check_clock_tree.tcl``    The slew at every pin of both clock trees in one session for
+                                    each mode and corner, against 0.17 ns at slow and fast and
+                                    150 ps at typical, and at slow in the functional mode each
+                                    clock's register spread (0.40 ns) and latest register arrival
+                                    (2.95 ns). The ``clk`` mean arrival is reported only.
+``scripts/compare_lef.py``          The outline and every pin's direction, use and shapes in the
+                                    LEF view against release 1.3's, read from ``dbf710e``.
 ==================================  ==============================================================
 
 Each is seen to fail on a bad input: a chain cut short (``--bypass``), the core
@@ -670,6 +697,52 @@ the netlist, a floorplan settings file and moved slice and trace sites in
 left open and a slow model written with the clock ports' driving cells
 (``make views-check-fails``), a generated GDS with a TopMetal2 shape
 (``tests/test_gds_layers.py``), a feed-point file with one point moved
-(``make power-sources-fails``), and the GDS of run route-1, whose two Via1
-cuts 0.22 µm apart the via spacing check found. No constraint limits the clock-path slew, so
-no slew measurement of the clock trees is owed.
+(``make power-sources-fails``), the GDS of run route-1, whose two Via1
+cuts 0.22 µm apart the via spacing check found, a placed database with one
+spare gate removed and one spare input opened
+(``make spare-cells-check-fails``, seen on the trial placement of the
+design review's last section), and a copy of release 1.3's LEF
+with the shape of ``adc_data[0]`` moved by 0.42 µm (``make
+lef-compare-fails``). ``make clock-tree-check-fails`` sets the slow limit
+0.1 ps under the worst slew and then removes the slow parasitics. It needs a
+routed layout. On the release 2.0 layout it failed as intended in both
+cases, naming the worst pin (run sign-11a2, and again in sign-11). The
+spread and latest-arrival targets are reported, not failed.
+
+Continuous integration
+----------------------
+
+``make test`` runs ``scripts/ci_suite.sh``, and ``.ci/run`` installs what
+the suite needs before it calls ``make test``. Each step runs even if an
+earlier one failed, and the last line counts the steps that passed and
+failed. A step that calls the sign-off command with ``--only`` or
+``--early`` passes only on the verdict SIGNOFF PARTIAL.
+
+===========================  ==========================================================
+Step                         What it runs
+===========================  ==========================================================
+model                        The model's tests (``python3 -m pytest -q tests``).
+function                     The sign-off bench, coverage, mutants and planted faults on
+                             the RTL (``--only lock,design,bench,coverage,mutants,faults``).
+preflight                    ``make preflight``.
+preflight-check-fails        The preflight naming pytest for an interpreter without it.
+lanes                        ``make lanes``, the testbench at ``LANES`` = 1 and 3.
+flow                         The flow through detailed placement with its checks
+                             (``make flow-ci``): no unconstrained endpoint or constraint
+                             that matches nothing, legal macros, connected supplies,
+                             slices on their sites and the floorplan targets.
+early                        ``signoff run --early`` on the placed database.
+spare-cells                  The spare cell check on the placed database.
+spare-cells-check-fails      The same check on a copy with one spare gate removed and one
+                             spare input opened.
+scan-chains                  The chain walk on the placed database.
+scan-chains-check-fails      The walk against a chain report that gives chain 3 one flop
+                             too many.
+slices-check-fails           The slice check with a trace register's site moved into the
+                             band.
+floorplan-check-fails        The floorplan check with a bad settings file.
+===========================  ==========================================================
+
+The suite stops at detailed placement. The clock trees, routing, the views,
+the clock-tree check, the abstract comparison, the scan flush and the
+four-state check run only in ``make signoff``.

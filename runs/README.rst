@@ -237,6 +237,56 @@ run's own reports; slack at the slow corner unless marked.
      - 0
      - 4.262
      - 58,381
+   * - place-3
+     - 7d24b4b and working tree
+     - 3_place
+     - +0.489
+     - 0
+     - -0.666
+     - n/a
+     - n/a
+     - 4.262
+     - n/a
+   * - sign-11a
+     - c72db6b
+     - 6_final
+     - +0.200
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 4.262
+     - 66,559
+   * - sign-11a2
+     - 7e11397
+     - 6_final
+     - +0.254
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 4.262
+     - 66,323
+   * - sign-11
+     - 5955cf1
+     - 6_final
+     - +0.254
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 4.262
+     - 66,323
+   * - rel-5
+     - 7e11397 with the views and figures of 5955cf1
+     - 6_final
+     - +0.254
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 4.262
+     - 66,323
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
@@ -259,7 +309,12 @@ rel-3), ``eco-3.rst`` (the input-fade ECO of release 1.3 on the release 1.2
 database, with its trial of three arrangements) and ``signoff-10.rst`` (the
 four releases from a fresh clone, the release 1.2 configuration again alone
 after it ran out of memory, run sign-10b, and the release run of release
-1.3, rel-4). Run eco4-dev is the sign-off of the ECO's last trial layout
+1.3, rel-4), ``respin-1.rst`` (release 2.0's trial synthesis and placement,
+place-3, and its first layout, sign-11a) and ``signoff-11.rst`` (release 2.0
+from a fresh clone at the fold, sign-11, the layout of the clone whose
+views and figures the fold commits, sign-11a2, and its release run, rel-5).
+Run sign-11a2 ran sign-off's figure checks alone, with ``--record``, and the
+own checks. Run eco4-dev is the sign-off of the ECO's last trial layout
 without DRC, LVS, gate-level simulation, coverage, mutants, faults and the
 views, which wrote the release 1.3 rows of ``signoff.csv``; eco4-faults and
 eco4-literal are the faults check and the bench on the literal first-dump
@@ -269,10 +324,13 @@ Setup and hold from route-1 on are sign-off's, with extracted parasitics;
 hold is the worst over the corners (fast). place-2's timing is placed timing
 with ideal clocks, and its overflow is that of the flow's global route before
 the routing layers were changed. DRC is the router's marker count; the kit's
-DRC was clean on every routed run. ECO runs of release 1.1 work on the
+DRC was clean on every routed run. ECO runs of release 1.1 worked on the
 release 1.0 database in the flow variant ``eco``, those of release 1.2 on the
-release 1.1 database in the flow variant ``eco3``, those of release 1.3 on
-the release 1.2 database in the flow variant ``eco4``. ``signoff.csv`` holds sign-5's figures
-for the release configuration, which rel-1 matched, sign-6's for the release 1.1
-configuration, eco3-try's for the release 1.2 configuration and eco4-dev's
-for the release 1.3 configuration.
+release 1.1 database in the flow variant ``eco3``, and those of release 1.3
+on the release 1.2 database in the flow variant ``eco4``. The ECO scripts,
+those flow variants and the sign-off configurations of releases 1.1 to 1.3
+(``okanogan_pgc_eco``, ``okanogan_pgc_eco3`` and ``okanogan_pgc_eco4``) left
+the tree at the fold and stand at ``dbf710e``. ``signoff.csv`` holds sign-11a2's figures for the configuration
+``okanogan_pgc`` (release 2.0), which sign-11 matched, and the rows of the
+three ECO configurations: sign-6's for release 1.1, eco3-try's for release
+1.2 and eco4-dev's for release 1.3.
