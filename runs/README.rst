@@ -2,7 +2,9 @@ Runs
 ====
 
 One row per run of the flow that decided something. Figures come from the
-run's own reports; slack at the slow corner unless marked.
+run's own reports; slack at the slow corner unless marked. The
+`release history <../doc/release_history.rst>`__ names the runs that built
+and signed off each release and gives each release's results from them.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +318,8 @@ views and figures the fold commits, sign-11a2, and its release run, rel-5).
 Run sign-11a2 ran sign-off's figure checks alone, with ``--record``, and the
 own checks. Run eco4-dev is the sign-off of the ECO's last trial layout
 without DRC, LVS, gate-level simulation, coverage, mutants, faults and the
-views, which wrote the release 1.3 rows of ``signoff.csv``; eco4-faults and
+views, which wrote the recorded figures of release 1.3 that stay at
+``dbf710e``; eco4-faults and
 eco4-literal are the faults check and the bench on the literal first-dump
 variant, on the patches of ``dbf710e`` (verification plan).
 
@@ -330,7 +333,9 @@ release 1.1 database in the flow variant ``eco3``, and those of release 1.3
 on the release 1.2 database in the flow variant ``eco4``. The ECO scripts,
 those flow variants and the sign-off configurations of releases 1.1 to 1.3
 (``okanogan_pgc_eco``, ``okanogan_pgc_eco3`` and ``okanogan_pgc_eco4``) left
-the tree at the fold and stand at ``dbf710e``. ``signoff.csv`` holds sign-11a2's figures for the configuration
-``okanogan_pgc`` (release 2.0), which sign-11 matched, and the rows of the
-three ECO configurations: sign-6's for release 1.1, eco3-try's for release
-1.2 and eco4-dev's for release 1.3.
+the tree at the fold and stand at ``dbf710e``. ``signoff.csv`` holds
+sign-11a2's figures for the configuration ``okanogan_pgc`` (release 2.0),
+which sign-11 matched. The figures of the three ECO configurations left it
+with them and stay at commit ``dbf710e``: sign-6's for release 1.1,
+eco3-try's for release 1.2 and eco4-dev's for release 1.3
+(`release history <../doc/release_history.rst>`__, Building the releases).
