@@ -655,16 +655,31 @@ The findings are below.
        ``K`` = 0 and ``HOLD`` set from the first dump, it happens only after
        a faded first dump.
      - minor
-     - Open, for a decision. The specification and the interface state the
-       case, and the steps are those of revision 4. The flag would cover it
-       if it also judged the level of the stored state, which needs a third
-       pair of squares, as for ``y``. Without new logic, the interface can
-       tell a host to take the first clear word after a flagged word of the
-       bin as possibly stepped against a weak vector, which also discards
-       good steps after a held fade.
-     - ``test_open_row_34_clear_flag_steps_against_a_weak_state`` and
+     - Accepted for release 2.1, whose words must equal those of revision 5
+       bit for bit, so the flag cannot also judge the stored state in this
+       release. It was measured in the model over the crawl section of the
+       revision 5 ``hold`` run, 64 bins at ``K`` = 15 and ``THRESHOLD`` =
+       175. Each bin has one first clear word after flagged words, and each
+       of the 64 steps against (-299, 0), level 174. The stored level is 0.994
+       of ``THRESHOLD`` (0.999 in amplitude) at the minimum, the median and
+       the maximum, so all 64 lie below ``THRESHOLD`` and none below half of
+       it. Against the turn of the exact input since the word that wrote the
+       state, every step is 0 LSB. The stored vector is weak by one LSB of
+       level and points along the input, so the clear flag marks no wrong
+       step here. The phase of these words stands 14,388 LSB (0.055 turn)
+       past the half-turn of the input, from two steps of the zero vector
+       that flagged words took as ``y`` passed (0, 0). A state far below
+       ``THRESHOLD`` is still possible, as in row 29's ``K`` = 8 case when
+       its input jumps to (100000, 0), whose clear word steps against
+       (0, 0), and the specification and the interface state it. Judging
+       the stored state needs a third pair of squares, as for ``y``, which
+       is left to a later revision.
+     - ``test_row_34_crawl_clear_words_step_against_a_state_just_below_threshold``
+       in the revision 5 review tests, which measures the crawl section and
+       asserts the figures above, and
+       ``test_open_row_34_clear_flag_steps_against_a_weak_state`` and
        ``test_open_row_34_at_k0_only_a_faded_first_dump_leaves_a_weak_state``
-       in the revision 5 review tests.
+       for the cases of the finding.
    * - 35
      - The flow's route ECO stage measures a delay cell's output net, and the
        point it moves the cell to, from the outlines of the loads
@@ -769,11 +784,22 @@ The findings are below.
        (``07fde9e``) has not run whole, so no recorded run rebuilds and signs
        off the four releases in one ``make signoff``.
      - minor
-     - Open. No whole run at ``0e9150d`` was made: it takes about three
-       hours of the machine, which the release 2.0 runs needed. The table
-       names ``dbf710e``, where sign-10 and sign-10b rebuilt and signed off
-       all four releases, the release 1.2 configuration alone.
-     - That run and its record.
+     - Closed in two runs at ``dbf710e``, not in one. In run sign-10,
+       ``make signoff`` in a fresh clone of ``dbf710e`` rebuilt the four
+       layouts, whose DEF and netlist equal those of runs sign-9 and eco-3
+       byte for byte, and sign-off passed on releases 1.0, 1.1 and 1.3. The
+       kernel stopped the release 1.2 run for want of memory, and that
+       configuration passed alone on the same layout in the same clone (run
+       sign-10b). The release table names ``dbf710e`` for release 1.3 with
+       both runs. No single ``make signoff`` has passed all four, and the
+       recipe that runs them two at a time (``07fde9e``, also at
+       ``0e9150d``) has not run whole. From the fold (``5955cf1``) on,
+       ``make signoff`` builds and signs off release 2.0 alone. Run sign-11
+       ran it whole in a fresh clone at ``5955cf1`` in 112 minutes, with
+       SIGNOFF PASS and every own check passed.
+     - Runs sign-10 and sign-10b (releases 1.0 to 1.3 at ``dbf710e``) and
+       sign-11 (release 2.0 at ``5955cf1``), and their records. No run
+       covers the four releases in one ``make signoff``.
    * - 41
      - Wording. The Clock trees section and the comments of both mode
        constraints say that no pin of the release trees slowed by less than

@@ -1,5 +1,6 @@
 import math
 import random
+import statistics
 import sys
 from collections import namedtuple
 from pathlib import Path
@@ -7,9 +8,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
+import gen_cases
 import pgc_model as pm
 
 ZERO_STEP = sum(pm.ATAN)
+HALF_TURN = 1 << 17
 
 Out = namedtuple("Out", "phase fade held level input_level reference state")
 
@@ -125,3 +128,73 @@ def test_open_row_34_at_k0_only_a_faded_first_dump_leaves_a_weak_state():
             assert five[n].reference is five[0].state
             found += 1
     assert found >= 20
+
+
+# design review row 34, accepted for release 2.1
+
+def clear_words_after_flags(words, k):
+    # Runs the back end again over each bin's words of a section, from their
+    # input vectors, which are already shifted and scaled (SHIFT 0 and unit
+    # GAIN here). Returns each first clear word after flagged words with the
+    # word before it, the stored state that its step is taken against and
+    # the word that wrote that state.
+    found = []
+    for run in gen_cases.bin_runs(words).values():
+        state = writer = None
+        for index, word in enumerate(run):
+            phase, fade, held, new_state = pm.backend_word(*word.input, state, 0, 0x4000, k, word.threshold,
+                                                           word.first, word.hold, 5)
+            assert (phase, fade, held) == (word.phase, word.fade, gen_cases.is_held(word))
+            if index and not fade and run[index - 1].fade:
+                found.append((word, run[index - 1], state, writer))
+            if pm.writes_state(5, held):
+                state, writer = new_state, word
+    return found
+
+
+def wrapped(angle):
+    return (angle + HALF_TURN) % (2 * HALF_TURN) - HALF_TURN
+
+
+def test_row_34_crawl_clear_words_step_against_a_state_just_below_threshold():
+    # The hold run's crawl section at revision 5: K = 15 and THRESHOLD = 175
+    # in every round, 64 bins from (300, 0) through a fade to (-2400, 0).
+    plan = gen_cases.hold_crawl_rounds()
+    assert {(settings[pm.K], settings[pm.THRESHOLD]) for settings, _ in plan} == {(pm.HOLD | 15, 175)}
+    scenario = gen_cases.hold(5)
+    words = gen_cases.section_words(scenario.run().words, scenario.sections, "crawl")
+    found = clear_words_after_flags(words, 15)
+
+    # one such word in each bin, stepping against (-299, 0)
+    assert len(found) == 64 and {word.bin for word, _, _, _ in found} == set(range(64))
+    assert all(state[:2] == (-299, 0) for _, _, state, _ in found)
+
+    # stored level against THRESHOLD: every one below it, none below half
+    ratios = sorted(level(state) / word.threshold for word, _, state, _ in found)
+    assert [round(value, 3) for value in (ratios[0], statistics.median(ratios), ratios[-1])] == [0.994] * 3
+    assert sum(value < 1 for value in ratios) == 64 and sum(value < 0.5 for value in ratios) == 0
+    amplitudes = {math.hypot(*state[:2]) / math.sqrt(512 * word.threshold) for word, _, state, _ in found}
+    assert {round(value, 3) for value in amplitudes} == {0.999}
+
+    # The input is exact in this section, so its angle is the true phase.
+    # Each step is taken against the input angle of the word that wrote the
+    # state, and the error is the difference.
+    errors = []
+    for word, before, state, writer in found:
+        step = wrapped(word.phase - before.phase)
+        turned = wrapped(round(pm.angle_of(*word.input) - pm.angle_of(*writer.input)))
+        errors.append(wrapped(step - turned))
+    assert errors == [0] * 64
+
+    # The input turned by half a turn, and the phase moved on by two steps of
+    # the zero vector, both taken on flagged words as y passed (0, 0).
+    runs = gen_cases.bin_runs(words)
+    for word, _, _, _ in found:
+        run = runs[word.bin]
+        index = run.index(word)
+        assert run[0].input == (300, 0) and word.input == (-2400, 0)
+        moved = [(after, wrapped(after.phase - before.phase)) for before, after in zip(run[:index], run[1:index])]
+        assert sorted(step for _, step in moved if step) == [ZERO_STEP, ZERO_STEP]
+        assert all(after.fade for after, step in moved if step)
+        assert word.phase == 2 * ZERO_STEP
+    assert 2 * ZERO_STEP - HALF_TURN == 14388
