@@ -671,9 +671,15 @@ The findings are below.
        that flagged words took as ``y`` passed (0, 0). A state far below
        ``THRESHOLD`` is still possible, as in row 29's ``K`` = 8 case when
        its input jumps to (100000, 0), whose clear word steps against
-       (0, 0), and the specification and the interface state it. Judging
-       the stored state needs a third pair of squares, as for ``y``, which
-       is left to a later revision.
+       (0, 0), and the specification and the interface state it. The crawl
+       is the mildest section. Measured the same way but not asserted by a
+       test, the lock section has 60 such words with stored levels from 0.32
+       to 0.996 of ``THRESHOLD`` and clear steps of up to 0.082 turn while
+       the input stands still, the first section 47 words from 0.44 to 0.97
+       with exact steps, and row 30's noisy fades 147 words from 0.3 to 0.9
+       with steps of up to 0.058 turn (median 0.013). Judging the stored
+       state needs a third pair of squares, as for ``y``, which is left to a
+       later revision.
      - ``test_row_34_crawl_clear_words_step_against_a_state_just_below_threshold``
        in the revision 5 review tests, which measures the crawl section and
        asserts the figures above, and
