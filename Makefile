@@ -10,6 +10,7 @@ include flow/flow.mk
 include scripts/clock_tree.mk
 include scripts/checks.mk
 include scripts/spare_cells.mk
+include scripts/measure.mk
 include tests/lanes.mk
 
 .PHONY: help
@@ -22,6 +23,9 @@ help:
 	@echo "make signoff    release 2.0 to GDS, its views, sign-off and the own checks"
 	@echo "make own-checks the project's own checks on the final layout"
 	@echo "make preflight  every tool and module that make signoff calls"
+	@echo "make register-loads     load fraction of every register group on the workload"
+	@echo "make register-lockstep  registers against release 2.0's RTL in every cycle of the twelve runs"
+	@echo "make clock-power        power by group and clock arrivals by branch on a sign-off run's layout"
 
 # model and cases
 .PHONY: cases model-test
