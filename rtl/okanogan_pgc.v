@@ -187,6 +187,7 @@ module okanogan_pgc #(
   pgc_carrier u_carrier (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .table_flat (table_flat),
     .m_sel      (run_m_sel),
     .shot_mod   (shot_mod),
@@ -208,6 +209,7 @@ module okanogan_pgc #(
       ) u_lane (
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
         .sample     (sample[14*l +: 14]),
         .c1         (c1),
         .c2         (c2),
@@ -238,6 +240,7 @@ module okanogan_pgc #(
   ) u_dump_queue (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .lane_valid (lane_dump_valid),
     .lane_i     (lane_dump_i),
     .lane_q     (lane_dump_q),

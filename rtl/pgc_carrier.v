@@ -1,6 +1,7 @@
 module pgc_carrier (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
   input  wire [511:0] table_flat,
   input  wire [1:0]   m_sel,
   input  wire [4:0]   shot_mod,
@@ -51,12 +52,18 @@ module pgc_carrier (
   // whose products priming discards, so sync needs no path of its own
   reg [15:0] shot_c1_q;
   reg [15:0] shot_c2_q;
+  wire       shot_clk;
 
-  always @(posedge clk) begin
-    if (shot_start) begin
-      shot_c1_q <= next_c1_q;
-      shot_c2_q <= next_c2_q;
-    end
+  pgc_clock_gate u_shot_gate (
+    .clk       (clk),
+    .enable    (shot_start),
+    .test_mode (test_mode),
+    .gclk      (shot_clk)
+  );
+
+  always @(posedge shot_clk) begin
+    shot_c1_q <= next_c1_q;
+    shot_c2_q <= next_c2_q;
   end
 
   assign c1 = shot_start ? next_c1_q : shot_c1_q;

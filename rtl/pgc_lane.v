@@ -4,6 +4,7 @@ module pgc_lane #(
 ) (
   input  wire                  clk,
   input  wire                  rst_n,
+  input  wire                  test_mode,
   input  wire [13:0]           sample,
   input  wire [15:0]           c1,
   input  wire [15:0]           c2,
@@ -122,11 +123,19 @@ module pgc_lane #(
     sum_q_q <= clear2_q ? 32'd0 : total_q;
   end
 
-  always @(posedge clk) begin
-    if (send2_q) begin
-      dump_i_q <= total_i;
-      dump_q_q <= total_q;
-    end
+  // the dump registers load in about one cycle in 28 of the workload, so their clock is gated
+  wire dump_clk;
+
+  pgc_clock_gate u_dump_gate (
+    .clk       (clk),
+    .enable    (send2_q),
+    .test_mode (test_mode),
+    .gclk      (dump_clk)
+  );
+
+  always @(posedge dump_clk) begin
+    dump_i_q <= total_i;
+    dump_q_q <= total_q;
   end
 
   // accumulator macros, read at edge 1 and written at edge 4

@@ -327,10 +327,18 @@ module pgc_regs #(
     end
   end
 
-  always @(posedge cfg_clk) begin
-    if (read_fire) begin
-      rdata_q <= read_value;
-    end
+  // read data, clocked only on a read
+  wire read_clk;
+
+  pgc_clock_gate u_read_gate (
+    .clk       (cfg_clk),
+    .enable    (read_fire),
+    .test_mode (test_mode),
+    .gclk      (read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    rdata_q <= read_value;
   end
 
   assign s_axil_awready = write_ready_q;

@@ -148,12 +148,25 @@ module pgc_stream_out (
   endgenerate
 
   // drop counter, read by the configuration domain
-  always @(posedge clk) begin
+  // It changes only on a reset, a clear or a drop, so its clock is gated.
+  wire drop_count_load;
+  wire drop_clk;
+
+  assign drop_count_load = ~rst_n | drop_clear | (drop & ~(&drop_count_q));
+
+  pgc_clock_gate u_drop_gate (
+    .clk       (clk),
+    .enable    (drop_count_load),
+    .test_mode (test_mode),
+    .gclk      (drop_clk)
+  );
+
+  always @(posedge drop_clk) begin
     if (!rst_n) begin
       drop_count_q <= 32'd0;
     end else if (drop_clear) begin
       drop_count_q <= {31'd0, drop};
-    end else if (drop & ~(&drop_count_q)) begin
+    end else begin
       drop_count_q <= drop_count_q + 32'd1;
     end
   end
