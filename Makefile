@@ -104,7 +104,8 @@ power-sources-fails:
 
 # the project's own checks on the final layout, each run even if another fails
 OWN_CHECKS := scan-flush xcheck floorplan-final scan-chains-final gds-layers power-sources \
-  spare-cells-check clock-tree-check clock-tree-check-fails lef-compare lef-compare-fails
+  spare-cells-check spare-cells-check-opened clock-tree-check clock-tree-check-fails lef-compare \
+  lef-compare-fails register-lockstep register-lockstep-fails clock-power
 .PHONY: own-checks floorplan-final scan-chains-final gds-layers
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \

@@ -818,3 +818,104 @@ The findings are below.
      - Fixed. The section and both comments give 1.179, and the section
        says that the typical limit rests on the check at typical.
      - The clock-tree check at typical on the release 2.0 layout.
+
+Review of the release 2.1 plan
+------------------------------
+
+Release 2.1 recovers power and timing on the revision 5 design with its
+behaviour unchanged. The plan of run measure-1 was reviewed from the
+requirements, the specification and that record, with the working tree's RTL,
+flow scripts and lockstep script read to build the cases. The reviewer ran
+Icarus benches of ``pgc_stream_out``, the register lockstep on patched RTL,
+the spare check on a copy of release 2.0's layout with the spare gates added,
+and projections of sign-off's own arrivals and slacks on release 2.0's
+layout. The flow was not run. These cases hold:
+
+* The spare gate is shut in the functional, shift and capture modes, the scan
+  flush and the four-state check do not reach it, and it passes at most one
+  edge after power-up. Its enable's hold check is safe, since the enable is
+  launched through the same gate. The low ties still number six, the last
+  with eight loads.
+* Each of the five RTL enables equals the old load condition in every cycle
+  of the functional mode, across the asynchronous and synchronous resets,
+  their release and CLEAR.CORE. With ``test_mode`` high the gated registers
+  load in every cycle, and nothing in the specification, the scan flush, the
+  four-state check or sign-off's modes depends on them holding.
+* The new enables have 10 to 20 ns to settle, so the gates' earlier clock
+  pins cost no setup that matters.
+* Leaf buffers of ``sg13g2_buf_8`` meet the slew limit, and in the trial
+  clock-tree stages the mean arrival moved by 3 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - Chains ahead of early gates, fitted on the gates' mean arrivals,
+       cannot take the ``clk`` spread to 0.40 ns. On sign-off's arrivals of
+       release 2.0, with every gate more than 0.06 ns early moved exactly to
+       the free mean (2.637 ns), the spread is still 0.437 ns (2.432 to
+       2.869 ns): stage 5's mean is 0.053 ns early, under the threshold,
+       with four registers at 2.432 to 2.442 ns, and the trace pipe's
+       ``valid2_q`` behind a repeater arrives at 2.869 ns, 77 ps after any
+       other register. Several gates spread 0.15 to 0.29 ns inside.
+     - serious
+     - Changed in part. On the revision 5 netlist with the five new gates
+       the gated branches also arrived up to 0.47 ns late, so the flow now
+       also takes a late gate's clock from higher in the tree before the
+       chains are fitted. The extremes and the inner spread of a gate are
+       not sized, and the late end (``valid2_q``, the stream output's
+       entries) stays. See the release 2.1 record for the spread.
+     - The clock-tree check on the release 2.1 layout.
+   * - 43
+     - The routed layout's repair rounds kept the last round even when it was
+       worse. With release 2.0's figures, round 1 ends at +0.254 ns and round
+       2 at +0.359 ns, under the 0.37 ns target, so round 3 runs; if its
+       routing loses as much as round 1's (0.232 ns), the stop rule keeps
+       about +0.30 ns and leaves +0.359 ns unused in round 2's database.
+     - serious
+     - Fixed. The stage keeps the round with the best extracted setup, stops
+       when a round gains less than 0.01 ns on that best, and fills the best
+       round's layout in a session of its own (``flow/route_eco_fill.tcl``).
+     - The stage's log of each round and the round kept, in the release
+       2.1 run.
+   * - 44
+     - The register lockstep does not show that each new enable equals the
+       old load condition. With the saturation term removed from the drop
+       counter's gate the lockstep still passes all twelve runs, which drop
+       at most about 71 words, while a bench that starts both counters at
+       0xFFFF_FFFD sees the new one wrap. A difference that needs
+       ``test_mode`` high, or any other state the runs never reach, passes in
+       the same way.
+     - minor
+     - Fixed for the saturation. The drop counter has its own bench against
+       release 2.0's RTL from a preloaded state, seen to fail on the gate
+       without the term. The documents call the lockstep a simulation over
+       the twelve runs. No proof of the five enables was made.
+     - ``tests/test_drop_counter.py`` (both tests) and ``make
+       register-lockstep``.
+   * - 45
+     - Opening a spare gate as the integration notes say (GATE to the
+       cluster's high tie) makes the spare check fail, and ``make signoff``
+       runs that check. The same holds already for any used spare cell,
+       whose outputs are then connected.
+     - minor
+     - Fixed for the gate. The check accepts a gate whose GATE is on its
+       own cluster's high tie and counts it as opened. Connected outputs of
+       a used spare cell still fail the check, until an ECO gives it a list
+       of used cells.
+     - ``make spare-cells-check-opened``, in CI and in ``make signoff``.
+   * - 46
+     - The specification, the interface and the integration notes still
+       said that ``test_mode`` opens every clock gate (the spare gates' SCE
+       is tied low), left the five new gates out of the gated groups, and
+       described the trace stages' own chains instead of the release 2.1
+       tree corrections.
+     - minor
+     - Fixed in the three documents.
+     - The documents against ``flow/clock_tree_repair.tcl`` and the RTL.

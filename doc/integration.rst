@@ -70,8 +70,10 @@ The trees are shaped against a clock-path slew limit of 0.17 ns at the slow
 corner (specification, Clock trees). The ``clk`` port drives a
 ``sg13g2_buf_16``, which drives the tree's root buffers, so the
 ``clk`` pin presents 19.0 fF to the chip's driver (251.1 fF in release 1.3).
-Every clock gate drives a ``sg13g2_buf_8``, and every clock wire longer than
-500 µm is repeated. The SRAM clock pins hang on leaves of the register tree.
+Every clock gate of the design drives a ``sg13g2_buf_8``, and every clock
+wire longer than 500 µm is repeated. The SRAM clock pins hang on leaves of
+the register tree, and from release 2.1 on so do the clock pins of the spare
+flops' gates.
 The project's clock-tree check reads the slew at every pin of both trees. On
 the layout the worst is 151.6 ps at the slow corner and
 104.2 ps at the typical corner, against 0.17 ns and
@@ -130,11 +132,13 @@ margins beside their ports (see Pin positions), each with its own clock gate,
 so their registers lie at the far ends of the ``clk`` tree. Sign-off holds
 every ``clk`` register on a port path within 0.5 ns of the mean arrival of
 ``clk``, at every corner. To keep the trace registers within this limit, the
-tree repair puts a short chain of ``sg13g2_buf_4`` ahead of the clock pin of
-each trace stage gate, whose length it chooses from the delay of the first
-buffer. On the release 2.0 layout the stage 1 gate
-needed none and the stage 2 gate has two, and sign-off found every ``clk``
-port register within 0.281 ns of the
+tree repair of release 2.0 put a short chain of ``sg13g2_buf_4`` ahead of
+the clock pin of each trace stage gate, whose length it chose from the delay
+of the first buffer. From release 2.1 on the trace stage gates come under
+the rule that brings every gated branch of ``clk`` to the free registers'
+mean arrival (specification, Clock trees). On the release 2.0 layout the
+stage 1 gate needed none and the stage 2 gate has two, and sign-off found
+every ``clk`` port register within 0.281 ns of the
 mean and every ``cfg_clk`` port register within 0.087 ns, at the slow
 corner (run rel-5).
 
@@ -318,12 +322,14 @@ The block holds eight scan chains. Chains 0 to 6 hold ``clk`` registers and
 are stitched to within one flop of each other in length, and chain 7 holds
 the ``cfg_clk`` registers, so no chain crosses clocks. For shift,
 ``test_mode`` and ``scan_en`` are high and both clocks run in phase at 40 ns
-from the tester. ``test_mode`` holds every clock gate open and bypasses the
-reset synchronizers. Every flip-flop of the block's logic is a scan flop in
-one of the chains, and each chain ends on a flop that its domain's reset
-clears, so ``scan_out`` is known after a functional reset. The spare flops
-(see Spare cells) are scan flops outside the chains, with ``SCD`` and
-``SCE`` tied low, so shift leaves them alone and scan does not test them.
+from the tester. ``test_mode`` holds every design clock gate open and
+bypasses the reset synchronizers. Every flip-flop of the block's logic is a
+scan flop in one of the chains, and each chain ends on a flop that its
+domain's reset clears, so ``scan_out`` is known after a functional reset.
+The spare flops (see Spare cells) are scan flops outside the chains, with
+``SCD`` and ``SCE`` tied low, so shift leaves them alone and scan does not
+test them. Their clock gates have ``SCE`` tied low too, so ``test_mode``
+leaves them shut.
 
 .. list-table::
    :header-rows: 1
@@ -368,12 +374,35 @@ output is on no net. The ECO moves the inputs that it uses from the tie net
 to its signal nets, leaves the others tied and connects the output.
 
 The spare flops are not ``dont_touch``, because the clock tree builder stops
-on a ``dont_touch`` register, and repair may have sized one up. Each is
-clocked by ``clk`` and holds ``D``, ``SCD`` and ``SCE`` low and ``RESET_B``
-high (``spare_R_C_high``). The ECO moves ``D``, and ``RESET_B`` where the
-new register needs a reset, to its nets and takes ``Q``. Such a register
-stays outside the scan chains, so the chain lengths do not change. A spare
-flop clocked by ``cfg_clk`` would need a change to that tree.
+on a ``dont_touch`` register, and repair may have sized one up. Each holds
+``D``, ``SCD`` and ``SCE`` low and ``RESET_B`` high (``spare_R_C_high``).
+Both are clocked by the cluster's clock gate, which is not a spare cell and
+not in the table above:
+
+========================  ====================  ========================================
+Pin                       Net                   Connection
+========================  ====================  ========================================
+``CLK``                   ``clk`` tree leaf     ``clk`` through tree buffers alone
+``SCE``                   ``spare_R_C_low5``    the cluster's last low tie
+``GATE``                  ``spare_R_C_enable``  ``Q`` of ``spare_R_C_flop0``, no other
+                                                load
+``GCLK``                  ``spare_R_C_clock``   ``CLK`` of ``spare_R_C_flop0`` and
+                                                ``spare_R_C_flop1`` alone
+========================  ====================  ========================================
+
+The enable is a flop output rather than a tie, so the timer sees both flops
+as clocked registers, and the gate stays shut once ``flop0`` has loaded its
+low ``D``. The gate's ``CLK`` is taken off ``clk`` before the clock tree is
+built and put afterwards on the nearest net of the tree ahead of every design
+gate that has a free load. The gate
+(``spare_R_C_clock_gate``, ``sg13g2_slgcp_1``) is not ``dont_touch``. An ECO
+that takes a spare flop first moves ``GATE`` from ``spare_R_C_enable`` to
+``spare_R_C_high``, which opens the gate on every ``clk`` cycle and frees
+``Q`` of ``flop0``. It then moves ``D``, and ``RESET_B`` where the new
+register needs a reset, to its nets and takes ``Q``. The flop is clocked
+later than the registers on the gate's leaf by the gate's delay. Such a
+register stays outside the scan chains, so the chain lengths do not change.
+A spare flop clocked by ``cfg_clk`` would need a change to that tree.
 
 Supply
 ------
@@ -405,14 +434,14 @@ minimum space of TM2.b.
 Power
 -----
 
-Run sign-11 gave 75.60 mW at the typical corner, of which 43.23 mW is in
-the six SRAM macros and 14.17 mW in the clock trees. The clock pins of the
-spare flops take about 0.30 mW by the Liberty data, which sign-off does not
-give apart. The
-activity is that of the testbench's workload run on the final netlist with
-extracted parasitics: back-to-back shots of 2,048 bins at two bins per clock
-for M = 8, 16 and 32, with ``clk`` at 10 ns. Release 1.3 took 73.21 mW on
-the same workload (run sign-10).
+Run sign-11 gave 75.60 mW at the typical corner, of which 43.23 mW is in the
+six SRAM macros and 14.17 mW in the clock trees. From release 2.1 on the
+spare flops are clocked through their clusters' clock gates, which stay
+shut, so their clock pins take no power on the workload. The activity is
+that of the testbench's workload run on the final netlist with extracted
+parasitics: back-to-back shots of 2,048 bins at two bins per clock for
+M = 8, 16 and 32, with ``clk`` at 10 ns. Release 1.3 took 73.21 mW on the
+same workload (run sign-10).
 
 Hand-off views
 --------------

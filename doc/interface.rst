@@ -49,7 +49,8 @@ Port                   Dir   Width        Clock    Description
 ``s_axil_rready``      in    1            cfg_clk  read data ready
 ``s_axil_rdata``       out   32           cfg_clk  read data
 ``s_axil_rresp``       out   2            cfg_clk  OKAY (0) or SLVERR (2)
-``test_mode``          in    1                     scan test: clock gates open, reset bypass
+``test_mode``          in    1                     scan test: design clock gates open, reset
+                                                   bypass
 ``scan_en``            in    1                     scan shift enable
 ``scan_in``            in    8                     scan chain inputs (chain 7: ``cfg_clk``)
 ``scan_out``           out   8                     scan chain outputs, low until scan insertion

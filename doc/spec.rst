@@ -628,10 +628,30 @@ allowed skew between the two ports is given in :doc:`integration` and is part
 of the uncertainty between the clocks. In the scan shift mode both clocks run
 at 40 ns from the tester.
 
-Clock gates (``sg13g2_slgcp_1``) sit on register groups that share an enable:
-the back-end and CORDIC stages, the output FIFO entries, the table and
-configuration registers, and the trace pipe's data stages. ``test_mode`` holds
-every gate open.
+Clock gates (``sg13g2_slgcp_1``, instantiated through ``pgc_clock_gate``) sit
+on register groups that share an enable: the back-end and CORDIC stages, the
+output FIFO entries, the table and configuration registers, and the trace
+pipe's data stages. Release 2.1 adds gates on five groups that loaded in at
+most 3.6% of their clock's cycles on the workload (run measure-1):
+
+================================  =============================  ===================================
+Gate                              Registers                      Enable
+================================  =============================  ===================================
+``u_dump_queue.u_entry_gate``     ``entry_q``                    a push
+``g_lane[*].u_lane.u_dump_gate``  ``dump_i_q``, ``dump_q_q``     ``send2_q``
+``u_carrier.u_shot_gate``         ``shot_c1_q``, ``shot_c2_q``   ``shot_start``
+``u_stream_out.u_drop_gate``      ``drop_count_q``               the core reset, ``CLEAR.CORE`` or a
+                                                                 counted drop
+``u_regs.u_read_gate``            ``rdata_q`` (``cfg_clk``)      a read
+================================  =============================  ===================================
+
+Each enable is the group's former load condition, so each register loads in
+the same cycles as before, and the register lockstep in :doc:`verification`
+compares every register with release 2.0's in every cycle of the bench runs.
+The carrier's next-value registers stay on the free clock, because they load
+every other cycle. ``test_mode`` holds every design clock gate open, and the
+registers behind them then load in every cycle. The spare flops' gates
+(Spare cells) have ``SCE`` tied low, so ``test_mode`` leaves them shut.
 
 Latency
 -------
@@ -807,22 +827,55 @@ Clock trees
 Each clock has a tree of its own from its port: ``clk`` reaches about 4,100
 registers and the ten SRAM clock pins, ``cfg_clk`` about 630 registers. The
 tree builder forms leaves of at most seven sinks, so that each leaf can take
-an SRAM clock pin after the tree is built within the kit's fanout limit of
+one more clock pin after the tree is built within the kit's fanout limit of
 8, and buffers the trunk from the south pins every 100 µm. The SRAM clock
-pins are taken off before the tree is built and put on the nearest leaf fed
-from the same port through buffers alone, because the tree builder gives
-macros an earlier tree of their own. Clock gates (``sg13g2_slgcp_1``) stand
-at the roots of their register groups.
+pins and the ``CLK`` pins of the spare flops' clock gates are taken off
+``clk`` before the tree is built. After it, each SRAM clock pin is put on
+the nearest leaf fed from the same port through buffers alone, in place of
+one of the tree builder's dummy loads where that leaf already has eight
+loads. A spare gate's arrival matters to no path, so its pin goes on the
+nearest net of the tree ahead of every gate that has a free load, at any
+level. Left on
+``clk``, the macros would get an earlier tree of their own, and the spare
+gates, spread over the core, a gated tree of their own that would deepen
+every gated branch. Clock gates (``sg13g2_slgcp_1``) stand at the roots of
+their register groups. Registers behind no gate are called free.
 
-Three corrections follow the data flow rather than the tree builder's
-settings. The trace pipe's stages sit at the far ends of the ``clk`` tree in
-the margin columns, and each gets a chain of buffers ahead of its gate's
-clock pin when its registers arrive before the mean. The ``cfg_clk`` tree
-is far shallower than the ``clk`` tree, so a chain of ``sg13g2_buf_8`` at
-its port brings its mean arrival to that of ``clk``, since the two clocks
-exchange data every ``cfg_clk`` cycle. The repair after the tree times each
-mode with sign-off's constraints, where ``test_mode`` and ``scan_en`` are
-held by case analysis, so no hold cell is put on their nets.
+Besides the slew corrections further down, the tree repair changes the built
+tree in these steps, in this order:
+
+1. Leaf buffers. Every tree buffer that drives only register, clock gate and
+   macro pins becomes a ``sg13g2_buf_8``. The tree builder takes
+   ``sg13g2_buf_16`` as its root, sink and characterization buffer, so it
+   puts one on every leaf, although a leaf drives at most eight pins close
+   by. On release 2.0's tree the change took 1.7 mW off the power estimate
+   and moved no mean arrival by more than 0.01 ns (run measure-1). The
+   builder's own buffer list stays, because ``sg13g2_buf_8`` alone put the
+   latest register at 3.05 ns on release 2.0's placement, over the 2.95 ns
+   target below.
+2. Late gates. The tree builder balances each gate's subtree on its own. In
+   release 2.0 the gates' mean arrivals at the slow corner ran from 2.395 to
+   2.741 ns against 2.633 ns for the free registers (run measure-1). A
+   ``clk`` gate whose registers' mean arrival at slow is more than 0.06 ns
+   after that of the free registers takes its clock from the nearest
+   ancestor net that has a free load, a driver within 400 µm and an arrival
+   earlier than the gate's own clock pin by the gap, or from the earliest
+   such net where none gains that much. Buffers left without a load are
+   removed.
+3. Early gates. Each ``clk`` gate whose registers' mean arrival at slow is
+   more than 0.06 ns before that of the free registers, a gate moved in the
+   step before included, gets a chain of ``sg13g2_buf_4`` ahead of its clock
+   pin. The chain length minimizes the remaining gap summed over the slow
+   and fast corners. The trace stage gates, at the far ends of the tree in
+   the margin columns, come under this rule and have no chain rule of their
+   own. The spare flops' gates are left out of this step and the one before.
+4. ``cfg_clk``. Its tree is far shallower than the ``clk`` tree, so a chain
+   of ``sg13g2_buf_8`` at its port brings its mean arrival to that of
+   ``clk``, since the two clocks exchange data every ``cfg_clk`` cycle.
+
+The repair after the tree times each mode with sign-off's constraints, where
+``test_mode`` and ``scan_en`` are held by case analysis, so no hold cell is
+put on their nets.
 
 The clock-path slew is limited in the constraints to 0.17 ns at the slow
 corner. Sign-off allows 150 ps at the register clock pins at typical. On the
@@ -845,9 +898,11 @@ Trace stage gates, margin      one leaf drives both margin    a repeater on ever
 registers (420 ps)             columns across the core        than 500 µm
 =============================  =============================  ==========================================
 
-A buffer after each gate, tried first, put 0.15 ns between gated and free
-registers, which the tree builder had balanced, and repeaters every 400 µm
-also repeated leaf nets that met the limit. The project's own clock-tree check
+The three corrections stay in release 2.1, and the leaf buffers' step leaves
+the port buffer, the ``sg13g2_buf_8`` behind each design gate and the
+repeaters as they are. An added buffer after each gate, tried first for release 2.0, put
+0.15 ns between gated and free registers, and repeaters every 400 µm also
+repeated leaf nets that met the limit. The project's own clock-tree check
 reads the slew at every pin of both trees (ports, buffers, gates, register
 and SRAM clock pins) at the slow, typical and fast corners in both modes,
 against 0.17 ns at slow and fast and 150 ps at typical, and fails on any pin
@@ -869,9 +924,11 @@ Figure, slow corner            Release 1.3      Release 2.0 target
 Latest register arrival        2.594 ns         2.95 ns or less
 =============================  ===============  ==================
 
-The port buffer and the repeaters add to the insertion delay, and the
-spare flops add 120 sinks. The chip balances on the
-mean arrival, which the integration notes give for each release.
+Release 2.1 keeps the same targets. The port buffer and the repeaters add to
+the insertion delay. The spare flops add no sinks to the tree that the
+builder balances, because their gates' clock pins join its leaves only
+afterwards. The chip balances on the mean arrival, which the integration
+notes give for each release.
 
 Spare cells
 -----------
@@ -898,6 +955,10 @@ Grid                          12 × 6 sites at about 243 µm, moved off the macr
                               merged
 Reach                         any standard cell within 250 µm (Manhattan) of a
                               cluster; the own check fails beyond 300 µm
+Clock gate                    a ``sg13g2_slgcp_1`` for the cluster's two flops,
+                              not a spare cell; the own check fails when its
+                              centre is over 100 µm (Manhattan) from the centre
+                              of the cluster's cells
 ============================  ===================================================
 
 Most cells have two clusters within 250 µm, and a fix of release 1.1's size
@@ -907,10 +968,21 @@ are tied to the cluster's tie cells, six low ones so that no tie net has
 more than eight loads, and the gates are marked ``dont_touch`` so that
 repair leaves them. The spare flops hold ``D``, ``SCD`` and ``SCE`` low and
 ``RESET_B`` high and stay out of the scan chains, where a detour to every
-cluster added about 7 mm to the scan path. Their clock pins are on ``clk``,
-because an unclocked flop breaks the timer's check of unclocked registers,
-so they cost some clock power. The integration notes list the clusters,
-their cells and their positions.
+cluster added about 7 mm to the scan path. The integration notes list the
+clusters, their cells and their positions.
+
+Both flops of a cluster are clocked by the cluster's clock gate
+(``spare_R_C_clock_gate``). Its ``CLK`` is put on a leaf of the ``clk``
+register tree once the tree is built, as the SRAM clock pins are (Clock
+trees), so tree buffers alone stand between it and the port. Its ``SCE`` is
+tied low. Its ``GATE`` is driven by ``Q`` of ``flop0``. If ``flop0`` powers
+up high, the gate passes one edge, at which ``flop0`` loads its low ``D``,
+and then stays shut, so only the gate's own clock pin toggles. A tied
+enable would be a constant to the timer, which would then report both flops
+as unclocked registers. Driven by a flop, the enable is a signal, so
+sign-off times the spare flops as clocked registers behind a clock gate. A
+metal-only ECO opens the gate by moving ``GATE`` to the cluster's high tie
+net (``spare_R_C_high``).
 
 Sizes and margins
 -----------------

@@ -451,7 +451,9 @@ Faults
 
 Each patch in ``tests/faults`` plants one bug in the RTL and applies with
 ``patch -p1`` from the project root. The sign-off faults check applies each
-one to a copy of the project and expects the bench check to fail. The last
+one in the table below to a copy of the project and expects the bench check
+to fail. ``lockstep_wrong_enable`` is the bad input of the register lockstep
+(Register lockstep) and is not listed for the faults check. The last
 column lists the runs that failed in run rtl-faults, the faults check on the
 branch at commit ``006c214``, whose bench passed all twelve runs without a
 patch.
@@ -567,18 +569,68 @@ from the model. The copies, their patches, their sign-off configurations
 and their faults left the tree at the fold and stand at ``dbf710e``, and
 the revision 5 bench is now the tree's own.
 
+Register lockstep
+-----------------
+
+Release 2.1 puts five register groups that were clocked in every cycle
+behind clock gates, each with the group's former load condition as its
+enable (specification, Clocking). ``make register-lockstep`` runs
+``scripts/register_lockstep.py``, which compares every register of the
+working tree's RTL with the same register of release 2.0's RTL in every
+cycle of the twelve sign-off bench runs. The script reads the RTL of commit
+``5955cf1`` from the history, gives its modules a prefix and binds that
+design into the top level beside the new one, on the same inputs and
+parameters. Registers are paired by hierarchical name. Verilator builds the
+testbench with both designs and the kit's cell models, and each run is
+played as in the sign-off bench. A pair is compared half a cycle after every
+edge of its domain's free clock, from the first edge that sees the domain's
+reset port high after it has been low, and a run ends at the edge after its
+first mismatch.
+
+The script fails on a mismatch, on a pair compared in no cycle, on
+registers of one clock compared in differing numbers of cycles, on a run
+whose bench does not pass and on a time-out. It lists the registers held by
+one design only, and those held by both with a different width or clock,
+and compares neither. It ends with ``LOCKSTEP PASS`` and the number of
+registers compared. ``make register-lockstep-fails`` runs it on a copy of
+the RTL patched with ``tests/faults/lockstep_wrong_enable.patch``, whose
+drop counter gate opens on a counted drop alone, so the counter misses the
+core reset and ``CLEAR.CORE``. The target passes only when the lockstep
+fails and names ``u_stream_out.drop_count_q`` as a run's first mismatch.
+Both targets need the repository's history (Continuous integration), and
+without it the script fails at ``git show``.
+
+The lockstep is a simulation over the twelve runs, not a proof that each
+enable equals the old load condition. A state that no run reaches is not
+compared. No run drops 2^32 - 1 words, so the drop counter's saturation,
+where its gate must stay shut on a drop, lies outside the lockstep, and so
+does any difference that needs ``test_mode`` high, which the testbench
+holds low. The saturation has a bench of its own in
+``tests/test_drop_counter.py``, which ``python3 -m pytest tests`` runs. It
+simulates the RTL's ``pgc_stream_out`` beside release 2.0's in Icarus with
+the kit's cell models. With ``phase_tready`` low every word after the
+output buffer is full is a drop, both counters are set to 0xFFFF_FFFD and
+count past saturation, a clear then comes with a drop in the same cycle,
+and the counters are compared after every edge. The file's second test
+removes the saturation term from the gate's enable and requires the bench
+to fail. No proof of the five enables was made, and no run record gives the
+lockstep's result on the release 2.1 RTL yet.
+
 Not covered
 -----------
 
 No run reaches the following, so an error there would pass:
 
 * ``DROP_COUNT`` saturates at 2^32 - 1. No run can drop that many words, so
-  the saturating branch is never taken.
+  the saturating branch is never taken. The drop counter bench (Register
+  lockstep) takes the counter past that value from a preloaded state,
+  outside the sign-off bench.
 * The testbench holds ``test_mode``, ``scan_en`` and ``scan_in`` low. The
   bypass of the reset synchronizers, which is the one branch that coverage
   reports as missed, and the clock gates held open are left to scan test.
-  With every gate open, registers that use their gate as a load enable take
-  new data in every cycle, so the block has no function to compare there.
+  With every design gate open, registers that use their gate as a load
+  enable take new data in every cycle, so the block has no function to
+  compare there.
   In run rtl-coverage, on the branch at commit ``006c214``, the twelve runs
   reached 553 of 553 lines and 222 of 223 branches, and the branch missed is
   that bypass (``rtl/pgc_reset_sync.v``, line 22).
@@ -676,11 +728,18 @@ Script                              What it holds
                                     Magic's extraction in LVS would merge.
 ``scripts/check_spare_cells.tcl``   Every cluster holds its cells, each gate input and each
                                     flop's ``D``, ``SCD`` and ``SCE`` on its cluster's low tie,
-                                    ``RESET_B`` on its high tie, the clock pins from ``clk``, tie
-                                    cells with one to eight loads in their cluster, no output
-                                    connected, the gates and ties ``dont_touch`` and the flops
+                                    ``RESET_B`` on its high tie, tie cells with one to eight
+                                    loads in their cluster, no output connected but ``Q`` of
+                                    ``flop0``, the gates and ties ``dont_touch`` and the flops
                                     not, the table's cells all present, and every standard cell
-                                    within 300 µm of a cluster.
+                                    within 300 µm of a cluster. Each cluster's clock gate is a
+                                    ``sg13g2_slgcp_1`` within 100 µm of the cluster's centre,
+                                    its ``CLK`` comes from ``clk`` through buffers alone, its
+                                    ``SCE`` is on a low tie of its cluster, its ``GATE`` is on
+                                    ``Q`` of ``flop0`` with no other pin, and its ``GCLK``
+                                    drives the clock pins of the two flops alone. A ``GATE`` on
+                                    the cluster's high tie is a gate opened by an ECO, which the
+                                    check accepts and counts.
 ``scripts/check_clock_tree.tcl``    The slew at every pin of both clock trees in one session for
                                     each mode and corner, against 0.17 ns at slow and fast and
                                     150 ps at typical, and at slow in the functional mode each
@@ -699,9 +758,10 @@ left open and a slow model written with the clock ports' driving cells
 (``tests/test_gds_layers.py``), a feed-point file with one point moved
 (``make power-sources-fails``), the GDS of run route-1, whose two Via1
 cuts 0.22 µm apart the via spacing check found, a placed database with one
-spare gate removed and one spare input opened
-(``make spare-cells-check-fails``, seen on the trial placement of the
-design review's last section), and a copy of release 1.3's LEF
+spare gate removed, one spare input opened and one spare clock gate's
+enable tied low (``make spare-cells-check-fails``, seen with the first two
+faults on the trial placement of the design review's section Review of
+revision 5 and the release 2.0 plan), and a copy of release 1.3's LEF
 with the shape of ``adc_data[0]`` moved by 0.42 µm (``make
 lef-compare-fails``). ``make clock-tree-check-fails`` sets the slow limit
 0.1 ps under the worst slew and then removes the slow parasitics. It needs a
@@ -709,21 +769,68 @@ routed layout. On the release 2.0 layout it failed as intended in both
 cases, naming the worst pin (run sign-11a2, and again in sign-11). The
 spread and latest-arrival targets are reported, not failed.
 
+``make spare-cells-check-opened`` moves ``GATE`` of the first cluster's
+clock gate to the cluster's high tie, as a metal-only ECO opens it, and
+requires the spare check to pass and to count 60 gates with one opened. No
+recorded run has yet shown the tied enable rejected or the opened gate
+accepted.
+
+Measurements
+------------
+
+Two targets measure the design for the power work of release 2.1 and hold
+no figure to a limit.
+
+``make register-loads`` runs ``scripts/register_loads.py``, which plays the
+workload run on the RTL in Verilator and counts, for every register group,
+the cycles of its free clock in which it takes a new value, from the first
+edge that sees its domain's reset released to the end of the run. It writes
+the load fraction of each group and a summary by unit with gated and free
+flops apart, and where the synthesized netlist of the flow exists it counts
+that netlist's flops by group too. The counts are held to the table writes
+of the stimulus, to the expected words where no word is dropped, and to the
+edges of each clock's window, and the script fails on a difference. These
+cross-checks have not been seen to fail on a bad input.
+
+``make clock-power MEASURE_RUN=FOLDER`` reads a sign-off run's final
+layout, parasitics and workload activity. ``scripts/measure_clock_power.tcl``
+runs in OpenROAD at typical with that activity and at slow in the
+functional mode, and ``scripts/clock_power_report.py`` prints the power by
+group, the clock tree cells by kind and size, and the register arrivals by
+branch (free, behind a gate, behind a repeater, spare flops). A register
+clock pin's row holds the register's internal power with its data, scan and
+reset pins still and the charge of its pin capacitance, which is taken out
+of the driving buffer's row, so the rows add up to the total. On the layouts
+of releases 2.0 and 1.3 (run measure-1) the totals were 75.58 and 73.19 mW
+against sign-off's 75.60 and 73.21 mW, and the tree cells with their nets
+gave sign-off's clock power of 14.17 and 12.19 mW.
+
+``make signoff`` runs ``register-lockstep``, ``register-lockstep-fails``,
+``spare-cells-check-opened`` and ``clock-power`` among the project's own
+checks, the last on the layout that it has just built.
+
 Continuous integration
 ----------------------
 
 ``make test`` runs ``scripts/ci_suite.sh``, and ``.ci/run`` installs what
-the suite needs before it calls ``make test``. Each step runs even if an
-earlier one failed, and the last line counts the steps that passed and
-failed. A step that calls the sign-off command with ``--only`` or
-``--early`` passes only on the verdict SIGNOFF PARTIAL.
+the suite needs before it calls ``make test``. It also fetches the full
+history when the clone is shallow, because the register lockstep reads
+release 2.0's RTL from it. Each step runs even if an earlier one failed, and
+the last line counts the steps that passed and failed. A step that calls the
+sign-off command with ``--only`` or ``--early`` passes only on the verdict
+SIGNOFF PARTIAL.
 
 ===========================  ==========================================================
 Step                         What it runs
 ===========================  ==========================================================
-model                        The model's tests (``python3 -m pytest -q tests``).
+model                        The model's tests and the drop counter bench (``python3 -m
+                             pytest -q tests``).
 function                     The sign-off bench, coverage, mutants and planted faults on
                              the RTL (``--only lock,design,bench,coverage,mutants,faults``).
+register-lockstep            ``make register-lockstep``, every register against release
+                             2.0's in every cycle of the twelve runs.
+register-lockstep-fails      The lockstep with the drop counter gate that misses the
+                             clear.
 preflight                    ``make preflight``.
 preflight-check-fails        The preflight naming pytest for an interpreter without it.
 lanes                        ``make lanes``, the testbench at ``LANES`` = 1 and 3.
@@ -733,8 +840,10 @@ flow                         The flow through detailed placement with its checks
                              slices on their sites and the floorplan targets.
 early                        ``signoff run --early`` on the placed database.
 spare-cells                  The spare cell check on the placed database.
-spare-cells-check-fails      The same check on a copy with one spare gate removed and one
-                             spare input opened.
+spare-cells-check-fails      The same check on a copy with one spare gate removed, one
+                             spare input opened and one clock gate's enable tied low.
+spare-cells-check-opened     The same check on a copy with one clock gate opened as an ECO
+                             opens it, which must pass.
 scan-chains                  The chain walk on the placed database.
 scan-chains-check-fails      The walk against a chain report that gives chain 3 one flop
                              too many.

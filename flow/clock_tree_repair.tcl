@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 
-# sram clock pins onto leaves of the register tree
+# sram and spare gate clock pins onto leaves of the register tree
 # Each pin joins the nearest leaf net that is fed from its old net through
 # buffers alone and still has fewer than 8 loads, so no clock gate comes
 # between the macro and its registers and the fanout limit holds.
@@ -27,9 +27,25 @@ proc clock_source_of {net} {
   return ""
 }
 
+# A dummy load that the tree builder left on a full leaf makes room for the
+# pin, since the pin loads the leaf as the dummy did.
+proc dummy_loads {net} {
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkload* [$inst getName]]} {
+      set out [[$inst getMaster] findMTerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+      if {$out eq "NULL" || [[$inst findITerm [$out getName]] getNet] eq "NULL"} {
+        lappend dummies $inst
+      }
+    }
+  }
+  return $dummies
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential]} {
+  if {![[$inst getMaster] isSequential] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
     continue
   }
   set iterm [$inst findITerm CLK]
@@ -56,6 +72,26 @@ foreach inst [$block getInsts] {
   dict set leaves [$net getName] [list $net [clock_source_of $net] $loads $x $y]
 }
 
+# A spare gate's arrival matters to no path, so it takes the nearest net of
+# the tree ahead of every gate with a free load, at any level.
+proc tree_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set next [[$inst findITerm X] getNet]
+    if {$next ne "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend found [list $next $x $y] {*}[tree_nets $next]
+    }
+  }
+  return $found
+}
+set spare_nets [tree_nets [[$block findBTerm clk] getNet]]
+
+set dummies_removed 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name source
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -64,9 +100,26 @@ foreach entry $::sram_clock_pins {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
+  if {[string match spare_* $inst_name]} {
+    foreach candidate $spare_nets {
+      lassign $candidate net x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {[llength [$net getITerms]] < 9 && ($best eq "" || $distance < $best_distance)} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 831 "no net of the clk tree with a free load for $inst_name/$pin_name"
+    }
+    $iterm connect $best
+    puts [format "clock_tree_repair: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
+      [ord::dbu_to_microns $best_distance]]
+    continue
+  }
   dict for {name leaf} $leaves {
     lassign $leaf net leaf_source loads x y
-    if {$leaf_source ne $source || $loads >= 8} {
+    if {$leaf_source ne $source || ($loads >= 8 && [llength [dummy_loads $net]] == 0)} {
       continue
     }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -79,11 +132,17 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 831 "no leaf of $source with a free load for $inst_name/$pin_name"
   }
   lassign [dict get $leaves $best] net leaf_source loads x y
+  if {$loads >= 8} {
+    odb::dbInst_destroy [lindex [dummy_loads $net] 0]
+    incr loads -1
+    incr dummies_removed
+  }
   $iterm connect $net
   dict set leaves $best [list $net $leaf_source [expr {$loads + 1}] $x $y]
   puts [format "clock_tree_repair: %s/%s on %s, driver %.1f um away" $inst_name $pin_name $best \
     [ord::dbu_to_microns $best_distance]]
 }
+puts "clock_tree_repair: $dummies_removed dummy loads removed for sram and spare gate clock pins"
 
 # clock wires as extracted
 # With the platform's clock wires (2.49 ohm/um, 0.145 fF/um), the estimate put
@@ -141,9 +200,238 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# leaf buffers
+# The builder puts a sg13g2_buf_16 on every leaf, and a leaf drives at most
+# eight sinks over a few tens of microns. A sg13g2_buf_8 there kept every
+# arrival within 0.01 ns on release 2.0's tree and took 1.7 mW off the
+# workload's power.
+set leaf_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16" || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      incr loads [expr {[$master isSequential] || [$master isBlock] ? 1 : 1000}]
+    }
+  }
+  if {$loads > 0 && $loads < 1000} {
+    $inst swapMaster $half_buffer
+    incr leaf_count
+  }
+}
 repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_UM)
 estimate_parasitics -placement
-puts "clock_tree_repair: port buffer on clk, $gate_count buffers behind clock gates halved, clock wires over $::env(CLOCK_WIRE_UM) um repeated"
+puts "clock_tree_repair: port buffer on clk, $gate_count buffers behind clock gates halved, $leaf_count leaf buffers halved, clock wires over $::env(CLOCK_WIRE_UM) um repeated"
+
+# gated branches
+# The tree builder balances each gate's subtree on its own, and in release
+# 2.0 the registers behind the earliest gates arrived 0.24 ns before the free
+# ones at the slow corner. A chain of buffers ahead of an early gate's clock
+# pin brings its registers' mean arrival to that of the free registers, with
+# the chain length fitted to both corners at once. The spare flops' gates are
+# left as they are.
+# Registers reached through buffers alone, and the design gates on the way,
+# which are recorded and not entered.
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set next [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
+      if {$next ne "NULL"} {
+        lappend pins {*}[registers_below $next]
+      }
+    } elseif {[string match sg13g2_slgcp* $master]} {
+      if {![string match spare_* [$inst getName]]} {
+        lappend ::clock_gates [$inst getName]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+proc mean_arrivals {pins} {
+  set means {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach pin $pins {
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
+      set sum [expr {$sum + [sta::time_sta_ui $arrival]}]
+    }
+    lappend means [expr {$sum / [llength $pins]}]
+  }
+  return $means
+}
+proc branch_gaps {} {
+  # the clock's mean first, since it brings the arrivals up to date
+  foreach corner {slow fast} {
+    mean_clock_arrival clk $corner
+  }
+  set target [mean_arrivals $::free_pins]
+  set gaps {}
+  dict for {gate pins} $::gate_pins {
+    dict set gaps $gate [lmap free $target mean [mean_arrivals $pins] {expr {$free - $mean}}]
+  }
+  return $gaps
+}
+proc delay_gate {gate index} {
+  set inst [[ord::get_db_block] findInst $gate]
+  lassign [$inst getLocation] x y
+  set name [string map {. _ \\ {} \[ _ \] _} $gate]_delay_$index
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $gate/CLK] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+}
+set ::clock_gates {}
+set ::free_pins [registers_below [[$block findBTerm clk] getNet]]
+set ::gate_pins {}
+foreach gate $::clock_gates {
+  set pins [registers_below [[[$block findInst $gate] findITerm GCLK] getNet]]
+  if {[llength $pins] > 0} {
+    dict set ::gate_pins $gate $pins
+  }
+}
+# A gate whose registers arrive more than 0.06 ns after the free ones at
+# slow takes its clock from higher in the tree instead: from the nearest
+# ancestor net, with a free load and a driver within 400 um, that arrives
+# earlier than the gate's own clock pin by the gap. The chains below then
+# bring it back to the mean from the early side. Buffers left without a load
+# on the old path are removed.
+proc pin_arrival {pin} {
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]]
+}
+proc loadless_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
+        continue
+      }
+      set input [$inst findITerm A]
+      set output [$inst findITerm [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "X" : "Y"}]]
+      if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      if {[[$input getNet] getSigType] ne "CLOCK" && ![string match *clk* [[$input getNet] getName]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+set lifted 0
+dict for {gate gaps} [branch_gaps] {
+  set late [expr {-[lindex $gaps 0]}]
+  if {$late <= 0.06} {
+    continue
+  }
+  set gate_inst [$block findInst $gate]
+  set clock_pin [$gate_inst findITerm CLK]
+  lassign [$gate_inst getLocation] gate_x gate_y
+  set own [pin_arrival [get_pins $gate/CLK]]
+  set net [$clock_pin getNet]
+  set choice ""
+  for {set level 0} {$level < 12} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upper ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper $iterm
+      }
+    }
+    if {$upper eq "" || [[[$upper getInst] getMaster] isSequential]} {
+      break
+    }
+    lassign [[$upper getInst] getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > [ord::microns_to_dbu 400] || [llength [$net getITerms]] >= 8} {
+      continue
+    }
+    set choice $net
+    set gain [expr {$own - [pin_arrival [get_pins [[$upper getInst] getName]/[[$upper getMTerm] getName]]]}]
+    if {$gain >= $late} {
+      break
+    }
+  }
+  if {$choice ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $choice
+    incr lifted
+    puts [format "clock_tree_repair: %s %.3f ns late, its clock taken from %s" $gate $late [$choice getName]]
+  }
+}
+set removed [loadless_buffers]
+estimate_parasitics -placement
+puts "clock_tree_repair: $lifted late gates lifted, $removed buffers left without a load removed"
+
+set gaps_before [branch_gaps]
+set early {}
+dict for {gate gaps} $gaps_before {
+  if {[lindex $gaps 0] > 0.06} {
+    lappend early $gate
+    delay_gate $gate 0
+  }
+}
+estimate_parasitics -placement
+set gaps_first [branch_gaps]
+set delayed 0
+foreach gate $early {
+  set steps [lmap before [dict get $gaps_before $gate] first [dict get $gaps_first $gate] {expr {$before - $first}}]
+  set extra 0
+  set best_error ""
+  for {set length 0} {$length <= 12} {incr length} {
+    set error [tcl::mathop::+ {*}[lmap gap [dict get $gaps_first $gate] step $steps {expr {abs($gap - $length * $step)}}]]
+    if {$best_error eq "" || $error < $best_error} {
+      set best_error $error
+      set extra $length
+    }
+  }
+  for {set index 1} {$index <= $extra} {incr index} {
+    delay_gate $gate $index
+  }
+  incr delayed [expr {$extra + 1}]
+  dict set chains $gate [list [expr {$extra + 1}] $steps]
+}
+estimate_parasitics -placement
+set gaps_after [branch_gaps]
+foreach gate $early {
+  lassign [dict get $chains $gate] length steps
+  puts [format "clock_tree_repair: %s delayed by %d buffers of %s ns, free minus its registers' mean arrival %s ns before, %s ns after" \
+    $gate $length [lmap step $steps {format %.3f $step}] [lmap gap [dict get $gaps_before $gate] {format %.3f $gap}] \
+    [lmap gap [dict get $gaps_after $gate] {format %.3f $gap}]]
+}
+puts [format "clock_tree_repair: %d of %d gates delayed, %d buffers, %d free registers" [llength $early] \
+  [dict size $::gate_pins] $delayed [llength $::free_pins]]
 
 # cfg_clk insertion delay
 # cfg_clk is aligned with clk at the ports, but its tree is far shallower than
@@ -189,65 +477,6 @@ for {set index 2} {$index < $extra + 2} {incr index} {
 puts [format "clock_tree_repair: cfg_clk delayed by %d buffers of %s ns, clk minus cfg_clk mean arrival %s ns before, %s ns after" \
   [expr {$extra + 2}] [lmap step $steps {format %.3f $step}] [lmap gap $gaps_before {format %.3f $gap}] \
   [lmap gap [arrival_gaps] {format %.3f $gap}]]
-
-# trace stage clocks
-# One leaf in the middle of the core drives both trace stage gates, 1.4 mm
-# away in the margin columns, and the registers behind them received the
-# clock 0.50 ns (slow) and 0.21 ns (fast) before the mean arrival, where the
-# port registers' limit is 0.5 ns. A chain of buffers ahead of each gate's
-# clock pin brings its registers to the mean, sized as for cfg_clk above.
-proc trace_gaps {registers} {
-  set gaps {}
-  foreach corner {slow fast} {
-    # the mean first, since it brings the arrivals up to date
-    set mean [mean_clock_arrival clk $corner]
-    set sum 0.0
-    foreach pin $registers {
-      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
-      set sum [expr {$sum + [sta::time_sta_ui $arrival]}]
-    }
-    lappend gaps [expr {$mean - $sum / [llength $registers]}]
-  }
-  return $gaps
-}
-proc delay_trace_gate {gate index} {
-  set inst [[ord::get_db_block] findInst $gate.u_cell]
-  lassign [$inst getLocation] x y
-  set name [string map {. _} $gate]_delay_$index
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $gate.u_cell/CLK] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
-  estimate_parasitics -placement
-}
-foreach {gate registers} {u_trace_pipe.u_gate1 u_trace_pipe.data1_q* u_trace_pipe.u_gate2 u_trace_pipe.data2_q*} {
-  set pins [get_pins -hierarchical $registers/CLK]
-  set gaps_before [trace_gaps $pins]
-
-  # With the margin wires repeated, a stage can already arrive at or after
-  # the mean, and a chain would only move it further.
-  if {[lindex $gaps_before 0] < 0.06} {
-    puts [format "clock_tree_repair: %s not delayed, mean minus its registers' arrival %s ns" $gate \
-      [lmap gap $gaps_before {format %.3f $gap}]]
-    continue
-  }
-  delay_trace_gate $gate 0
-  set gaps_first [trace_gaps $pins]
-  set steps [lmap before $gaps_before first $gaps_first {expr {$before - $first}}]
-  set extra 0
-  set best_error ""
-  for {set length 0} {$length <= 12} {incr length} {
-    set error [tcl::mathop::+ {*}[lmap gap $gaps_first step $steps {expr {abs($gap - $length * $step)}}]]
-    if {$best_error eq "" || $error < $best_error} {
-      set best_error $error
-      set extra $length
-    }
-  }
-  for {set index 1} {$index <= $extra} {incr index} {
-    delay_trace_gate $gate $index
-  }
-  puts [format "clock_tree_repair: %s delayed by %d buffers of %s ns, mean minus its registers' arrival %s ns before, %s ns after" \
-    $gate [expr {$extra + 1}] [lmap step $steps {format %.3f $step}] [lmap gap $gaps_before {format %.3f $gap}] \
-    [lmap gap [trace_gaps $pins] {format %.3f $gap}]]
-}
 
 # setup and hold at both corners, sram inputs included
 set earlier {}

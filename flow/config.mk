@@ -120,7 +120,12 @@ export SETUP_SLACK_MARGIN = 0.1
 
 # The repair on the routed layout takes setup to 0.45 ns at the slow corner,
 # past release 1.3's 0.354 ns at sign-off, and its hold cells keep 0.4 ns.
+# It runs again on its own routed and extracted result until setup reaches
+# 0.37 ns there, 16 ps over the goal for the difference between the flow's
+# extraction and sign-off's, for at most three rounds.
 export ECO_SETUP_MARGIN = 0.45
+export ECO_SETUP_TARGET = 0.37
+export ECO_ROUNDS       = 3
 
 # Both the repair after the clock tree and the one on the routed layout keep
 # their delay cells off long nets, since a delay cell's output stage is about

@@ -80,7 +80,7 @@ flow-route: flow-global-route
 # hold repair on the extracted layout, antenna repair, routing and fill again
 .PHONY: flow-eco
 flow-eco: flow-route
-	$(call flow_step,5_4_eco,route,5_3_fillcell.odb 5_1_grt.sdc,5_route.odb 5_route.sdc,run RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl ECO_EXTRACT_SCRIPT=$(FLOW_DIR)/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call flow_step,5_4_eco,route,5_3_fillcell.odb 5_1_grt.sdc,5_route.odb 5_route.sdc,run RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl ECO_EXTRACT_SCRIPT=$(FLOW_DIR)/route_eco_extract.tcl ECO_FILL_SCRIPT=$(FLOW_DIR)/route_eco_fill.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # extraction, final timing at both corners, gds and the layout picture
 .PHONY: flow-final

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_EXTRACT_ODB) 5_1_grt.sdc
 
 # The extraction rules are nominal. Their capacitance is scaled by 1.12 for
 # the slow corner and by 0.88 for the fast one, as in sign-off. adjust_rc

@@ -364,32 +364,164 @@ proc scan_chains::take_end {items_name x y} {
   return $item
 }
 
-# Shortens an ordered list of {inst x y} items by reversing stretches of it
-# (2-opt) while that saves wire. The first and last items stay in place.
-proc scan_chains::untangle {items} {
+proc scan_chains::hop {xs ys a b} {
+  return [expr {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b])}]
+}
+
+# whether an edge of the tour from a position in first..last is locked
+proc scan_chains::locked {keep place first last} {
+  foreach id $keep {
+    set position [lindex $place $id]
+    if {$position >= $first && $position <= $last} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_chains::reverse {tour_name place_name first last} {
+  upvar 1 $tour_name tour $place_name place
+  set tour [lreplace $tour $first $last {*}[lreverse [lrange $tour $first $last]]]
+  for {set position $first} {$position <= $last} {incr position} {
+    lset place [lindex $tour $position] $position
+  }
+}
+
+# Shortens an ordered list of {inst x y} items by 2-opt moves (a stretch
+# reversed) and Or-opt moves (one to six items moved elsewhere, either way
+# round), each tried only towards the 24 nearest items, until no move saves
+# wire. The first and last items stay in place, and the item after each
+# locked instance stays after it.
+proc scan_chains::shorten {items locked} {
   set count [llength $items]
+  set last [expr {$count - 1}]
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
-  for {set pass 0} {$pass < 50} {incr pass} {
+  set ids {}
+  set keep {}
+  for {set id 0} {$id < $count} {incr id} {
+    lappend ids $id
+    if {[lindex $items $id 0] in $locked} {
+      lappend keep $id
+    }
+  }
+  set tour $ids
+  set place $ids
+
+  # nearest items
+  set near {}
+  foreach a $ids {
+    set x [lindex $xs $a]
+    set y [lindex $ys $a]
+    set by_distance [lsort -integer -index 0 [lmap b $ids {
+      list [expr {abs([lindex $xs $b] - $x) + abs([lindex $ys $b] - $y)}] $b
+    }]]
+    set nearest {}
+    foreach pair $by_distance {
+      set b [lindex $pair 1]
+      if {$b != $a} {
+        lappend nearest $b
+        if {[llength $nearest] == 24} {
+          break
+        }
+      }
+    }
+    lappend near $nearest
+  }
+
+  while {1} {
     set moves 0
-    for {set i 1} {$i < $count - 2} {incr i} {
-      set x_before [lindex $xs [expr {$i - 1}]]
-      set y_before [lindex $ys [expr {$i - 1}]]
-      for {set j [expr {$i + 1}]} {$j < $count - 1} {incr j} {
-        set x_first [lindex $xs $i]
-        set y_first [lindex $ys $i]
-        set x_last [lindex $xs $j]
-        set y_last [lindex $ys $j]
-        set x_after [lindex $xs [expr {$j + 1}]]
-        set y_after [lindex $ys [expr {$j + 1}]]
-        set gain [expr {abs($x_first - $x_before) + abs($y_first - $y_before)
-                        + abs($x_after - $x_last) + abs($y_after - $y_last)
-                        - abs($x_last - $x_before) - abs($y_last - $y_before)
-                        - abs($x_after - $x_first) - abs($y_after - $y_first)}]
-        if {$gain > 0} {
-          set xs [lreplace $xs $i $j {*}[lreverse [lrange $xs $i $j]]]
-          set ys [lreplace $ys $i $j {*}[lreverse [lrange $ys $i $j]]]
-          set items [lreplace $items $i $j {*}[lreverse [lrange $items $i $j]]]
+
+    # 2-opt: a and c become neighbours, and so do the items after them or
+    # the items before them
+    foreach a $ids {
+      foreach c [lindex $near $a] {
+        set i [expr {min([lindex $place $a], [lindex $place $c])}]
+        set j [expr {max([lindex $place $a], [lindex $place $c])}]
+        if {$i + 1 >= $j} {
+          continue
+        }
+        set ti [lindex $tour $i]
+        set tj [lindex $tour $j]
+        if {$j < $last} {
+          set after_i [lindex $tour [expr {$i + 1}]]
+          set after_j [lindex $tour [expr {$j + 1}]]
+          set gain [expr {[hop $xs $ys $ti $after_i] + [hop $xs $ys $tj $after_j]
+                          - [hop $xs $ys $ti $tj] - [hop $xs $ys $after_i $after_j]}]
+          if {$gain > 0 && ![locked $keep $place $i $j]} {
+            reverse tour place [expr {$i + 1}] $j
+            incr moves
+            continue
+          }
+        }
+        if {$i > 0} {
+          set before_i [lindex $tour [expr {$i - 1}]]
+          set before_j [lindex $tour [expr {$j - 1}]]
+          set gain [expr {[hop $xs $ys $before_i $ti] + [hop $xs $ys $before_j $tj]
+                          - [hop $xs $ys $ti $tj] - [hop $xs $ys $before_i $before_j]}]
+          if {$gain > 0 && ![locked $keep $place [expr {$i - 1}] [expr {$j - 1}]]} {
+            reverse tour place $i [expr {$j - 1}]
+            incr moves
+          }
+        }
+      }
+    }
+
+    # Or-opt: the stretch from position i to e goes between the items at u
+    # and u + 1, one of its ends beside a near item
+    foreach length {1 2 3 4 5 6} {
+      foreach s $ids {
+        set i [lindex $place $s]
+        set e [expr {$i + $length - 1}]
+        if {$i < 1 || $e >= $last || [locked $keep $place [expr {$i - 1}] $e]} {
+          continue
+        }
+        set before [lindex $tour [expr {$i - 1}]]
+        set after [lindex $tour [expr {$e + 1}]]
+        set saved [expr {[hop $xs $ys $before $s] + [hop $xs $ys [lindex $tour $e] $after]
+                         - [hop $xs $ys $before $after]}]
+        if {$saved <= 0} {
+          continue
+        }
+        set best 0
+        foreach end [lsort -unique [list $i $e]] {
+          set other [expr {$i + $e - $end}]
+          foreach c [lindex $near [lindex $tour $end]] {
+            set k [lindex $place $c]
+            foreach u [list $k [expr {$k - 1}]] {
+              if {$u < 0 || $u >= $last || ($u >= $i - 1 && $u <= $e) || [locked $keep $place $u $u]} {
+                continue
+              }
+              if {$u == $k} {
+                set first $end
+                set second $other
+              } else {
+                set first $other
+                set second $end
+              }
+              set left [lindex $tour $u]
+              set right [lindex $tour [expr {$u + 1}]]
+              set gain [expr {$saved - [hop $xs $ys $left [lindex $tour $first]]
+                              - [hop $xs $ys [lindex $tour $second] $right] + [hop $xs $ys $left $right]}]
+              if {$gain > $best} {
+                set best $gain
+                set move [list $u $first]
+              }
+            }
+          }
+        }
+        if {$best > 0} {
+          lassign $move u first
+          set stretch [lrange $tour $i $e]
+          if {$first != $i} {
+            set stretch [lreverse $stretch]
+          }
+          set tour [lreplace $tour $i $e]
+          set at [expr {$u < $i ? $u + 1 : $u + 1 - $length}]
+          set tour [linsert $tour $at {*}$stretch]
+          for {set position [expr {min($i, $u)}]} {$position <= min($last, max($e, $u + 1))} {incr position} {
+            lset place [lindex $tour $position] $position
+          }
           incr moves
         }
       }
@@ -398,13 +530,38 @@ proc scan_chains::untangle {items} {
       break
     }
   }
-  return $items
+  return [lmap id $tour {lindex $items $id}]
 }
 
-# Splits {inst x y} items by x into strips of equal count, each ended by the
-# nearest flop that may end it to the strip's south-east corner, where its
-# serpentine ends. The ends are taken out first, so lengths differ by one at
-# most.
+# Orders {inst x y} items from the first of them, each time on to the nearest
+# item not yet taken.
+proc scan_chains::nearest_path {items} {
+  set path [list [lindex $items 0]]
+  set rest [lrange $items 1 end]
+  while {[llength $rest] > 0} {
+    lassign [lindex $path end] inst x y
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $rest {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lappend path [lindex $rest $best]
+    set rest [lreplace $rest $best $best]
+  }
+  return $path
+}
+
+# Splits {inst x y} items by x into strips of equal count. Each strip starts
+# where its serpentine starts, goes on to the nearest flop each time, and is
+# ended by the nearest flop that may end it to the strip's south-east corner,
+# where its serpentine ends. The ends are taken out first, so lengths differ
+# by one at most.
 proc scan_chains::strips {items count} {
   set items [lsort -integer -index 1 $items]
   set ends {}
@@ -420,9 +577,11 @@ proc scan_chains::strips {items count} {
   for {set strip 0} {$strip < $count} {incr strip} {
     set first [expr {$strip * [llength $items] / $count}]
     set last [expr {($strip + 1) * [llength $items] / $count - 1}]
-    set order [serpentine [lrange $items $first $last]]
+    set members [lrange $items $first $last]
+    set start [lsearch -exact $members [lindex [serpentine $members] 0]]
+    set order [nearest_path [list [lindex $members $start] {*}[lreplace $members $start $start]]]
     lappend order [lindex $ends $strip]
-    lappend chains [lmap item [untangle $order] {lindex $item 0}]
+    lappend chains [lmap item $order {lindex $item 0}]
   }
   return $chains
 }
@@ -506,6 +665,14 @@ for {set pass 0} {$pass < 10} {incr pass} {
     break
   }
 }
+
+# shorter order within each chain, with its ends and synchronizer pairs kept
+set stages [lmap pair $pairs {lindex $pair 0}]
+dict for {chain order} $chains {
+  set items [lmap inst $order {list $inst {*}[$inst getLocation]}]
+  dict set chains $chain [lmap item [scan_chains::shorten $items $stages] {lindex $item 0}]
+}
+
 foreach pair $pairs {
   lassign $pair stage next
   lassign [scan_chains::position $chains $stage] chain index

@@ -13,10 +13,9 @@ set spare_cells::site_width $site_width
 # cluster contents
 # Gate inputs and the flops' D, SCD and SCE are tied low, RESET_B high. A low
 # tie cell takes at most eight loads, the kit's fanout limit, although the
-# timer leaves constant nets out of its fanout check. The flops' clock pins
-# hang on clk, since check_setup lists a flop with a tied clock as an
-# unclocked register. The chain stitch leaves them out: in the chains they
-# added 7 mm to the scan path, a detour to every cluster.
+# timer leaves constant nets out of its fanout check. The chain stitch leaves
+# the flops out: in the chains they added 7 mm to the scan path, a detour to
+# every cluster.
 set contents {
   flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1
   mux0 sg13g2_mux2_1 mux1 sg13g2_mux2_1 mux2 sg13g2_mux2_1
@@ -31,7 +30,7 @@ set contents {
 }
 set flop_pins {D low SCD low RESET_B high CLK clock SCE low}
 set tie_fanout 8
-set low_loads 0
+set low_loads 1
 foreach {suffix master_name} $contents {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -49,7 +48,8 @@ for {set tie 0} {$tie < $low_ties} {incr tie} {
   lappend contents tie_low$tie sg13g2_tielo
 }
 lappend contents tie_high sg13g2_tiehi
-foreach master_name {sg13g2_tielo sg13g2_tiehi} {
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+foreach master_name {sg13g2_tielo sg13g2_tiehi sg13g2_slgcp_1} {
   if {[[ord::get_db] findMaster $master_name] eq "NULL"} {
     utl::error FLW 870 "spare_cells: no master $master_name in the libraries"
   }
@@ -276,7 +276,7 @@ puts [format "spare_cells: %d by %d grid of %.1f by %.1f um, %d clusters" \
 # clusters already in the database
 set existing 0
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![string match *_clock_gate [$inst getName]]} {
     incr existing
   }
 }
@@ -335,6 +335,31 @@ if {$existing == 0} {
     set net [odb::dbNet_create $block ${cluster}_high]
     [[$block findInst ${cluster}_tie_high] findITerm L_HI] connect $net
     foreach iterm $high_pins {
+      $iterm connect $net
+    }
+
+    # clock gate of the flops
+    # The workload must clock neither flop, but check_setup lists a flop
+    # behind a tied gate as unclocked, since the timer propagates the
+    # constant. The gate's enable is flop0's own output, so a flop that
+    # powers up high clears itself at the next edge and the gate stays shut.
+    # A metal-only ECO opens it by moving GATE to the cluster's high tie.
+    set gate [odb::dbInst_create $block $gate_master ${cluster}_clock_gate]
+    set move [spare_cells::place $gate $x $y 12]
+    if {$move < 0} {
+      utl::error FLW 873 "spare_cells: no free site near the site of $cluster"
+    }
+    set worst_move [expr {max($worst_move, $move)}]
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm SCE] connect [$block findNet ${cluster}_low[expr {$low_ties - 1}]]
+    set net [odb::dbNet_create $block ${cluster}_enable]
+    [[$block findInst ${cluster}_flop0] findITerm Q] connect $net
+    [$gate findITerm GATE] connect $net
+    set net [odb::dbNet_create $block ${cluster}_clock]
+    [$gate findITerm GCLK] connect $net
+    foreach suffix {flop0 flop1} {
+      set iterm [[$block findInst ${cluster}_$suffix] findITerm CLK]
+      $iterm disconnect
       $iterm connect $net
     }
   }

@@ -41,6 +41,11 @@ set contents {
 }
 set max_fanout 8
 
+# The clock gate of a cluster's flops is not a spare cell. Its centre must
+# lie within gate_reach um (Manhattan) of the centre of its cluster's cells.
+set gate_master sg13g2_slgcp_1
+set gate_reach 100
+
 # repeaters as the flow and the clock tree builder insert them
 proc is_repeater {inst} {
   set inputs 0
@@ -61,7 +66,7 @@ proc driver_of {net} {
   return "NULL"
 }
 
-# the input port behind a pin, back through repeaters and clock gates
+# the input port behind a pin, back through repeaters alone
 proc root_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
@@ -75,16 +80,15 @@ proc root_port {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    set next "NULL"
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal] && ([is_repeater $inst] || [[$pin getMTerm] getSigType] eq "CLOCK")} {
-        set next $pin
-      }
-    }
-    if {$next eq "NULL"} {
+    if {![is_repeater $inst]} {
       return ""
     }
-    set net [$next getNet]
+    set net "NULL"
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
   }
   return ""
 }
@@ -144,10 +148,38 @@ proc tie_of {net cluster} {
   return [$inst getName]
 }
 
-# spare cells by cluster
+# pins on a net, as inst/pin and port names
+proc pins_on {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc check_placement {inst} {
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} {
+    fail "[$inst getName] is not placed"
+  } elseif {[$box xMin] < [$::core xMin] || [$box yMin] < [$::core yMin] ||
+            [$box xMax] > [$::core xMax] || [$box yMax] > [$::core yMax]} {
+    fail "[$inst getName] lies outside the core"
+  }
+}
+
+# spare cells and clock gates by cluster
 set clusters {}
+set gates {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(spare_\d+_\d+)_(\w+)$} [$inst getName] -> cluster suffix]} {
+  if {![regexp {^(spare_\d+_\d+)_(\w+)$} [$inst getName] -> cluster suffix]} {
+    continue
+  }
+  if {$suffix eq "clock_gate"} {
+    dict set gates $cluster $inst
+  } else {
     dict set clusters $cluster $suffix $inst
   }
 }
@@ -155,10 +187,18 @@ if {[dict size $clusters] == 0} {
   puts "check_spare_cells: FAIL  no spare cell in the database"
   exit 1
 }
+foreach cluster [dict keys $gates] {
+  if {![dict exists $clusters $cluster]} {
+    fail "${cluster}_clock_gate has no cluster"
+  }
+}
 
 set cell_count 0
 set area 0.0
 set centres {}
+set gate_count 0
+set opened_gates 0
+set farthest_gate {0 ""}
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set cells [dict get $clusters $cluster]
 
@@ -201,8 +241,9 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
       set driver [tie_of $net $cluster]
       switch -glob -- [expr {$flop ? [$mterm getName] : "gate"}] {
         CLK {
-          if {[root_port $iterm] ne "clk"} {
-            fail "clock pin $pin does not come from clk"
+          set source [driver_of $net]
+          if {$source eq "NULL" || "[[$source getInst] getName]/[[$source getMTerm] getName]" ne "${cluster}_clock_gate/GCLK"} {
+            fail "clock pin $pin is not driven by ${cluster}_clock_gate/GCLK (net [$net getName])"
           }
         }
         RESET_B {
@@ -219,6 +260,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     }
 
     # outputs
+    # flop0's Q is the clock gate's enable, checked with the gate.
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} {
         continue
@@ -237,7 +279,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
             }
           }
         }
-      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      } elseif {$suffix ne "flop0" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         fail "output $pin is connected (net [$net getName])"
       }
     }
@@ -251,18 +293,77 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     }
 
     # placement
+    check_placement $inst
     set box [$inst getBBox]
-    if {![$inst isPlaced]} {
-      fail "$name is not placed"
-    } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-              [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-      fail "$name lies outside the core"
-    }
     set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
     set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
   }
   set count [dict size $cells]
-  lappend centres [list $cluster [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+  set centre_x [expr {$x_sum / $count}]
+  set centre_y [expr {$y_sum / $count}]
+  lappend centres [list $cluster $centre_x $centre_y]
+
+  # clock gate of the flops
+  if {![dict exists $gates $cluster]} {
+    fail "$cluster lacks its clock gate ${cluster}_clock_gate ($gate_master)"
+    continue
+  }
+  set gate [dict get $gates $cluster]
+  set name [$gate getName]
+  incr gate_count
+  if {[[$gate getMaster] getName] ne $gate_master} {
+    fail "$name is a [[$gate getMaster] getName], not $gate_master"
+    continue
+  }
+  check_placement $gate
+  set box [$gate getBBox]
+  set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x) +
+                          abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)}]]
+  if {$distance > $gate_reach} {
+    fail [format "%s is %.1f um from the centre of its cluster, over %s um" $name $distance $gate_reach]
+  }
+  if {$distance >= [lindex $farthest_gate 0]} {
+    set farthest_gate [list $distance $name]
+  }
+
+  set net [[$gate findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    fail "clock pin $name/CLK is on no net"
+  } elseif {[root_port [$gate findITerm CLK]] ne "clk"} {
+    fail "clock pin $name/CLK does not come from clk through buffers alone (net [$net getName])"
+  }
+
+  set net [[$gate findITerm SCE] getNet]
+  if {![string match *_tie_low* [tie_of $net $cluster]]} {
+    fail "input $name/SCE is not tied low by its cluster's tie cell (net [expr {$net eq "NULL" ? "none" : [$net getName]}])"
+  }
+
+  # A gate that a metal-only ECO has opened takes its enable from the
+  # cluster's high tie.
+  set net [[$gate findITerm GATE] getNet]
+  set source [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+  if {$source ne "NULL" && [[$source getInst] getName] eq "${cluster}_tie_high"} {
+    incr opened_gates
+  } elseif {$source eq "NULL" || "[[$source getInst] getName]/[[$source getMTerm] getName]" ne "${cluster}_flop0/Q"} {
+    fail "enable $name/GATE is not driven by ${cluster}_flop0/Q (net [expr {$net eq "NULL" ? "none" : [$net getName]}])"
+  } elseif {[pins_on $net] ne [lsort [list ${cluster}_flop0/Q $name/GATE]]} {
+    fail "enable net [$net getName] of $name has other pins: [join [pins_on $net]]"
+  }
+
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  if {$net ne "NULL"} {
+    set loads [lsearch -all -inline -exact -not [pins_on $net] $name/GCLK]
+  }
+  if {$loads ne [lsort [list ${cluster}_flop0/CLK ${cluster}_flop1/CLK]]} {
+    fail "$name/GCLK drives [expr {[llength $loads] == 0 ? "nothing" : [join $loads]}], not the clock pins of its cluster's two flops alone"
+  }
+}
+if {$gate_count > 0} {
+  puts [format "check_spare_cells: %d clock gates for %d clusters, %d opened, the farthest %s at %.1f um from its cluster's centre" \
+    $gate_count [dict size $clusters] $opened_gates [lindex $farthest_gate 1] [lindex $farthest_gate 0]]
+} else {
+  puts "check_spare_cells: no clock gate for [dict size $clusters] clusters"
 }
 
 # distance from every standard cell to the nearest cluster

@@ -63,11 +63,14 @@ step flow make --no-print-directory flow-ci NUM_CORES=$NUM_CORES
 # constraints and taps on the placed database
 step early signoff_step build/ci/early --early build/flow/results/ihp-sg13g2/okanogan_pgc/base/3_place.odb
 
-# spare cell clusters in the placed database, and a database with one spare
-# gate removed and one spare input open
+# spare cell clusters in the placed database, a database with one spare gate
+# removed, one spare input open and one clock gate's enable tied low, and one
+# with a clock gate opened as a metal-only ECO opens it
 step spare-cells make --no-print-directory spare-cells-check \
   SPARE_ODB=build/flow/results/ihp-sg13g2/okanogan_pgc/base/3_place.odb
 step spare-cells-check-fails make --no-print-directory spare-cells-check-fails \
+  SPARE_ODB=build/flow/results/ihp-sg13g2/okanogan_pgc/base/3_place.odb
+step spare-cells-check-opened make --no-print-directory spare-cells-check-opened \
   SPARE_ODB=build/flow/results/ihp-sg13g2/okanogan_pgc/base/3_place.odb
 
 # the scan chains in the placed database, and a chain report they contradict

@@ -78,9 +78,11 @@ def main():
     lines += textwrap.wrap(
         "Every gate input and each flop's ``D``, ``SCD`` and ``SCE`` are tied low by the cluster's "
         "low tie cells, at most eight pins to each, and each flop's ``RESET_B`` is tied high. The "
-        "gates and tie cells are dont_touch, so that repair leaves them. The flops are clocked by "
-        "``clk`` and stay out of the scan chains. An ECO that takes a spare cell moves its inputs "
-        "from the tie nets to signal nets and connects its output.", 79) + [""]
+        "gates and tie cells are dont_touch, so that repair leaves them. The flops are clocked "
+        "through the cluster's clock gate (``spare_<row>_<column>_clock_gate``), which is not a "
+        "spare cell and stays shut until an ECO opens it, and they stay out of the scan chains. "
+        "An ECO that takes a spare cell moves its inputs from the tie nets to signal nets and "
+        "connects its output.", 79) + [""]
     lines += textwrap.wrap(
         "The table gives the centre of each cluster's cells as the flow placed them after global "
         "placement. Detailed placement legalizes them nearby, and ``make spare-cells-check`` "
