@@ -865,13 +865,16 @@ layout. The flow was not run. These cases hold:
        ``valid2_q`` behind a repeater arrives at 2.869 ns, 77 ps after any
        other register. Several gates spread 0.15 to 0.29 ns inside.
      - serious
-     - Changed in part. On the revision 5 netlist with the five new gates
-       the gated branches also arrived up to 0.47 ns late, so the flow now
-       also takes a late gate's clock from higher in the tree before the
-       chains are fitted. The extremes and the inner spread of a gate are
-       not sized, and the late end (``valid2_q``, the stream output's
-       entries) stays. See the release 2.1 record for the spread.
-     - The clock-tree check on the release 2.1 layout.
+     - Open. On the revision 5 netlist with the five new gates the gated
+       branches also arrived up to 0.47 ns late, so the flow now also takes
+       a late gate's clock from higher in the tree before the chains are
+       fitted. The extremes and the inner spread of a gate are not sized,
+       and the late end (``valid2_q``, the stream output's entries) stays:
+       the release layout spreads 0.833 ns, with the latest register at
+       3.281 ns (run sign-12), and both stand in ``signoff/pending``. The
+       trials of run recover-1 narrowed the bulk of the arrivals to 0.24 ns
+       without moving the extremes.
+     - The clock-tree check on the release 2.1 layout (run sign-12).
    * - 43
      - The routed layout's repair rounds kept the last round even when it was
        worse. With release 2.0's figures, round 1 ends at +0.254 ns and round
