@@ -119,6 +119,7 @@ foreach entry $::sram_clock_pins {
   }
   dict for {name leaf} $leaves {
     lassign $leaf net leaf_source loads x y
+    set loads [expr {[llength [$net getITerms]] - 1}]
     if {$leaf_source ne $source || ($loads >= 8 && [llength [dummy_loads $net]] == 0)} {
       continue
     }
@@ -132,17 +133,21 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 831 "no leaf of $source with a free load for $inst_name/$pin_name"
   }
   lassign [dict get $leaves $best] net leaf_source loads x y
-  if {$loads >= 8} {
+  if {[llength [$net getITerms]] - 1 >= 8} {
     odb::dbInst_destroy [lindex [dummy_loads $net] 0]
-    incr loads -1
     incr dummies_removed
   }
   $iterm connect $net
-  dict set leaves $best [list $net $leaf_source [expr {$loads + 1}] $x $y]
   puts [format "clock_tree_repair: %s/%s on %s, driver %.1f um away" $inst_name $pin_name $best \
     [ord::dbu_to_microns $best_distance]]
 }
 puts "clock_tree_repair: $dummies_removed dummy loads removed for sram and spare gate clock pins"
+dict for {name leaf} $leaves {
+  set loads [expr {[llength [[lindex $leaf 0] getITerms]] - 1}]
+  if {$loads > 8} {
+    utl::error FLW 832 "leaf $name drives $loads loads, over the kit's fanout limit of 8"
+  }
+}
 
 # clock wires as extracted
 # With the platform's clock wires (2.49 ohm/um, 0.145 fF/um), the estimate put
