@@ -289,6 +289,26 @@ and signed off each release and gives each release's results from them.
      - 0
      - 4.262
      - 66,323
+   * - recover-1
+     - working tree before be69709
+     - 6_final
+     - +0.376
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 4.262
+     - 65,946
+   * - sign-12
+     - be69709
+     - 6_final
+     - +0.460
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 4.262
+     - 65,997
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
@@ -314,7 +334,14 @@ after it ran out of memory, run sign-10b, and the release run of release
 1.3, rel-4), ``respin-1.rst`` (release 2.0's trial synthesis and placement,
 place-3, and its first layout, sign-11a) and ``signoff-11.rst`` (release 2.0
 from a fresh clone at the fold, sign-11, the layout of the clone whose
-views and figures the fold commits, sign-11a2, and its release run, rel-5).
+views and figures the fold commits, sign-11a2, and its release run, rel-5),
+``measure-1.rst`` (power by group, register loads and clock arrivals of
+releases 2.0 and 1.3, and the plan of release 2.1) and ``recover-1.rst``
+(release 2.1's clock tree trials and its trial layout). Run sign-12 is
+``make signoff`` in a fresh clone at ``be69709``: its layout failed
+sign-off's electrical check on one clock leaf with nine loads, and its views
+and recorded figures (run sign-12r, figure checks alone with ``--record``)
+were committed at ``9f3a19b`` before the fault was found.
 Run sign-11a2 ran sign-off's figure checks alone, with ``--record``, and the
 own checks. Run eco4-dev is the sign-off of the ECO's last trial layout
 without DRC, LVS, gate-level simulation, coverage, mutants, faults and the

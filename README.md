@@ -25,7 +25,7 @@ White squares mark the 60 spare cell clusters.
 | 1.2 | 3 | `2fdb2dc` | an ECO on the routed database of 1.1 | sign-9: SIGNOFF PASS on the three configurations; rel-3: SIGNOFF PASS with `--release` |
 | 1.3 | 4 | `dbf710e` | an ECO on the routed database of 1.2 | sign-10 and sign-10b: SIGNOFF PASS on the four configurations (release 1.2's again alone after running out of memory); rel-4: SIGNOFF PASS with `--release` |
 | 2.0 | 5 | `5955cf1` | the flow, rebuilt from the revision 5 RTL (`make signoff`, run sign-11) | sign-11: SIGNOFF PASS, 32 passed; rel-5: SIGNOFF PASS with `--release`, 32 passed |
-| 2.1 | 5 | in progress | the flow, on the release 2.0 design with its behaviour unchanged | none yet |
+| 2.1 | 5 | in progress | the flow, on the release 2.0 design with its behaviour unchanged | none yet: sign-12 (`make signoff` in a fresh clone at `be69709`) failed on one clock leaf driving 9 loads, fixed at `dbe2445` |
 
 Release 2.0 is the current release. It was built again from RTL and takes
 the place of release 1.3 in the chip, with release 1.3's pins and outline
