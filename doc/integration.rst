@@ -58,7 +58,7 @@ way, at every corner and in both modes. The block is timed with this skew
 added to the uncertainty between the two clocks, which is 0.8 ns for setup and
 0.55 ns for hold, against 0.3 ns and 0.05 ns within each clock. With these
 values sign-off met setup and hold in both modes at the slow, typical and
-fast corners in run sign-11, as it did for releases 1.0 to 1.3. A
+fast corners in run sign-14, as it did for releases 1.0 to 2.0. A
 larger skew leaves the transfers between the domains unverified.
 
 Both clock ports are on the south edge, in the middle of the gap between the
@@ -70,19 +70,19 @@ The trees are shaped against a clock-path slew limit of 0.17 ns at the slow
 corner (specification, Clock trees). The ``clk`` port drives a
 ``sg13g2_buf_16``, which drives the tree's root buffers, so the
 ``clk`` pin presents 19.0 fF to the chip's driver (251.1 fF in release 1.3).
-Every clock gate of the design drives a ``sg13g2_buf_8``, and every clock
-wire longer than 500 µm is repeated. The SRAM clock pins hang on leaves of
-the register tree, and from release 2.1 on so do the clock pins of the spare
-flops' gates.
-The project's clock-tree check reads the slew at every pin of both trees. On
-the layout the worst is 151.6 ps at the slow corner and
-104.2 ps at the typical corner, against 0.17 ns and
-sign-off's 150 ps.
+Every clock gate of the design drives a ``sg13g2_buf_8``, every leaf
+buffer is a ``sg13g2_buf_8``, and every clock wire longer than 500 µm is
+repeated. The SRAM clock pins hang on leaves of the register tree, and the
+clock pins of the spare flops' gates on the nearest tree net with a free
+load, at any level. The project's clock-tree check reads the slew at every
+pin of both trees. On the release 2.1 layout the worst is 137.7 ps at the
+slow corner and 91.0 ps at the typical corner, against 0.17 ns and sign-off's
+150 ps (run sign-13a).
 
 The chip must balance each clock on the mean arrival at the block's
 registers, counted from the clock pin, because the port budgets count from
-that mean (see Port timing). On the release 2.0 layout the arrivals from the
-pin are:
+that mean (see Port timing). On the release 2.1 layout the arrivals from the
+pin are (views of run sign-13a, read back):
 
 .. list-table::
    :header-rows: 1
@@ -94,29 +94,29 @@ pin are:
      - ``cfg_clk`` mean (ns)
      - ``cfg_clk`` latest (ns)
    * - slow
-     - 2.532
-     - 2.928
-     - 2.515
-     - 2.570
+     - 2.692
+     - 3.233
+     - 2.690
+     - 2.763
    * - fast
-     - 1.116
-     - 1.302
-     - 1.091
-     - 1.111
+     - 1.175
+     - 1.393
+     - 1.165
+     - 1.188
 
 The Liberty models cannot hold a mean. Their minimum and maximum clock tree
 path arcs are the earliest and the latest arrival over every clocked pin,
 SRAM clock pins included, from an ideal edge at the pin and without on-chip
-variation. The latest ``clk`` pin arrives at 2.928 ns,
-0.396 ns after the mean at the slow
-corner, so a chip that balances ``clk`` on the maximum arc clocks the
-block's registers that much early.
+variation. The latest ``clk`` pin arrives at 3.233 ns, 0.541 ns after the
+mean at the slow corner, so a chip that balances ``clk`` on the maximum arc
+clocks the block's registers that much early. The earliest, 0.522 ns, is a
+spare flop whose gate hangs on a tree net near the port, so the minimum arc
+says nothing of the registers in use.
 
 Sign-off counts the driving cell's load-dependent delay into every arrival
-and finds mean arrivals of 2.587 ns for ``clk`` and 2.554 ns for
-``cfg_clk`` at the slow corner, and 1.136 and 1.105 ns at the fast corner
-(the read-back of the views gives 2.587 and 2.554 ns, and 1.136 and
-1.105 ns).
+and finds mean arrivals of 2.751 ns for ``clk`` and 2.734 ns for
+``cfg_clk`` at the slow corner, and 1.196 and 1.179 ns at the fast corner
+(the read-back of the views of run sign-13a with the driver).
 The models leave the driver out, so that the chip does not count its own
 driver twice. The read-back of the views (see Read-back) prints the mean
 arrivals with the driver too.
@@ -124,8 +124,8 @@ arrivals with the driver too.
 The ``cfg_clk`` tree is far shallower than the ``clk`` tree, which spans the
 core. The tree repair therefore puts a chain of ``sg13g2_buf_8`` at the
 ``cfg_clk`` port to bring the mean arrival of ``cfg_clk`` at its registers to
-that of ``clk``. On the release 2.0 layout the chain has
-14 buffers.
+that of ``clk``. On the release 2.1 layout the chain has 16 buffers (14 in
+release 2.0).
 
 The trace pipe's two register stages stand in columns in the west and east
 margins beside their ports (see Pin positions), each with its own clock gate,
