@@ -137,10 +137,11 @@ the clock pin of each trace stage gate, whose length it chose from the delay
 of the first buffer. From release 2.1 on the trace stage gates come under
 the rule that brings every gated branch of ``clk`` to the free registers'
 mean arrival (specification, Clock trees). On the release 2.0 layout the
-stage 1 gate needed none and the stage 2 gate has two, and sign-off found
-every ``clk`` port register within 0.281 ns of the
-mean and every ``cfg_clk`` port register within 0.087 ns, at the slow
-corner (run rel-5).
+stage 1 gate needed none and the stage 2 gate had two, and sign-off found
+every ``clk`` port register within 0.281 ns of the mean (run rel-5). On the
+release 2.1 layout the worst is the trace stage 2 valid flop, 0.378 ns after
+the mean of ``clk``, and every ``cfg_clk`` port register is within 0.107 ns,
+at the slow corner (run sign-14).
 
 Resets
 ------

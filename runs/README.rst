@@ -309,6 +309,26 @@ and signed off each release and gives each release's results from them.
      - 0
      - 4.262
      - 65,997
+   * - sign-13a
+     - dbe2445
+     - 6_final
+     - +0.046
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 4.262
+     - 65,978
+   * - sign-14
+     - 6f90e7b, sign-13a's layout
+     - 6_final
+     - +0.046
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 4.262
+     - 65,978
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
@@ -341,7 +361,11 @@ releases 2.0 and 1.3, and the plan of release 2.1) and ``recover-1.rst``
 ``make signoff`` in a fresh clone at ``be69709``: its layout failed
 sign-off's electrical check on one clock leaf with nine loads, and its views
 and recorded figures (run sign-12r, figure checks alone with ``--record``)
-were committed at ``9f3a19b`` before the fault was found.
+were committed at ``9f3a19b`` before the fault was found. Run sign-13a is
+that clone at ``dbe2445`` rebuilt from the clock tree stage, sign-13r its
+figure checks with ``--record``, sign-13 a fresh clone at ``dbe2445`` whose
+flow built the same layout byte for byte, and sign-14 ``make signoff`` in
+sign-13a's clone at ``6f90e7b`` (``signoff-12.rst``).
 Run sign-11a2 ran sign-off's figure checks alone, with ``--record``, and the
 own checks. Run eco4-dev is the sign-off of the ECO's last trial layout
 without DRC, LVS, gate-level simulation, coverage, mutants, faults and the
@@ -361,8 +385,8 @@ on the release 1.2 database in the flow variant ``eco4``. The ECO scripts,
 those flow variants and the sign-off configurations of releases 1.1 to 1.3
 (``okanogan_pgc_eco``, ``okanogan_pgc_eco3`` and ``okanogan_pgc_eco4``) left
 the tree at the fold and stand at ``dbf710e``. ``signoff.csv`` holds
-sign-11a2's figures for the configuration ``okanogan_pgc`` (release 2.0),
-which sign-11 matched. The figures of the three ECO configurations left it
+sign-13r's figures for the configuration ``okanogan_pgc`` (release 2.1's
+layout); release 2.0's, from sign-11a2, stay at ``81aac00``. The figures of the three ECO configurations left it
 with them and stay at commit ``dbf710e``: sign-6's for release 1.1,
 eco3-try's for release 1.2 and eco4-dev's for release 1.3
 (`release history <../doc/release_history.rst>`__, Building the releases).

@@ -25,61 +25,57 @@ White squares mark the 60 spare cell clusters.
 | 1.2 | 3 | `2fdb2dc` | an ECO on the routed database of 1.1 | sign-9: SIGNOFF PASS on the three configurations; rel-3: SIGNOFF PASS with `--release` |
 | 1.3 | 4 | `dbf710e` | an ECO on the routed database of 1.2 | sign-10 and sign-10b: SIGNOFF PASS on the four configurations (release 1.2's again alone after running out of memory); rel-4: SIGNOFF PASS with `--release` |
 | 2.0 | 5 | `5955cf1` | the flow, rebuilt from the revision 5 RTL (`make signoff`, run sign-11) | sign-11: SIGNOFF PASS, 32 passed; rel-5: SIGNOFF PASS with `--release`, 32 passed |
-| 2.1 | 5 | in progress | the flow, on the release 2.0 design with its behaviour unchanged | none yet: sign-12 (`make signoff` in a fresh clone at `be69709`) failed on one clock leaf driving 9 loads, fixed at `dbe2445` |
+| 2.1 | 5 | `6f90e7b` (not signed off) | the flow, on the release 2.0 design with its behaviour unchanged | sign-14: SIGNOFF OPEN, 31 passed, the setup goal open (signoff/pending) |
 
-Release 2.0 is the current release. It was built again from RTL and takes
-the place of release 1.3 in the chip, with release 1.3's pins and outline
-(`make lef-compare`). Each release is the commit in the table, and the
-history carries no tags. The ECO files of releases 1.1 to 1.3 and their
-recorded figures left the tree at the fold and stand at `dbf710e`. The
-release history gives each revision's change of behaviour, how each release
-was built and can be rebuilt, and the targets and results of every release.
+Release 2.0 is the current release, and release 2.1 is not signed off: its
+layout misses the project's setup goal. Release 2.0 takes the place of
+release 1.3 in the chip, with release 1.3's pins and outline (`make
+lef-compare`), and so does release 2.1's layout. Each release is the commit
+in the table, and the history carries no tags. The ECO files of releases 1.1
+to 1.3 and their recorded figures left the tree at the fold and stand at
+`dbf710e`. The release history gives each revision's change of behaviour,
+how each release was built and can be rebuilt, and the targets and results
+of releases 1.0 to 2.0.
 
-## Targets and results, release 2.0
+## Targets and results, release 2.1
 
-Figures from run sign-11 (`make signoff` in a fresh clone at `5955cf1`)
-unless another run is named. The release history has the full tables of
-every release, and the record of run sign-11 compares release 2.0 with
-release 1.3.
+Release 2.1 keeps revision 5's behaviour bit for bit (`INFO` reads 5; the
+register lockstep against release 2.0's RTL passes on all twelve bench runs).
+Figures are those of the layout of run sign-13a, the flow at `dbe2445`
+rebuilt from the clock tree stage in the clone of run sign-12, with its
+sign-off in run sign-14 at `6f90e7b`. The record of runs sign-12 to sign-14
+compares it with releases 2.0 and 1.3.
 
-| Target | Specification | Measured | Run |
+| Target | Specification or plan | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 10 ns; the plan: no worse than release 1.3's +0.354 ns | setup WNS +0.254 ns, extracted, 5% OCV, both modes; plan **missed** | sign-11 |
-| Hold, every corner and mode | ≥ 0 | +0.246 ns slow, +0.147 ns typical, +0.048 ns fast | sign-11 |
-| Throughput | 2.0 bins per cycle | 2.000 | sign-11, bench run workload |
-| Latency, port to port | ≤ 26 cycles | 23 | sign-11, every bench run |
-| Bit-exact to the model | every word | every word of the twelve bench runs equals the revision 5 model's, on the RTL and both netlists | sign-11 (bench, gatesim) |
-| Size | about 33,000 cells | 50,679 logic cells; 102,635 with abc's buffers (sign-off's bar of 99,000 counts cells without buffers and ties) | sign-11 (`size`) |
-| Bit slices and trace registers | ≤ 5 µm from site | 1,232 registers, 0.000 µm | sign-11 (`check_slices.tcl`) |
-| Static IR drop | ≤ 3% per rail | 0.061% on VDD, 0.046% on VSS | sign-11 |
-| Scan | eight chains, chain 7 on `cfg_clk`; the plan: 73.1 mm or less | 77.4 mm between flops, plan **missed** by 4.3 mm; flush passes | sign-11 |
-| DRC, LVS | clean | both clean, DRC with the kit's extra rules | sign-11 |
-| Power (workload, typical) | the plan: 74.67 mW | 75.60 mW, plan **missed** by 0.93 mW | sign-11 |
-| Clock-path slew | 0.17 ns at slow and fast, 150 ps at typical | worst 151.6 ps slow, 104.2 ps typical, 78.7 ps fast, both modes | sign-11 (`clock-tree-check`) |
-| Skew and insertion delay (func, slow) | the plan: spread ≤ 0.40 ns, latest ≤ 2.95 ns, `clk` mean ≤ 2.70 ns | `clk` spread 0.476 ns, plan **missed**; `cfg_clk` 0.142 ns; latest 2.869 ns; mean 2.584 ns | sign-11 (`clock-tree-check`) |
-| Port registers | within 0.5 ns of the mean clock arrival | at most 0.281 ns | sign-11 (`clocks`) |
-| Spare cells | every standard cell within 250 µm of a cluster | 60 clusters, farthest cell 246.4 µm | sign-11 (`spare-cells-check`) |
-| Abstract against release 1.3 | same pins, shapes and outline | 0 differences | sign-11 (`lef-compare`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 passed; with `--release`, 32 passed | sign-11, rel-5 |
+| Core clock, slow corner (1.08 V, 125 C) | 10 ns; the project's goal +0.354 ns | setup WNS +0.046 ns, extracted, 5% OCV, both modes; goal **missed** (+0.460 ns on sign-12's layout) | sign-13r, sign-14 |
+| Hold, every corner and mode | ≥ 0 | +0.244 ns slow, +0.124 ns typical, +0.025 ns fast | sign-13r, sign-14 |
+| Workload power, typical | the project's goal 74.67 mW | 68.15 mW (clock trees 8.67 mW, against 14.17 in 2.0 and 12.19 in 1.3) | sign-13r, sign-14 |
+| Throughput, latency | 2.0 bins per cycle, ≤ 26 cycles | 2.000, 23 | sign-13r (bench) |
+| Size | about 33,000 cells | 50,387 logic cells, 4,879 registers, 84 clock gates (78 in 2.0) and 60 spare clock gates | sign-14 |
+| Scan | eight chains; the plan: 76.3 mm or less, no hop buffer | 70.2 mm between flops, no hop buffer | sign-13a (stitch) |
+| Clock-path slew | 0.17 ns at slow and fast, 150 ps at typical | worst tree pin 137.7 ps slow, 91.0 ps typical, 70.7 ps fast | clock-tree check on sign-13a |
+| Skew and insertion (func, slow) | the plan: `clk` spread ≤ 0.40 ns, latest ≤ 2.95 ns | spread 0.851 ns, latest 3.292 ns, mean 2.759 ns; both **missed** | clock-tree check on sign-13a |
+| Spare cells | same 60 clusters, contents and grid; every cell within 250 µm | 60 clusters, 1,620 cells and a clock gate each; farthest cell 247.8 µm | spare-cells check on sign-13a |
+| Abstract against release 1.3 | same pins, shapes and outline | the LEF equals release 2.0's, which equals 1.3's | sign-13a views |
+| Port registers | within 0.5 ns of the mean clock arrival | at most 0.378 ns (`clk`), 0.107 ns (`cfg_clk`) | sign-14 (`clocks`) |
+| Static IR drop | ≤ 3% per rail | 0.051% on VDD, 0.041% on VSS | sign-14 |
+| DRC, LVS | clean | both clean, DRC with the kit's extra rules | sign-14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 31 passed, the setup goal open (signoff/pending); every own check passed | sign-14 |
 
 ## Open items
 
-Release 2.0 is signed off, with every own check passed (run sign-11).
-Nothing that sign-off checks is pending. Four targets of the release 2.0
-plan, none of them a locked limit, stand in `signoff/pending` with their
-figures and causes:
+Release 2.1 stands in `signoff/pending` with three rows: the setup goal
+(`okanogan_pgc:goals:setup_slack_ns`, +0.046 ns against +0.354 ns) and the
+two missed clock targets (`plan-2.1:clk_spread`, `plan-2.1:clk_latest`), each
+with its cause. The routed layout's repair rounds do not converge: each
+repairs with the old parasitics of the nets it changes, and the same flow
+read +0.460 ns on sign-12's layout and +0.046 ns on sign-13a's.
 
-| Key | Measured (sign-11) | Plan |
-|---|---|---|
-| `plan-2.0:setup` | +0.254 ns | +0.354 ns |
-| `plan-2.0:power` | 75.60 mW | 74.67 mW |
-| `plan-2.0:scan_path` | 77.4 mm | 73.1 mm |
-| `plan-2.0:clk_spread` | 0.476 ns | 0.40 ns |
-
-Design review rows 30, 34, 39 and 40 are open, and rows 37 and 38 are fixed
-in part (design review, and the release history for their state at release
-2.0). Metal density is not checked, because the block has no fill of its
-own and the chip's fill must cover it.
+Design review rows 30, 42 and 44 are open or open in part, row 45 is fixed
+for the spare gate only, and rows 37 and 38 are fixed in part. Row 34 is
+accepted for this release. Metal density is not checked, because the block
+has no fill of its own and the chip's fill must cover it.
 
 ## Known weaknesses
 
@@ -104,11 +100,19 @@ None of these is reported by a check.
   output nets. Only the routed layout's repair enforces it.
 - The clock-tree check fails on the slew limits only. It reports the spread
   and latest-arrival targets.
-- The routed layout's repair makes one round. Its setup of +0.486 ns fell to
-  +0.254 ns once the changed nets were routed, and a second round read
-  +0.359 ns as a trial (record of run sign-11).
-- The clock trees take 14.17 mW of the workload's 75.60 mW, 2.0 mW more than
-  in release 1.3, about 0.30 mW of it in the spare flops' clock pins (row 39).
+- The routed layout's repair runs in rounds but does not converge: each
+  round repairs with the old parasitics of the nets that it changes, and
+  routing them lost 0.41 ns in sign-13a's first round and 0.92 ns in its
+  second (record of runs sign-12 to sign-14).
+- The spare flops' clock gates hang on the nearest tree net with a free
+  load, so one spare flop is clocked 0.58 ns after the edge, and the Liberty
+  model's earliest clock arc (0.522 ns) is that spare flop's.
+- The register lockstep is a simulation over the twelve bench runs, not a
+  proof of the five new enables; only the drop counter's saturation has a
+  bench of its own (design review row 44).
+- Row 34 was accepted on the crawl section, its mildest case; the lock
+  section and row 30's noisy fades have stored levels down to 0.3 of
+  `THRESHOLD` (design review).
 - The flow skips the stock repair at global route, whose incremental route
   did not end on the release 2.0 layout.
 - The IR-drop figure rests on an assumed chip TopMetal2 grid (straps every
@@ -130,8 +134,9 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI suite: model tests, the sign-off bench with coverage, mutants and planted faults, the preflight check, the `LANES` = 1 and 3 runs, the flow through detailed placement with its checks, `signoff run --early`, the spare cell and scan chain checks, and the preflight, spare cell, scan chain, slice and floorplan checks failing on bad inputs. |
+| `make test` | The CI suite: model tests, the sign-off bench with coverage, mutants and planted faults, the register lockstep against release 2.0's RTL and its failing case, the preflight check, the `LANES` = 1 and 3 runs, the flow through detailed placement with its checks, `signoff run --early`, the spare cell checks (with an opened spare gate) and scan chain checks, and the preflight, spare cell, scan chain, slice and floorplan checks failing on bad inputs. |
 | `make signoff` | The preflight check, the flow to GDS, the views, every check of `signoff/okanogan_pgc.toml` and the project's own checks. |
+| `make register-lockstep`, `make register-loads`, `make clock-power` | The registers against release 2.0's RTL in every cycle of the twelve bench runs; each register group's load fraction on the workload; power by group and clock arrivals by branch on a sign-off run's layout. |
 | `make own-checks` | The project's own checks on the final layout, each run even if another fails. |
 | `make place`, `make early` | The flow through detailed placement with the slice check and placed timing, or with `signoff run --early`. |
 | `make bench`, `make coverage`, `make mutants` | The testbench on the RTL through the sign-off command. |
@@ -163,9 +168,9 @@ earlier releases that left the tree stay at their release commits.
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface, integration notes and pin table, verification plan, design review, release history |
-| `runs/` | The table of runs, a record of each run that decided something, and the recorded figures of release 2.0 (run sign-11a2) that sign-off's `record` check compares with |
+| `runs/` | The table of runs, a record of each run that decided something, and the recorded figures of release 2.1's layout (run sign-13r) that sign-off's `record` check compares with |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `views/` | The LEF and Liberty views of release 2.0 |
+| `views/` | The LEF and Liberty views of release 2.1's layout (run sign-13a) |
 | `rtl/` | Verilog, one module per file |
 | `tb/` | The self-checking testbench |
 | `model/` | The bit-exact reference model and the case generator |
