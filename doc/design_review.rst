@@ -773,14 +773,16 @@ The findings are below.
        235 (nospares) to 291 (spares-trial) and the mean ``clk`` arrival at
        slow from 2.442 to 2.532 ns.
      - minor
-     - Open, for a decision. Either the plan counts their share with the
-       leaves from the trial, or the spare flops stand behind a clock gate
-       whose enable is tied low and which ``test_mode`` opens, so that they
-       stay clocked for the timer and in the chains for scan and take no
-       clock in the workload. An ECO that uses a spare flop then ties that
-       enable high.
-     - The workload power of the release 2.0 run, with the spare flops'
-       share reported.
+     - Fixed in release 2.1. Run measure-1 put the spare flops' clock pins
+       at 0.56 mW on release 2.0's layout. Each cluster's flops now stand
+       behind a clock gate whose enable is ``flop0``'s own output, since a
+       tied enable would leave them unclocked for the timer; ``SCE`` is tied
+       low, so ``test_mode`` does not open it, and the flops stay outside
+       the chains. An ECO that uses a spare flop moves the enable to the
+       cluster's high tie.
+     - ``make clock-power`` on release 2.1's layout (spare flops' clock
+       pins 0 mW) and ``make spare-cells-check`` with its failing and
+       opened cases (run sign-14).
    * - 40
      - After the fold the release table must name, for each of releases 1.0
        to 1.3, a commit that rebuilds and signs it off. At ``dbf710e``, the

@@ -72,9 +72,10 @@ with its cause. The routed layout's repair rounds do not converge: each
 repairs with the old parasitics of the nets it changes, and the same flow
 read +0.460 ns on sign-12's layout and +0.046 ns on sign-13a's.
 
-Design review rows 30, 42 and 44 are open or open in part, row 45 is fixed
-for the spare gate only, and rows 37 and 38 are fixed in part. Row 34 is
-accepted for this release. Metal density is not checked, because the block
+Design review rows 30 and 42 are open, rows 44 and 45 are fixed in part
+(the drop counter's saturation and the opened spare gate), and rows 37 and 38
+are fixed in part. Row 39 is fixed by the spare gates and row 34 is accepted
+for this release. Metal density is not checked, because the block
 has no fill of its own and the chip's fill must cover it.
 
 ## Known weaknesses
