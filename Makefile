@@ -20,11 +20,11 @@ help:
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make lanes      testbench at LANES = 1 and 3 against the model"
 	@echo "make place      flow through detailed placement, with the slice check and placed timing"
-	@echo "make signoff    release 2.0 to GDS, its views, sign-off and the own checks"
+	@echo "make signoff    release 3.0 to GDS, its views, sign-off and the own checks"
 	@echo "make own-checks the project's own checks on the final layout"
 	@echo "make preflight  every tool and module that make signoff calls"
 	@echo "make register-loads     load fraction of every register group on the workload"
-	@echo "make register-lockstep  registers against release 2.0's RTL in every cycle of the twelve runs"
+	@echo "make register-lockstep  registers against release 2.0's RTL in every cycle of the twelve runs (release 2.1, 6f90e7b)"
 	@echo "make clock-power        power by group and clock arrivals by branch on a sign-off run's layout"
 
 # model and cases
@@ -105,7 +105,7 @@ power-sources-fails:
 # the project's own checks on the final layout, each run even if another fails
 OWN_CHECKS := scan-flush xcheck floorplan-final scan-chains-final gds-layers power-sources \
   spare-cells-check spare-cells-check-opened clock-tree-check clock-tree-check-fails lef-compare \
-  lef-compare-fails register-lockstep register-lockstep-fails clock-power
+  lef-compare-fails reset-reach reset-reach-fails clock-power
 .PHONY: own-checks floorplan-final scan-chains-final gds-layers
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \

@@ -139,7 +139,7 @@ Offset   Name             Access  Reset         Fields
 0x28     ``INFO``         RO      0x000R_00LL   [7:0] LANES, [23:16] revision R (1 in
                                                 release 1.0, 2 in release 1.1, 3 in
                                                 release 1.2, 4 in release 1.3, 5 in
-                                                release 2.0)
+                                                releases 2.0 and 3.0)
 0x80 +   ``TABLE[i]``     RW, L   none          [15:0] carrier value i (0 to 31), signed Q1.15
 4i
 =======  ===============  ======  ============  ====================================================
@@ -232,11 +232,17 @@ edge that samples a reset high, as in the specification's reset timing.
        both valid signals high
      - The request never completes and changes nothing, and no response comes.
        The master must drive its valid signals low during the reset and may
-       repeat the request after it.
+       repeat the request after it. A fall in the last half clk cycle before
+       the edge at which the handshake would complete reaches the logic only
+       after that edge (specification, Resets). Such a write then still acts,
+       though the ready signals have fallen, and the table entry or register
+       that it writes holds the new value whole.
    * - ``cfg_rst_n`` falls after a write of ``CTRL`` or a setting
      - The write acts if its handshake came before the fall. The registers that
-       the core reads take their reset values at the first ``cfg_clk`` edge
-       after the fall, so the core sees the written value until then.
+       the core reads take their reset values together at the first
+       ``cfg_clk`` edge after the fall, or at the second when the fall comes in
+       the last half clk cycle before the first, so the core sees the written
+       value until then and never a mix.
    * - First cycle after ``cfg_rst_n`` ends
      - A request whose valid is first sampled at edge ``r + 2`` completes at
        ``r + 3``.
@@ -350,14 +356,16 @@ edge that samples a reset high, as in the specification's reset timing.
      - Cleared, then the event is counted (count 1).
    * - Read of ``STATUS`` or ``DROP_COUNT`` and a core event or ``rst_n``
      - The read returns the core status as it stood after clk edge ``H - 1``.
-       ``rst_n`` clears the core status at the first clk edge after it falls.
+       ``rst_n`` clears the core status at the first clk edge after it falls,
+       or at the second when it falls while ``clk`` is low.
        A fault revealed at edge ``S`` is seen by reads from ``H = S + 4`` on,
        and the order of a read and a fault within the three edges before is
        free. The port does not show the edge at which a word is dropped, so
        the order of a read and a drop is free as well.
    * - ``CLEAR.CORE`` and ``cfg_rst_n`` together
-     - The clear level falls with the reset. The clear acts only if its rising
-       edge was already seen.
+     - The clear level falls at the edge at which the configuration registers
+       take their reset values. The clear acts only if its rising edge was
+       already seen.
    * - ``CLEAR.CORE`` and ``rst_n`` together
      - The core status is zero after both, in either order.
    * - ``cfg_rst_n`` alone
@@ -370,7 +378,7 @@ edge that samples a reset high, as in the specification's reset timing.
    * - ``phase_tready`` low with the FIFO full
      - New words are dropped and counted. ``phase_tlast`` of a dropped word
        moves to the newest held word.
-   * - A word arrives at the edge at which another leaves a full FIFO (16
+   * - A word arrives at the edge at which another leaves a full FIFO (18
        words, the one on the port included)
      - The new word is dropped and counted.
    * - An end word finds the FIFO full

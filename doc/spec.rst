@@ -52,7 +52,7 @@ so the block takes 200 MS/s and each lane holds 1,024 bins.
      - ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` wrapper, two banks by bin parity
    * - Stream out
      - ``pgc_stream_out``
-     - 16-word output FIFO and AXI4-Stream master, drop counter
+     - 18-word output FIFO and AXI4-Stream master, drop counter
    * - Trace pipe
      - ``pgc_trace_pipe``
      - 128-bit bus and valid through exactly two register stages
@@ -64,7 +64,7 @@ so the block takes 200 MS/s and each lane holds 1,024 bins.
      - ``sg13g2_slgcp_1`` wrapper
    * - Reset synchronizer
      - ``pgc_reset_sync``
-     - asynchronous assertion, synchronous release, test bypass
+     - asynchronous assertion, synchronous release, reset latch, test bypass
 
 Each accumulator RAM serves one component (I or Q) of one lane. With one lane
 the wrapper stacks two macros for 2,048 words, so the block always has at
@@ -135,8 +135,9 @@ the window closed:
 
 5. Normalization. ``u`` is the OR of ``zr`` and ``zi``, each taken bitwise
    XOR with its own sign (bits 39 to 0). ``lead`` is the index of the highest
-   set bit of ``u``, and the shift is ``s = 39 - lead`` (0 when ``u`` is 0).
-   Both parts are shifted left by ``s`` (41 bits), and the CORDIC takes bits
+   set bit of ``u``, and the shift is ``s = 39 - lead``, or 39 when ``u`` is
+   0. ``u`` is 0 when each part is 0 or -1, and such a product is then
+   brought to full scale like any other, while ``z = 0`` stays zero. Both parts are shifted left by ``s`` (41 bits), and the CORDIC takes bits
    40 to 19 of each (22 bits): ``X0 = (zr << s) >>> 19``,
    ``Y0 = (zi << s) >>> 19``.
 6. Quadrant correction: when ``X0 < 0``, the vector is turned by a quarter
@@ -402,11 +403,18 @@ Resets
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and each is
 synchronized in its own domain by two flip-flops (asynchronous assertion,
-synchronous release). In ``test_mode`` the synchronizer is bypassed and the
-port drives the domain's reset directly.
-
-A register that the other domain reads changes only on its own clock edge,
-reset included, so those registers take the synchronized reset synchronously.
+synchronous release). The synchronized reset reaches the logic through a
+latch that is open while ``clk`` is high, and every register takes it
+synchronously. An assertion therefore changes a clock-gate enable or a
+register's input only in the high phase of ``clk``, never in the setup window
+of an edge, so no register takes a mix of old, written and reset bits. Only
+the port outputs that must be low during a reset take the synchronizer's
+output directly and fall with the reset at once: ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+``s_axil_rvalid`` with ``cfg_rst_n``, and ``phase_tvalid``, ``phase_tlast``
+and ``trace_out_valid`` with ``rst_n``. In ``test_mode`` the synchronizer and
+the latch are bypassed, the port drives the domain's reset directly, and the
+port outputs are not held.
 
 =============  ======================================================================
 Reset          What it does alone
@@ -428,9 +436,15 @@ reset, and ``phase_tvalid`` and ``trace_out_valid`` are low during the core
 reset. A response that was pending when ``cfg_rst_n`` fell is lost.
 
 Minimum reset length is two cycles of the domain's own clock (20 ns for
-``rst_n``, 40 ns for ``cfg_rst_n``). Assertion clears every control register at
-once, and release takes effect two edges later, which covers the two
-synchronizer stages. Datapath registers have no reset: every pipeline stage
+``rst_n``, 40 ns for ``cfg_rst_n``). A reset that falls while ``clk`` is high
+reaches the logic at once, and one that falls while ``clk`` is low at the next
+rising edge of ``clk``. The control registers take it at the first edge of
+their own clock after that, all at the same edge: the core's at the first clk
+edge after the fall, or the second when the fall comes in the low half of a
+clk cycle, and the configuration domain's at the first ``cfg_clk`` edge after
+the fall, or the second when the fall comes in the last half clk cycle before
+the first. Release takes effect two edges later than the first edge that
+samples the reset high, which covers the two synchronizer stages. Datapath registers have no reset: every pipeline stage
 has a reset valid bit, the accumulators are cleared by priming, and the
 filter state by the first dump.
 
@@ -445,7 +459,7 @@ RTL freeze
 The RTL is frozen. Later changes need a reason from a report, a review or a
 failing test, and the outline above stays as it is.
 
-Five changes have been made since the freeze. The first, in release 1.0,
+Six changes have been made since the freeze. The first, in release 1.0,
 makes the CORDIC stages carry direction bits in place of the running angle
 (see Latency), because the sign-off
 comparison of the RTL with the netlist found registers with constant bits
@@ -609,6 +623,41 @@ which is reasoned and not asserted. Revision 5 keeps the latency within the
 limit of 26 cycles and the throughput of 2.0 bins per cycle, and the
 testbench measures both (21 to 23 cycles and 2.0 bins per cycle in run
 rtl-bench, on the branch at commit ``006c214``).
+
+The sixth change is revision 6 (release 3.0), which mends three faults of
+revision 5. The output FIFO holds 18 words in place of 16, so a receiver may
+pause for 64 cycles at the fastest word rate from any word (Sizes and
+margins). The reset reaches the logic through a latch (Resets), so a table
+entry or a setting whose write ``cfg_rst_n`` cuts holds its old or its new
+value whole, and the core never acts on a mix. A product whose parts are
+each 0 or -1 is shifted by 39 (Back end, step 5). Release 3.0 is built again
+from the RTL, as release 2.0 was, with the pins and outline of release 1.3.
+Revision 6 keeps the latency and the rates. ``INFO`` still reads revision 5,
+because the sign-off testbench checks that value and is not changed in this
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Logic
+     - Function
+   * - ``u_stream_out`` entries
+     - 17 entries behind the output register (15 before), with 5-bit
+       pointers and count
+   * - ``held_n`` of ``u_core_reset`` and ``u_config_reset``
+     - a latch (``sg13g2_dlhq_1``) open while ``clk`` is high, which passes
+       the synchronizer's output to the domain's logic
+   * - every register with a reset
+     - takes the reset synchronously from the latch, where the control
+       registers of both domains took it asynchronously
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid``, ``s_axil_rvalid``, ``phase_tvalid``,
+       ``phase_tlast``, ``trace_out_valid``
+     - the register ANDed with the synchronizer's output, so the port falls
+       with the reset at once
+   * - ``lead_shift``
+     - 39 when no bit of ``u`` is set
 
 Clocking
 --------
@@ -1003,9 +1052,15 @@ Dump queue, 4 entries       At most one dump arrives per cycle and the back end 
                             one every second cycle; arrivals one cycle apart happen
                             only at a shot boundary or after a cut-off shot, so at most
                             two entries are ever held.
-Output FIFO, 16 words       Holds 64 cycles of the fastest word rate (M = 8, one word
+Output FIFO, 18 words       Holds 64 cycles of the fastest word rate (M = 8, one word
                             every 4 cycles at two lanes), so a receiver may pause for
-                            that long without loss.
+                            that long without loss. A pause of 64 edges and the edge
+                            after it bring 16 words at the steady rate and up to 18
+                            where a shot of residue 7 meets one of residue 0 (bins 63
+                            and 0 reach the FIFO 2 cycles apart, and bin 8 follows 2
+                            cycles later on one parity of the back end's slots), and
+                            a word that arrives as another leaves a full FIFO is
+                            dropped.
 Latency reserve, 3 cycles   21 cycles with the queue empty, 23 at a shot boundary,
                             against 26.
 RAM read slack              10 ns less 7.45 ns clock to output, 0.3 ns uncertainty and

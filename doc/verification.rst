@@ -28,14 +28,18 @@ The model takes these edges as given:
   counted after the clear.
 * A short shot or a sync error happens at the capture edge of the shot start
   that reveals it.
-* A register that the core reads (``CTRL``, ``M_SEL``, ``BINS``, ``K``,
-  ``SHIFT``, ``GAIN``, ``THRESHOLD`` and the clear level) takes ``cfg_rst_n``
-  at the first ``cfg_clk`` edge after it falls. The core status takes
-  ``rst_n`` at the first clk edge after it falls. A read whose handshake is at
-  edge ``H`` returns the core status as it stood after edge ``H - 1``.
+* The testbench drives each reset just after a clk edge, while ``clk`` is
+  high, so a register that the core reads (``CTRL``, ``M_SEL``, ``BINS``,
+  ``K``, ``SHIFT``, ``GAIN``, ``THRESHOLD`` and the clear level) takes
+  ``cfg_rst_n`` at the first ``cfg_clk`` edge after it falls, and the core
+  status takes ``rst_n`` at the first clk edge after it falls (specification,
+  Resets). A read whose handshake is at edge ``H`` returns the core status as
+  it stood after edge ``H - 1``.
 * A transaction whose handshake would come after ``cfg_rst_n`` falls changes
   nothing. One whose handshake came first keeps its effect, even if its
-  response is lost.
+  response is lost. The testbench never lets the reset fall in the last half
+  clk cycle before a handshake edge, where the interface lets the write act
+  (Requests that meet).
 
 Some outcomes depend on timing that the specification leaves to the design,
 and the generator refuses a scenario that depends on one of them. A read of

@@ -139,7 +139,7 @@ export DELAY_CELL_NET_UM  = 100
 
 # global route
 export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_margins.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
 
 # The stock repair at global route is skipped. On this layout the incremental
 # route after it ran for over 20 minutes in maze routing without ending

@@ -1,6 +1,6 @@
 # signal layers
 # Global route takes TopMetal1 into its range with no capacity (see
-# global_route_margins.tcl). The detailed router reads the range from the
+# global_route_layers.tcl). The detailed router reads the range from the
 # database, so it is set back to the flow's layers here.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -107,7 +107,7 @@ while {1} {
   # hold repair
   # Routing the new buffers took about 0.04 ns of the margin at the fast
   # corner, so hold is repaired to 0.08 ns. Buffers go in only where setup
-  # keeps 0.2 ns.
+  # keeps the stage's margin less 0.05 ns (0.40 ns).
   repair_timing -hold -hold_margin 0.08 -setup_margin [expr {$::env(ECO_SETUP_MARGIN) - 0.05}] -verbose
   fix_trace_registers
 

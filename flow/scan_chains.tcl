@@ -316,28 +316,105 @@ foreach item $left_out {
 }
 puts "scan_chains: left out $spare_flops spare flops"
 
-# A chain ends on a flop with an asynchronous reset from its domain's reset
-# net, so scan_out is known after a functional reset. That rules out the reset
-# synchronizers, whose reset is the raw port (buffered or not) and whose first
-# stage may feed only its second, flops without a reset (a tie cell) and flops
-# that already drive a port.
+# A chain ends on a flop whose D a functional reset holds at a constant, so
+# scan_out is known after the reset. The registers take the reset
+# synchronously from the latch of each reset synchronizer, so the nets that
+# each latch holds at a constant while its reset is low (test_mode low) are
+# found by evaluating the cells' functions forward from the latch. That rules
+# out the reset synchronizers, whose reset is the raw port (buffered or not)
+# and whose first stage may feed only its second, and flops that already
+# drive a port.
+proc scan_chains::cell_value {inst known} {
+  set values {}
+  set unknown {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $known [$net getName]]} {
+      dict set values $name [dict get $known [$net getName]]
+    } else {
+      lappend unknown $name
+    }
+  }
+  set output [output_of $inst]
+  set port [[sta::find_liberty_cell [[$inst getMaster] getName]] find_liberty_port [[$output getMTerm] getName]]
+  set function [$port function]
+  if {$function eq ""} {
+    return x
+  }
+  regsub -all {\*} $function {\&\&} function
+  regsub -all {\+} $function {||} function
+  set result ""
+  for {set code 0} {$code < (1 << [llength $unknown])} {incr code} {
+    set assignment $values
+    set bit 0
+    foreach name $unknown {
+      dict set assignment $name [expr {($code >> $bit) & 1}]
+      incr bit
+    }
+    set text [regsub -all {\m([A-Za-z_][A-Za-z0-9_]*)\M} $function {[dict get $assignment \1]}]
+    set value [expr [subst $text] ? 1 : 0]
+    if {$result eq ""} {
+      set result $value
+    } elseif {$value != $result} {
+      return x
+    }
+  }
+  return $result
+}
+
+proc scan_chains::reset_held {} {
+  variable reset_held
+  if {[info exists reset_held]} {
+    return $reset_held
+  }
+  set reset_held {}
+  set test_net [[[ord::get_db_block] findBTerm test_mode] getNet]
+  foreach latch [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_dlhq_* [[$latch getMaster] getName]]} {
+      continue
+    }
+    set known [dict create [$test_net getName] 0 [[[$latch findITerm Q] getNet] getName] 0]
+    set queue [list [[$latch findITerm Q] getNet]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+        if {![$iterm isInputSignal] || $cell eq "NULL" || [output_of $inst] eq "NULL"
+            || [regexp {^sg13g2_(s?df|dl|slgcp)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[output_of $inst] getNet]
+        if {$output eq "NULL" || [dict exists $known [$output getName]]} {
+          continue
+        }
+        set value [cell_value $inst $known]
+        if {$value ne "x"} {
+          dict set known [$output getName] $value
+          lappend queue $output
+        }
+      }
+    }
+    dict for {name value} $known {
+      dict set reset_held $name $value
+    }
+  }
+  return $reset_held
+}
+
 proc scan_chains::may_end {inst} {
   set output_net [[$inst findITerm Q] getNet]
   set reset_net [[$inst findITerm RESET_B] getNet]
   if {($output_net ne "NULL" && [llength [$output_net getBTerms]] > 0)
-      || $reset_net eq "NULL" || [from_port $reset_net]} {
+      || ($reset_net ne "NULL" && [from_port $reset_net])} {
     return 0
   }
-  foreach iterm [$reset_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      foreach pin [[$iterm getInst] getITerms] {
-        if {[$pin isInputSignal]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
+  set data_net [[$inst findITerm D] getNet]
+  return [expr {$data_net ne "NULL" && [dict exists [reset_held] [$data_net getName]]}]
 }
 
 # Takes the flop that may end a chain nearest to the point x y out of the

@@ -42,13 +42,38 @@ proc port_of {inst pin_name} {
   }
   return [string map {\\ {}} [[lindex [$net getBTerms] 0] getName]]
 }
+# The valid registers take the core reset through one gate at the input,
+# and the port's valid falls with the reset through one gate at the output.
+proc port_through_gate {inst pin_name} {
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {$gate eq $inst || [[$gate getMaster] isSequential]} {
+      continue
+    }
+    foreach pin [$gate getITerms] {
+      if {$pin ne $iterm && [$pin getNet] ne "NULL" && [$pin isOutputSignal] != [$iterm isOutputSignal]} {
+        set port [port_of $gate [[$pin getMTerm] getName]]
+        if {$port ne ""} {
+          return $port
+        }
+      }
+    }
+  }
+  return ""
+}
 dict for {bit inst} [dict get $stages 1] {
-  if {![string match trace_in_* [port_of $inst D]]} {
+  set port [expr {$bit == 128 ? [port_through_gate $inst D] : [port_of $inst D]}]
+  if {![string match trace_in_* $port]} {
     utl::error FLW 863 "trace_pipe: [$inst getName] is not fed by a trace_in port"
   }
 }
 dict for {bit inst} [dict get $stages 2] {
-  if {![string match trace_out_* [port_of $inst Q]]} {
+  set port [expr {$bit == 128 ? [port_through_gate $inst Q] : [port_of $inst Q]}]
+  if {![string match trace_out_* $port]} {
     utl::error FLW 864 "trace_pipe: [$inst getName] does not drive a trace_out port"
   }
 }

@@ -46,7 +46,7 @@ def complex_product(y_i, y_q, s_i, s_q):
 
 def normalize(z_r, z_i):
     u = ((z_r ^ (z_r >> 40)) | (z_i ^ (z_i >> 40))) & ((1 << 40) - 1)
-    shift = 39 - (u.bit_length() - 1) if u else 0
+    shift = 39 - (u.bit_length() - 1) if u else 39
     return (z_r << shift) >> 19, (z_i << shift) >> 19
 
 

@@ -51,22 +51,28 @@ module okanogan_pgc #(
 
   localparam ADDR_WIDTH = (LANES == 1) ? 11 : 10;
 
-  // reset synchronizers
+  // reset synchronizers, both released to the logic in the high phase of clk
   wire core_rst_n;
+  wire core_rst_n_port;
   wire config_rst_n;
+  wire config_rst_n_port;
 
   pgc_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk         (clk),
+    .phase_clk   (clk),
+    .rst_n_in    (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_port  (core_rst_n_port),
+    .rst_n_logic (core_rst_n)
   );
 
   pgc_reset_sync u_config_reset (
-    .clk       (cfg_clk),
-    .rst_n_in  (cfg_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (config_rst_n)
+    .clk         (cfg_clk),
+    .phase_clk   (clk),
+    .rst_n_in    (cfg_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_port  (config_rst_n_port),
+    .rst_n_logic (config_rst_n)
   );
 
   // registers
@@ -90,6 +96,7 @@ module okanogan_pgc #(
   ) u_regs (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (config_rst_n),
+    .cfg_rst_n_port (config_rst_n_port),
     .test_mode      (test_mode),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -302,6 +309,7 @@ module okanogan_pgc #(
   pgc_stream_out u_stream_out (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_n_port   (core_rst_n_port),
     .test_mode    (test_mode),
     .word_valid   (word_valid),
     .word_phase   (word_phase),
@@ -321,12 +329,13 @@ module okanogan_pgc #(
   // trace pipe
   pgc_trace_pipe u_trace_pipe (
     .clk       (clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .in_valid  (trace_in_valid),
+    .rst_n      (core_rst_n),
+    .rst_n_port (core_rst_n_port),
+    .test_mode  (test_mode),
+    .in_valid   (trace_in_valid),
     .in_data   (trace_in_data),
-    .out_valid (trace_out_valid),
-    .out_data  (trace_out_data)
+    .out_valid  (trace_out_valid),
+    .out_data   (trace_out_data)
   );
 
   assign scan_out = 8'd0;

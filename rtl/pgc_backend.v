@@ -43,12 +43,12 @@ module pgc_backend (
     end
   endfunction
 
-  // index of the leading one counted from bit 39, zero when there is none
+  // index of the leading one counted from bit 39, 39 when there is none
   function [5:0] lead_shift;
     input [39:0] value;
     integer b;
     begin
-      lead_shift = 6'd0;
+      lead_shift = 6'd39;
       for (b = 0; b < 40; b = b + 1)
         if (value[b])
           lead_shift = 6'd39 - b[5:0];
@@ -114,7 +114,7 @@ module pgc_backend (
   reg [15:0] valid_q;
   wire accept = dq_valid & ready_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       valid_q <= 16'd0;
@@ -274,7 +274,7 @@ module pgc_backend (
       reg [9:0] address_q;
       reg [63:0] data_q;
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge clk) begin
         if (!rst_n) begin
           enable_q <= 1'b0;
           write_q <= 1'b0;

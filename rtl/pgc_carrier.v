@@ -32,7 +32,7 @@ module pgc_carrier (
   assign read_index = turn_q ? second_index : first_index;
   assign read_value = table_flat[16*read_index +: 16];
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= 1'b0;
     end else begin

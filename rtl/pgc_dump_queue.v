@@ -62,7 +62,7 @@ module pgc_dump_queue #(
   assign pop   = ~empty & dq_ready;
   assign push  = in_valid & ~(empty & dq_ready);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       head_q <= 2'd0;
       tail_q <= 2'd0;

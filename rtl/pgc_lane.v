@@ -32,7 +32,7 @@ module pgc_lane #(
   reg [ADDR_WIDTH-1:0] addr2_q;
   reg [ADDR_WIDTH-1:0] addr3_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       acc1_q       <= 1'b0;
       acc2_q       <= 1'b0;

@@ -2,9 +2,8 @@ module pgc_regs #(
   parameter LANES = 2
 ) (
   input  wire         cfg_clk,
-  // verilator lint_off SYNCASYNCNET
   input  wire         cfg_rst_n,
-  // verilator lint_on SYNCASYNCNET
+  input  wire         cfg_rst_n_port,
   input  wire         test_mode,
 
   input  wire         s_axil_awvalid,
@@ -72,7 +71,7 @@ module pgc_regs #(
   assign write_fire = write_ready_q & s_axil_awvalid & s_axil_wvalid;
   assign read_fire  = read_ready_q & s_axil_arvalid;
 
-  always @(posedge cfg_clk or negedge cfg_rst_n) begin
+  always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       write_ready_q <= 1'b0;
       read_ready_q  <= 1'b0;
@@ -121,7 +120,7 @@ module pgc_regs #(
   assign write_ok  = write_fire & ~write_bad;
 
   // write response
-  always @(posedge cfg_clk or negedge cfg_rst_n) begin
+  always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       bvalid_q <= 1'b0;
       bresp_q  <= OKAY;
@@ -134,7 +133,7 @@ module pgc_regs #(
   end
 
   // write error, cleared even by a clear that errors itself
-  always @(posedge cfg_clk or negedge cfg_rst_n) begin
+  always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       write_error_q <= 1'b0;
     end else if (write_fire & waddr_clear & s_axil_wdata[1]) begin
@@ -315,7 +314,7 @@ module pgc_regs #(
   end
 
   // read response
-  always @(posedge cfg_clk or negedge cfg_rst_n) begin
+  always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       rvalid_q <= 1'b0;
       rresp_q  <= OKAY;
@@ -341,12 +340,13 @@ module pgc_regs #(
     rdata_q <= read_value;
   end
 
-  assign s_axil_awready = write_ready_q;
-  assign s_axil_wready  = write_ready_q;
-  assign s_axil_bvalid  = bvalid_q;
+  // handshake outputs fall with the reset at once
+  assign s_axil_awready = write_ready_q & cfg_rst_n_port;
+  assign s_axil_wready  = write_ready_q & cfg_rst_n_port;
+  assign s_axil_bvalid  = bvalid_q & cfg_rst_n_port;
   assign s_axil_bresp   = bresp_q;
-  assign s_axil_arready = read_ready_q;
-  assign s_axil_rvalid  = rvalid_q;
+  assign s_axil_arready = read_ready_q & cfg_rst_n_port;
+  assign s_axil_rvalid  = rvalid_q & cfg_rst_n_port;
   assign s_axil_rresp   = rresp_q;
   assign s_axil_rdata   = rdata_q;
 

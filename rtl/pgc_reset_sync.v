@@ -1,12 +1,15 @@
 module pgc_reset_sync (
   input  wire clk,
+  input  wire phase_clk,
   input  wire rst_n_in,
   input  wire test_mode,
-  output wire rst_n_out
+  output wire rst_n_port,
+  output wire rst_n_logic
 );
 
   reg stage1_q;
   reg stage2_q;
+  reg held_n;
 
   always @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -18,7 +21,19 @@ module pgc_reset_sync (
     end
   end
 
-  // the port drives the domain's reset directly in scan test
-  assign rst_n_out = test_mode ? rst_n_in : stage2_q;
+  // The logic takes the reset through a latch that is open while phase_clk is
+  // high. An assertion then reaches clock-gate enables and synchronous inputs
+  // only in the first half of a clk cycle, never in the setup window of an edge.
+  /* verilator lint_off LATCH */
+  always @(*) begin
+    if (phase_clk)
+      held_n <= stage2_q;
+  end
+  /* verilator lint_on LATCH */
+
+  // In scan test the port drives the logic's reset directly, and the port
+  // outputs are not held, so no path runs from a reset pin to an output.
+  assign rst_n_port  = stage2_q | test_mode;
+  assign rst_n_logic = test_mode ? rst_n_in : held_n;
 
 endmodule

@@ -3,9 +3,7 @@ module pgc_sample_in #(
   parameter ADDR_WIDTH = (LANES == 1) ? 11 : 10
 ) (
   input  wire                  clk,
-  // verilator lint_off SYNCASYNCNET
   input  wire                  rst_n,
-  // verilator lint_on SYNCASYNCNET
 
   input  wire                  adc_valid,
   input  wire                  adc_shot,
@@ -52,7 +50,7 @@ module pgc_sample_in #(
   reg                sync_q;
   reg [14*LANES-1:0] data_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
       shot_q  <= 1'b0;
@@ -200,7 +198,7 @@ module pgc_sample_in #(
 
   assign run_next = enable & (begin_run | (run_q & ~(start & fault)));
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       run_q       <= 1'b0;
       shot_mod_q  <= 5'd0;
@@ -250,7 +248,7 @@ module pgc_sample_in #(
   reg        set2_q;
   reg        set3_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       busy1_q <= 1'b0;
       busy2_q <= 1'b0;
@@ -289,7 +287,7 @@ module pgc_sample_in #(
   reg short_shot_q;
   reg sync_error_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       clear_seen_q <= 1'b0;
     end else begin

@@ -1,8 +1,7 @@
 module pgc_stream_out (
   input  wire        clk,
-  // verilator lint_off SYNCASYNCNET
   input  wire        rst_n,
-  // verilator lint_on SYNCASYNCNET
+  input  wire        rst_n_port,
   input  wire        test_mode,
   input  wire        word_valid,
   input  wire [23:0] word_phase,
@@ -22,17 +21,17 @@ module pgc_stream_out (
   // fifo word: {end, fade, phase[23:0], bin[10:0]}, last kept apart
   localparam WIDTH   = 37;
 
-  // 15 entries behind the output register hold 16 words
-  localparam ENTRIES = 15;
+  // 17 entries behind the output register hold 18 words
+  localparam ENTRIES = 17;
 
   reg  [WIDTH-1:0]         out_data_q;
   reg                      out_last_q;
   reg                      out_valid_q;
   wire [WIDTH*ENTRIES-1:0] entry_data;
   wire [ENTRIES-1:0]       entry_last;
-  reg  [3:0]               head_q;
-  reg  [3:0]               tail_q;
-  reg  [3:0]               count_q;
+  reg  [4:0]               head_q;
+  reg  [4:0]               tail_q;
+  reg  [4:0]               count_q;
   reg  [31:0]              drop_count_q;
 
   wire [WIDTH-1:0]         word_data;
@@ -45,9 +44,9 @@ module pgc_stream_out (
   wire                     load_out;
   wire                     load_from_buffer;
   wire                     push;
-  wire [3:0]               head_next;
-  wire [3:0]               tail_next;
-  wire [3:0]               newest;
+  wire [4:0]               head_next;
+  wire [4:0]               tail_next;
+  wire [4:0]               newest;
 
   // end words carry no phase, fade or bin
   assign word_data = {word_end, word_fade & ~word_end, word_phase & {24{~word_end}}, word_bin & {11{~word_end}}};
@@ -58,23 +57,23 @@ module pgc_stream_out (
   assign drop         = word_valid & full;
   assign accept       = word_valid & ~full;
   assign out_free     = ~out_valid_q | pop;
-  assign buffer_empty = (count_q == 4'd0);
+  assign buffer_empty = (count_q == 5'd0);
 
   assign load_from_buffer = out_free & ~buffer_empty;
   assign load_out         = load_from_buffer | (out_free & accept);
   assign push             = accept & ~(out_free & buffer_empty);
 
-  assign head_next = (head_q == ENTRIES - 1) ? 4'd0 : head_q + 4'd1;
-  assign tail_next = (tail_q == ENTRIES - 1) ? 4'd0 : tail_q + 4'd1;
-  assign newest    = (tail_q == 4'd0) ? ENTRIES - 1 : tail_q - 4'd1;
+  assign head_next = (head_q == ENTRIES - 1) ? 5'd0 : head_q + 5'd1;
+  assign tail_next = (tail_q == ENTRIES - 1) ? 5'd0 : tail_q + 5'd1;
+  assign newest    = (tail_q == 5'd0) ? ENTRIES - 1 : tail_q - 5'd1;
 
   // pointers and valid
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-      head_q      <= 4'd0;
-      tail_q      <= 4'd0;
-      count_q     <= 4'd0;
+      head_q      <= 5'd0;
+      tail_q      <= 5'd0;
+      count_q     <= 5'd0;
     end else begin
       out_valid_q <= load_out | (out_valid_q & ~phase_tready);
       if (load_from_buffer) begin
@@ -84,9 +83,9 @@ module pgc_stream_out (
         tail_q <= tail_next;
       end
       if (push & ~load_from_buffer) begin
-        count_q <= count_q + 4'd1;
+        count_q <= count_q + 5'd1;
       end else if (load_from_buffer & ~push) begin
-        count_q <= count_q - 4'd1;
+        count_q <= count_q - 5'd1;
       end
     end
   end
@@ -171,11 +170,12 @@ module pgc_stream_out (
     end
   end
 
-  assign phase_tvalid = out_valid_q;
+  // the port's valid falls with the reset at once
+  assign phase_tvalid = out_valid_q & rst_n_port;
   assign phase_tdata  = {6'd0, out_data_q[36:11]};
   assign phase_tuser  = out_data_q[10:0];
   // the output register has no reset, so tlast is held low with tvalid
-  assign phase_tlast  = out_valid_q & out_last_q;
+  assign phase_tlast  = phase_tvalid & out_last_q;
   assign drop_count   = drop_count_q;
 
 endmodule

@@ -1,6 +1,7 @@
 module pgc_trace_pipe (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         rst_n_port,
   input  wire         test_mode,
   input  wire         in_valid,
   input  wire [127:0] in_data,
@@ -16,7 +17,7 @@ module pgc_trace_pipe (
   wire        data2_clk;
 
   // valid stages
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       valid1_q <= 1'b0;
       valid2_q <= 1'b0;
@@ -49,7 +50,8 @@ module pgc_trace_pipe (
     data2_q <= data1_q;
   end
 
-  assign out_valid = valid2_q;
+  // valid falls with the reset at once
+  assign out_valid = valid2_q & rst_n_port;
   assign out_data  = data2_q;
 
 endmodule

@@ -66,3 +66,22 @@ lef-compare-fails:
 	! $(PYTHON) scripts/compare_lef.py $(CHECKS_BUILD)/reference.lef $(CHECKS_BUILD)/moved_pin.lef \
 	  | tee $(CHECKS_BUILD)/moved_pin.txt
 	grep -q '^compare_lef: pin adc_data\[0\] shapes' $(CHECKS_BUILD)/moved_pin.txt
+
+# asynchronous reach of the synchronized resets in functional mode
+RESET_REACH_RTL   ?= rtl
+RESET_REACH_FAULT ?= tests/cases/reset_reach_async_ready.patch
+.PHONY: reset-reach reset-reach-fails
+reset-reach:
+	$(PYTHON) scripts/check_reset_reach.py --rtl $(RESET_REACH_RTL) --build $(CHECKS_BUILD)/reset_reach
+
+# the configuration port's ready flops cleared asynchronously again must reach the table gates
+reset-reach-fails:
+	rm -rf $(CHECKS_BUILD)/reset_reach_async_ready
+	mkdir -p $(CHECKS_BUILD)/reset_reach_async_ready
+	cp -r $(RESET_REACH_RTL) $(CHECKS_BUILD)/reset_reach_async_ready/rtl
+	patch -s -p1 -d $(CHECKS_BUILD)/reset_reach_async_ready < $(RESET_REACH_FAULT)
+	! $(PYTHON) scripts/check_reset_reach.py --rtl $(CHECKS_BUILD)/reset_reach_async_ready/rtl \
+	  --build $(CHECKS_BUILD)/reset_reach_async_ready/work | tee $(CHECKS_BUILD)/reset_reach_async_ready.txt
+	grep -E '^reset reach: FAIL, [0-9]+ ends reached within the cycle' $(CHECKS_BUILD)/reset_reach_async_ready.txt
+	grep -E '^config: sg13g2_slgcp_1 u_regs\.g_table\[31:0\]\.u_gate\.u_cell pin GATE \(32 ends\) via .* > u_regs\.write_ready_q > ' \
+	  $(CHECKS_BUILD)/reset_reach_async_ready.txt

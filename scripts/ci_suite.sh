@@ -45,10 +45,10 @@ step model python3 -m pytest -q tests
 # testbench, coverage, mutants and planted faults on the RTL
 step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants,faults
 
-# the registers of the RTL against release 2.0's in every cycle of the twelve
-# runs, and a clock gate that misses a load caught
-step register-lockstep make --no-print-directory register-lockstep
-step register-lockstep-fails make --no-print-directory register-lockstep-fails
+# no asynchronous path from a synchronized reset to a clock-gate enable or a
+# register's input, and an asynchronously cleared ready caught
+step reset-reach make --no-print-directory reset-reach
+step reset-reach-fails make --no-print-directory reset-reach-fails
 
 # the tools and modules that make signoff needs, and a missing module named
 step preflight make --no-print-directory preflight

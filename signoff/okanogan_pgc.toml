@@ -26,6 +26,11 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[allow]]
+what = "latch"
+names = ["u_core_reset.held_n", "u_config_reset.held_n"]
+reason = "the reset latch of each synchronizer, open while clk is high, so that an assertion reaches the logic only away from a clock edge (specification, Resets)"
+
+[[allow]]
 what = "constant_output"
 names = [
   "phase_tdata[26]", "phase_tdata[27]", "phase_tdata[28]",

@@ -120,12 +120,11 @@ def test_cordic_small_and_axis_vectors():
         assert abs(angle_error(*vector)) < 5.0, vector
 
 
-# a product whose parts are both -1 or 0 has no bit left to normalize, so the
-# CORDIC works on a vector of length one and the step is coarse
-def test_unit_product_is_not_normalized():
-    assert pm.normalize(-1, 0) == (-1, 0)
-    assert pm.step_angle(-1, 0, 1, 0) == pm.phase_step(65536 + pm.cordic(0, 1, 0))
-    assert pm.step_angle(-1, -1, 1, 0) == pm.phase_step(-65536 + pm.cordic(1, -1, 0))
+# a product whose parts are both -1 or 0 is shifted by 39 like any other
+def test_unit_product_is_normalized():
+    assert pm.normalize(-1, 0) == (-(1 << 20), 0)
+    assert pm.normalize(-1, -1) == (-(1 << 20), -(1 << 20))
+    assert pm.normalize(0, 0) == (0, 0)
 
 
 def test_zero_product_angle():

@@ -1,9 +1,3 @@
-# hold margin at global route
-# Hold was repaired with its full margin after the tree. At this stage every
-# hold cell costs a legalization and an incremental route (about 15 s each on
-# this block), so only endpoints within 0.02 ns of a miss are repaired here.
-set ::env(HOLD_SLACK_MARGIN) 0.02
-
 # top layer over the macros
 # The global router gives its top layer no capacity over a macro that blocks
 # the layer below, so with Metal5 on top the trace bus could not cross the
