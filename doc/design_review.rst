@@ -434,7 +434,8 @@ were not checked. The findings are below.
        step of the zero vector, 72,730 LSB (the sum of ``ATAN``), so the
        phase turns 0.277 of a turn a dump while the input stands still.
        Revision 1 flags each of these words and revision 3 holds them. After
-       row 25's return, words 39 to 48 have levels of ``y`` from 0 to 167
+       row 25's return, words 39 to 48 (numbered as in the specification,
+       Back end) have levels of ``y`` from 0 to 167
        and none is flagged, and word 43 takes a half-turn step from
        (-20, 0). At ``K`` = 15 the same return gives 599 words in a row below
        ``THRESHOLD``, none flagged, where revision 1 flags its 599. In the

@@ -166,8 +166,8 @@ A write gets SLVERR, changes nothing and sets ``WRITE_ERROR`` when:
 A read of an unmapped address gets SLVERR and data zero. Only the offsets in
 the table are mapped, so an address with bit 1 or bit 0 set is unmapped.
 
-A write to ``CLEAR`` with ``CFG`` set leaves ``WRITE_ERROR`` cleared, even when
-its own strobes give it SLVERR. ``CORE`` acts only in a write that gets OKAY.
+A write to ``CLEAR`` with bit 1 of ``s_axil_wdata`` set leaves
+``WRITE_ERROR`` cleared whatever its strobes, also when they give it SLVERR. ``CORE`` acts only in a write that gets OKAY.
 
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
@@ -360,8 +360,9 @@ edge that samples a reset high, as in the specification's reset timing.
        or at the second when it falls while ``clk`` is low.
        A fault revealed at edge ``S`` is seen by reads from ``H = S + 4`` on,
        and the order of a read and a fault within the three edges before is
-       free. The port does not show the edge at which a word is dropped, so
-       the order of a read and a drop is free as well.
+       free. A word that finds the FIFO full is dropped and counted at edge
+       ``e + 16`` of its dump (specification, Latency), and reads from
+       ``H = e + 17`` on show it.
    * - ``CLEAR.CORE`` and ``cfg_rst_n`` together
      - The clear level falls at the edge at which the configuration registers
        take their reset values. The clear acts only if its rising edge was

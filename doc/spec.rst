@@ -226,7 +226,8 @@ flag. In the ``K`` = 8 case above every word after the first dump carries the
 flag and none is held, so the words and states are those of revision 1, and
 the phase still turns by 0.277 of a turn a dump. In the case below, with three
 words at ``(1000, 0)`` and 30 at ``(0, 0)`` before the return (design review
-row 25), words 39 to 48, whose ``y`` has a level of 0 to 167, carry the flag,
+row 25), words 39 to 48 (counted from 0, the bin's first dump being word 0),
+whose ``y`` has a level of 0 to 167, carry the flag,
 and word 43 still takes a half-turn step from ``y = (-20, 0)``. At ``K`` = 15
 all 599 words whose ``y`` is below ``THRESHOLD`` carry it. The flag judges the
 word's own ``y``, while its step is taken against the stored state, which a
@@ -327,6 +328,9 @@ empty.
 after edge ``t - 1`` or a dump was then in the dump queue or the back end.
 It is also high after edges ``u + 2`` to ``u + 4`` for every group that the
 core takes, and every end word that it makes, in the cycle after edge ``u``.
+The core takes the groups of a run up to the last group of each shot, and the
+shot start that begins or continues a run, but not a shot start that faults
+and sends it back to waiting.
 With nothing in flight, ``ENABLE`` low just after edge ``t`` therefore brings
 ``RUNNING`` low after edge ``t + 2``.
 
@@ -381,7 +385,10 @@ the framing when words are lost or a shot is cut off:
   last closing bin (a short shot, or ``ENABLE`` low) is closed with an end
   word: ``phase_tdata[25]`` high, phase and fade zero, ``phase_tuser`` zero,
   ``phase_tlast`` high. The end word follows the shot's other words and obeys
-  the same full-FIFO rule.
+  the same full-FIFO rule. The end word is made in the cycle after edge
+  ``u``, the edge that captures the next shot's first group or the first edge
+  after which ``ENABLE`` reads low, and passes the dump queue and back end as
+  the dump of a group captured at ``u`` would.
 
 The state is written for a dropped word as for a word that is sent, so
 later words stay correct.
@@ -762,9 +769,10 @@ group closes, so at most one lane dumps in any cycle and the queue needs no
 arbiter. Two dumps can arrive one cycle apart only at a shot boundary, and an
 end word can follow the last dump of its shot one cycle later. With these
 arrivals the dump queue never stores more than two entries, and it has four.
-The back end takes a dump only at every second clk edge, on a cadence that runs
-from the release of the core reset whether or not a dump is waiting, and it
-never stalls.
+The back end takes a dump only at every second clk edge, on a cadence of
+edges ``r + 3``, ``r + 5`` and so on, counted from the first clk edge ``r``
+that samples ``rst_n`` high, whether or not a dump is waiting, and it never
+stalls.
 
 A full shot reads each accumulator address once in at least 22 cycles (three
 lanes, ``BINS`` = 64) against three cycles from read to write-back, so no read

@@ -245,9 +245,10 @@ Checks
 * A READ with bit 10 compares ``DROP_COUNT`` with the number of dropped words
   so far. A reset of the core clears that count, and so does a
   ``CLEAR.CORE`` write whose handshake completes (from the clk edge after the
-  handshake, unless ``cfg_rst_n`` fell first). The port does not show the edge
-  at which a word was dropped, so a dropped word is taken to fall 17 to 27
-  edges after its capture, and the read must lie in the range that results.
+  handshake, unless ``cfg_rst_n`` fell first). The testbench does not follow
+  the back end's slots, so it takes a dropped word to be counted 17 to 27
+  edges after its capture, which covers the edge that the interface gives
+  (Requests that meet), and the read must lie in the range that results.
 * Latency is the edge of the word's handshake minus the edge in bits 63:40,
   for timed words that arrived while ``phase_tready`` had been high since
   their capture edge. Every run prints ``FIGURE latency_cycles`` with its
@@ -383,8 +384,9 @@ hold              ``HOLD`` (revision 2) set and cleared by handshakes at the cap
                   ``K`` = 4: three dumps at (1000, 0), 30 at zero, then (-1000, 0). In
                   revision 3 the state stays at (308, 0) and every word from the
                   return on is held. Revision 5 must hold the 30 faded words, release
-                  each bin at the return, flag words 39 to 48, whose ``y`` is below
-                  ``THRESHOLD``, and give word 43 a half-turn step from (-20, 0). The
+                  each bin at the return, flag words 39 to 48 (numbered as in the
+                  specification, Back end), whose ``y`` is below ``THRESHOLD``, and
+                  give word 43 a half-turn step from (-20, 0). The
                   standing section is row 29's case at ``K`` = 8: a first dump at
                   (0, 0), then the input stands at (250, 250), so ``y`` stays at
                   (0, 0), and every later word must be flagged, not held, and add
@@ -642,9 +644,9 @@ No run reaches the following, so an error there would pass:
   lanes``, outside the sign-off bench, so coverage, mutants and the
   gate-level runs see ``LANES`` = 2 alone. No register, reset or
   back-pressure case runs at those lane counts.
-* The port does not show the edge at which a word is dropped, so a drop in
-  the clk cycle in which a clear acts is checked only within the 17 to 27
-  edges that the testbench allows for every drop. The order of a clear and a
+* The testbench does not follow the back end's slots, so a drop in the clk
+  cycle in which a clear acts is checked only within the 17 to 27 edges that
+  it allows for every drop. The order of a clear and a
   fault is checked exactly.
 * ``RUNNING`` is checked exactly only where no word is in flight. While the
   back end holds words, a read or a locked write must come where ``RUNNING``
