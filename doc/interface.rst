@@ -235,8 +235,9 @@ edge that samples a reset high, as in the specification's reset timing.
        repeat the request after it. A fall in the last half clk cycle before
        the edge at which the handshake would complete reaches the logic only
        after that edge (specification, Resets). Such a write then still acts,
-       though the ready signals have fallen, and the table entry or register
-       that it writes holds the new value whole.
+       though the ready signals have fallen and whether or not the master has
+       dropped its valid signals, and the table entry or register that it
+       writes holds the new value whole.
    * - ``cfg_rst_n`` falls after a write of ``CTRL`` or a setting
      - The write acts if its handshake came before the fall. The registers that
        the core reads take their reset values together at the first

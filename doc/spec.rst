@@ -412,9 +412,13 @@ Resets
 synchronized in its own domain by two flip-flops (asynchronous assertion,
 synchronous release). The synchronized reset reaches the logic through a
 latch that is open while ``clk`` is high, and every register takes it
-synchronously. An assertion therefore changes a clock-gate enable or a
-register's input only in the high phase of ``clk``, never in the setup window
-of an edge, so no register takes a mix of old, written and reset bits. Only
+synchronously. The paths from the latches are timed to half a clk period, so
+an assertion changes a clock-gate enable or a register's input well before
+the next edge and never in its setup window, and no register takes a mix of
+old, written and reset bits. The configuration slave takes each request into
+registers at the edge that raises its ready signal, and the handshake acts
+on those registers and the latched reset alone, so a master that drops its
+valid signals with the reset cannot move an enable near the edge either. Only
 the port outputs that must be low during a reset take the synchronizer's
 output directly and fall with the reset at once: ``s_axil_awready``,
 ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
@@ -450,8 +454,10 @@ their own clock after that, all at the same edge: the core's at the first clk
 edge after the fall, or the second when the fall comes in the low half of a
 clk cycle, and the configuration domain's at the first ``cfg_clk`` edge after
 the fall, or the second when the fall comes in the last half clk cycle before
-the first. Release takes effect two edges later than the first edge that
-samples the reset high, which covers the two synchronizer stages. Datapath registers have no reset: every pipeline stage
+the first. A fall within about 0.5 ns of a falling clk edge, or between the ``clk``
+and ``cfg_clk`` edges that the port skew allows, may take either count.
+Release takes effect two edges later than the first edge that samples the
+reset high, which covers the two synchronizer stages. Datapath registers have no reset: every pipeline stage
 has a reset valid bit, the accumulators are cleared by priming, and the
 filter state by the first dump.
 
@@ -663,6 +669,11 @@ revision.
        ``phase_tlast``, ``trace_out_valid``
      - the register ANDed with the synchronizer's output, so the port falls
        with the reset at once
+   * - ``write_addr_q``, ``write_data_q``, ``write_strb_q``, ``read_addr_q``
+     - the request, taken at the edge that raises the channel's ready signal
+       on clock gates ``u_write_request_gate`` and ``u_read_request_gate``;
+       the handshake decodes and writes from these registers, gated by the
+       latched reset
    * - ``lead_shift``
      - 39 when no bit of ``u`` is set
 
@@ -1062,13 +1073,13 @@ Dump queue, 4 entries       At most one dump arrives per cycle and the back end 
                             two entries are ever held.
 Output FIFO, 18 words       Holds 64 cycles of the fastest word rate (M = 8, one word
                             every 4 cycles at two lanes), so a receiver may pause for
-                            that long without loss. A pause of 64 edges and the edge
-                            after it bring 16 words at the steady rate and up to 18
-                            where a shot of residue 7 meets one of residue 0 (bins 63
-                            and 0 reach the FIFO 2 cycles apart, and bin 8 follows 2
-                            cycles later on one parity of the back end's slots), and
-                            a word that arrives as another leaves a full FIFO is
-                            dropped.
+                            that long without loss. The 65 edges from the first word
+                            of a pause to the edge after it bring 17 words at the
+                            steady rate and up to 18 where the last bin of one shot
+                            meets the first of the next (the two reach the FIFO 2
+                            cycles apart, and the next word follows 2 cycles later
+                            on one parity of the back end's slots), and a word that
+                            arrives as another leaves a full FIFO is dropped.
 Latency reserve, 3 cycles   21 cycles with the queue empty, 23 at a shot boundary,
                             against 26.
 RAM read slack              10 ns less 7.45 ns clock to output, 0.3 ns uncertainty and

@@ -65,20 +65,60 @@ module pgc_regs #(
   reg  [31:0] threshold_q;
 
   // handshakes
+  // A request is taken into registers at the edge that raises its ready
+  // signal, and the handshake acts on those registers and the latched reset
+  // alone. A master that drops its valid signals with cfg_rst_n then cannot
+  // move a clock-gate enable or a register's input near the handshake edge.
+  wire write_start;
+  wire read_start;
   wire write_fire;
   wire read_fire;
 
-  assign write_fire = write_ready_q & s_axil_awvalid & s_axil_wvalid;
-  assign read_fire  = read_ready_q & s_axil_arvalid;
+  assign write_start = s_axil_awvalid & s_axil_wvalid & ~write_ready_q & ~(bvalid_q & ~s_axil_bready);
+  assign read_start  = s_axil_arvalid & ~read_ready_q & ~(rvalid_q & ~s_axil_rready);
+  assign write_fire  = write_ready_q & cfg_rst_n;
+  assign read_fire   = read_ready_q & cfg_rst_n;
 
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       write_ready_q <= 1'b0;
       read_ready_q  <= 1'b0;
     end else begin
-      write_ready_q <= s_axil_awvalid & s_axil_wvalid & ~write_ready_q & ~(bvalid_q & ~s_axil_bready);
-      read_ready_q  <= s_axil_arvalid & ~read_ready_q & ~(rvalid_q & ~s_axil_rready);
+      write_ready_q <= write_start;
+      read_ready_q  <= read_start;
     end
+  end
+
+  // request registers
+  reg  [7:0]  write_addr_q;
+  reg  [31:0] write_data_q;
+  reg  [3:0]  write_strb_q;
+  reg  [7:0]  read_addr_q;
+  wire        write_request_clk;
+  wire        read_request_clk;
+
+  pgc_clock_gate u_write_request_gate (
+    .clk       (cfg_clk),
+    .enable    (write_start),
+    .test_mode (test_mode),
+    .gclk      (write_request_clk)
+  );
+
+  always @(posedge write_request_clk) begin
+    write_addr_q <= s_axil_awaddr;
+    write_data_q <= s_axil_wdata;
+    write_strb_q <= s_axil_wstrb;
+  end
+
+  pgc_clock_gate u_read_request_gate (
+    .clk       (cfg_clk),
+    .enable    (read_start),
+    .test_mode (test_mode),
+    .gclk      (read_request_clk)
+  );
+
+  always @(posedge read_request_clk) begin
+    read_addr_q <= s_axil_araddr;
   end
 
   // write decode
@@ -98,7 +138,7 @@ module pgc_regs #(
   wire       write_bad;
   wire       write_ok;
 
-  assign waddr           = s_axil_awaddr;
+  assign waddr           = write_addr_q;
   assign waddr_ctrl      = (waddr == 8'h00);
   assign waddr_clear     = (waddr == 8'h08);
   assign waddr_m_sel     = (waddr == 8'h10);
@@ -113,10 +153,10 @@ module pgc_regs #(
                           waddr_shift | waddr_gain | waddr_threshold | waddr_table;
   assign waddr_locked   = (waddr_m_sel | waddr_bins | waddr_table) & (enable_q | running);
 
-  assign value_bad = (waddr_m_sel & (s_axil_wdata[1:0] == 2'd3)) |
-                     (waddr_bins & ((s_axil_wdata[11:0] < 12'd64) | (s_axil_wdata[11:0] > 12'd2048)));
+  assign value_bad = (waddr_m_sel & (write_data_q[1:0] == 2'd3)) |
+                     (waddr_bins & ((write_data_q[11:0] < 12'd64) | (write_data_q[11:0] > 12'd2048)));
 
-  assign write_bad = ~waddr_writable | waddr_locked | value_bad | (s_axil_wstrb != 4'b1111);
+  assign write_bad = ~waddr_writable | waddr_locked | value_bad | (write_strb_q != 4'b1111);
   assign write_ok  = write_fire & ~write_bad;
 
   // write response
@@ -136,7 +176,7 @@ module pgc_regs #(
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       write_error_q <= 1'b0;
-    end else if (write_fire & waddr_clear & s_axil_wdata[1]) begin
+    end else if (write_fire & waddr_clear & write_data_q[1]) begin
       write_error_q <= 1'b0;
     end else if (write_fire & write_bad) begin
       write_error_q <= 1'b1;
@@ -148,7 +188,7 @@ module pgc_regs #(
     if (!cfg_rst_n) begin
       clear_core_q <= 1'b0;
     end else begin
-      clear_core_q <= write_ok & waddr_clear & s_axil_wdata[0];
+      clear_core_q <= write_ok & waddr_clear & write_data_q[0];
     end
   end
 
@@ -157,7 +197,7 @@ module pgc_regs #(
     if (!cfg_rst_n) begin
       enable_q <= 1'b0;
     end else if (write_ok & waddr_ctrl) begin
-      enable_q <= s_axil_wdata[0];
+      enable_q <= write_data_q[0];
     end
   end
 
@@ -215,7 +255,7 @@ module pgc_regs #(
     if (!cfg_rst_n) begin
       m_sel_q <= 2'd0;
     end else begin
-      m_sel_q <= s_axil_wdata[1:0];
+      m_sel_q <= write_data_q[1:0];
     end
   end
 
@@ -223,7 +263,7 @@ module pgc_regs #(
     if (!cfg_rst_n) begin
       bins_q <= 12'h800;
     end else begin
-      bins_q <= s_axil_wdata[11:0];
+      bins_q <= write_data_q[11:0];
     end
   end
 
@@ -232,8 +272,8 @@ module pgc_regs #(
       k_q    <= 4'd0;
       hold_q <= 1'b0;
     end else begin
-      k_q    <= s_axil_wdata[3:0];
-      hold_q <= s_axil_wdata[8];
+      k_q    <= write_data_q[3:0];
+      hold_q <= write_data_q[8];
     end
   end
 
@@ -241,7 +281,7 @@ module pgc_regs #(
     if (!cfg_rst_n) begin
       shift_q <= 4'd0;
     end else begin
-      shift_q <= s_axil_wdata[3:0];
+      shift_q <= write_data_q[3:0];
     end
   end
 
@@ -249,7 +289,7 @@ module pgc_regs #(
     if (!cfg_rst_n) begin
       gain_q <= 16'h4000;
     end else begin
-      gain_q <= s_axil_wdata[15:0];
+      gain_q <= write_data_q[15:0];
     end
   end
 
@@ -257,7 +297,7 @@ module pgc_regs #(
     if (!cfg_rst_n) begin
       threshold_q <= 32'd0;
     end else begin
-      threshold_q <= s_axil_wdata;
+      threshold_q <= write_data_q;
     end
   end
 
@@ -276,7 +316,7 @@ module pgc_regs #(
       );
 
       always @(posedge entry_clk) begin
-        value_q <= s_axil_wdata[15:0];
+        value_q <= write_data_q[15:0];
       end
 
       assign table_flat[16*i +: 16] = value_q;
@@ -289,7 +329,7 @@ module pgc_regs #(
   reg  [31:0] read_value;
   reg         read_mapped;
 
-  assign raddr       = s_axil_araddr;
+  assign raddr       = read_addr_q;
   assign raddr_table = raddr[7] & (raddr[1:0] == 2'b00);
 
   always @(*) begin

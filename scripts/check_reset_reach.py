@@ -12,7 +12,12 @@ from collections import defaultdict, deque
 from gate_models import ROOT, fail
 from register_loads import write_stubs
 
-DOMAINS = [("core", "u_core_reset"), ("config", "u_config_reset")]
+# synchronizer of each domain and the output ports that must fall with it at once
+DOMAINS = [
+    ("core", "u_core_reset", ["phase_tvalid", "phase_tlast", "trace_out_valid"]),
+    ("config", "u_config_reset", ["s_axil_awready", "s_axil_wready", "s_axil_arready", "s_axil_bvalid",
+                                  "s_axil_rvalid"]),
+]
 TIE_PORTS = ["test_mode", "scan_en"]
 SYNC_MODULE = "pgc_reset_sync"
 MARK = "reset_sync_cell"
@@ -187,18 +192,19 @@ class Netlist:
 def reach(netlist, start):
     parent = {start: None}
     queue = deque([start])
-    allowed = set()
+    latches = set()
+    ports = {}
     ends = {}
     while queue:
         bit = queue.popleft()
         if bit in netlist.outputs:
-            allowed.add(("port", netlist.outputs[bit]))
+            ports.setdefault(netlist.outputs[bit], bit)
         for cell, port, position in netlist.loads.get(bit, []):
             family, roles = netlist.kinds[cell]
             role = roles[port]
             if family == "latch" and port == "D" and netlist.is_reset_latch(cell):
                 q_bit = netlist.module["cells"][cell]["connections"]["Q"][0]
-                allowed.add(("latch", netlist.name(q_bit) or cell))
+                latches.add(netlist.name(q_bit) or cell)
                 continue
             if role == "sync":
                 ends.setdefault((cell, port, position), bit)
@@ -209,7 +215,7 @@ def reach(netlist, start):
                 if isinstance(next_bit, int) and next_bit not in parent:
                     parent[next_bit] = bit
                     queue.append(next_bit)
-    return allowed, ends, parent
+    return latches, ports, ends, parent
 
 
 def path_text(netlist, parent, bit):
@@ -282,20 +288,40 @@ def main():
     print(f"reset reach: {args.top} from {args.rtl} with {' and '.join(tied)} tied low, "
           f"{len(netlist.kinds)} cells")
 
+    outputs = set(netlist.outputs.values())
+    for domain, _, listed in DOMAINS:
+        for port in listed:
+            if port not in outputs:
+                fail(f"{args.top} has no single-bit output {port} for the {domain} domain")
+
     # walk both domains
     allowed_counts = {}
     violations = {}
-    for domain, instance in DOMAINS:
+    port_groups = {}
+    missing = []
+    for domain, instance, listed in DOMAINS:
         start_name = f"{instance}.stage2_q"
         start = netlist.flop_driving(start_name)
         if start is None:
             fail(f"no flop drives {start_name}")
-        allowed, ends, parent = reach(netlist, start)
-        if not allowed and not ends:
+        latches, ports, ends, parent = reach(netlist, start)
+        if not latches and not ports and not ends:
             fail(f"{start_name} reaches nothing")
-        allowed_counts[domain] = len(allowed)
-        for kind, what in sorted(allowed):
-            print(f"{domain}: allowed end {what}" + (" (reset latch)" if kind == "latch" else " (port)"))
+        allowed = [port for port in listed if port in ports]
+        allowed_counts[domain] = len(latches) + len(allowed)
+        for latch in sorted(latches):
+            print(f"{domain}: allowed end {latch} (reset latch)")
+        for port in sorted(allowed):
+            print(f"{domain}: allowed end {port} (port)")
+        missing += [(domain, port, start_name) for port in listed if port not in ports]
+        for port, bit in ports.items():
+            if port not in listed:
+                base, index = split_index(port)
+                group = port_groups.setdefault((domain, base), {"indices": set(), "count": 0,
+                                                                "path": path_text(netlist, parent, bit)})
+                group["count"] += 1
+                if index is not None:
+                    group["indices"].add(index)
         for end, bit in ends.items():
             violations.setdefault(end, []).append((domain, path_text(netlist, parent, bit)))
 
@@ -323,11 +349,24 @@ def main():
     for unit, count in sorted(units.items()):
         print(f"reset reach: {unit}: {count} ends")
 
-    allowed_text = f"core {allowed_counts['core']} allowed ends, config {allowed_counts['config']}"
-    if violations:
-        print(f"reset reach: FAIL, {len(violations)} ends reached within the cycle ({allowed_text})")
+    # ports outside the table, and listed ports the reset misses
+    port_bits = 0
+    for (domain, base), group in sorted(port_groups.items()):
+        bits = f"[{ranges(group['indices'])}]" if group["indices"] else ""
+        port_bits += group["count"]
+        print(f"{domain}: port {base}{bits} is not allowed to fall with the reset ({group['count']} bits) "
+              f"via {group['path']}")
+    for domain, port, start_name in missing:
+        print(f"{domain}: port {port} is not reached from {start_name} and must fall with the reset at once")
+
+    listed_count = sum(len(listed) for _, _, listed in DOMAINS)
+    summary = (f"{len(violations)} ends reached within the cycle, {port_bits} port bits outside the table, "
+               f"{listed_count - len(missing)} of {listed_count} listed ports reached "
+               f"(core {allowed_counts['core']} allowed ends, config {allowed_counts['config']})")
+    if violations or port_bits or missing:
+        print(f"reset reach: FAIL, {summary}")
         sys.exit(1)
-    print(f"reset reach: PASS, 0 ends reached within the cycle ({allowed_text})")
+    print(f"reset reach: PASS, {summary}")
 
 
 if __name__ == "__main__":

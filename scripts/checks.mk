@@ -70,7 +70,8 @@ lef-compare-fails:
 # asynchronous reach of the synchronized resets in functional mode
 RESET_REACH_RTL   ?= rtl
 RESET_REACH_FAULT ?= tests/cases/reset_reach_async_ready.patch
-.PHONY: reset-reach reset-reach-fails
+RESET_REACH_PORT  ?= tests/cases/reset_reach_data_port.patch
+.PHONY: reset-reach reset-reach-fails reset-reach-data-port-fails
 reset-reach:
 	$(PYTHON) scripts/check_reset_reach.py --rtl $(RESET_REACH_RTL) --build $(CHECKS_BUILD)/reset_reach
 
@@ -85,3 +86,16 @@ reset-reach-fails:
 	grep -E '^reset reach: FAIL, [0-9]+ ends reached within the cycle' $(CHECKS_BUILD)/reset_reach_async_ready.txt
 	grep -E '^config: sg13g2_slgcp_1 u_regs\.g_table\[31:0\]\.u_gate\.u_cell pin GATE \(32 ends\) via .* > u_regs\.write_ready_q > ' \
 	  $(CHECKS_BUILD)/reset_reach_async_ready.txt
+
+# a data bit of the stream that falls with the core's reset is no allowed port
+reset-reach-data-port-fails:
+	rm -rf $(CHECKS_BUILD)/reset_reach_data_port
+	mkdir -p $(CHECKS_BUILD)/reset_reach_data_port
+	cp -r $(RESET_REACH_RTL) $(CHECKS_BUILD)/reset_reach_data_port/rtl
+	patch -s -p1 -d $(CHECKS_BUILD)/reset_reach_data_port < $(RESET_REACH_PORT)
+	! $(PYTHON) scripts/check_reset_reach.py --rtl $(CHECKS_BUILD)/reset_reach_data_port/rtl \
+	  --build $(CHECKS_BUILD)/reset_reach_data_port/work | tee $(CHECKS_BUILD)/reset_reach_data_port.txt
+	grep -E '^reset reach: FAIL, 0 ends reached within the cycle, 1 port bits outside the table' \
+	  $(CHECKS_BUILD)/reset_reach_data_port.txt
+	grep -E '^core: port phase_tdata\[0\] is not allowed to fall with the reset \(1 bits\) via .*core_rst_n_port' \
+	  $(CHECKS_BUILD)/reset_reach_data_port.txt

@@ -46,9 +46,10 @@ step model python3 -m pytest -q tests
 step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants,faults
 
 # no asynchronous path from a synchronized reset to a clock-gate enable or a
-# register's input, and an asynchronously cleared ready caught
+# register's input, an asynchronously cleared ready and a reset on a data port caught
 step reset-reach make --no-print-directory reset-reach
 step reset-reach-fails make --no-print-directory reset-reach-fails
+step reset-reach-data-port-fails make --no-print-directory reset-reach-data-port-fails
 
 # the tools and modules that make signoff needs, and a missing module named
 step preflight make --no-print-directory preflight
