@@ -925,3 +925,104 @@ layout. The flow was not run. These cases hold:
      - minor
      - Fixed in the three documents.
      - The documents against ``flow/clock_tree_repair.tcl`` and the RTL.
+
+Revision 6 (release 3.0)
+------------------------
+
+Revision 6 mends three faults of revision 5: a 64-cycle pause of the
+receiver lost a word at 81 of 128 starts, a table write cut by ``cfg_rst_n``
+could leave an entry half-written, and products whose parts are 0 or -1 were
+not normalized. The change (an 18-word FIFO, the reset latch and synchronous
+resets, the shift of 39) was reviewed from the requirements, the
+specification, the interface and the integration notes, with the RTL read
+and simulated to build the cases. The reviewer ran zero-delay Icarus sweeps
+of both resets at every 0.5 ns of a clk and a ``cfg_clk`` cycle, FIFO arrival
+models at every ``BINS`` from 64 to 2,048 with random idle cycles, and
+OpenSTA on a small netlist with the project's reset constraints. Neither
+the flow nor sign-off was run. These cases hold:
+
+* The edge counts of the specification's Resets section and the interface
+  rows on ``cfg_rst_n``, ``CLEAR.CORE``, status reads and the first cycle
+  after a reset match the RTL at every offset of the sweeps, and the minimum
+  reset lengths leave every register in reset for three edges of its clock.
+* The port masks only run ahead of the logic: they can hide a handshake
+  but never show one that the logic misses, and every valid and ready port
+  is low during its reset.
+* SRAM controls come only from registers with a synchronous reset, and the
+  ``test_mode`` bypass behaves as documented.
+* 18 words is the most that reach the FIFO in the 65 edges of a pause at
+  every ``BINS``, in both alignments with the back end's slots, and the full
+  and drop rules, the move of ``phase_tlast`` and the pointer wrap at 17
+  entries are right.
+* The shift of 39 keeps the CORDIC data within 24 bits and changes no other
+  product.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - The table and setting gates still took their enables from the AXI
+       inputs. A master that drops its valid signals 0.1 ns after a
+       ``cfg_rst_n`` fall 0.15 ns before the handshake edge moved the
+       ``TABLE[5]`` gate enable 50 ps before the edge, so the entry could
+       keep a mix, and ``GAIN``'s gate did the same. A master that holds its
+       valid signals still wrote the table after falls 19.5, 12 and 8 ns
+       before the edge, where the interface said that nothing changes.
+     - serious
+     - Fixed. The slave takes each request into registers at the edge that
+       raises its ready signal, and the handshake acts on them with the
+       latched reset alone, so a write acts exactly when the latch still
+       passed a high reset at its handshake edge. The interface row states
+       that outcome for both kinds of master.
+     - ``tests/test_reset_phase.py`` (writes cut at every offset of the
+       last ``cfg_clk`` cycle, valid signals held or dropped);
+       ``make reset-reach``.
+   * - 48
+     - Nothing timed the half period that the latch rests on. The timer
+       launches a latch's paths at its opening edge with the full period,
+       and does not time a reset through the synchronizer's reset pin, so
+       a path of 8.37 ns from the latch passed though an assertion passing
+       the latch just before the clk fall reaches its register after the
+       next edge.
+     - minor
+     - Fixed. The paths from both latches are bounded by ``set_max_delay``
+       to 4.2 ns, half a clk period less the 0.8 ns between the clocks.
+     - Sign-off's setup check on the release 3.0 layout.
+   * - 49
+     - The documented edge counts switch exactly at an edge, but a fall at
+       the latch's closing edge, or between the ``clk`` and ``cfg_clk``
+       edges that the port skew allows, can take either count.
+     - minor
+     - Fixed in the specification, which gives these bands.
+     - None; the testbenches keep their falls out of the bands.
+   * - 50
+     - No test dropped a reset while ``clk`` is low, the branch that the
+       latch adds, though the requirements ask for the resets to be tested in
+       each cycle of a transfer between clocks.
+     - minor
+     - Fixed. A zero-delay bench drops both resets at every nanosecond of a
+       cycle and checks the edge at which registers take them, the ports and
+       the writes that a reset cuts. It fails with the latch taken out.
+     - ``tests/test_reset_phase.py``.
+   * - 51
+     - The FIFO derivation in Sizes and margins counted 16 words at the
+       steady rate, but the 65 edges from the first word of a pause to the
+       edge after it hold 17 (A, A+4, ..., A+64).
+     - minor
+     - Fixed in the specification. The depth of 18 words stands.
+     - ``tests/test_fifo_pause.py``.
+   * - 52
+     - ``make reset-reach`` accepted any output port as an end, so a reset
+       ANDed onto ``phase_tdata`` or ``s_axil_rdata`` passed, and it walks
+       only from the synchronizers, so it could not see row 47's path.
+     - minor
+     - Fixed in part. The check allows only the eight handshake and valid
+       ports and fails if one of them is not reached. It still does not walk
+       from the AXI inputs; row 47 rests on its bench.
+     - ``make reset-reach-data-port-fails``.

@@ -237,7 +237,9 @@ edge that samples a reset high, as in the specification's reset timing.
        after that edge (specification, Resets). Such a write then still acts,
        though the ready signals have fallen and whether or not the master has
        dropped its valid signals, and the table entry or register that it
-       writes holds the new value whole.
+       writes holds the new value whole. A read in the same position
+       completes inside the slave, but ``s_axil_rvalid`` stays low and its
+       data is lost.
    * - ``cfg_rst_n`` falls after a write of ``CTRL`` or a setting
      - The write acts if its handshake came before the fall. The registers that
        the core reads take their reset values together at the first

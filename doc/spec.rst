@@ -435,10 +435,10 @@ Reset          What it does alone
                keeps its values. Words in flight are lost. With ``ENABLE`` high the
                core waits for the next shot that carries ``adc_sync`` and primes.
 ``cfg_rst_n``  Resets every register of the configuration domain to its reset value,
-               except the carrier table, which has no reset. ``ENABLE`` falls, so
-               the core stops accumulating at once, and dumps in flight finish with
-               the settings sets already loaded. ``M`` and ``BINS`` stay in the
-               core's copies until the next start.
+               except the carrier table, which has no reset. ``ENABLE`` falls with
+               the other registers, and the core then stops accumulating at once.
+               Dumps in flight finish with the settings sets already loaded.
+               ``M`` and ``BINS`` stay in the core's copies until the next start.
 =============  ======================================================================
 
 While a domain is in reset its ports accept nothing: ``s_axil_awready``,

@@ -320,7 +320,8 @@ puts "scan_chains: left out $spare_flops spare flops"
 # scan_out is known after the reset. The registers take the reset
 # synchronously from the latch of each reset synchronizer, so the nets that
 # each latch holds at a constant while its reset is low (test_mode low) are
-# found by evaluating the cells' functions forward from the latch. That rules
+# found by evaluating the cells' functions forward from the latch and the
+# test_mode port, whose buffers carry its low level too. That rules
 # out the reset synchronizers, whose reset is the raw port (buffered or not)
 # and whose first stage may feed only its second, and flops that already
 # drive a port.
@@ -378,7 +379,7 @@ proc scan_chains::reset_held {} {
       continue
     }
     set known [dict create [$test_net getName] 0 [[[$latch findITerm Q] getNet] getName] 0]
-    set queue [list [[$latch findITerm Q] getNet]]
+    set queue [list [[$latch findITerm Q] getNet] $test_net]
     while {[llength $queue] > 0} {
       set queue [lassign $queue net]
       foreach iterm [$net getITerms] {
