@@ -106,6 +106,7 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # reset latches
 # An assertion can pass a reset latch at any time while clk is high, up to its
 # closing edge, but the timer launches a latch's paths at its opening edge and
-# gives them the full period. Bound them to half a clk period less the 0.8 ns
-# between the clocks, so a register always takes the reset at the next edge.
-set_max_delay 4.2 -from [get_cells {u_core_reset.held_n* u_config_reset.held_n*}]
+# gives them the full period. Bound them to half a clk period, so a register
+# always takes the reset at the next edge. The timer still subtracts the
+# uncertainty between the clocks from this bound.
+set_max_delay 5.0 -from [get_cells {u_core_reset.held_n* u_config_reset.held_n*}]
