@@ -2028,7 +2028,8 @@ in that file and must not be edited. ``python3 model/gen_cases.py`` rewrites
 them, this file included. The formats are given in the section Case files of
 the verification plan. The loose files are written by hand: bad inputs for
 the flow's own checks, each of which must reject its file, and the small
-testbenches of the model tests (``*_tb.v``).
+testbenches of the model tests (``*_tb.v``, their common part in
+``pgc_bench.vh``).
 
 ================  ========  ========  =========  ==============
 Run               Cycles    Words     End words  Optional words

@@ -10,7 +10,7 @@ import sys
 from collections import defaultdict, deque
 
 from gate_models import ROOT, fail
-from register_loads import write_stubs
+from register_loads import net_bit_names, write_stubs
 
 # synchronizer of each domain and the output ports that must fall with it at once
 DOMAINS = [
@@ -154,15 +154,7 @@ class Netlist:
         self.names = self.bit_names()
 
     def bit_names(self):
-        names = defaultdict(list)
-        for name, net in self.module["netnames"].items():
-            if net.get("hide_name"):
-                continue
-            width = len(net["bits"])
-            offset = net.get("offset", 0)
-            for position, bit in enumerate(net["bits"]):
-                index = offset + (width - 1 - position if net.get("upto") else position)
-                names[bit].append(name if width == 1 else f"{name}[{index}]")
+        names = net_bit_names(self.module["netnames"])
 
         # registers first, then the name nearest the top
         def rank(name):

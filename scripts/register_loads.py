@@ -77,6 +77,19 @@ def join_path(path, name):
     return f"{path}.{name}" if path else name
 
 
+def net_bit_names(netnames):
+    names = {}
+    for name, net in netnames.items():
+        if net.get("hide_name"):
+            continue
+        width = len(net["bits"])
+        offset = net.get("offset", 0)
+        for position, bit in enumerate(net["bits"]):
+            index = offset + (width - 1 - position if net.get("upto") else position)
+            names.setdefault(bit, []).append(name if width == 1 else f"{name}[{index}]")
+    return names
+
+
 class Registers:
     # registers of every module instance, from Yosys without flattening
     def __init__(self, rtl_files, top, macros, folder, label):
@@ -92,7 +105,7 @@ class Registers:
         self.instances = {}
         self.parents = {}
         self.walk(top, "")
-        self.names = {path: self.bit_names(module) for path, module in self.instances.items()}
+        self.names = {path: net_bit_names(self.modules[module]["netnames"]) for path, module in self.instances.items()}
         self.drivers = {path: self.bit_drivers(module) for path, module in self.instances.items()}
         self.groups = []
         self.unread = []
@@ -113,18 +126,6 @@ class Registers:
     def is_blackbox(self, module):
         attributes = self.modules[module].get("attributes", {})
         return "blackbox" in attributes or base_name(module) == GATE
-
-    def bit_names(self, module):
-        names = {}
-        for name, net in self.modules[module]["netnames"].items():
-            if net.get("hide_name"):
-                continue
-            width = len(net["bits"])
-            offset = net.get("offset", 0)
-            for position, bit in enumerate(net["bits"]):
-                index = offset + (width - 1 - position if net.get("upto") else position)
-                names.setdefault(bit, []).append(name if width == 1 else f"{name}[{index}]")
-        return names
 
     def bit_drivers(self, module):
         drivers = {}

@@ -1,20 +1,18 @@
 import itertools
 import random
 import re
-import subprocess
 import sys
-from pathlib import Path
 
 import pytest
 
-ROOT = Path(__file__).resolve().parents[1]
+import icarus
+from icarus import CASES, ROOT
+
 sys.path.insert(0, str(ROOT / "model"))
-sys.path.insert(0, str(ROOT / "scripts"))
 
 import pgc_model as pm  # noqa: E402
-from gate_models import cell_models, sram_models  # noqa: E402
 
-BENCH = ROOT / "tests" / "cases" / "normalization_tb.v"
+BENCH = CASES / "normalization_tb.v"
 TOLERANCE = 8
 ZERO_STEP = sum(pm.ATAN)
 
@@ -135,14 +133,8 @@ def run_bench(folder, backend, pairs):
     dumps = folder / "dumps.hex"
     dumps.write_text("\n".join(lines) + "\n")
 
-    binary = folder / "bench.vvp"
     sources = [BENCH, backend, ROOT / "rtl" / "pgc_clock_gate.v", ROOT / "rtl" / "pgc_state_ram.v"]
-    subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "normalization_tb", "-o", str(binary),
-                    *map(str, sources), *cell_models(str(folder)), *sram_models()], check=True)
-    result = subprocess.run(["vvp", "-n", str(binary), f"+dumps={dumps}", f"+count={len(lines)}"],
-                            capture_output=True, text=True, timeout=300)
-    assert result.returncode == 0, result.stdout + result.stderr
-    return result.stdout
+    return icarus.run_bench(folder, "normalization_tb", sources, [f"+dumps={dumps}", f"+count={len(lines)}"])
 
 
 def bench_words(output, pairs):
@@ -183,11 +175,7 @@ def test_rtl_steps_match_the_model_and_the_arctangent(tmp_path):
 
 
 def test_rtl_check_catches_the_old_shift(tmp_path):
-    text = (ROOT / "rtl" / "pgc_backend.v").read_text()
-    old, count = re.subn(r"(\blead_shift\s*=\s*)6'd39\s*;", r"\g<1>6'd0;", text)
-    assert count == 1
-    backend = tmp_path / "pgc_backend.v"
-    backend.write_text(old)
+    backend = icarus.changed_copy(tmp_path, "pgc_backend.v", r"(\blead_shift\s*=\s*)6'd39\s*;", r"\g<1>6'd0;")
     pairs = bin_pairs()
     problems = rtl_problems(run_bench(tmp_path, backend, pairs), pairs)
     assert {product for product, _ in problems} == MISSED_BY_OLD_SHIFT
