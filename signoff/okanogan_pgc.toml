@@ -57,7 +57,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the eight chains after synthesis"
 
-# release 2.1's own goals, above the limits: release 1.3's setup and the
+# the project's own goals, above the limits: release 1.3's setup and the
 # workload power of release 1.3 plus 2%
 [[goal]]
 figure = "setup_slack_ns"
