@@ -992,8 +992,10 @@ the flow nor sign-off was run. These cases hold:
        next edge.
      - minor
      - Fixed. The paths from both latches are bounded by ``set_max_delay``
-       to 4.2 ns, half a clk period less the 0.8 ns between the clocks.
-     - Sign-off's setup check on the release 3.0 layout.
+       to 5.0 ns, half a clk period. The timer subtracts the 0.8 ns between
+       the clocks from the bound itself.
+     - Sign-off's setup check on the release 3.0 layout, whose functional
+       mode carries the bound.
    * - 49
      - The documented edge counts switch exactly at an edge, but a fall at
        the latch's closing edge, or between the ``clk`` and ``cfg_clk``

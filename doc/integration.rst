@@ -9,23 +9,32 @@ and SDC for the functional and scan shift modes. The ports and registers are
 described in the OKANOGAN-PGC interface description, and the behaviour behind
 them in the OKANOGAN-PGC specification.
 
-Release 2.0 is revision 5, built again from its RTL with the outline, pins,
+Release 3.0 is revision 6, built again from its RTL with the outline, pins,
 macros and limits of release 1.0. The chip takes it where release 1.3 sat.
 Every pin, pin shape and the outline of its abstract equal those of release
 1.3's LEF, which ``make lef-compare`` reads from commit ``dbf710e`` and
 compares with the new one. Everything inside the outline is new, so the
-views, the clock arrivals and the scan chains of release 2.0 replace those
-of release 1.3, and the section Release 2.0 lists what the chip sees of the
-change. The figures in these notes come from run sign-11, the release
-2.0 layout that ``make signoff`` built in a fresh clone at
-``5955cf1``, where a section names no other run, and the views in
-``views/`` were generated from that layout.
+views, the clock arrivals and the scan chains of release 3.0 replace those
+of releases 2.1 and 2.0, and the section Release 3.0 lists what software and
+the chip see of the change. Release 3.0 is not signed off (see the release
+history).
+
+Where a section names no other run, the figures of the layout and its views
+come from run sign-17, which built the release 3.0 layout with
+``make flow-final`` in a fresh clone at ``6db5dba``, and the sign-off
+figures from runs sign-17r and sign-18. Run sign-17r is sign-off's figure
+checks on that layout, and run sign-18 is ``make signoff`` in a second fresh
+clone whose flow built the same layout byte for byte. The views in
+``views/`` were generated from the layout of run sign-17.
 
 Releases 1.0 to 1.3 were one layout built from RTL and three ECOs on it.
 Each is rebuilt from its own commit (1.0 ``e2036ae``, 1.1 ``de56c6d``, 1.2
 ``2fdb2dc``, 1.3 ``dbf710e``), which holds its views and its integration
-notes. The sections Release 1.0 to Release 1.3 below keep what the chip saw
-of each.
+notes. Releases 2.0 (``5955cf1``) and 2.1 (``6f90e7b``) were two layouts of
+revision 5 built from RTL, and their commits hold their views and notes too.
+The sections Release 1.0 to Release 2.0 below keep what the chip saw of
+each. Release 2.1 changed no behaviour and has no section here, and the
+release history gives its figures.
 
 Clocks
 ------
@@ -58,8 +67,10 @@ way, at every corner and in both modes. The block is timed with this skew
 added to the uncertainty between the two clocks, which is 0.8 ns for setup and
 0.55 ns for hold, against 0.3 ns and 0.05 ns within each clock. With these
 values sign-off met setup and hold in both modes at the slow, typical and
-fast corners in run sign-14, as it did for releases 1.0 to 2.0. A
-larger skew leaves the transfers between the domains unverified.
+fast corners in run sign-17r, as it did for releases 1.0 to 2.1. The
+functional mode reads ``constraints/func.sdc``, which sources
+``constraints/flow.sdc``. A larger skew leaves the transfers between the
+domains unverified.
 
 Both clock ports are on the south edge, in the middle of the gap between the
 south row's macros, where the block's own trees start (``clk`` at x =
@@ -69,20 +80,21 @@ south row's macros, where the block's own trees start (``clk`` at x =
 The trees are shaped against a clock-path slew limit of 0.17 ns at the slow
 corner (specification, Clock trees). The ``clk`` port drives a
 ``sg13g2_buf_16``, which drives the tree's root buffers, so the
-``clk`` pin presents 19.0 fF to the chip's driver (251.1 fF in release 1.3).
+``clk`` pin presents 20.9 fF to the chip's driver in the slow model
+(251.1 fF in release 1.3).
 Every clock gate of the design drives a ``sg13g2_buf_8``, every leaf
 buffer is a ``sg13g2_buf_8``, and every clock wire longer than 500 µm is
 repeated. The SRAM clock pins hang on leaves of the register tree, and the
 clock pins of the spare flops' gates on the nearest tree net with a free
 load, at any level. The project's clock-tree check reads the slew at every
-pin of both trees. On the release 2.1 layout the worst is 137.7 ps at the
-slow corner and 91.0 ps at the typical corner, against 0.17 ns and sign-off's
-150 ps (run sign-13a).
+pin of both trees. On the release 3.0 layout the worst is 151.0 ps at the
+slow corner and 99.7 ps at the typical corner, against 0.17 ns and
+sign-off's 150 ps (run sign-18).
 
 The chip must balance each clock on the mean arrival at the block's
 registers, counted from the clock pin, because the port budgets count from
-that mean (see Port timing). On the release 2.1 layout the arrivals from the
-pin are (views of run sign-13a, read back):
+that mean (see Port timing). On the release 3.0 layout the arrivals from the
+pin are (views of run sign-17, read back):
 
 .. list-table::
    :header-rows: 1
@@ -94,29 +106,31 @@ pin are (views of run sign-13a, read back):
      - ``cfg_clk`` mean (ns)
      - ``cfg_clk`` latest (ns)
    * - slow
-     - 2.692
-     - 3.233
-     - 2.690
-     - 2.763
+     - 2.644
+     - 3.111
+     - 2.612
+     - 2.707
    * - fast
-     - 1.175
-     - 1.393
-     - 1.165
-     - 1.188
+     - 1.157
+     - 1.382
+     - 1.127
+     - 1.161
 
 The Liberty models cannot hold a mean. Their minimum and maximum clock tree
 path arcs are the earliest and the latest arrival over every clocked pin,
 SRAM clock pins included, from an ideal edge at the pin and without on-chip
-variation. The latest ``clk`` pin arrives at 3.233 ns, 0.541 ns after the
+variation. The latest ``clk`` pin arrives at 3.111 ns, 0.467 ns after the
 mean at the slow corner, so a chip that balances ``clk`` on the maximum arc
-clocks the block's registers that much early. The earliest, 0.522 ns, is a
-spare flop whose gate hangs on a tree net near the port, so the minimum arc
-says nothing of the registers in use.
+clocks the block's registers that much early. The earliest, 0.526 ns, is
+again a spare flop, whose gate (``spare_0_6_clock_gate``) hangs on a tree
+net near the port (``delaynet_45_clk``), so the minimum arc says nothing of
+the registers in use.
 
 Sign-off counts the driving cell's load-dependent delay into every arrival
-and finds mean arrivals of 2.751 ns for ``clk`` and 2.734 ns for
-``cfg_clk`` at the slow corner, and 1.196 and 1.179 ns at the fast corner
-(the read-back of the views of run sign-13a with the driver).
+and finds mean arrivals of 2.703 ns for ``clk`` and 2.653 ns for
+``cfg_clk`` at the slow corner, and 1.178 and 1.141 ns at the fast corner
+(run sign-17r, and the read-back of the views of run sign-17 with the
+driver).
 The models leave the driver out, so that the chip does not count its own
 driver twice. The read-back of the views (see Read-back) prints the mean
 arrivals with the driver too.
@@ -124,61 +138,80 @@ arrivals with the driver too.
 The ``cfg_clk`` tree is far shallower than the ``clk`` tree, which spans the
 core. The tree repair therefore puts a chain of ``sg13g2_buf_8`` at the
 ``cfg_clk`` port to bring the mean arrival of ``cfg_clk`` at its registers to
-that of ``clk``. On the release 2.1 layout the chain has 16 buffers (14 in
-release 2.0).
+that of ``clk``. On the release 3.0 layout the chain has 15 buffers (16 in
+release 2.1, 14 in release 2.0).
 
 The trace pipe's two register stages stand in columns in the west and east
 margins beside their ports (see Pin positions), each with its own clock gate,
 so their registers lie at the far ends of the ``clk`` tree. Sign-off holds
 every ``clk`` register on a port path within 0.5 ns of the mean arrival of
-``clk``, at every corner. To keep the trace registers within this limit, the
-tree repair of release 2.0 put a short chain of ``sg13g2_buf_4`` ahead of
-the clock pin of each trace stage gate, whose length it chose from the delay
-of the first buffer. From release 2.1 on the trace stage gates come under
-the rule that brings every gated branch of ``clk`` to the free registers'
-mean arrival (specification, Clock trees). On the release 2.0 layout the
-stage 1 gate needed none and the stage 2 gate had two, and sign-off found
-every ``clk`` port register within 0.281 ns of the mean (run rel-5). On the
-release 2.1 layout the worst is the trace stage 2 valid flop, 0.378 ns after
-the mean of ``clk``, and every ``cfg_clk`` port register is within 0.107 ns,
-at the slow corner (run sign-14).
+``clk``, and every ``cfg_clk`` register within 0.6 ns of that of
+``cfg_clk``, at every corner. To keep the trace registers within the limit,
+the tree repair of release 2.0 put a short chain of ``sg13g2_buf_4`` ahead
+of the clock pin of each trace stage gate, whose length it chose from the
+delay of the first buffer. From release 2.1 on the trace stage gates come
+under the rule that brings every gated branch of ``clk`` to the free
+registers' mean arrival (specification, Clock trees). On the release 2.0
+layout the stage 1 gate needed none and the stage 2 gate had two, and
+sign-off found every ``clk`` port register within 0.281 ns of the mean (run
+rel-5). On the release 3.0 layout the worst is again the trace stage 2
+valid flop (``u_trace_pipe.valid2_q``), whose clock arrives at 3.17 ns,
+0.467 ns after the mean of 2.703 ns, and every ``cfg_clk`` port register is
+within 0.092 ns of its mean (``u_regs.read_addr_q[6]``), at the slow corner
+(run sign-17r). On the release 2.1 layout the two figures were 0.378 and
+0.107 ns.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
 Both are asynchronous and active low, and each reaches only the two-stage
-synchronizer of its own domain in functional operation. The chip may assert
-and release either one at any time. While a domain is in reset its ports
-accept nothing.
+synchronizer of its own domain in functional operation. In revision 6 the
+synchronizer's output reaches the logic through a latch that is open while
+``clk`` is high, and every register takes the reset synchronously at an
+edge of its own clock (specification, Resets). The chip may assert and
+release either reset at any time. While a domain is in reset its ports
+accept nothing, and the ready and valid outputs in the table below take the
+synchronizer's output directly, so they fall with the reset at once.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 12 12 12 34 30
 
    * - Reset
      - Minimum length
      - Domain clock
+     - Outputs low at once
      - First access after release
    * - ``rst_n``
      - 20 ns
      - ``clk``
+     - ``phase_tvalid``, ``phase_tlast``, ``trace_out_valid``
      - group captured at edge ``r + 2``
    * - ``cfg_rst_n``
      - 40 ns
      - ``cfg_clk``
-     - request sampled at edge ``r + 2``
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid``, ``s_axil_rvalid``
+     - request sampled at edge ``r + 2``, handshake at ``r + 3``
 
-The minimum length is two cycles of the domain's own clock, and that clock
-must run during the reset, because the registers that the other domain reads
-take the reset at their own clock edge. ``r`` is the first edge of the
-domain's clock that samples the reset high.
+The minimum length is two cycles of the domain's own clock. Every register
+takes the reset at an edge of its own clock and both reset latches open with
+``clk``, so the domain's clock and ``clk`` must run during the reset. ``r``
+is the first edge of the domain's clock that samples the reset high. The
+edge at which the registers first take a reset depends on the phase of
+``clk`` at the fall (specification, Resets). The outcome of a reset that
+meets an AXI4-Lite request is given in the interface description (Requests
+that meet).
 
-Inside the block each reset has at most 10 ns from its port to the registers
-it drives, in both modes. In ``test_mode`` the synchronizers are bypassed and
-the ports drive every register of their domain directly. No recovery or
-removal check covers that case, so the tester must hold both resets released
-while it shifts.
+Inside the block each reset has at most 10 ns from its port to the
+synchronizer in the functional mode, and to every register of its domain in
+the scan shift mode. The functional constraints bound the paths from both
+reset latches to 5.0 ns, half a ``clk`` period. In ``test_mode`` the
+synchronizers and the latches are bypassed, the ports drive every register
+of their domain directly, and the ready and valid outputs fall only when
+their registers take the reset. No removal or hold check covers the resets
+in that mode, so the tester must hold both resets released while it shifts.
 
 Modulation sync
 ---------------
@@ -324,9 +357,11 @@ are stitched to within one flop of each other in length, and chain 7 holds
 the ``cfg_clk`` registers, so no chain crosses clocks. For shift,
 ``test_mode`` and ``scan_en`` are high and both clocks run in phase at 40 ns
 from the tester. ``test_mode`` holds every design clock gate open and
-bypasses the reset synchronizers. Every flip-flop of the block's logic is a
-scan flop in one of the chains, and each chain ends on a flop that its
-domain's reset clears, so ``scan_out`` is known after a functional reset.
+bypasses the reset synchronizers and latches. Every flip-flop of the block's
+logic is a scan flop in one of the chains, and each chain ends on a flop
+that its domain's reset clears, so ``scan_out`` is known after a functional
+reset. The two reset latches are not flip-flops and stand outside the
+chains, and ``test_mode`` bypasses them, so scan does not test them.
 The spare flops (see Spare cells) are scan flops outside the chains, with
 ``SCD`` and ``SCE`` tied low, so shift leaves them alone and scan does not
 test them. Their clock gates have ``SCE`` tied low too, so ``test_mode``
@@ -345,12 +380,12 @@ leaves them shut.
      - ``scan_in[0]`` to ``scan_in[6]``
      - ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
-     - 607 or 608
+     - 618 or 619
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``cfg_clk``
-     - 626
+     - 678
 
 The order of each chain, from its input, is written by ``make views`` with
 the chain table (``okanogan_pgc_scan.tsv`` and ``scan/chain_N.order``),
@@ -383,7 +418,7 @@ not in the table above:
 ========================  ====================  ========================================
 Pin                       Net                   Connection
 ========================  ====================  ========================================
-``CLK``                   ``clk`` tree leaf     ``clk`` through tree buffers alone
+``CLK``                   ``clk`` tree net      ``clk`` through tree buffers alone
 ``SCE``                   ``spare_R_C_low5``    the cluster's last low tie
 ``GATE``                  ``spare_R_C_enable``  ``Q`` of ``spare_R_C_flop0``, no other
                                                 load
@@ -399,9 +434,11 @@ gate that has a free load. The gate
 (``spare_R_C_clock_gate``, ``sg13g2_slgcp_1``) is not ``dont_touch``. An ECO
 that takes a spare flop first moves ``GATE`` from ``spare_R_C_enable`` to
 ``spare_R_C_high``, which opens the gate on every ``clk`` cycle and frees
-``Q`` of ``flop0``. It then moves ``D``, and ``RESET_B`` where the new
-register needs a reset, to its nets and takes ``Q``. The flop is clocked
-later than the registers on the gate's leaf by the gate's delay. Such a
+``Q`` of ``flop0``. It then moves ``D`` to its net and takes ``Q``. In
+revision 6 every register takes the reset synchronously (see Resets), so a
+new register that needs a reset takes the domain's latched reset in the
+logic ahead of ``D``, and ``RESET_B`` stays high. The flop is clocked later
+than the registers on the gate's tree net by the gate's delay. Such a
 register stays outside the scan chains, so the chain lengths do not change.
 A spare flop clocked by ``cfg_clk`` would need a change to that tree.
 
@@ -422,9 +459,9 @@ crossings adds to it and must be budgeted by the chip. The sign-off IR-drop
 run assumes that the chip's TopMetal2 straps run east-west over the block,
 a ``VDD`` strap every 150 µm from y = 37.5 µm and a ``VSS`` strap halfway
 between (y = 112.5 µm and every 150 µm on), so that every TopMetal1 strap is
-fed every 150 µm along its length. With these feed points run sign-11
-gave 0.061% (0.73 mV) on ``VDD`` and 0.046% (0.56 mV) on ``VSS``. A
-sparser chip grid must be checked again at chip level.
+fed every 150 µm along its length. With these feed points run sign-18 gave
+0.045% (0.54 mV) on ``VDD`` and 0.050% (0.60 mV) on ``VSS`` on the release
+3.0 layout. A sparser chip grid must be checked again at chip level.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR:
 5.0 µm between two TopMetal2 lines where one of them is wider than 5.0 µm and
@@ -435,14 +472,17 @@ minimum space of TM2.b.
 Power
 -----
 
-Run sign-11 gave 75.60 mW at the typical corner, of which 43.23 mW is in the
-six SRAM macros and 14.17 mW in the clock trees. From release 2.1 on the
-spare flops are clocked through their clusters' clock gates, which stay
-shut, so their clock pins take no power on the workload. The activity is
-that of the testbench's workload run on the final netlist with extracted
-parasitics: back-to-back shots of 2,048 bins at two bins per clock for
-M = 8, 16 and 32, with ``clk`` at 10 ns. Release 1.3 took 73.21 mW on the
-same workload (run sign-10).
+Run sign-17r gave 67.62 mW at the typical corner, of which 43.23 mW is in
+the six SRAM macros and 9.69 mW in the clock trees. Release 2.1 took
+68.15 mW with 8.67 mW in the clock trees (run sign-14), release 2.0
+75.60 mW with 14.17 mW (run sign-11), and release 1.3 73.21 mW (run
+sign-10), on the same workload. From release 2.1 on the spare flops are
+clocked through their clusters' clock gates, which stay shut, so their
+clock pins take no power on the workload. The activity is that of the
+testbench's workload on the final netlist: back-to-back shots of 2,048 bins
+at two bins per clock for M = 8, 16 and 32, with ``clk`` at 10 ns. The power
+is computed with the extracted parasitics. The simulation has no cell
+delays, so glitch power is left out.
 
 Hand-off views
 --------------
@@ -546,7 +586,9 @@ and the fast timing model both use the -55 C view of the macros. The figures
 of paths that start or end at a macro at the fast corner are therefore
 estimates. On the layout of release 1.0 (run sign-5) the worst hold slack at
 the fast corner (+0.078 ns) is at a register, and the worst at a macro pin, an
-``A_ADDR`` pin of a lane RAM, is +0.08 ns in the read-back report.
+``A_ADDR`` pin of a lane RAM, is +0.08 ns in the read-back report. On the
+layout of release 3.0 the worst hold slack at the fast corner, +0.077 ns, is
+again at a register input (``u_sample_in.data_q[18]``, run sign-17r).
 
 Read-back
 ~~~~~~~~~
@@ -567,6 +609,17 @@ sign-off sets for Liberty figures. It prints the driven mean arrivals too.
 inside a pin, on a Liberty model with one pin group left open, and on a slow
 model written with the driving cells, whose ``clk`` maximum it rejects (on
 the views of release 1.0, 2.580 ns against the 2.241 ns measured).
+
+On the views of release 3.0 the read-back gave setup 0.0 ns and hold
++0.227 ns at the slow corner and setup 0.0 ns and hold +0.077 ns at the fast
+corner in the functional mode, sign-off's figures (run sign-17r). The setup
+figure is zero because the worst setup slack lies at the inputs of the two
+reset latches (``stage2_q`` to ``held_n``). The release arrives after the
+latch has opened, and the timer reports the time that the latch borrows as
+zero slack. Away from those two pins the worst path between registers reads
++0.48 ns (at ``u_backend.power_i_high_q[28]``), and the worst clocked path
+from a latch +0.40 ns (the gate enable of ``u_regs.g_table[29]``, under the
+5.0 ns bound of Resets).
 
 On the views of release 2.0 the read-back gave setup +0.254 ns and hold
 +0.246 ns at the slow corner and setup +3.86 ns and hold +0.048 ns at the
@@ -606,8 +659,9 @@ On those of release 1.0 (run sign-5) it gave sign-off's worst slacks:
 The timing models were read and held to the netlist's pins, and each has
 setup, hold and clock-to-output arcs. No timing run has used them in place of
 the block, so their agreement with the flat timing at the chip's boundary is
-not shown. Sign-off reads the committed constraints, not the SDC views, and
-the GDS view is the layout that run sign-11 checked with DRC and LVS.
+not shown. Sign-off reads the committed constraints, not the SDC views.
+The GDS view is the layout that run sign-18 built again and checked with DRC
+and LVS, whose GDS differs from the view only in the date in its header.
 
 Release 1.0
 -----------
@@ -867,7 +921,100 @@ chip must take its views afresh and time it again. Its boundary is release
      - 75.60 mW on the workload at the typical corner,
        against 73.21 mW (run sign-10).
    * - Views
-     - ``views/`` holds the LEF and both Liberty models of release 2.0.
+     - ``views/`` at ``5955cf1`` holds the LEF and both Liberty models of
+       release 2.0.
+
+Release 3.0
+-----------
+
+Release 3.0 is revision 6, built again from its RTL. It mends three faults
+of revision 5 and keeps its latency and rates. Software sees these
+differences from releases 2.0 and 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision 6
+   * - ``INFO``
+     - Bits 23 to 16 still read 5, because the sign-off testbench checks
+       that value, so software cannot tell revision 6 from revision 5 by the
+       register.
+   * - Output FIFO
+     - 18 words, the one on the port included, where revision 5 held 16. A
+       receiver may hold ``phase_tready`` low for 64 cycles at M = 8 with
+       two lanes without loss (specification, Sizes and margins).
+   * - Resets
+     - Each reset reaches the logic through its synchronizer and a latch
+       open while ``clk`` is high, and every register takes it
+       synchronously. The ready and valid outputs listed in Resets fall
+       with the reset at once. The edge at which the registers take a
+       reset depends on the phase of ``clk`` at the fall (specification,
+       Resets).
+   * - AXI4-Lite requests
+     - The slave takes each request into registers at the edge that raises
+       its ready signal. A table entry or setting whose write ``cfg_rst_n``
+       cuts holds its old or its new value whole. A write whose handshake
+       edge follows a ``cfg_rst_n`` fall by less than half a ``clk`` cycle
+       still acts, although the master sees no handshake (interface
+       description, Requests that meet).
+   * - Phase words
+     - A complex product whose parts are each 0 or -1 is normalized with a
+       shift of 39 and steps by its arctangent (specification, Back end,
+       step 5). Every word of the twelve bench runs is that of revision 5.
+
+Release 3.0 is not an ECO either. The block is built again from the
+revision 6 RTL with the flow of release 2.1, so its cells, clock trees, scan
+chains and parasitics are new, and the chip must take its views afresh and
+time it again. Its boundary is release 1.3's. The chip sees these physical
+differences from release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 3.0
+   * - Pins and outline
+     - Equal to those of release 1.3, pin by pin and shape by shape, supply
+       pins included (``make lef-compare``). The LEF in ``views/`` is that
+       of release 2.1, unchanged.
+   * - ``clk`` pin
+     - A ``sg13g2_buf_16`` stands behind the port, as in release 2.1. The
+       pin presents 20.9 fF in the slow model, against 20.7 fF.
+   * - Clock arrivals
+     - As in Clocks. Sign-off's mean ``clk`` arrival at the slow corner,
+       with the driver, is 2.703 ns against release 2.1's 2.751 ns, and
+       that of ``cfg_clk`` 2.653 ns against 2.734 ns. The latest ``clk`` pin
+       arrives at 3.111 ns from the pin against 3.233 ns, and the
+       ``cfg_clk`` port chain has 15 buffers against 16. The chip must
+       balance both clocks again.
+   * - Port registers
+     - The worst ``clk`` port register is 0.467 ns after the mean at the
+       slow corner, against 0.378 ns, and the worst ``cfg_clk`` one
+       0.092 ns, against 0.107 ns (run sign-17r).
+   * - Clock-path slew
+     - At most 85.3 ps at a register clock pin at the typical corner (run
+       sign-17r). The worst tree pins are given in Clocks.
+   * - Reset latches
+     - The paths from the two reset latches are bounded to 5.0 ns in the
+       functional constraints. A chip that times the block flat finds its
+       worst setup slack, 0 ns, at the latches' inputs, where the latch
+       borrows (see Read-back).
+   * - Scan chains
+     - The flow stitched the chains again on the new placement, so the
+       order of every chain is new. Chains 0 to 6 hold 618 or 619 flops
+       and chain 7 678, against 607 or 608 and 626 in release 2.1. The
+       spare flops and the reset latches stand outside the chains.
+   * - Spare cells
+     - The same 60 clusters at the same positions (see Spare cells).
+   * - Power
+     - 67.62 mW on the workload at the typical corner, against 68.15 mW
+       (run sign-14), with 9.69 mW in the clock trees against 8.67 mW.
+   * - Views
+     - ``views/`` holds the LEF and both Liberty models of release 3.0.
+       The Liberty models are new.
 
 Slice script
 ------------
@@ -889,4 +1036,5 @@ fails on any sliced register more than 5 µm from its site. In run sign-5
 (release 1.0) all 972 sliced registers, and the 258 registers and two clock
 gates of the trace columns, were on their sites after placement and after
 routing. In run sign-11 (release 2.0) the same 1,232 registers were
-on their sites, 0.000 µm from each.
+on their sites, 0.000 µm from each, and in run sign-17 (release 3.0) they
+were again 0.000 µm from their sites after routing.

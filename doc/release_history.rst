@@ -1,9 +1,12 @@
 OKANOGAN-PGC release history
 ============================
 
-The block has had five releases. Releases 1.0 and 2.0 were built by the flow
-from RTL, and releases 1.1 to 1.3 were ECOs on the routed database of the
-release before. Each release is the commit in the table below, and the
+The block has had seven releases, and releases 1.0 to 2.0 are signed off.
+Releases 1.0, 2.0, 2.1 and 3.0 were built by the flow from RTL, and releases
+1.1 to 1.3 were ECOs on the routed database of the release before. Release
+2.1 is a layout of the revision 5 design that missed the project's setup
+goal, and release 3.0 stands open on the rows that the README gives. Each
+release is the commit in the table below, and the
 history carries no tags. Every figure in this document names the run that
 made it, and each run has its record in ``runs/``.
 
@@ -39,6 +42,16 @@ Releases
      - ``5955cf1``
      - A word with ``HOLD`` set is also flagged when its low-pass is below
        ``THRESHOLD``.
+   * - 2.1
+     - 5
+     - ``6f90e7b``
+     - None (not signed off).
+   * - 3.0
+     - 6
+     - ``ff9682b``
+     - An 18-word output FIFO, the reset taken through a latch and
+       synchronously with requests registered at the edge that raises ready,
+       and products of one LSB normalized.
 
 Release 1.1 adds one setting, ``HOLD`` (bit 8 of register ``K``). With it
 set, a word whose fade flag is set keeps its bin's phase instead of adding a
@@ -56,6 +69,12 @@ the first word whose input is at or above ``THRESHOLD``.
 Release 2.0 holds the same words as release 1.3 and also flags such a word
 when its low-pass is below ``THRESHOLD``, so a clear flag says that both the
 input and the low-pass are at or above it (design review row 29).
+
+Release 3.0 keeps every word of the twelve bench runs. It no longer loses a
+word in a 64-cycle pause of the receiver, a table entry or setting whose
+write ``cfg_rst_n`` cuts holds its old or new value whole, and a product
+whose parts are 0 or -1 steps by its arctangent (a half turn for (-1, 0),
+where release 2.0 stepped -123,878 LSB).
 
 Building the releases
 ---------------------
@@ -98,6 +117,17 @@ macros and limits of release 1.0. It adds spare cell clusters for metal-only
 ECOs and clock trees shaped against a clock-path slew limit (specification,
 Clock trees and Spare cells). The chip takes it where release 1.3 sat, and
 ``make lef-compare`` holds its abstract to release 1.3's pins and outline.
+
+Release 2.1 was built by the flow at ``dbe2445`` in run sign-13a, from the
+clock tree stage on in the clone of run sign-12. ``6f90e7b`` holds its views
+and recorded figures, and run sign-14 ran ``make signoff`` there on
+sign-13a's layout.
+
+Release 3.0 was built by ``make flow-final`` in run sign-17, a fresh clone
+at ``6db5dba``. ``ff9682b`` holds its views and recorded figures, and run
+sign-18 ran ``make signoff`` at that commit in a second fresh clone whose
+flow had built the same layout from an empty build folder. From release 2.0
+on, ``make signoff`` builds and signs off the one release of its commit.
 
 Rebuilding an earlier release
 -----------------------------
@@ -678,10 +708,89 @@ runs:
      - Fixed: 1.179 in the specification and both mode constraints, and the
        typical limit rests on the clock-tree check at typical.
 
+Release 2.1
+-----------
+
+Release 2.1 keeps revision 5's behaviour bit for bit (``INFO`` reads 5, and
+the register lockstep against release 2.0's RTL, ``make register-lockstep``
+at ``6f90e7b``, passes on all twelve bench runs). Figures are those of the
+layout of run sign-13a, the flow at ``dbe2445`` rebuilt from the clock tree
+stage in the clone of run sign-12, with its sign-off in run sign-14 at
+``6f90e7b``. The record of runs sign-12 to sign-14 compares it with releases
+2.0 and 1.3. It was not signed off: its setup misses the project's goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 36 16
+
+   * - Target
+     - Specification or plan
+     - Measured
+     - Run
+   * - Core clock, slow corner (1.08 V, 125 C)
+     - 10 ns; the project's goal +0.354 ns
+     - setup WNS +0.046 ns, extracted, 5% OCV, both modes; goal missed
+       (+0.460 ns on sign-12's layout)
+     - sign-13r, sign-14
+   * - Hold, every corner and mode
+     - ≥ 0
+     - +0.244 ns slow, +0.124 ns typical, +0.025 ns fast
+     - sign-13r, sign-14
+   * - Workload power, typical
+     - the project's goal 74.67 mW
+     - 68.15 mW (clock trees 8.67 mW, against 14.17 in 2.0 and 12.19 in 1.3)
+     - sign-13r, sign-14
+   * - Throughput, latency
+     - 2.0 bins per cycle, ≤ 26 cycles
+     - 2.000, 23
+     - sign-13r (bench)
+   * - Size
+     - about 33,000 cells
+     - 50,387 logic cells, 4,879 registers, 84 clock gates (78 in 2.0) and
+       60 spare clock gates
+     - sign-14
+   * - Scan
+     - eight chains; the plan: 76.3 mm or less, no hop buffer
+     - 70.2 mm between flops, no hop buffer
+     - sign-13a (stitch)
+   * - Clock-path slew
+     - 0.17 ns at slow and fast, 150 ps at typical
+     - worst tree pin 137.7 ps slow, 91.0 ps typical, 70.7 ps fast
+     - clock-tree check on sign-13a
+   * - Skew and insertion (func, slow)
+     - the plan: ``clk`` spread ≤ 0.40 ns, latest ≤ 2.95 ns
+     - spread 0.851 ns, latest 3.292 ns, mean 2.759 ns; both missed
+     - clock-tree check on sign-13a
+   * - Spare cells
+     - same 60 clusters, contents and grid; every cell within 250 µm
+     - 60 clusters, 1,620 cells and a clock gate each; farthest cell
+       247.8 µm
+     - spare-cells check on sign-13a
+   * - Abstract against release 1.3
+     - same pins, shapes and outline
+     - the LEF equals release 2.0's, which equals 1.3's
+     - sign-13a views
+   * - Port registers
+     - within 0.5 ns of the mean clock arrival
+     - at most 0.378 ns (``clk``), 0.107 ns (``cfg_clk``)
+     - sign-14 (``clocks``)
+   * - Static IR drop
+     - ≤ 3% per rail
+     - 0.051% on VDD, 0.041% on VSS
+     - sign-14
+   * - DRC, LVS
+     - clean
+     - both clean, DRC with the kit's extra rules
+     - sign-14
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 31 passed, the setup goal open; every own check passed
+     - sign-14
+
 Limits of the earlier releases
 ------------------------------
 
-These concern releases 1.0 to 1.3. The first three were removed by a later
+These concern releases 1.0 to 2.1. The first four were removed by a later
 release.
 
 * In release 1.1, ``HOLD`` leaves an offset after a fade (design review row
@@ -690,6 +799,10 @@ release.
   1.3 removes.
 * In release 1.3, a word with ``HOLD`` set and a weak low-pass can carry a
   clear flag (row 29), which release 2.0 removes.
+* In releases 2.0 and 2.1, a 64-cycle pause of the receiver at M = 8 and
+  two lanes can lose a word, a table write cut by ``cfg_rst_n`` can leave an
+  entry half-written, and a product whose parts are 0 or -1 is not
+  normalized, which release 3.0 removes.
 * The planted faults of revisions 2 to 4 left the tree with the patched
   copies.
 * Six of the ``rtl`` check's compare points of releases 1.0 to 1.3 rest on

@@ -1040,9 +1040,10 @@ cluster added about 7 mm to the scan path. The integration notes list the
 clusters, their cells and their positions.
 
 Both flops of a cluster are clocked by the cluster's clock gate
-(``spare_R_C_clock_gate``). Its ``CLK`` is put on a leaf of the ``clk``
-register tree once the tree is built, as the SRAM clock pins are (Clock
-trees), so tree buffers alone stand between it and the port. Its ``SCE`` is
+(``spare_R_C_clock_gate``). Its ``CLK`` is put on the nearest net of the
+``clk`` tree ahead of every gate that has a free load, at any level, once the
+tree is built (Clock trees), so tree buffers alone stand between it and the
+port. Its ``SCE`` is
 tied low. Its ``GATE`` is driven by ``Q`` of ``flop0``. If ``flop0`` powers
 up high, the gate passes one edge, at which ``flop0`` loads its low ``D``,
 and then stays shut, so only the gate's own clock pin toggles. A tied

@@ -329,6 +329,36 @@ and signed off each release and gives each release's results from them.
      - 0
      - 4.262
      - 65,978
+   * - r6-1
+     - 5a2bcd5
+     - 5_4_eco (stopped)
+     - -0.036 (flow's timing)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4.262
+     - n/a
+   * - sign-17
+     - 6db5dba
+     - 6_final
+     - 0 (+0.478 between registers)
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 4.262
+     - 66,997
+   * - sign-18
+     - ff9682b, its own flow from 6db5dba
+     - 6_final
+     - 0 (+0.478 between registers)
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 4.262
+     - 66,997
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
@@ -365,7 +395,11 @@ were committed at ``9f3a19b`` before the fault was found. Run sign-13a is
 that clone at ``dbe2445`` rebuilt from the clock tree stage, sign-13r its
 figure checks with ``--record``, sign-13 a fresh clone at ``dbe2445`` whose
 flow built the same layout byte for byte, and sign-14 ``make signoff`` in
-sign-13a's clone at ``6f90e7b`` (``signoff-12.rst``).
+sign-13a's clone at ``6f90e7b`` (``signoff-12.rst``). Release 3.0's runs are
+r6-1 (the first revision 6 layout, stopped in the routed repair), sign-15
+and sign-16 (lost when the machine was shut down), sign-17 (the layout, its
+figures by sign-17r) and sign-18 (the same layout built again, and
+``make signoff`` on it at ``ff9682b``), in ``signoff-13.rst``.
 Run sign-11a2 ran sign-off's figure checks alone, with ``--record``, and the
 own checks. Run eco4-dev is the sign-off of the ECO's last trial layout
 without DRC, LVS, gate-level simulation, coverage, mutants, faults and the
@@ -385,8 +419,9 @@ on the release 1.2 database in the flow variant ``eco4``. The ECO scripts,
 those flow variants and the sign-off configurations of releases 1.1 to 1.3
 (``okanogan_pgc_eco``, ``okanogan_pgc_eco3`` and ``okanogan_pgc_eco4``) left
 the tree at the fold and stand at ``dbf710e``. ``signoff.csv`` holds
-sign-13r's figures for the configuration ``okanogan_pgc`` (release 2.1's
-layout); release 2.0's, from sign-11a2, stay at ``81aac00``. The figures of the three ECO configurations left it
+sign-17r's figures for the configuration ``okanogan_pgc`` (release 3.0's
+layout); release 2.1's, from sign-13r, stay at ``b2d3360`` and release 2.0's,
+from sign-11a2, at ``81aac00``. The figures of the three ECO configurations left it
 with them and stay at commit ``dbf710e``: sign-6's for release 1.1,
 eco3-try's for release 1.2 and eco4-dev's for release 1.3
 (`release history <../doc/release_history.rst>`__, Building the releases).

@@ -9,9 +9,9 @@ the previous vector, 16-iteration CORDIC) on an AXI4-Stream output. It also
 carries the raw-trace recorder's 128-bit bus through two register stages. The
 block is one flat IHP SG13G2 partition, `okanogan_pgc`, with six SRAM macros.
 
-![routed layout of release 2.0](runs/signoff-11.png)
+![routed layout of release 3.0](runs/signoff-13.png)
 
-The picture is the layout of release 2.0: the lane RAMs at the west of both
+The picture is the layout of release 3.0: the lane RAMs at the west of both
 rows, the state banks at the east, the logic in the central band, and the
 TopMetal1 supply straps across the whole block.
 White squares mark the 60 spare cell clusters.
@@ -26,57 +26,82 @@ White squares mark the 60 spare cell clusters.
 | 1.3 | 4 | `dbf710e` | an ECO on the routed database of 1.2 | sign-10 and sign-10b: SIGNOFF PASS on the four configurations (release 1.2's again alone after running out of memory); rel-4: SIGNOFF PASS with `--release` |
 | 2.0 | 5 | `5955cf1` | the flow, rebuilt from the revision 5 RTL (`make signoff`, run sign-11) | sign-11: SIGNOFF PASS, 32 passed; rel-5: SIGNOFF PASS with `--release`, 32 passed |
 | 2.1 | 5 | `6f90e7b` (not signed off) | the flow, on the release 2.0 design with its behaviour unchanged | sign-14: SIGNOFF OPEN, 31 passed, the setup goal open (signoff/pending) |
+| 3.0 | 6 | `ff9682b` (not signed off) | the flow, rebuilt from the revision 6 RTL (run sign-17, built again by sign-18) | sign-18: SIGNOFF OPEN, 29 passed, the setup goal and the parasitics check open (signoff/pending) |
 
-Release 2.0 is the current release, and release 2.1 is not signed off: its
-layout misses the project's setup goal. Release 2.0 takes the place of
-release 1.3 in the chip, with release 1.3's pins and outline (`make
-lef-compare`), and so does release 2.1's layout. Each release is the commit
-in the table, and the history carries no tags. The ECO files of releases 1.1
-to 1.3 and their recorded figures left the tree at the fold and stand at
-`dbf710e`. The release history gives each revision's change of behaviour,
-how each release was built and can be rebuilt, and the targets and results
-of releases 1.0 to 2.0.
+Release 2.0 is the last signed-off release. Releases 2.1 and 3.0 are not
+signed off: release 2.1 misses the project's setup goal, and release 3.0
+stands open on the rows of the open items below. Release 3.0 mends three
+faults of revision 5 (release history) and is the design to take further.
+Every layout since 2.0 takes the place of release 1.3 in the chip, with
+release 1.3's pins and outline (`make lef-compare`). Each release is the
+commit in the table, and the history carries no tags. The ECO files of
+releases 1.1 to 1.3 and their recorded figures left the tree at the fold and
+stand at `dbf710e`. The release history gives each revision's change of
+behaviour, how each release was built and can be rebuilt, and the targets
+and results of releases 1.0 to 2.1.
 
-## Targets and results, release 2.1
+## Targets and results, release 3.0
 
-Release 2.1 keeps revision 5's behaviour bit for bit (`INFO` reads 5; the
-register lockstep against release 2.0's RTL passes on all twelve bench runs).
-Figures are those of the layout of run sign-13a, the flow at `dbe2445`
-rebuilt from the clock tree stage in the clone of run sign-12, with its
-sign-off in run sign-14 at `6f90e7b`. The record of runs sign-12 to sign-14
-compares it with releases 2.0 and 1.3.
+Figures are those of the layout of run sign-17, a fresh clone at `6db5dba`,
+with its recorded figures by sign-17r and its sign-off by `make signoff` in
+run sign-18, a second fresh clone whose flow built the same layout byte for
+byte (record of runs r6-1 to sign-18).
 
 | Target | Specification or plan | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 10 ns; the project's goal +0.354 ns | setup WNS +0.046 ns, extracted, 5% OCV, both modes; goal **missed** (+0.460 ns on sign-12's layout) | sign-13r, sign-14 |
-| Hold, every corner and mode | ≥ 0 | +0.244 ns slow, +0.124 ns typical, +0.025 ns fast | sign-13r, sign-14 |
-| Workload power, typical | the project's goal 74.67 mW | 68.15 mW (clock trees 8.67 mW, against 14.17 in 2.0 and 12.19 in 1.3) | sign-13r, sign-14 |
-| Throughput, latency | 2.0 bins per cycle, ≤ 26 cycles | 2.000, 23 | sign-13r (bench) |
-| Size | about 33,000 cells | 50,387 logic cells, 4,879 registers, 84 clock gates (78 in 2.0) and 60 spare clock gates | sign-14 |
-| Scan | eight chains; the plan: 76.3 mm or less, no hop buffer | 70.2 mm between flops, no hop buffer | sign-13a (stitch) |
-| Clock-path slew | 0.17 ns at slow and fast, 150 ps at typical | worst tree pin 137.7 ps slow, 91.0 ps typical, 70.7 ps fast | clock-tree check on sign-13a |
-| Skew and insertion (func, slow) | the plan: `clk` spread ≤ 0.40 ns, latest ≤ 2.95 ns | spread 0.851 ns, latest 3.292 ns, mean 2.759 ns; both **missed** | clock-tree check on sign-13a |
-| Spare cells | same 60 clusters, contents and grid; every cell within 250 µm | 60 clusters, 1,620 cells and a clock gate each; farthest cell 247.8 µm | spare-cells check on sign-13a |
-| Abstract against release 1.3 | same pins, shapes and outline | the LEF equals release 2.0's, which equals 1.3's | sign-13a views |
-| Port registers | within 0.5 ns of the mean clock arrival | at most 0.378 ns (`clk`), 0.107 ns (`cfg_clk`) | sign-14 (`clocks`) |
-| Static IR drop | ≤ 3% per rail | 0.051% on VDD, 0.041% on VSS | sign-14 |
-| DRC, LVS | clean | both clean, DRC with the kit's extra rules | sign-14 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 31 passed, the setup goal open (signoff/pending); every own check passed | sign-14 |
+| Core clock, slow corner (1.08 V, 125 C) | 10 ns; the project's goal +0.354 ns | setup WNS 0 ns, extracted, 5% OCV, both modes, at the inputs of the reset latches, which borrow; goal **missed** on that figure. Outside those pins +0.396 ns at a clocked endpoint and +0.478 ns between registers by the flow's final timing | sign-17r, sign-18 |
+| Hold, every corner and mode | ≥ 0 | +0.227 ns slow, +0.133 ns typical, +0.077 ns fast | sign-17r, sign-18 |
+| Workload power, typical | the project's goal 74.67 mW | 67.62 mW (clock trees 9.69 mW) | sign-17r, sign-18 |
+| Throughput, latency | 2.0 bins per cycle, ≤ 26 cycles | 2.000, 23 | sign-17r (bench) |
+| Size | about 33,000 cells | 50,564 logic cells, 5,012 registers | sign-17r |
+| Scan | eight chains; the plan: 76.3 mm or less, no hop buffer | 71.8 mm between flops, no hop buffer | sign-17 (stitch) |
+| Clock-path slew | 0.17 ns at slow and fast, 150 ps at typical | worst tree pin 151.0 ps slow, 99.7 ps typical, 74.5 ps fast | clock-tree check in sign-18 |
+| Skew and insertion (func, slow) | the plan: `clk` spread ≤ 0.40 ns, latest ≤ 2.95 ns | spread 0.714 ns, latest 3.170 ns, mean 2.709 ns; both **missed** | clock-tree check in sign-18 |
+| Spare cells | same 60 clusters, contents and grid; every cell within 250 µm | 60 clusters, 1,620 cells and a clock gate each; farthest cell 246.1 µm | spare-cells check in sign-18 |
+| Abstract against release 1.3 | same pins, shapes and outline | the LEF equals release 2.1's, which equals 1.3's | sign-17 views, `make lef-compare` in sign-18 |
+| Port registers | within 0.5 ns (`clk`) and 0.6 ns (`cfg_clk`) of the mean clock arrival | at most 0.467 ns (`clk`), 0.092 ns (`cfg_clk`) | sign-17r (`clocks`) |
+| Static IR drop | ≤ 3% per rail | 0.045% on VDD, 0.050% on VSS | sign-18 |
+| DRC, LVS | clean | both clean, DRC with the kit's extra rules | sign-18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, the setup goal and the parasitics check open (signoff/pending); every own check passed | sign-18 |
 
 ## Open items
 
-Release 2.1 stands in `signoff/pending` with three rows: the setup goal
-(`okanogan_pgc:goals:setup_slack_ns`, +0.046 ns against +0.354 ns) and the
-two missed clock targets (`plan-2.1:clk_spread`, `plan-2.1:clk_latest`), each
-with its cause. The routed layout's repair rounds do not converge: each
-repairs with the old parasitics of the nets it changes, and the same flow
-read +0.460 ns on sign-12's layout and +0.046 ns on sign-13a's.
+Release 3.0 stands in `signoff/pending` with these rows, each with its
+figure and cause:
+
+- The setup goal (`okanogan_pgc:goals:setup_slack_ns`). Sign-off's figure
+  is the worst setup slack, 0 ns, which lies at the inputs of the two reset
+  latches: the release arrives after the latch has opened, and the timer
+  reports the time that the latch borrows as zero slack. Outside those pins
+  the flow's final timing reads +0.396 ns at the worst clocked endpoint and
+  +0.478 ns between registers, above the goal of +0.354 ns, but sign-off
+  does not measure that figure.
+- The parasitics check at each corner (`okanogan_pgc:parasitics:*`), a
+  `tool:` row. The extractor leaves pin A2 of the spare gate
+  `spare_3_10_aoi` on a node of its own in the SPEF of the tie net
+  `spare_3_10_low4`, though the routed DEF holds the 0.48 µm Metal2 segment
+  that joins it to pin A1. The flow's own extraction does the same.
+  Sign-off's LVS check, which compared 67,510 nets with no open (run
+  sign-18), stands in for that connection, and no own check was written
+  for it.
+- The two clock targets of the plan (`plan-2.1:clk_spread`,
+  `plan-2.1:clk_latest`). On release 3.0's layout the `clk` register spread
+  is 0.714 ns against 0.40 ns and the latest arrival 3.170 ns against
+  2.95 ns, at the slow corner in the functional mode (clock-tree check in run
+  sign-18), for the causes that the record of release 2.1 gives.
+
+The routed layout's repair rounds do not converge: each repairs with the old
+parasitics of the nets it changes, and release 3.0's first round left
+-0.290 ns once routed. From its second round on, the stop test compares the
+latch inputs' zero slack, so it cannot see a gain above zero.
 
 Design review rows 30 and 42 are open, rows 44 and 45 are fixed in part
 (the drop counter's saturation and the opened spare gate), and rows 37 and 38
-are fixed in part. Row 39 is fixed by the spare gates and row 34 is accepted
-for this release. Metal density is not checked, because the block
-has no fill of its own and the chip's fill must cover it.
+are fixed in part. Row 39 is fixed by the spare gates and row 34 is accepted.
+Of revision 6's rows, 47, 48, 50 and 51 are fixed, 49 is fixed in the
+specification with no test, and 52 is fixed in part (`make reset-reach`
+does not walk from the AXI inputs). Metal density is not checked, because
+the block has no fill of its own and the chip's fill must cover it.
 
 ## Known weaknesses
 
@@ -103,14 +128,44 @@ None of these is reported by a check.
   and latest-arrival targets.
 - The routed layout's repair runs in rounds but does not converge: each
   round repairs with the old parasitics of the nets that it changes, and
-  routing them lost 0.41 ns in sign-13a's first round and 0.92 ns in its
-  second (record of runs sign-12 to sign-14).
+  routing them lost 0.29 ns in sign-17's first round (record of runs r6-1
+  to sign-18). Its rounds and the clock-tree repair judge setup by the
+  worst slack, which the reset latches' inputs hold at zero, so neither can
+  see a margin above zero.
+- The 5.0 ns bound on the reset latches' paths also reaches unclocked pins
+  (antenna diode inputs), where it counts the latch's 2.5 ns of clock
+  latency with nothing to offset it. The tightest of them, `ANTENNA_10/A`,
+  reads +0.188 ns.
+- The hold repair puts delay cells of 0.6 to 1.2 ns on the carrier table's
+  select tree for the paths from the table registers in the `cfg_clk`
+  domain, which carry 0.55 ns of hold uncertainty between the clocks. The
+  same cells lie on the `turn_q` paths, which read -0.290 ns after the
+  routed repair's first round.
+- The worst data slew at the slow corner, 2.46 ns at the enable of the
+  state bank 1 clock gate, is within 2% of the kit's limit of 2.507 ns.
 - The spare flops' clock gates hang on the nearest tree net with a free
-  load, so one spare flop is clocked 0.58 ns after the edge, and the Liberty
-  model's earliest clock arc (0.522 ns) is that spare flop's.
-- The register lockstep is a simulation over the twelve bench runs, not a
-  proof of the five new enables; only the drop counter's saturation has a
-  bench of its own (design review row 44).
+  load, so one spare flop is clocked 0.59 ns after the edge, and the Liberty
+  model's earliest clock arc (0.526 ns) is that spare flop's.
+- The register lockstep of release 2.1 (at `6f90e7b`) was a simulation
+  over the twelve bench runs, not a proof of the five enables that release
+  2.1 added; only the drop counter's saturation has a bench of its own
+  (design review row 44). Revision 6 changes behaviour, so the lockstep
+  against release 2.0 no longer applies and runs neither in CI nor in
+  `make signoff`; `make register-loads` stops on the reset latches.
+- `INFO` still reads revision 5 in release 3.0, because the sign-off
+  testbench checks that value, so a host cannot tell revision 6 from
+  revision 5 by the register.
+- A `cfg_rst_n` fall in the last half clk cycle before a write's handshake
+  edge lets the write act although the ready signals have already fallen
+  (interface, Requests that meet). The master sees no handshake, and the
+  table entry holds the new value whole.
+- `make reset-reach` walks the RTL from the reset synchronizers only. That
+  a master dropping its valid signals with the reset cannot move an enable
+  near the edge rests on the reset phase bench, a zero-delay simulation, and
+  on the request registers' structure, not on a structural check.
+- Two surviving mutants, on `bresp_q`'s reset and load condition, are
+  equivalent: BRESP is read only with BVALID, and the request registers hold
+  while a response waits.
 - Row 34 was accepted on the crawl section, its mildest case; the lock
   section and row 30's noisy fades have stored levels down to 0.3 of
   `THRESHOLD` (design review).
@@ -135,9 +190,11 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI suite: model tests, the sign-off bench with coverage, mutants and planted faults, the register lockstep against release 2.0's RTL and its failing case, the preflight check, the `LANES` = 1 and 3 runs, the flow through detailed placement with its checks, `signoff run --early`, the spare cell checks (with an opened spare gate) and scan chain checks, and the preflight, spare cell, scan chain, slice and floorplan checks failing on bad inputs. |
+| `make test` | The CI suite: model tests (with the FIFO pause, normalization, reset phase and drop counter benches), the sign-off bench with coverage, mutants and planted faults, the reset-reach check and its two failing cases, the preflight check, the `LANES` = 1 and 3 runs, the flow through detailed placement with its checks, `signoff run --early`, the spare cell checks (with an opened spare gate) and scan chain checks, and the preflight, spare cell, scan chain, slice and floorplan checks failing on bad inputs. |
 | `make signoff` | The preflight check, the flow to GDS, the views, every check of `signoff/okanogan_pgc.toml` and the project's own checks. |
-| `make register-lockstep`, `make register-loads`, `make clock-power` | The registers against release 2.0's RTL in every cycle of the twelve bench runs; each register group's load fraction on the workload; power by group and clock arrivals by branch on a sign-off run's layout. |
+| `make reset-reach` | No asynchronous path from either reset synchronizer to a clock-gate enable, a register's input or a port other than the eight handshake and valid ports, on the RTL. |
+| `make clock-power` | Power by group and clock arrivals by branch on a sign-off run's layout. |
+| `make register-lockstep`, `make register-loads` | Release 2.1's measurements, which run at `6f90e7b`: the registers against release 2.0's RTL in every cycle of the twelve bench runs, and each register group's load fraction on the workload. |
 | `make own-checks` | The project's own checks on the final layout, each run even if another fails. |
 | `make place`, `make early` | The flow through detailed placement with the slice check and placed timing, or with `signoff run --early`. |
 | `make bench`, `make coverage`, `make mutants` | The testbench on the RTL through the sign-off command. |
@@ -169,9 +226,9 @@ earlier releases that left the tree stay at their release commits.
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface, integration notes and pin table, verification plan, design review, release history |
-| `runs/` | The table of runs, a record of each run that decided something, and the recorded figures of release 2.1's layout (run sign-13r) that sign-off's `record` check compares with |
+| `runs/` | The table of runs, a record of each run that decided something, and the recorded figures of release 3.0's layout (run sign-17r) that sign-off's `record` check compares with |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `views/` | The LEF and Liberty views of release 2.1's layout (run sign-13a) |
+| `views/` | The LEF and Liberty views of release 3.0's layout (run sign-17) |
 | `rtl/` | Verilog, one module per file |
 | `tb/` | The self-checking testbench |
 | `model/` | The bit-exact reference model and the case generator |
