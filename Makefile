@@ -105,7 +105,7 @@ power-sources-fails:
 # the project's own checks on the final layout, each run even if another fails
 OWN_CHECKS := scan-flush xcheck floorplan-final scan-chains-final gds-layers power-sources \
   spare-cells-check spare-cells-check-opened clock-tree-check clock-tree-check-fails lef-compare \
-  lef-compare-fails reset-reach reset-reach-fails reset-reach-data-port-fails \
+  lef-compare-fails reset-reach reset-reach-fails reset-reach-data-port-fails reset-reach-ready-port-fails \
   clock-power
 .PHONY: own-checks floorplan-final scan-chains-final gds-layers
 own-checks:

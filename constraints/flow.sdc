@@ -110,3 +110,10 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # always takes the reset at the next edge. The timer still subtracts the
 # uncertainty between the clocks from this bound.
 set_max_delay 5.0 -from [get_cells {u_core_reset.held_n* u_config_reset.held_n*}]
+
+# The ready outputs of the configuration port take the config reset latch too.
+# A latch that opens at the clk edge in the middle of a cfg_clk cycle must
+# lower them before the master's next edge, one clk period later, less their
+# output delay: the check that the timer makes for a clk to cfg_clk path.
+set_max_delay 10.0 -from [get_cells u_config_reset.held_n*] \
+  -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]

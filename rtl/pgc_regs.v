@@ -380,12 +380,18 @@ module pgc_regs #(
     rdata_q <= read_value;
   end
 
-  // handshake outputs fall with the reset at once
-  assign s_axil_awready = write_ready_q & cfg_rst_n_port;
-  assign s_axil_wready  = write_ready_q & cfg_rst_n_port;
+  // The ready outputs take the latched reset that write_fire and read_fire
+  // use, so a master sees a handshake at exactly the edges at which a request
+  // acts. The valid outputs fall with the reset at once. In scan test the
+  // ready outputs are not held, so no path runs from a reset pin to them.
+  wire ready_rst_n;
+
+  assign ready_rst_n    = cfg_rst_n | test_mode;
+  assign s_axil_awready = write_ready_q & ready_rst_n;
+  assign s_axil_wready  = write_ready_q & ready_rst_n;
   assign s_axil_bvalid  = bvalid_q & cfg_rst_n_port;
   assign s_axil_bresp   = bresp_q;
-  assign s_axil_arready = read_ready_q & cfg_rst_n_port;
+  assign s_axil_arready = read_ready_q & ready_rst_n;
   assign s_axil_rvalid  = rvalid_q & cfg_rst_n_port;
   assign s_axil_rresp   = rresp_q;
   assign s_axil_rdata   = rdata_q;

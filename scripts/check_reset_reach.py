@@ -12,11 +12,11 @@ from collections import defaultdict, deque
 from gate_models import ROOT, fail
 from register_loads import net_bit_names, write_stubs
 
-# synchronizer of each domain and the output ports that must fall with it at once
+# synchronizer of each domain and the output ports that must fall with it at once;
+# every other port, the configuration port's ready signals too, takes the latched reset
 DOMAINS = [
     ("core", "u_core_reset", ["phase_tvalid", "phase_tlast", "trace_out_valid"]),
-    ("config", "u_config_reset", ["s_axil_awready", "s_axil_wready", "s_axil_arready", "s_axil_bvalid",
-                                  "s_axil_rvalid"]),
+    ("config", "u_config_reset", ["s_axil_bvalid", "s_axil_rvalid"]),
 ]
 TIE_PORTS = ["test_mode", "scan_en"]
 SYNC_MODULE = "pgc_reset_sync"

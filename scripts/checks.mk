@@ -71,7 +71,8 @@ lef-compare-fails:
 RESET_REACH_RTL   ?= rtl
 RESET_REACH_FAULT ?= tests/cases/reset_reach_async_ready.patch
 RESET_REACH_PORT  ?= tests/cases/reset_reach_data_port.patch
-.PHONY: reset-reach reset-reach-fails reset-reach-data-port-fails
+RESET_REACH_READY ?= tests/cases/reset_reach_ready_port.patch
+.PHONY: reset-reach reset-reach-fails reset-reach-data-port-fails reset-reach-ready-port-fails
 reset-reach:
 	$(PYTHON) scripts/check_reset_reach.py --rtl $(RESET_REACH_RTL) --build $(CHECKS_BUILD)/reset_reach
 
@@ -99,3 +100,18 @@ reset-reach-data-port-fails:
 	  $(CHECKS_BUILD)/reset_reach_data_port.txt
 	grep -E '^core: port phase_tdata\[0\] is not allowed to fall with the reset \(1 bits\) via .*core_rst_n_port' \
 	  $(CHECKS_BUILD)/reset_reach_data_port.txt
+
+# the configuration port's ready signals taken from the synchronizer again are no allowed ports
+reset-reach-ready-port-fails:
+	rm -rf $(CHECKS_BUILD)/reset_reach_ready_port
+	mkdir -p $(CHECKS_BUILD)/reset_reach_ready_port
+	cp -r $(RESET_REACH_RTL) $(CHECKS_BUILD)/reset_reach_ready_port/rtl
+	patch -s -p1 -d $(CHECKS_BUILD)/reset_reach_ready_port < $(RESET_REACH_READY)
+	! $(PYTHON) scripts/check_reset_reach.py --rtl $(CHECKS_BUILD)/reset_reach_ready_port/rtl \
+	  --build $(CHECKS_BUILD)/reset_reach_ready_port/work | tee $(CHECKS_BUILD)/reset_reach_ready_port.txt
+	grep -E '^reset reach: FAIL, 0 ends reached within the cycle, 3 port bits outside the table' \
+	  $(CHECKS_BUILD)/reset_reach_ready_port.txt
+	for port in s_axil_arready s_axil_awready s_axil_wready; do \
+	  grep -E "^config: port $$port is not allowed to fall with the reset \(1 bits\) via .*config_rst_n_port" \
+	    $(CHECKS_BUILD)/reset_reach_ready_port.txt || exit 1; \
+	done

@@ -50,6 +50,7 @@ step function signoff_step build/ci/function --only lock,design,bench,coverage,m
 step reset-reach make --no-print-directory reset-reach
 step reset-reach-fails make --no-print-directory reset-reach-fails
 step reset-reach-data-port-fails make --no-print-directory reset-reach-data-port-fails
+step reset-reach-ready-port-fails make --no-print-directory reset-reach-ready-port-fails
 
 # the tools and modules that make signoff needs, and a missing module named
 step preflight make --no-print-directory preflight
