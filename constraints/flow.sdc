@@ -104,16 +104,14 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # reset latches
-# An assertion can pass a reset latch at any time while clk is high, up to its
-# closing edge, but the timer launches a latch's paths at its opening edge and
-# gives them the full period. Bound them to half a clk period, so a register
-# always takes the reset at the next edge. The timer still subtracts the
-# uncertainty between the clocks from this bound.
-set_max_delay 5.0 -from [get_cells {u_core_reset.held_n* u_config_reset.held_n*}]
-
-# The ready outputs of the configuration port take the config reset latch too.
-# A latch that opens at the clk edge in the middle of a cfg_clk cycle must
-# lower them before the master's next edge, one clk period later, less their
-# output delay: the check that the timer makes for a clk to cfg_clk path.
-set_max_delay 10.0 -from [get_cells u_config_reset.held_n*] \
-  -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
+# An assertion can pass a reset latch at any time while its domain's clock is
+# high, up to the closing edge, but the timer launches a latch's paths at its
+# opening edge and gives them the full period. Bound them to half a period of
+# that clock, so a register always takes the reset at the next edge. The
+# configuration latch's bound also holds the three ready outputs, which take
+# the latched reset: the timer subtracts their output delay from it, so an
+# assertion that passes the latch at its closing edge lowers them before the
+# master's next edge. The timer still subtracts the clock uncertainty from
+# these bounds.
+set_max_delay 5.0 -from [get_cells u_core_reset.held_n*]
+set_max_delay 10.0 -from [get_cells u_config_reset.held_n*]

@@ -51,7 +51,8 @@ module okanogan_pgc #(
 
   localparam ADDR_WIDTH = (LANES == 1) ? 11 : 10;
 
-  // reset synchronizers, both released to the logic in the high phase of clk
+  // reset synchronizers, each passing the reset to the logic in the high phase
+  // of its own domain's clock
   wire core_rst_n;
   wire core_rst_n_port;
   wire config_rst_n;
@@ -59,7 +60,6 @@ module okanogan_pgc #(
 
   pgc_reset_sync u_core_reset (
     .clk         (clk),
-    .phase_clk   (clk),
     .rst_n_in    (rst_n),
     .test_mode   (test_mode),
     .rst_n_port  (core_rst_n_port),
@@ -68,7 +68,6 @@ module okanogan_pgc #(
 
   pgc_reset_sync u_config_reset (
     .clk         (cfg_clk),
-    .phase_clk   (clk),
     .rst_n_in    (cfg_rst_n),
     .test_mode   (test_mode),
     .rst_n_port  (config_rst_n_port),

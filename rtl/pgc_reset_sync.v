@@ -1,6 +1,5 @@
 module pgc_reset_sync (
   input  wire clk,
-  input  wire phase_clk,
   input  wire rst_n_in,
   input  wire test_mode,
   output wire rst_n_port,
@@ -21,12 +20,13 @@ module pgc_reset_sync (
     end
   end
 
-  // The logic takes the reset through a latch that is open while phase_clk is
-  // high. An assertion then reaches clock-gate enables and synchronous inputs
-  // only in the first half of a clk cycle, never in the setup window of an edge.
+  // The logic takes the reset through a latch that is open while clk is high.
+  // An assertion then reaches clock-gate enables and synchronous inputs only
+  // in the first half of a cycle of the domain's clock, never in the setup
+  // window of an edge.
   /* verilator lint_off LATCH */
   always @(*) begin
-    if (phase_clk)
+    if (clk)
       held_n <= stage2_q;
   end
   /* verilator lint_on LATCH */

@@ -53,6 +53,52 @@ module reset_phase_tb;
     end
   endtask
 
+  // Just after a cfg_rst_n fall the valid outputs are low. The ready outputs
+  // take the reset latch: they fall at once while cfg_clk is high, and at the
+  // next cfg_clk edge while it is low.
+  task check_config_fall(input ready_before, input phase_low);
+    begin
+      if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
+        $display("%0s: valid high just after the fall (bvalid %b rvalid %b)", case_name, s_axil_bvalid,
+                 s_axil_rvalid);
+        case_errors = case_errors + 1;
+      end
+      if (s_axil_awready !== (ready_before & phase_low) || s_axil_wready !== (ready_before & phase_low) ||
+          s_axil_arready !== 1'b0) begin
+        $display("%0s: write ready %0s just after the fall (awready %b wready %b arready %b)", case_name,
+                 ready_before & phase_low ? "not held" : "not low", s_axil_awready, s_axil_wready,
+                 s_axil_arready);
+        case_errors = case_errors + 1;
+      end
+      fork
+        begin
+          @(posedge cfg_clk);
+          #0.01;
+          check_config_ports("after the next cfg_clk edge");
+        end
+      join_none
+    end
+  endtask
+
+  task check_read_fall(input phase_low);
+    begin
+      if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0 || s_axil_awready !== 1'b0 ||
+          s_axil_wready !== 1'b0 || s_axil_arready !== phase_low) begin
+        $display("%0s: ports just after the fall (awready %b wready %b arready %b bvalid %b rvalid %b), arready %0s",
+                 case_name, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
+                 phase_low ? "held" : "low");
+        case_errors = case_errors + 1;
+      end
+      fork
+        begin
+          @(posedge cfg_clk);
+          #0.01;
+          check_config_ports("after the next cfg_clk edge");
+        end
+      join_none
+    end
+  endtask
+
   task check_core_ports(input [8*32-1:0] moment);
     begin
       if (phase_tvalid !== 1'b0 || phase_tlast !== 1'b0 || trace_out_valid !== 1'b0) begin
@@ -112,11 +158,12 @@ module reset_phase_tb;
                 dut.u_trace_pipe.valid2_q == 1'b1;
   endfunction
 
-  // Both latches are open while clk is high. A configuration reset that falls
-  // in the last half clk cycle before a cfg_clk edge passes the latch only at
-  // that edge and is taken at the next one.
+  // Each latch is open while its domain's clock is high. A configuration
+  // reset that falls while cfg_clk is low, in the last half cfg_clk cycle
+  // before an edge, passes the latch only at that edge and is taken at the
+  // next one; so is a core reset that falls while clk is low.
   function integer config_edges(input real offset);
-    config_edges = (offset > 15.0) ? 2 : 1;
+    config_edges = (offset > 10.0) ? 2 : 1;
   endfunction
 
   function integer core_edges(input real offset);
@@ -145,8 +192,8 @@ module reset_phase_tb;
     // sweep a, configuration reset falling 0.5 ns to 19.5 ns after a cfg_clk edge
     for (step = 0; step < 20; step = step + 1) begin
       offset = 0.5 + step;
-      phase_low = (offset > 5.0 && offset < 10.0) || offset > 15.0;
-      $sformat(case_name, "A %4.1f ns after cfg_clk edge (clk %0s)", offset, phase_low ? "low" : "high");
+      phase_low = offset > 10.0;
+      $sformat(case_name, "A %4.1f ns after cfg_clk edge (cfg_clk %0s)", offset, phase_low ? "low" : "high");
       case_errors = 0;
 
       write_register(8'h10, 32'd1, 2'b00);
@@ -182,7 +229,7 @@ module reset_phase_tb;
         end
       join_none
       #0.01;
-      check_config_ports("just after the fall");
+      check_read_fall(phase_low);
       #0.09;
       s_axil_arvalid = 1'b0;
 
@@ -216,8 +263,8 @@ module reset_phase_tb;
       for (step = 0; step < 20; step = step + 1) begin
         offset = 0.5 + step;
         entry = (20 * behaviour + step) % 32;
-        $sformat(case_name, "B %4.1f ns before the handshake edge (clk %0s), valids %0s", offset,
-                 (offset < 5.0 || (offset > 10.0 && offset < 15.0)) ? "low" : "high",
+        $sformat(case_name, "B %4.1f ns before the handshake edge (cfg_clk %0s), valids %0s", offset,
+                 offset < 10.0 ? "low" : "high",
                  behaviour ? "dropped with the reset" : "held to the edge");
         case_errors = 0;
 
@@ -248,7 +295,7 @@ module reset_phase_tb;
           end
         join_none
         #0.01;
-        check_config_ports("just after the fall");
+        check_config_fall(1'b1, offset < 10.0);
         if (behaviour == 1) begin
           #0.09;
           s_axil_awvalid = 1'b0;
@@ -277,7 +324,7 @@ module reset_phase_tb;
         repeat (3) @(posedge cfg_clk);
         s_axil_rready = 1'b1;
         read_register(8'h80 + 4 * entry, read_value);
-        expected_value = (offset < 5.0) ? new_value : old_value;
+        expected_value = (offset < 10.0) ? new_value : old_value;
         if (read_value[15:0] !== old_value && read_value[15:0] !== new_value) begin
           $display("%0s: TABLE[%0d] reads %h, neither old %h nor new %h", case_name, entry, read_value[15:0],
                    old_value, new_value);
