@@ -115,3 +115,9 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # these bounds.
 set_max_delay 5.0 -from [get_cells u_core_reset.held_n*]
 set_max_delay 10.0 -from [get_cells u_config_reset.held_n*]
+# A bound to a port drops the latency of the output delay's reference pin
+# from the required time, while the arrival keeps the latch's clock latency.
+# The bound to the ready outputs is therefore counted from the latch's clock
+# pin; the latch and the reference pin hang on the same cfg_clk tree.
+set_max_delay 10.0 -ignore_clock_latency -from [get_cells u_config_reset.held_n*] \
+  -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
