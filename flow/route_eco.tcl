@@ -15,9 +15,28 @@ proc extract_corners {database} {
   read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_fast.spef
 }
 
+# reset latch inputs
+# The input of a reset latch reads zero setup slack, since the release from
+# the synchronizer arrives after the latch has opened and the latch borrows.
+# The rounds therefore judge setup on every other endpoint. The repair cannot
+# shorten these paths either, and on the first layout of release 3.1 its
+# rebuffering of the synchronizers' nets from their global routes stopped the
+# stage (RSZ-0074), so those two nets are kept from each round's repair.
+set latch_inputs [get_pins {u_core_reset.held_n*/D u_config_reset.held_n*/D}]
+if {[llength $latch_inputs] != 2} {
+  error "route_eco: found [llength $latch_inputs] of the two reset latch inputs"
+}
+set ::latch_input_names [lmap pin $latch_inputs {get_full_name $pin}]
+set latch_input_nets [get_nets -of_objects $latch_inputs]
+
 proc worst_slack {corner delay} {
-  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-  return [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 3 -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    if {[get_full_name [get_property $path endpoint]] ni $::latch_input_names} {
+      return [format %.3f [get_property $path slack]]
+    }
+  }
+  return none
 }
 proc report_corners {label} {
   foreach corner {slow fast} {
@@ -90,6 +109,8 @@ while {1} {
   remove_fillers
   global_route -start_incremental
 
+  set_dont_touch $latch_input_nets
+
   # slew, capacitance and fanout on the extracted layout
   # The stock repair at global route is skipped (see config.mk), so this is
   # the first repair of the electrical limits after the clock tree.
@@ -130,6 +151,7 @@ while {1} {
   }
   puts "route_eco: $buffered delay cells buffered"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  unset_dont_touch $latch_input_nets
   detailed_placement
   check_placement -verbose
   if {[delay_cell_report $places repaired $::env(DELAY_CELL_NET_UM)]} {
