@@ -109,51 +109,64 @@ while {1} {
   remove_fillers
   global_route -start_incremental
 
-  set_dont_touch $latch_input_nets
+  # A repair that stops on a tool error ends the rounds once a round has
+  # been kept: on the first layout of release 3.1, round 3's repair_design
+  # stopped on RSZ-0074 (a net whose global route reached one of its two
+  # pins), and the best round, a routed and extracted layout, stands.
+  set repair_failed [catch {
+    set_dont_touch $latch_input_nets
 
-  # slew, capacitance and fanout on the extracted layout
-  # The stock repair at global route is skipped (see config.mk), so this is
-  # the first repair of the electrical limits after the clock tree.
-  repair_design -verbose
-  report_corners "design repaired"
+    # slew, capacitance and fanout on the extracted layout
+    # The stock repair at global route is skipped (see config.mk), so this is
+    # the first repair of the electrical limits after the clock tree.
+    repair_design -verbose
+    report_corners "design repaired"
 
-  # setup on the extracted layout
-  # The repair after the clock tree stops at its 0.1 ns margin, and on release
-  # 2.0 left weak cells on long nets of the multiplier paths (a sg13g2_xor2_1
-  # driving 68 fF took 0.75 ns). Setup is repaired here to the stage's own
-  # margin, and the hold repair keeps most of it.
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  report_corners "setup repaired"
+    # setup on the extracted layout
+    # The repair after the clock tree stops at its 0.1 ns margin, and on release
+    # 2.0 left weak cells on long nets of the multiplier paths (a sg13g2_xor2_1
+    # driving 68 fF took 0.75 ns). Setup is repaired here to the stage's own
+    # margin, and the hold repair keeps most of it.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    report_corners "setup repaired"
 
-  # hold repair
-  # Routing the new buffers took about 0.04 ns of the margin at the fast
-  # corner, so hold is repaired to 0.08 ns. Buffers go in only where setup
-  # keeps the stage's margin less 0.05 ns (0.40 ns).
-  repair_timing -hold -hold_margin 0.08 -setup_margin [expr {$::env(ECO_SETUP_MARGIN) - 0.05}] -verbose
-  fix_trace_registers
+    # hold repair
+    # Routing the new buffers took about 0.04 ns of the margin at the fast
+    # corner, so hold is repaired to 0.08 ns. Buffers go in only where setup
+    # keeps the stage's margin less 0.05 ns (0.40 ns).
+    repair_timing -hold -hold_margin 0.08 -setup_margin [expr {$::env(ECO_SETUP_MARGIN) - 0.05}] -verbose
+    fix_trace_registers
 
-  # delay cells off long nets
-  # Here a delay cell is buffered rather than moved to its load. A move hands
-  # the long wire to the cell before it, often a small gate, and the moved
-  # nets keep their extracted parasitics, so the repair cannot see it: on the
-  # first release 2.0 layout with moves, setup read +0.435 ns here and +0.201 ns
-  # once routed, behind a sg13g2_nand2_1 that drove 116 fF.
-  set buffered 0
-  foreach inst [new_delay_cells $places] {
-    if {[llength [delay_cell_loads $inst]] == 0 || [delay_cell_net_length $inst] <= $::env(DELAY_CELL_MOVE_UM)} {
-      continue
+    # delay cells off long nets
+    # Here a delay cell is buffered rather than moved to its load. A move hands
+    # the long wire to the cell before it, often a small gate, and the moved
+    # nets keep their extracted parasitics, so the repair cannot see it: on the
+    # first release 2.0 layout with moves, setup read +0.435 ns here and +0.201 ns
+    # once routed, behind a sg13g2_nand2_1 that drove 116 fF.
+    set buffered 0
+    foreach inst [new_delay_cells $places] {
+      if {[llength [delay_cell_loads $inst]] == 0 || [delay_cell_net_length $inst] <= $::env(DELAY_CELL_MOVE_UM)} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set name [$inst getName]_load
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [[delay_cell_output_net $inst] getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+      incr buffered
     }
-    lassign [$inst getLocation] x y
-    set name [$inst getName]_load
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [[delay_cell_output_net $inst] getName]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
-    incr buffered
+    puts "route_eco: $buffered delay cells buffered"
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    unset_dont_touch $latch_input_nets
+    detailed_placement
+    check_placement -verbose
+  } message]
+  if {$repair_failed} {
+    if {$best_round == 0} {
+      error $message
+    }
+    puts "route_eco: the repair of round $round stopped ($message), so the rounds end"
+    break
   }
-  puts "route_eco: $buffered delay cells buffered"
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  unset_dont_touch $latch_input_nets
-  detailed_placement
-  check_placement -verbose
   if {[delay_cell_report $places repaired $::env(DELAY_CELL_NET_UM)]} {
     error "route_eco: a new delay cell still drives a net longer than $::env(DELAY_CELL_NET_UM) um"
   }
