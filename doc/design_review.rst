@@ -1024,7 +1024,68 @@ the flow nor sign-off was run. These cases hold:
        ANDed onto ``phase_tdata`` or ``s_axil_rdata`` passed, and it walks
        only from the synchronizers, so it could not see row 47's path.
      - minor
-     - Fixed in part. The check allows only the eight handshake and valid
-       ports and fails if one of them is not reached. It still does not walk
+     - Fixed in part. The check allows only the valid ports (and in
+       revision 6 the ready ports) and fails if one of them is not
+       reached. It still does not walk
        from the AXI inputs; row 47 rests on its bench.
      - ``make reset-reach-data-port-fails``.
+
+Revision 7 (release 3.1)
+------------------------
+
+Revision 7 mends one fault of revision 6, found on the release 3.0 RTL in a
+zero-delay simulation of a table write cut by ``cfg_rst_n``. The change was
+checked by the Icarus benches of ``tests/test_cut_handshake.py`` and
+``tests/test_reset_phase.py``, by ``make reset-reach`` with its three
+failing cases, by OpenSTA on the floorplan of a first version (row 54), and
+by the flow and sign-off of release 3.1 (run records in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 53
+     - The ready outputs took the synchronizer's output and fell at once,
+       while the handshake acted on the latched reset. A ``cfg_rst_n`` fall
+       in the last half clk cycle before a handshake edge left the master
+       with no handshake, and the write still acted: ``TABLE[19]`` took
+       0x12E3 for a master that never repeated the write, a cut ``CTRL``
+       write raised ``ENABLE`` for two clk cycles, and a cut ``CLEAR.CORE``
+       write cleared the core status with no response. The interface had
+       stated that outcome, which weakened the AXI4-Lite rule that a slave
+       acts only on a completed handshake.
+     - serious
+     - Fixed. The three ready outputs take the latched reset, so a master
+       that keeps its valid signals to its next edge sees the handshake
+       exactly when the request acts. The interface row states again that a
+       request without a handshake changes nothing and gives the edge from
+       which the ready signals are low.
+     - ``tests/test_cut_handshake.py`` (a ``TABLE`` and a ``CLEAR.CORE``
+       write after falls 1 to 19.5 ns before the handshake edge; 26 of 46
+       cases fail on the release 3.0 RTL); ``tests/test_reset_phase.py``
+       (the edge at which each ready output falls);
+       ``make reset-reach-ready-port-fails``.
+   * - 54
+     - With the configuration latch open while ``clk`` is high, as in
+       revision 6, a ready output that takes it changes at the ``clk`` edge
+       in the middle of a ``cfg_clk`` cycle and must be low 8.0 ns before the
+       next one, 1.2 ns after the edge once the 0.8 ns between the clocks is
+       taken, while the latch that opens at a ``cfg_clk`` edge needs 0.55 ns
+       of hold at the port. Both bind the same path, and a delay that meets
+       the setup at the slow corner misses the hold at the fast corner
+       (floorplan of ``06d3505``, ideal clocks: +0.215 ns setup, -0.054 ns
+       hold, before latency and borrow).
+     - serious
+     - Fixed. The configuration domain is clocked by ``cfg_clk`` alone, so
+       its latch opens with ``cfg_clk``. Its paths, the ready outputs
+       included, are bounded to 10.0 ns, half a ``cfg_clk`` period, and the
+       hold at the port is against the same clock. A fall while ``cfg_clk``
+       is low now reaches the configuration registers one edge later, where
+       revision 6 did so only in the last half clk cycle.
+     - Sign-off's setup and hold checks on the release 3.1 layout;
+       ``tests/test_reset_phase.py`` (edge counts).

@@ -166,13 +166,16 @@ Resets
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
 Both are asynchronous and active low, and each reaches only the two-stage
-synchronizer of its own domain in functional operation. In revision 6 the
-synchronizer's output reaches the logic through a latch that is open while
-``clk`` is high, and every register takes the reset synchronously at an
-edge of its own clock (specification, Resets). The chip may assert and
-release either reset at any time. While a domain is in reset its ports
-accept nothing, and the ready and valid outputs in the table below take the
-synchronizer's output directly, so they fall with the reset at once.
+synchronizer of its own domain in functional operation. The synchronizer's
+output reaches the logic through a latch that is open while the domain's
+clock is high (in revision 6 both latches opened with ``clk``), and every
+register takes the reset synchronously at an edge of its own clock
+(specification, Resets). The chip may assert and release either reset at any
+time. While a domain is in reset its ports accept nothing. The valid outputs
+take the synchronizer's output directly, so they fall with the reset at once.
+From revision 7 the ready outputs of the configuration port take the latched
+reset that the handshake acts on, so they fall at once while ``cfg_clk`` is
+high and at the next ``cfg_clk`` edge while it is low.
 
 .. list-table::
    :header-rows: 1
@@ -181,37 +184,42 @@ synchronizer's output directly, so they fall with the reset at once.
    * - Reset
      - Minimum length
      - Domain clock
-     - Outputs low at once
+     - Outputs low with the reset
      - First access after release
    * - ``rst_n``
      - 20 ns
      - ``clk``
-     - ``phase_tvalid``, ``phase_tlast``, ``trace_out_valid``
+     - at once: ``phase_tvalid``, ``phase_tlast``, ``trace_out_valid``
      - group captured at edge ``r + 2``
    * - ``cfg_rst_n``
      - 40 ns
      - ``cfg_clk``
-     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
-       ``s_axil_bvalid``, ``s_axil_rvalid``
+     - at once: ``s_axil_bvalid``, ``s_axil_rvalid``; at once while
+       ``cfg_clk`` is high, else at its next edge: ``s_axil_awready``,
+       ``s_axil_wready``, ``s_axil_arready``
      - request sampled at edge ``r + 2``, handshake at ``r + 3``
 
 The minimum length is two cycles of the domain's own clock. Every register
-takes the reset at an edge of its own clock and both reset latches open with
-``clk``, so the domain's clock and ``clk`` must run during the reset. ``r``
-is the first edge of the domain's clock that samples the reset high. The
-edge at which the registers first take a reset depends on the phase of
-``clk`` at the fall (specification, Resets). The outcome of a reset that
-meets an AXI4-Lite request is given in the interface description (Requests
-that meet).
+takes the reset at an edge of its own clock and each reset latch opens with
+that clock, so the domain's clock must run during the reset. ``r`` is the
+first edge of the domain's clock that samples the reset high. The edge at
+which the registers first take a reset depends on the phase of the domain's
+clock at the fall (specification, Resets). The outcome of a reset that meets
+an AXI4-Lite request is given in the interface description (Requests that
+meet).
 
 Inside the block each reset has at most 10 ns from its port to the
 synchronizer in the functional mode, and to every register of its domain in
-the scan shift mode. The functional constraints bound the paths from both
-reset latches to 5.0 ns, half a ``clk`` period. In ``test_mode`` the
-synchronizers and the latches are bypassed, the ports drive every register
-of their domain directly, and the ready and valid outputs fall only when
-their registers take the reset. No removal or hold check covers the resets
-in that mode, so the tester must hold both resets released while it shifts.
+the scan shift mode. The functional constraints bound the paths from each
+reset latch to half a period of its clock, 5.0 ns for the core and 10.0 ns
+for the configuration domain. The configuration bound also holds the three
+ready outputs, less their output delay, so an assertion that passes the latch
+up to its closing edge lowers them before the master's next edge. In
+``test_mode`` the synchronizers and the latches are bypassed, the ports drive
+every register of their domain directly, and the ready and valid outputs fall
+only when their registers take the reset. No removal or hold check covers the
+resets in that mode, so the tester must hold both resets released while it
+shifts.
 
 Modulation sync
 ---------------
@@ -948,17 +956,15 @@ differences from releases 2.0 and 2.1:
    * - Resets
      - Each reset reaches the logic through its synchronizer and a latch
        open while ``clk`` is high, and every register takes it
-       synchronously. The ready and valid outputs listed in Resets fall
-       with the reset at once. The edge at which the registers take a
-       reset depends on the phase of ``clk`` at the fall (specification,
-       Resets).
+       synchronously. The ready and valid outputs of both ports fall with
+       the reset at once. The edge at which the registers take a reset
+       depends on the phase of ``clk`` at the fall. Release 3.1 changes
+       both for the configuration domain.
    * - AXI4-Lite requests
      - The slave takes each request into registers at the edge that raises
        its ready signal. A table entry or setting whose write ``cfg_rst_n``
-       cuts holds its old or its new value whole. A write whose handshake
-       edge follows a ``cfg_rst_n`` fall by less than half a ``clk`` cycle
-       still acts, although the master sees no handshake (interface
-       description, Requests that meet).
+       cuts holds its old or its new value whole (interface description,
+       Requests that meet).
    * - Phase words
      - A complex product whose parts are each 0 or -1 is normalized with a
        shift of 39 and steps by its arctangent (specification, Back end,
@@ -1015,6 +1021,38 @@ differences from release 2.1:
    * - Views
      - ``views/`` holds the LEF and both Liberty models of release 3.0.
        The Liberty models are new.
+
+Release 3.1
+-----------
+
+Release 3.1 is revision 7, built again from its RTL with the flow of release
+3.0. It mends one fault of revision 6 and changes nothing else that software
+sees but the configuration port's behaviour in a reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision 7
+   * - Ready outputs in a reset
+     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` take the
+       latched reset that the handshake acts on. In release 3.0 they fell
+       with ``cfg_rst_n`` at once, and a write whose handshake edge followed
+       the fall by less than half a clk cycle acted although the master saw
+       no handshake. Now a master that keeps its valid signals to its edge
+       sees the handshake exactly when the request acts (interface
+       description, Requests that meet).
+   * - Configuration reset timing
+     - The configuration latch opens with ``cfg_clk``, so a ``cfg_rst_n``
+       fall while ``cfg_clk`` is low reaches the registers at the second
+       ``cfg_clk`` edge, where release 3.0 did so only for a fall in the last
+       half clk cycle (specification, Resets).
+   * - ``INFO``
+     - Bits 23 to 16 still read 5.
+
+Its layout is being built; the physical differences from release 3.0
+follow here once its sign-off has run.
 
 Slice script
 ------------

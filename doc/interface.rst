@@ -139,7 +139,7 @@ Offset   Name             Access  Reset         Fields
 0x28     ``INFO``         RO      0x000R_00LL   [7:0] LANES, [23:16] revision R (1 in
                                                 release 1.0, 2 in release 1.1, 3 in
                                                 release 1.2, 4 in release 1.3, 5 in
-                                                releases 2.0 and 3.0)
+                                                releases 2.0, 3.0 and 3.1)
 0x80 +   ``TABLE[i]``     RW, L   none          [15:0] carrier value i (0 to 31), signed Q1.15
 4i
 =======  ===============  ======  ============  ====================================================
@@ -167,13 +167,13 @@ A read of an unmapped address gets SLVERR and data zero. Only the offsets in
 the table are mapped, so an address with bit 1 or bit 0 set is unmapped.
 
 A write to ``CLEAR`` with bit 1 of ``s_axil_wdata`` set leaves
-``WRITE_ERROR`` cleared whatever its strobes, also when they give it SLVERR. ``CORE`` acts only in a write that gets OKAY.
+``WRITE_ERROR`` cleared whatever its strobes, also when they give it SLVERR. ``CORE`` acts only in a write whose handshake completes with the response OKAY, though ``cfg_rst_n`` may then drop that response (Requests that meet).
 
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
 
 The slave samples its inputs at ``cfg_clk`` edges. Both ready signals come from
-registers.
+registers, gated only by the latched ``cfg_rst_n`` (specification, Resets).
 
 * Write: when the slave samples ``s_axil_awvalid`` and ``s_axil_wvalid`` both
   high at edge ``c``, with no write response waiting and no handshake in the
@@ -227,25 +227,30 @@ edge that samples a reset high, as in the specification's reset timing.
    * - ``cfg_rst_n`` falls while a response or read data waits
      - ``s_axil_bvalid`` and ``s_axil_rvalid`` fall with the reset. The
        response is lost and never repeated. A write whose handshake came before
-       the fall keeps its effect, which after the reset only the table shows.
+       the fall, or at the ``cfg_clk`` edge that ends the low half of
+       ``cfg_clk`` in which it fell (next row), keeps its effect, which after
+       the reset only the table shows.
    * - ``cfg_rst_n`` falls while a request waits for its handshake, with one or
        both valid signals high
-     - The request never completes and changes nothing, and no response comes.
-       The master must drive its valid signals low during the reset and may
-       repeat the request after it. A fall in the last half clk cycle before
-       the edge at which the handshake would complete reaches the logic only
-       after that edge (specification, Resets). Such a write then still acts,
-       though the ready signals have fallen and whether or not the master has
-       dropped its valid signals, and the table entry or register that it
-       writes holds the new value whole. A read in the same position
-       completes inside the slave, but ``s_axil_rvalid`` stays low and its
-       data is lost.
+     - A request whose handshake does not complete changes nothing, and no
+       response comes. The master must drive its valid signals low during the
+       reset and may repeat the request after it. The ready signals are low
+       from the fall if ``cfg_clk`` is high, and from the next ``cfg_clk`` edge
+       if it is low (specification, Resets). A fall in the last half
+       ``cfg_clk`` cycle before the edge at which the handshake would complete
+       therefore leaves them high at that edge: a master that keeps its valid
+       signals up to the edge sees the handshake, the request acts as any
+       other, and its response or read data is lost in the reset. If the master
+       drops its valid signals with the reset in that half cycle, the outcome
+       is free: a write may act or not, and the table entry or register holds
+       its old or its new value whole.
    * - ``cfg_rst_n`` falls after a write of ``CTRL`` or a setting
-     - The write acts if its handshake came before the fall. The registers that
-       the core reads take their reset values together at the first
-       ``cfg_clk`` edge after the fall, or at the second when the fall comes in
-       the last half clk cycle before the first, so the core sees the written
-       value until then and never a mix.
+     - The write acts if its handshake completed, also at the ``cfg_clk`` edge
+       after a fall while ``cfg_clk`` is low (row above). The registers that
+       the core reads take their reset values together at the first ``cfg_clk``
+       edge after the fall, or at the second when the fall comes while
+       ``cfg_clk`` is low, in the last half ``cfg_clk`` cycle before the first,
+       so the core sees the written value until then and never a mix.
    * - First cycle after ``cfg_rst_n`` ends
      - A request whose valid is first sampled at edge ``r + 2`` completes at
        ``r + 3``.

@@ -52,6 +52,12 @@ Releases
      - An 18-word output FIFO, the reset taken through a latch and
        synchronously with requests registered at the edge that raises ready,
        and products of one LSB normalized.
+   * - 3.1
+     - 7
+     - not yet laid out
+     - The configuration port's ready outputs take the latched reset, which
+       opens with ``cfg_clk``, so a write that ``cfg_rst_n`` cuts acts only
+       with a handshake that the master sees.
 
 Release 1.1 adds one setting, ``HOLD`` (bit 8 of register ``K``). With it
 set, a word whose fade flag is set keeps its bin's phase instead of adding a
@@ -75,6 +81,16 @@ word in a 64-cycle pause of the receiver, a table entry or setting whose
 write ``cfg_rst_n`` cuts holds its old or new value whole, and a product
 whose parts are 0 or -1 steps by its arctangent (a half turn for (-1, 0),
 where release 2.0 stepped -123,878 LSB).
+
+Release 3.1 keeps every word of the twelve bench runs and changes only the
+configuration port's behaviour in a reset. In release 3.0 a write whose
+handshake edge followed a ``cfg_rst_n`` fall by less than half a clk cycle
+acted although its ready signals had already fallen, so the master saw no
+handshake (design review row 53). In release 3.1 the ready signals stay
+high up to the edge at which the logic takes the reset, so a master that
+keeps its valid signals to its edge sees the handshake exactly when the
+write acts. The configuration domain now takes a reset that falls while
+``cfg_clk`` is low at the second ``cfg_clk`` edge (row 54).
 
 Building the releases
 ---------------------
@@ -787,10 +803,91 @@ stage in the clone of run sign-12, with its sign-off in run sign-14 at
      - SIGNOFF OPEN, 31 passed, the setup goal open; every own check passed
      - sign-14
 
+Release 3.0
+-----------
+
+Release 3.0 is revision 6, the layout of run sign-17 (a fresh clone at
+``6db5dba``) with its figures by sign-17r and its sign-off by
+``make signoff`` in run sign-18, a second fresh clone whose flow built the
+same layout byte for byte (record of runs r6-1 to sign-18). It was not
+signed off: sign-off's setup figure misses the project's goal, and the
+parasitics check is open on a ``tool:`` row. Release 3.1 mends its one
+further fault (design review row 53).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 36 16
+
+   * - Target
+     - Specification or plan
+     - Measured
+     - Run
+   * - Core clock, slow corner (1.08 V, 125 C)
+     - 10 ns; the project's goal +0.354 ns
+     - setup WNS 0 ns, extracted, 5% OCV, both modes, at the inputs of the
+       reset latches, which borrow; goal missed on that figure. Outside those
+       pins +0.396 ns at a clocked endpoint and +0.478 ns between registers by
+       the flow's final timing
+     - sign-17r, sign-18
+   * - Hold, every corner and mode
+     - ≥ 0
+     - +0.227 ns slow, +0.133 ns typical, +0.077 ns fast
+     - sign-17r, sign-18
+   * - Workload power, typical
+     - the project's goal 74.67 mW
+     - 67.62 mW (clock trees 9.69 mW)
+     - sign-17r, sign-18
+   * - Throughput, latency
+     - 2.0 bins per cycle, ≤ 26 cycles
+     - 2.000, 23
+     - sign-17r (bench)
+   * - Size
+     - about 33,000 cells
+     - 50,564 logic cells, 5,012 registers
+     - sign-17r
+   * - Scan
+     - eight chains; the plan: 76.3 mm or less, no hop buffer
+     - 71.8 mm between flops, no hop buffer
+     - sign-17 (stitch)
+   * - Clock-path slew
+     - 0.17 ns at slow and fast, 150 ps at typical
+     - worst tree pin 151.0 ps slow, 99.7 ps typical, 74.5 ps fast
+     - clock-tree check in sign-18
+   * - Skew and insertion (func, slow)
+     - the plan: ``clk`` spread ≤ 0.40 ns, latest ≤ 2.95 ns
+     - spread 0.714 ns, latest 3.170 ns, mean 2.709 ns; both missed
+     - clock-tree check in sign-18
+   * - Spare cells
+     - same 60 clusters, contents and grid; every cell within 250 µm
+     - 60 clusters, 1,620 cells and a clock gate each; farthest cell 246.1 µm
+     - spare-cells check in sign-18
+   * - Abstract against release 1.3
+     - same pins, shapes and outline
+     - the LEF equals release 2.1's, which equals 1.3's
+     - sign-17 views, ``make lef-compare`` in sign-18
+   * - Port registers
+     - within 0.5 ns (``clk``) and 0.6 ns (``cfg_clk``) of the mean clock
+       arrival
+     - at most 0.467 ns (``clk``), 0.092 ns (``cfg_clk``)
+     - sign-17r (``clocks``)
+   * - Static IR drop
+     - ≤ 3% per rail
+     - 0.045% on VDD, 0.050% on VSS
+     - sign-18
+   * - DRC, LVS
+     - clean
+     - both clean, DRC with the kit's extra rules
+     - sign-18
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 29 passed, the setup goal and the parasitics check open
+       (signoff/pending); every own check passed
+     - sign-18
+
 Limits of the earlier releases
 ------------------------------
 
-These concern releases 1.0 to 2.1. The first four were removed by a later
+These concern releases 1.0 to 3.0. The first five were removed by a later
 release.
 
 * In release 1.1, ``HOLD`` leaves an offset after a fade (design review row
@@ -803,6 +900,10 @@ release.
   two lanes can lose a word, a table write cut by ``cfg_rst_n`` can leave an
   entry half-written, and a product whose parts are 0 or -1 is not
   normalized, which release 3.0 removes.
+* In release 3.0, a write whose handshake edge follows a ``cfg_rst_n`` fall
+  by less than half a clk cycle acts although its ready signals have
+  already fallen and the master sees no handshake, which release 3.1
+  removes.
 * The planted faults of revisions 2 to 4 left the tree with the patched
   copies.
 * Six of the ``rtl`` check's compare points of releases 1.0 to 1.3 rest on

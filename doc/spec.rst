@@ -410,22 +410,24 @@ Resets
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and each is
 synchronized in its own domain by two flip-flops (asynchronous assertion,
-synchronous release). The synchronized reset reaches the logic through a
-latch that is open while ``clk`` is high, and every register takes it
-synchronously. The paths from the latches are timed to half a clk period, so
-an assertion changes a clock-gate enable or a register's input well before
-the next edge and never in its setup window, and no register takes a mix of
-old, written and reset bits. The configuration slave takes each request into
-registers at the edge that raises its ready signal, and the handshake acts
-on those registers and the latched reset alone, so a master that drops its
-valid signals with the reset cannot move an enable near the edge either. Only
-the port outputs that must be low during a reset take the synchronizer's
-output directly and fall with the reset at once: ``s_axil_awready``,
-``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
-``s_axil_rvalid`` with ``cfg_rst_n``, and ``phase_tvalid``, ``phase_tlast``
-and ``trace_out_valid`` with ``rst_n``. In ``test_mode`` the synchronizer and
-the latch are bypassed, the port drives the domain's reset directly, and the
-port outputs are not held.
+synchronous release). The synchronized reset reaches the logic through a latch
+that is open while the domain's clock is high (``clk`` for the core,
+``cfg_clk`` for the configuration domain), and every register takes it
+synchronously. The paths from each latch are timed to half a period of its
+clock, so an assertion changes a clock-gate enable or a register's input well
+before the next edge and never in its setup window, and no register takes a
+mix of old, written and reset bits. The configuration slave takes each request
+into registers at the edge that raises its ready signal, and the handshake
+acts on those registers and the latched reset alone, so a master that drops
+its valid signals with the reset cannot move an enable near the edge either.
+The ready outputs ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
+take the latched reset that the handshake acts on, so a master sees a
+handshake at exactly the edges at which a request acts. Only the valid outputs
+take the synchronizer's output directly and fall with the reset at once:
+``s_axil_bvalid`` and ``s_axil_rvalid`` with ``cfg_rst_n``, and
+``phase_tvalid``, ``phase_tlast`` and ``trace_out_valid`` with ``rst_n``. In
+``test_mode`` the synchronizer and the latch are bypassed, the port drives the
+domain's reset directly, and the port outputs are not held.
 
 =============  ======================================================================
 Reset          What it does alone
@@ -442,24 +444,28 @@ Reset          What it does alone
 =============  ======================================================================
 
 While a domain is in reset its ports accept nothing: ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` are low during the configuration
-reset, and ``phase_tvalid`` and ``trace_out_valid`` are low during the core
-reset. A response that was pending when ``cfg_rst_n`` fell is lost.
+``s_axil_wready`` and ``s_axil_arready`` are low while the configuration
+reset reaches the logic, from the fall if ``cfg_clk`` is high and from the
+next ``cfg_clk`` edge if it is low, and ``phase_tvalid`` and
+``trace_out_valid`` are low during the core reset. A handshake at the
+``cfg_clk`` edge that ends a low half of ``cfg_clk`` in which ``cfg_rst_n``
+fell therefore still completes and acts, and its response is lost with any
+other response that was pending when ``cfg_rst_n`` fell.
 
 Minimum reset length is two cycles of the domain's own clock (20 ns for
-``rst_n``, 40 ns for ``cfg_rst_n``). A reset that falls while ``clk`` is high
-reaches the logic at once, and one that falls while ``clk`` is low at the next
-rising edge of ``clk``. The control registers take it at the first edge of
-their own clock after that, all at the same edge: the core's at the first clk
-edge after the fall, or the second when the fall comes in the low half of a
-clk cycle, and the configuration domain's at the first ``cfg_clk`` edge after
-the fall, or the second when the fall comes in the last half clk cycle before
-the first. A fall within about 0.5 ns of a falling clk edge, or between the ``clk``
-and ``cfg_clk`` edges that the port skew allows, may take either count.
-Release takes effect two edges later than the first edge that samples the
-reset high, which covers the two synchronizer stages. Datapath registers have no reset: every pipeline stage
-has a reset valid bit, the accumulators are cleared by priming, and the
-filter state by the first dump.
+``rst_n``, 40 ns for ``cfg_rst_n``). A reset that falls while its domain's
+clock is high reaches the logic at once, and one that falls while that clock
+is low at its next rising edge. The control registers take it at the first
+edge of their own clock after that, all at the same edge: the core's at the
+first clk edge after the fall, or the second when the fall comes in the low
+half of a clk cycle, and the configuration domain's at the first ``cfg_clk``
+edge after the fall, or the second when the fall comes while ``cfg_clk`` is
+low, in the last half ``cfg_clk`` cycle before the first. A fall within about
+0.5 ns of a falling edge of the domain's clock may take either count. Release
+takes effect two edges later than the first edge that samples the reset high,
+which covers the two synchronizer stages. Datapath registers have no reset:
+every pipeline stage has a reset valid bit, the accumulators are cleared by
+priming, and the filter state by the first dump.
 
 Release timing, counted from the first clk edge ``r`` that samples ``rst_n``
 high: the core captures its first group at edge ``r + 2``. Counted from the
@@ -660,15 +666,17 @@ revision.
        pointers and count
    * - ``held_n`` of ``u_core_reset`` and ``u_config_reset``
      - a latch (``sg13g2_dlhq_1``) open while ``clk`` is high, which passes
-       the synchronizer's output to the domain's logic
+       the synchronizer's output to the domain's logic; from revision 7 the
+       configuration latch is open while ``cfg_clk`` is high
    * - every register with a reset
      - takes the reset synchronously from the latch, where the control
        registers of both domains took it asynchronously
-   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
-       ``s_axil_bvalid``, ``s_axil_rvalid``, ``phase_tvalid``,
+   * - ``s_axil_bvalid``, ``s_axil_rvalid``, ``phase_tvalid``,
        ``phase_tlast``, ``trace_out_valid``
      - the register ANDed with the synchronizer's output, so the port falls
        with the reset at once
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - as the valid outputs in revision 6; the latched reset from revision 7
    * - ``write_addr_q``, ``write_data_q``, ``write_strb_q``, ``read_addr_q``
      - the request, taken at the edge that raises the channel's ready signal
        on clock gates ``u_write_request_gate`` and ``u_read_request_gate``;
@@ -676,6 +684,22 @@ revision.
        latched reset
    * - ``lead_shift``
      - 39 when no bit of ``u`` is set
+
+The seventh change is revision 7 (release 3.1). In revision 6 the three
+ready outputs fell with ``cfg_rst_n`` at once while the handshake acted on
+the latched reset, so a write whose handshake edge followed the fall by less
+than half a clk cycle acted although the master saw no handshake. Revision 7
+ANDs them with the latched reset, ORed with ``test_mode`` so that no path
+runs from a reset pin to them in scan test, and opens the configuration
+latch with ``cfg_clk`` in place of ``clk`` (Resets). With the latch on
+``clk`` a ready output could change at the ``clk`` edge in the middle of a
+``cfg_clk`` cycle, 2 ns before the master's setup window, and also needed
+hold at the ``cfg_clk`` edge against the 0.55 ns between the clocks, which
+the slow and fast corners cannot both meet on one path. The configuration
+domain now takes a reset that falls while ``cfg_clk`` is low one
+``cfg_clk`` edge later, where revision 6 did so only for a fall in the last
+half clk cycle. Nothing else changes, and ``INFO`` still reads revision 5.
+Release 3.1 is built again from the RTL with the flow of release 3.0.
 
 Clocking
 --------

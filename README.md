@@ -31,7 +31,13 @@ White squares mark the 60 spare cell clusters.
 Release 2.0 is the last signed-off release. Releases 2.1 and 3.0 are not
 signed off: release 2.1 misses the project's setup goal, and release 3.0
 stands open on the rows of the open items below. Release 3.0 mends three
-faults of revision 5 (release history) and is the design to take further.
+faults of revision 5 (release history). Revision 7, in the tree, mends one
+fault of revision 6: a write that `cfg_rst_n` cuts acted without the
+handshake that the master sees (design review rows 53 and 54). It has not
+yet been laid out, so the figures below are those of release 3.0, and
+`make signoff` at this commit builds revision 7 against release 3.0's
+committed views and recorded figures, which its `rebuilt` and `record`
+checks then reject.
 Every layout since 2.0 takes the place of release 1.3 in the chip, with
 release 1.3's pins and outline (`make lef-compare`). Each release is the
 commit in the table, and the history carries no tags. The ECO files of
@@ -152,13 +158,25 @@ None of these is reported by a check.
   (design review row 44). Revision 6 changes behaviour, so the lockstep
   against release 2.0 no longer applies and runs neither in CI nor in
   `make signoff`; `make register-loads` stops on the reset latches.
-- `INFO` still reads revision 5 in release 3.0, because the sign-off
-  testbench checks that value, so a host cannot tell revision 6 from
-  revision 5 by the register.
-- A `cfg_rst_n` fall in the last half clk cycle before a write's handshake
-  edge lets the write act although the ready signals have already fallen
-  (interface, Requests that meet). The master sees no handshake, and the
-  table entry holds the new value whole.
+- `INFO` still reads revision 5 in release 3.0 and in revision 7, because
+  the sign-off testbench checks that value, so a host cannot tell revisions
+  6 and 7 from revision 5 by the register.
+- That a master which keeps its valid signals to its edge sees the
+  handshake exactly when a write that `cfg_rst_n` cuts acts rests on
+  zero-delay benches (`tests/test_cut_handshake.py`,
+  `tests/test_reset_phase.py`) and on sign-off's timing of the 10.0 ns
+  bound from the configuration latch, not on a gate-level simulation with
+  delays. For a master that drops its valid signals with the reset in the
+  last half `cfg_clk` cycle, whether the write acts is free (interface,
+  Requests that meet).
+- The cut handshake bench was seen to fail on release 3.0's RTL (26 of 46
+  cases) once, by hand; the suite checks its failure on the current RTL with
+  the ready outputs taken from the synchronizer.
+- The 10.0 ns bound from the configuration latch to the ready outputs is
+  counted from the latch's clock pin (`-ignore_clock_latency`), because the
+  timer drops the output delay's reference-pin latency from a bound to a
+  port. It does not see the difference between the latch's clock latency
+  and the reference pin's, both on the `cfg_clk` tree.
 - `make reset-reach` walks the RTL from the reset synchronizers only. That
   a master dropping its valid signals with the reset cannot move an enable
   near the edge rests on the reset phase bench, a zero-delay simulation, and
@@ -190,9 +208,9 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI suite: model tests (with the FIFO pause, normalization, reset phase and drop counter benches), the sign-off bench with coverage, mutants and planted faults, the reset-reach check and its two failing cases, the preflight check, the `LANES` = 1 and 3 runs, the flow through detailed placement with its checks, `signoff run --early`, the spare cell checks (with an opened spare gate) and scan chain checks, and the preflight, spare cell, scan chain, slice and floorplan checks failing on bad inputs. |
+| `make test` | The CI suite: model tests (with the FIFO pause, normalization, reset phase, cut handshake and drop counter benches), the sign-off bench with coverage, mutants and planted faults, the reset-reach check and its three failing cases, the preflight check, the `LANES` = 1 and 3 runs, the flow through detailed placement with its checks, `signoff run --early`, the spare cell checks (with an opened spare gate) and scan chain checks, and the preflight, spare cell, scan chain, slice and floorplan checks failing on bad inputs. |
 | `make signoff` | The preflight check, the flow to GDS, the views, every check of `signoff/okanogan_pgc.toml` and the project's own checks. |
-| `make reset-reach` | No asynchronous path from either reset synchronizer to a clock-gate enable, a register's input or a port other than the eight handshake and valid ports, on the RTL. |
+| `make reset-reach` | No asynchronous path from either reset synchronizer to a clock-gate enable, a register's input or a port other than the five valid ports, on the RTL. |
 | `make clock-power` | Power by group and clock arrivals by branch on a sign-off run's layout. |
 | `make register-lockstep`, `make register-loads` | Release 2.1's measurements, which run at `6f90e7b`: the registers against release 2.0's RTL in every cycle of the twelve bench runs, and each register group's load fraction on the workload. |
 | `make own-checks` | The project's own checks on the final layout, each run even if another fails. |
