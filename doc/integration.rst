@@ -9,23 +9,24 @@ and SDC for the functional and scan shift modes. The ports and registers are
 described in the OKANOGAN-PGC interface description, and the behaviour behind
 them in the OKANOGAN-PGC specification.
 
-Release 3.0 is revision 6, built again from its RTL with the outline, pins,
+Release 3.1 is revision 7, built again from its RTL with the outline, pins,
 macros and limits of release 1.0. The chip takes it where release 1.3 sat.
 Every pin, pin shape and the outline of its abstract equal those of release
 1.3's LEF, which ``make lef-compare`` reads from commit ``dbf710e`` and
 compares with the new one. Everything inside the outline is new, so the
-views, the clock arrivals and the scan chains of release 3.0 replace those
-of releases 2.1 and 2.0, and the section Release 3.0 lists what software and
-the chip see of the change. Release 3.0 is not signed off (see the release
-history).
+views, the clock arrivals and the scan chains of release 3.1 replace those
+of release 3.0 and the releases before, and the sections Release 3.0 and
+Release 3.1 list what software and the chip see of the changes. Releases
+3.0 and 3.1 are not signed off (see the release history).
 
 Where a section names no other run, the figures of the layout and its views
-come from run sign-17, which built the release 3.0 layout with
-``make flow-final`` in a fresh clone at ``6db5dba``, and the sign-off
-figures from runs sign-17r and sign-18. Run sign-17r is sign-off's figure
-checks on that layout, and run sign-18 is ``make signoff`` in a second fresh
-clone whose flow built the same layout byte for byte. The views in
-``views/`` were generated from the layout of run sign-17.
+come from run sign-19, which built the release 3.1 layout with
+``make flow-final`` in a fresh clone at ``caca7b8``, run again from the
+routed repair at ``fe9ace3`` and ``956d61c``, and the sign-off figures from
+runs sign-19r and sign-20. Run sign-19r is sign-off's figure checks on that
+layout, and run sign-20 is ``make signoff`` at ``6bc81aa`` in the same
+clone. The views in ``views/`` were generated from the layout of run
+sign-19.
 
 Releases 1.0 to 1.3 were one layout built from RTL and three ECOs on it.
 Each is rebuilt from its own commit (1.0 ``e2036ae``, 1.1 ``de56c6d``, 1.2
@@ -67,7 +68,7 @@ way, at every corner and in both modes. The block is timed with this skew
 added to the uncertainty between the two clocks, which is 0.8 ns for setup and
 0.55 ns for hold, against 0.3 ns and 0.05 ns within each clock. With these
 values sign-off met setup and hold in both modes at the slow, typical and
-fast corners in run sign-17r, as it did for releases 1.0 to 2.1. The
+fast corners in run sign-19r, as it did for releases 1.0 to 3.0. The
 functional mode reads ``constraints/func.sdc``, which sources
 ``constraints/flow.sdc``. A larger skew leaves the transfers between the
 domains unverified.
@@ -87,14 +88,14 @@ buffer is a ``sg13g2_buf_8``, and every clock wire longer than 500 µm is
 repeated. The SRAM clock pins hang on leaves of the register tree, and the
 clock pins of the spare flops' gates on the nearest tree net with a free
 load, at any level. The project's clock-tree check reads the slew at every
-pin of both trees. On the release 3.0 layout the worst is 151.0 ps at the
-slow corner and 99.7 ps at the typical corner, against 0.17 ns and
-sign-off's 150 ps (run sign-18).
+pin of both trees. On the release 3.1 layout the worst is 136.2 ps at the
+slow corner and 88.7 ps at the typical corner, against 0.17 ns and
+sign-off's 150 ps (clock-tree check on the layout of run sign-19).
 
 The chip must balance each clock on the mean arrival at the block's
 registers, counted from the clock pin, because the port budgets count from
-that mean (see Port timing). On the release 3.0 layout the arrivals from the
-pin are (views of run sign-17, read back):
+that mean (see Port timing). On the release 3.1 layout the arrivals from the
+pin are (views of run sign-19, read back):
 
 .. list-table::
    :header-rows: 1
@@ -106,30 +107,30 @@ pin are (views of run sign-17, read back):
      - ``cfg_clk`` mean (ns)
      - ``cfg_clk`` latest (ns)
    * - slow
-     - 2.644
-     - 3.111
-     - 2.612
-     - 2.707
+     - 2.519
+     - 3.016
+     - 2.511
+     - 2.564
    * - fast
-     - 1.157
-     - 1.382
-     - 1.127
-     - 1.161
+     - 1.104
+     - 1.338
+     - 1.086
+     - 1.104
 
 The Liberty models cannot hold a mean. Their minimum and maximum clock tree
 path arcs are the earliest and the latest arrival over every clocked pin,
 SRAM clock pins included, from an ideal edge at the pin and without on-chip
-variation. The latest ``clk`` pin arrives at 3.111 ns, 0.467 ns after the
+variation. The latest ``clk`` pin arrives at 3.016 ns, 0.497 ns after the
 mean at the slow corner, so a chip that balances ``clk`` on the maximum arc
-clocks the block's registers that much early. The earliest, 0.526 ns, is
-again a spare flop, whose gate (``spare_0_6_clock_gate``) hangs on a tree
-net near the port (``delaynet_45_clk``), so the minimum arc says nothing of
+clocks the block's registers that much early. The earliest, 0.519 ns, is
+again a spare flop, whose gate (``spare_0_7_clock_gate``) hangs on a tree
+net near the port (``delaynet_32_clk``), so the minimum arc says nothing of
 the registers in use.
 
 Sign-off counts the driving cell's load-dependent delay into every arrival
-and finds mean arrivals of 2.703 ns for ``clk`` and 2.653 ns for
-``cfg_clk`` at the slow corner, and 1.178 and 1.141 ns at the fast corner
-(run sign-17r, and the read-back of the views of run sign-17 with the
+and finds mean arrivals of 2.575 ns for ``clk`` and 2.552 ns for
+``cfg_clk`` at the slow corner, and 1.123 and 1.100 ns at the fast corner
+(run sign-19r, and the read-back of the views of run sign-19 with the
 driver).
 The models leave the driver out, so that the chip does not count its own
 driver twice. The read-back of the views (see Read-back) prints the mean
@@ -138,8 +139,8 @@ arrivals with the driver too.
 The ``cfg_clk`` tree is far shallower than the ``clk`` tree, which spans the
 core. The tree repair therefore puts a chain of ``sg13g2_buf_8`` at the
 ``cfg_clk`` port to bring the mean arrival of ``cfg_clk`` at its registers to
-that of ``clk``. On the release 3.0 layout the chain has 15 buffers (16 in
-release 2.1, 14 in release 2.0).
+that of ``clk``. On the release 3.1 layout the chain has 14 buffers (15 in
+release 3.0, 16 in release 2.1, 14 in release 2.0).
 
 The trace pipe's two register stages stand in columns in the west and east
 margins beside their ports (see Pin positions), each with its own clock gate,
@@ -154,12 +155,12 @@ under the rule that brings every gated branch of ``clk`` to the free
 registers' mean arrival (specification, Clock trees). On the release 2.0
 layout the stage 1 gate needed none and the stage 2 gate had two, and
 sign-off found every ``clk`` port register within 0.281 ns of the mean (run
-rel-5). On the release 3.0 layout the worst is again the trace stage 2
-valid flop (``u_trace_pipe.valid2_q``), whose clock arrives at 3.17 ns,
-0.467 ns after the mean of 2.703 ns, and every ``cfg_clk`` port register is
-within 0.092 ns of its mean (``u_regs.read_addr_q[6]``), at the slow corner
-(run sign-17r). On the release 2.1 layout the two figures were 0.378 and
-0.107 ns.
+rel-5). On the release 3.1 layout the worst is again the trace stage 2
+valid flop (``u_trace_pipe.valid2_q``), whose clock arrives at 3.043 ns,
+0.468 ns after the mean of 2.575 ns, and every ``cfg_clk`` port register is
+within 0.100 ns of its mean (``u_regs.read_addr_q[2]``), at the slow corner
+(run sign-19r). On the release 3.0 layout the two figures were 0.467 and
+0.092 ns, and on the release 2.1 layout 0.378 and 0.107 ns.
 
 Resets
 ------
@@ -469,7 +470,7 @@ a ``VDD`` strap every 150 µm from y = 37.5 µm and a ``VSS`` strap halfway
 between (y = 112.5 µm and every 150 µm on), so that every TopMetal1 strap is
 fed every 150 µm along its length. With these feed points run sign-18 gave
 0.045% (0.54 mV) on ``VDD`` and 0.050% (0.60 mV) on ``VSS`` on the release
-3.0 layout. A sparser chip grid must be checked again at chip level.
+3.0 layout; run sign-20 measures the release 3.1 layout. A sparser chip grid must be checked again at chip level.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR:
 5.0 µm between two TopMetal2 lines where one of them is wider than 5.0 µm and
@@ -480,16 +481,16 @@ minimum space of TM2.b.
 Power
 -----
 
-Run sign-17r gave 67.62 mW at the typical corner, of which 43.23 mW is in
-the six SRAM macros and 9.69 mW in the clock trees. Release 2.1 took
-68.15 mW with 8.67 mW in the clock trees (run sign-14), release 2.0
-75.60 mW with 14.17 mW (run sign-11), and release 1.3 73.21 mW (run
-sign-10), on the same workload. From release 2.1 on the spare flops are
-clocked through their clusters' clock gates, which stay shut, so their
-clock pins take no power on the workload. The activity is that of the
-testbench's workload on the final netlist: back-to-back shots of 2,048 bins
-at two bins per clock for M = 8, 16 and 32, with ``clk`` at 10 ns. The power
-is computed with the extracted parasitics. The simulation has no cell
+Run sign-19r gave 67.14 mW at the typical corner, of which 43.23 mW is in the
+six SRAM macros and 9.19 mW in the clock trees. Release 3.0 took 67.62 mW
+with 9.69 mW in the clock trees (run sign-17r), release 2.1 68.15 mW with
+8.67 mW (run sign-14), release 2.0 75.60 mW with 14.17 mW (run sign-11), and
+release 1.3 73.21 mW (run sign-10), on the same workload. From release 2.1 on
+the spare flops are clocked through their clusters' clock gates, which stay
+shut, so their clock pins take no power on the workload. The activity is that
+of the testbench's workload on the final netlist: back-to-back shots of 2,048
+bins at two bins per clock for M = 8, 16 and 32, with ``clk`` at 10 ns. The
+power is computed with the extracted parasitics. The simulation has no cell
 delays, so glitch power is left out.
 
 Hand-off views
@@ -593,10 +594,11 @@ standard cells' fast corner is at -40 C. The block's fast corner in sign-off
 and the fast timing model both use the -55 C view of the macros. The figures
 of paths that start or end at a macro at the fast corner are therefore
 estimates. On the layout of release 1.0 (run sign-5) the worst hold slack at
-the fast corner (+0.078 ns) is at a register, and the worst at a macro pin, an
-``A_ADDR`` pin of a lane RAM, is +0.08 ns in the read-back report. On the
-layout of release 3.0 the worst hold slack at the fast corner, +0.077 ns, is
-again at a register input (``u_sample_in.data_q[18]``, run sign-17r).
+the fast corner (+0.078 ns) is at a register, and the worst at a macro pin,
+an ``A_ADDR`` pin of a lane RAM, is +0.08 ns in the read-back report. On the
+layout of release 3.1 the worst hold slack at the fast corner, +0.073 ns, is
+again at a register input, the scan input of
+``u_backend.g_state[1].data_q[51]`` from ``scan_in[6]`` (run sign-19r).
 
 Read-back
 ~~~~~~~~~
@@ -618,16 +620,16 @@ inside a pin, on a Liberty model with one pin group left open, and on a slow
 model written with the driving cells, whose ``clk`` maximum it rejects (on
 the views of release 1.0, 2.580 ns against the 2.241 ns measured).
 
-On the views of release 3.0 the read-back gave setup 0.0 ns and hold
-+0.227 ns at the slow corner and setup 0.0 ns and hold +0.077 ns at the fast
-corner in the functional mode, sign-off's figures (run sign-17r). The setup
+On the views of release 3.1 the read-back gave setup 0.0 ns and hold
++0.25 ns at the slow corner and setup 0.0 ns and hold +0.073 ns at the fast
+corner in the functional mode, sign-off's figures (run sign-19r). The setup
 figure is zero because the worst setup slack lies at the inputs of the two
 reset latches (``stage2_q`` to ``held_n``). The release arrives after the
 latch has opened, and the timer reports the time that the latch borrows as
-zero slack. Away from those two pins the worst path between registers reads
-+0.48 ns (at ``u_backend.power_i_high_q[28]``), and the worst clocked path
-from a latch +0.40 ns (the gate enable of ``u_regs.g_table[29]``, under the
-5.0 ns bound of Resets).
+zero slack. Away from those two pins sign-off's setup report of run sign-19r
+reads +0.30 ns on the worst path between registers (at
+``u_backend.g_cordic[1].cordic_y_q[20]``) and +0.47 ns on the worst path
+from a latch (``s_axil_awready``, under the 10.0 ns bound of Resets).
 
 On the views of release 2.0 the read-back gave setup +0.254 ns and hold
 +0.246 ns at the slow corner and setup +3.86 ns and hold +0.048 ns at the
@@ -668,8 +670,7 @@ The timing models were read and held to the netlist's pins, and each has
 setup, hold and clock-to-output arcs. No timing run has used them in place of
 the block, so their agreement with the flat timing at the chip's boundary is
 not shown. Sign-off reads the committed constraints, not the SDC views.
-The GDS view is the layout that run sign-18 built again and checked with DRC
-and LVS, whose GDS differs from the view only in the date in its header.
+The GDS view is the layout that run sign-20 checked with DRC and LVS.
 
 Release 1.0
 -----------
@@ -1019,8 +1020,8 @@ differences from release 2.1:
      - 67.62 mW on the workload at the typical corner, against 68.15 mW
        (run sign-14), with 9.69 mW in the clock trees against 8.67 mW.
    * - Views
-     - ``views/`` holds the LEF and both Liberty models of release 3.0.
-       The Liberty models are new.
+     - ``views/`` at ``ff9682b`` holds the LEF and both Liberty models of
+       release 3.0. The Liberty models were new.
 
 Release 3.1
 -----------
@@ -1051,8 +1052,60 @@ sees but the configuration port's behaviour in a reset:
    * - ``INFO``
      - Bits 23 to 16 still read 5.
 
-Its layout is being built; the physical differences from release 3.0
-follow here once its sign-off has run.
+Release 3.1 is not an ECO. The block is built again from the revision 7 RTL
+with the flow of release 3.0, whose routed repair now leaves the reset
+latches' inputs out of its setup figure and ends its rounds on a tool
+error, so its cells, clock trees, scan chains and parasitics are new, and
+the chip must take its views afresh and time it again. Its boundary is
+release 1.3's. The chip sees these physical differences from release 3.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 3.1
+   * - Pins and outline
+     - Equal to those of release 1.3, pin by pin and shape by shape, supply
+       pins included (``make lef-compare``). The LEF in ``views/`` is that
+       of release 3.0, unchanged.
+   * - ``clk`` pin
+     - A ``sg13g2_buf_16`` stands behind the port, as in release 3.0. The
+       pin presents 19.2 fF in the slow model, against 20.9 fF.
+   * - Clock arrivals
+     - As in Clocks. Sign-off's mean ``clk`` arrival at the slow corner,
+       with the driver, is 2.575 ns against release 3.0's 2.703 ns, and
+       that of ``cfg_clk`` 2.552 ns against 2.653 ns. The latest ``clk`` pin
+       arrives at 3.016 ns from the pin against 3.111 ns, and the
+       ``cfg_clk`` port chain has 14 buffers against 15. The chip must
+       balance both clocks again.
+   * - Port registers
+     - The worst ``clk`` port register is 0.468 ns after the mean at the
+       slow corner, against 0.467 ns, and the worst ``cfg_clk`` one
+       0.100 ns, against 0.092 ns (run sign-19r).
+   * - Clock-path slew
+     - At most 83.7 ps at a register clock pin at the typical corner (run
+       sign-19r). The worst tree pins are given in Clocks.
+   * - Reset latches
+     - The configuration latch is clocked by ``cfg_clk``. The paths from
+       the core latch are bounded to 5.0 ns and those from the configuration
+       latch to 10.0 ns in the functional constraints, the ready outputs
+       included (Resets). A chip that times the block flat finds its worst
+       setup slack, 0 ns, at the latches' inputs, where the latch borrows
+       (see Read-back).
+   * - Scan chains
+     - The flow stitched the chains again on the new placement, so the
+       order of every chain is new. Chains 0 to 6 hold 618 or 619 flops
+       and chain 7 678, as in release 3.0. The spare flops and the reset
+       latches stand outside the chains.
+   * - Spare cells
+     - The same 60 clusters at the same positions (see Spare cells).
+   * - Power
+     - 67.14 mW on the workload at the typical corner, against 67.62 mW
+       (run sign-17r), with 9.19 mW in the clock trees against 9.69 mW.
+   * - Views
+     - ``views/`` holds the LEF and both Liberty models of release 3.1.
+       The Liberty models are new.
 
 Slice script
 ------------
@@ -1074,5 +1127,6 @@ fails on any sliced register more than 5 µm from its site. In run sign-5
 (release 1.0) all 972 sliced registers, and the 258 registers and two clock
 gates of the trace columns, were on their sites after placement and after
 routing. In run sign-11 (release 2.0) the same 1,232 registers were
-on their sites, 0.000 µm from each, and in run sign-17 (release 3.0) they
-were again 0.000 µm from their sites after routing.
+on their sites, 0.000 µm from each, and in runs sign-17 (release 3.0) and
+sign-19 (release 3.1) they were again 0.000 µm from their sites after
+routing.

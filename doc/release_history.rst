@@ -1,11 +1,13 @@
 OKANOGAN-PGC release history
 ============================
 
-The block has had seven releases, and releases 1.0 to 2.0 are signed off.
-Releases 1.0, 2.0, 2.1 and 3.0 were built by the flow from RTL, and releases
-1.1 to 1.3 were ECOs on the routed database of the release before. Release
-2.1 is a layout of the revision 5 design that missed the project's setup
-goal, and release 3.0 stands open on the rows that the README gives. Each
+The block has had eight releases, and releases 1.0 to 2.0 are signed off.
+Releases 1.0, 2.0, 2.1, 3.0 and 3.1 were built by the flow from RTL, and
+releases 1.1 to 1.3 were ECOs on the routed database of the release before.
+Release 2.1 is a layout of the revision 5 design that missed the project's
+setup goal, release 3.0 stood open on its setup goal and a ``tool:`` row of
+the parasitics check, and release 3.1 stands open on the rows that the
+README gives. Each
 release is the commit in the table below, and the
 history carries no tags. Every figure in this document names the run that
 made it, and each run has its record in ``runs/``.
@@ -54,7 +56,7 @@ Releases
        and products of one LSB normalized.
    * - 3.1
      - 7
-     - not yet laid out
+     - ``6bc81aa``
      - The configuration port's ready outputs take the latched reset, which
        opens with ``cfg_clk``, so a write that ``cfg_rst_n`` cuts acts only
        with a handshake that the master sees.
@@ -142,8 +144,17 @@ sign-13a's layout.
 Release 3.0 was built by ``make flow-final`` in run sign-17, a fresh clone
 at ``6db5dba``. ``ff9682b`` holds its views and recorded figures, and run
 sign-18 ran ``make signoff`` at that commit in a second fresh clone whose
-flow had built the same layout from an empty build folder. From release 2.0
-on, ``make signoff`` builds and signs off the one release of its commit.
+flow had built the same layout from an empty build folder.
+
+Release 3.1 was built by ``make flow-final`` in run sign-19, a fresh clone
+at ``caca7b8`` with an empty build folder, brought to ``fe9ace3`` and then
+to ``956d61c``, which change only the routed repair, so the flow ran again
+from that stage each time and kept the stages before by their inputs'
+digests. ``6bc81aa`` holds its views and recorded figures, and run sign-20
+ran ``make signoff`` at that commit in the same clone, which kept every
+stage of the flow. No second clone built the layout again. From release
+2.0 on, ``make signoff`` builds and signs off the one release of its
+commit.
 
 Rebuilding an earlier release
 -----------------------------

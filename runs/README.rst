@@ -359,6 +359,36 @@ and signed off each release and gives each release's results from them.
      - 0
      - 4.262
      - 66,997
+   * - r7-1
+     - 06d3505
+     - 3_place (stopped)
+     - +0.215 at the floorplan, ideal clocks
+     - n/a
+     - -0.054
+     - n/a
+     - n/a
+     - 4.262
+     - n/a
+   * - r7-2
+     - 7d2a4ec
+     - 4_1_cts (stopped)
+     - -2.308 (flow's timing)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4.262
+     - n/a
+   * - sign-19
+     - caca7b8, routed repair again at fe9ace3 and 956d61c
+     - 6_final
+     - 0 (+0.297 between registers)
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 4.262
+     - 66,644
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
@@ -399,7 +429,11 @@ sign-13a's clone at ``6f90e7b`` (``signoff-12.rst``). Release 3.0's runs are
 r6-1 (the first revision 6 layout, stopped in the routed repair), sign-15
 and sign-16 (lost when the machine was shut down), sign-17 (the layout, its
 figures by sign-17r) and sign-18 (the same layout built again, and
-``make signoff`` on it at ``ff9682b``), in ``signoff-13.rst``.
+``make signoff`` on it at ``ff9682b``), in ``signoff-13.rst``. Release
+3.1's runs are r7-1 and r7-2 (stopped on their constraints), sign-19 (the
+layout, run again from the routed repair twice, its figures by sign-19r),
+sign-19b (a second clone, stopped) and sign-20 (``make signoff`` at
+``6bc81aa`` in sign-19's clone), in ``signoff-14.rst``.
 Run sign-11a2 ran sign-off's figure checks alone, with ``--record``, and the
 own checks. Run eco4-dev is the sign-off of the ECO's last trial layout
 without DRC, LVS, gate-level simulation, coverage, mutants, faults and the
@@ -419,9 +453,10 @@ on the release 1.2 database in the flow variant ``eco4``. The ECO scripts,
 those flow variants and the sign-off configurations of releases 1.1 to 1.3
 (``okanogan_pgc_eco``, ``okanogan_pgc_eco3`` and ``okanogan_pgc_eco4``) left
 the tree at the fold and stand at ``dbf710e``. ``signoff.csv`` holds
-sign-17r's figures for the configuration ``okanogan_pgc`` (release 3.0's
-layout); release 2.1's, from sign-13r, stay at ``b2d3360`` and release 2.0's,
-from sign-11a2, at ``81aac00``. The figures of the three ECO configurations left it
+sign-19r's figures for the configuration ``okanogan_pgc`` (release 3.1's
+layout); release 3.0's, from sign-17r, stay at ``20df573``, release 2.1's,
+from sign-13r, at ``b2d3360`` and release 2.0's, from sign-11a2, at
+``81aac00``. The figures of the three ECO configurations left it
 with them and stay at commit ``dbf710e``: sign-6's for release 1.1,
 eco3-try's for release 1.2 and eco4-dev's for release 1.3
 (`release history <../doc/release_history.rst>`__, Building the releases).

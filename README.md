@@ -9,9 +9,9 @@ the previous vector, 16-iteration CORDIC) on an AXI4-Stream output. It also
 carries the raw-trace recorder's 128-bit bus through two register stages. The
 block is one flat IHP SG13G2 partition, `okanogan_pgc`, with six SRAM macros.
 
-![routed layout of release 3.0](runs/signoff-13.png)
+![routed layout of release 3.1](runs/signoff-14.png)
 
-The picture is the layout of release 3.0: the lane RAMs at the west of both
+The picture is the layout of release 3.1: the lane RAMs at the west of both
 rows, the state banks at the east, the logic in the central band, and the
 TopMetal1 supply straps across the whole block.
 White squares mark the 60 spare cell clusters.
@@ -27,87 +27,83 @@ White squares mark the 60 spare cell clusters.
 | 2.0 | 5 | `5955cf1` | the flow, rebuilt from the revision 5 RTL (`make signoff`, run sign-11) | sign-11: SIGNOFF PASS, 32 passed; rel-5: SIGNOFF PASS with `--release`, 32 passed |
 | 2.1 | 5 | `6f90e7b` (not signed off) | the flow, on the release 2.0 design with its behaviour unchanged | sign-14: SIGNOFF OPEN, 31 passed, the setup goal open (signoff/pending) |
 | 3.0 | 6 | `ff9682b` (not signed off) | the flow, rebuilt from the revision 6 RTL (run sign-17, built again by sign-18) | sign-18: SIGNOFF OPEN, 29 passed, the setup goal and the parasitics check open (signoff/pending) |
+| 3.1 | 7 | `6bc81aa` (not signed off) | the flow, rebuilt from the revision 7 RTL (run sign-19) | sign-20 (`make signoff` at `6bc81aa`) had not ended at this commit; sign-19r: the figure checks passed |
 
-Release 2.0 is the last signed-off release. Releases 2.1 and 3.0 are not
-signed off: release 2.1 misses the project's setup goal, and release 3.0
-stands open on the rows of the open items below. Release 3.0 mends three
-faults of revision 5 (release history). Revision 7, in the tree, mends one
-fault of revision 6: a write that `cfg_rst_n` cuts acted without the
-handshake that the master sees (design review rows 53 and 54). It has not
-yet been laid out, so the figures below are those of release 3.0, and
-`make signoff` at this commit builds revision 7 against release 3.0's
-committed views and recorded figures, which its `rebuilt` and `record`
-checks then reject.
+Release 2.0 is the last signed-off release. Releases 2.1, 3.0 and 3.1 are
+not signed off: release 2.1 misses the project's setup goal, release 3.0
+stands open on the setup goal and the parasitics check, and release 3.1 on
+the rows of the open items below. Release 3.0 mends three faults of revision
+5, and release 3.1 one of revision 6, a write that a reset cuts acting
+without the handshake that the master sees (release history). Release 3.1
+is the design to take further.
 Every layout since 2.0 takes the place of release 1.3 in the chip, with
 release 1.3's pins and outline (`make lef-compare`). Each release is the
 commit in the table, and the history carries no tags. The ECO files of
 releases 1.1 to 1.3 and their recorded figures left the tree at the fold and
 stand at `dbf710e`. The release history gives each revision's change of
 behaviour, how each release was built and can be rebuilt, and the targets
-and results of releases 1.0 to 2.1.
+and results of releases 1.0 to 3.0.
 
-## Targets and results, release 3.0
+## Targets and results, release 3.1
 
-Figures are those of the layout of run sign-17, a fresh clone at `6db5dba`,
-with its recorded figures by sign-17r and its sign-off by `make signoff` in
-run sign-18, a second fresh clone whose flow built the same layout byte for
-byte (record of runs r6-1 to sign-18).
+Figures are those of the layout of run sign-19, a fresh clone at `caca7b8`
+whose flow was run again from the routed repair at `fe9ace3` and `956d61c`,
+with its recorded figures by sign-19r and its sign-off by `make signoff` at
+`6bc81aa` in the same clone, run sign-20 (record of runs r7-1 to sign-20).
 
 | Target | Specification or plan | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 10 ns; the project's goal +0.354 ns | setup WNS 0 ns, extracted, 5% OCV, both modes, at the inputs of the reset latches, which borrow; goal **missed** on that figure. Outside those pins +0.396 ns at a clocked endpoint and +0.478 ns between registers by the flow's final timing | sign-17r, sign-18 |
-| Hold, every corner and mode | ≥ 0 | +0.227 ns slow, +0.133 ns typical, +0.077 ns fast | sign-17r, sign-18 |
-| Workload power, typical | the project's goal 74.67 mW | 67.62 mW (clock trees 9.69 mW) | sign-17r, sign-18 |
-| Throughput, latency | 2.0 bins per cycle, ≤ 26 cycles | 2.000, 23 | sign-17r (bench) |
-| Size | about 33,000 cells | 50,564 logic cells, 5,012 registers | sign-17r |
-| Scan | eight chains; the plan: 76.3 mm or less, no hop buffer | 71.8 mm between flops, no hop buffer | sign-17 (stitch) |
-| Clock-path slew | 0.17 ns at slow and fast, 150 ps at typical | worst tree pin 151.0 ps slow, 99.7 ps typical, 74.5 ps fast | clock-tree check in sign-18 |
-| Skew and insertion (func, slow) | the plan: `clk` spread ≤ 0.40 ns, latest ≤ 2.95 ns | spread 0.714 ns, latest 3.170 ns, mean 2.709 ns; both **missed** | clock-tree check in sign-18 |
-| Spare cells | same 60 clusters, contents and grid; every cell within 250 µm | 60 clusters, 1,620 cells and a clock gate each; farthest cell 246.1 µm | spare-cells check in sign-18 |
-| Abstract against release 1.3 | same pins, shapes and outline | the LEF equals release 2.1's, which equals 1.3's | sign-17 views, `make lef-compare` in sign-18 |
-| Port registers | within 0.5 ns (`clk`) and 0.6 ns (`cfg_clk`) of the mean clock arrival | at most 0.467 ns (`clk`), 0.092 ns (`cfg_clk`) | sign-17r (`clocks`) |
-| Static IR drop | ≤ 3% per rail | 0.045% on VDD, 0.050% on VSS | sign-18 |
-| DRC, LVS | clean | both clean, DRC with the kit's extra rules | sign-18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, the setup goal and the parasitics check open (signoff/pending); every own check passed | sign-18 |
+| Core clock, slow corner (1.08 V, 125 C) | 10 ns; the project's goal +0.354 ns | setup WNS 0 ns, extracted, 5% OCV, both modes, at the inputs of the reset latches, which borrow; goal **missed** on that figure. Outside those pins sign-off's setup report reads +0.297 ns between registers, +0.475 ns at the ready outputs and +0.430 ns to an antenna diode's input | sign-19r, sign-20 |
+| Hold, every corner and mode | ≥ 0 | +0.250 ns slow, +0.145 ns typical, +0.073 ns fast | sign-19r, sign-20 |
+| Workload power, typical | the project's goal 74.67 mW | 67.14 mW (clock trees 9.19 mW) | sign-19r, sign-20 |
+| Throughput, latency | 2.0 bins per cycle, ≤ 26 cycles | 2.000, 23 | sign-19r (bench) |
+| Size | about 33,000 cells | 50,501 logic cells, 5,012 registers | sign-19r |
+| Scan | eight chains; the plan: 76.3 mm or less, no hop buffer | 70.8 mm between flops, no hop buffer | sign-19 (stitch) |
+| Clock-path slew | 0.17 ns at slow and fast, 150 ps at typical | worst tree pin 136.2 ps slow, 88.7 ps typical, 70.8 ps fast | clock-tree check on sign-19's layout |
+| Skew and insertion (func, slow) | the plan: `clk` spread ≤ 0.40 ns, latest ≤ 2.95 ns | spread 0.685 ns, latest 3.043 ns, mean 2.579 ns; both **missed** | clock-tree check on sign-19's layout |
+| Spare cells | same 60 clusters, contents and grid; every cell within 250 µm | 60 clusters, 1,620 cells and a clock gate each; farthest cell 245.3 µm | spare-cells check on sign-19's layout |
+| Abstract against release 1.3 | same pins, shapes and outline | the LEF equals release 3.0's, which equals 1.3's | sign-19 views, `make lef-compare` in sign-20 |
+| Port registers | within 0.5 ns (`clk`) and 0.6 ns (`cfg_clk`) of the mean clock arrival | at most 0.468 ns (`clk`), 0.100 ns (`cfg_clk`) | sign-19r (`clocks`) |
+| Static IR drop | ≤ 3% per rail | not yet run on this layout (sign-20) | sign-20 |
+| DRC, LVS | clean | not yet run on this layout (sign-20) | sign-20 |
+| Sign-off | SIGNOFF PASS | sign-19r: 14 figure checks passed; the whole sign-off, sign-20, had not ended at this commit | sign-19r |
 
 ## Open items
 
-Release 3.0 stands in `signoff/pending` with these rows, each with its
+Release 3.1 stands in `signoff/pending` with these rows, each with its
 figure and cause:
 
 - The setup goal (`okanogan_pgc:goals:setup_slack_ns`). Sign-off's figure
   is the worst setup slack, 0 ns, which lies at the inputs of the two reset
   latches: the release arrives after the latch has opened, and the timer
   reports the time that the latch borrows as zero slack. Outside those pins
-  the flow's final timing reads +0.396 ns at the worst clocked endpoint and
-  +0.478 ns between registers, above the goal of +0.354 ns, but sign-off
-  does not measure that figure.
-- The parasitics check at each corner (`okanogan_pgc:parasitics:*`), a
-  `tool:` row. The extractor leaves pin A2 of the spare gate
-  `spare_3_10_aoi` on a node of its own in the SPEF of the tie net
-  `spare_3_10_low4`, though the routed DEF holds the 0.48 µm Metal2 segment
-  that joins it to pin A1. The flow's own extraction does the same.
-  Sign-off's LVS check, which compared 67,510 nets with no open (run
-  sign-18), stands in for that connection, and no own check was written
-  for it.
+  sign-off's setup report reads +0.297 ns between registers, below the goal
+  of +0.354 ns, +0.475 ns at the ready outputs and +0.430 ns to an antenna
+  diode's input.
 - The two clock targets of the plan (`plan-2.1:clk_spread`,
-  `plan-2.1:clk_latest`). On release 3.0's layout the `clk` register spread
-  is 0.714 ns against 0.40 ns and the latest arrival 3.170 ns against
-  2.95 ns, at the slow corner in the functional mode (clock-tree check in run
-  sign-18), for the causes that the record of release 2.1 gives.
+  `plan-2.1:clk_latest`). On release 3.1's layout the `clk` register spread
+  is 0.685 ns against 0.40 ns and the latest arrival 3.043 ns against
+  2.95 ns, at the slow corner in the functional mode (clock-tree check on
+  sign-19's layout), for the causes that the record of release 2.1 gives.
 
-The routed layout's repair rounds do not converge: each repairs with the old
-parasitics of the nets it changes, and release 3.0's first round left
--0.290 ns once routed. From its second round on, the stop test compares the
-latch inputs' zero slack, so it cannot see a gain above zero.
+The parasitics rows of release 3.0 left the list: the extractor's open pin
+on a spare tie net does not occur on this layout, and the check passed at
+every corner (sign-19r).
+
+The routed layout's repair ran two rounds (+0.264 and +0.296 ns of setup
+outside the latch inputs, by the flow's extraction) and stopped in round 3,
+whose `repair_design` failed on RSZ-0074, a net whose incremental global
+route reached one of its two pins; the flow then keeps the best round.
+Neither round reached the stage's target of +0.37 ns.
 
 Design review rows 30 and 42 are open, rows 44 and 45 are fixed in part
 (the drop counter's saturation and the opened spare gate), and rows 37 and 38
 are fixed in part. Row 39 is fixed by the spare gates and row 34 is accepted.
 Of revision 6's rows, 47, 48, 50 and 51 are fixed, 49 is fixed in the
 specification with no test, and 52 is fixed in part (`make reset-reach`
-does not walk from the AXI inputs). Metal density is not checked, because
-the block has no fill of its own and the chip's fill must cover it.
+does not walk from the AXI inputs). Revision 7's rows 53 and 54 are fixed.
+Metal density is not checked, because the block has no fill of its own and
+the chip's fill must cover it.
 
 ## Known weaknesses
 
@@ -134,33 +130,33 @@ None of these is reported by a check.
   and latest-arrival targets.
 - The routed layout's repair runs in rounds but does not converge: each
   round repairs with the old parasitics of the nets that it changes, and
-  routing them lost 0.29 ns in sign-17's first round (record of runs r6-1
-  to sign-18). Its rounds and the clock-tree repair judge setup by the
-  worst slack, which the reset latches' inputs hold at zero, so neither can
-  see a margin above zero.
-- The 5.0 ns bound on the reset latches' paths also reaches unclocked pins
-  (antenna diode inputs), where it counts the latch's 2.5 ns of clock
-  latency with nothing to offset it. The tightest of them, `ANTENNA_10/A`,
-  reads +0.188 ns.
-- The hold repair puts delay cells of 0.6 to 1.2 ns on the carrier table's
-  select tree for the paths from the table registers in the `cfg_clk`
-  domain, which carry 0.55 ns of hold uncertainty between the clocks. The
-  same cells lie on the `turn_q` paths, which read -0.290 ns after the
-  routed repair's first round.
-- The worst data slew at the slow corner, 2.46 ns at the enable of the
-  state bank 1 clock gate, is within 2% of the kit's limit of 2.507 ns.
+  routing them lost 0.17 ns in sign-19's first round (+0.435 ns repaired,
+  +0.264 ns once routed and extracted). From round 2 or 3 on, its repair
+  can stop on RSZ-0074 (a net whose incremental global route misses a pin),
+  which ends the rounds on the best one. The rounds judge setup without the
+  reset latches' inputs; the clock-tree repair still judges it by the worst
+  slack, which those inputs hold at zero.
+- The 5.0 ns bound on the core latch's paths also reaches unclocked pins
+  (antenna diode inputs), where it counts the latch's 2.4 ns of clock
+  latency with nothing to offset it. The tightest of them, `ANTENNA_23/A`,
+  reads +0.430 ns (sign-19r).
+- On release 3.0's layout the hold repair put delay cells of 0.6 to 1.2 ns
+  on the carrier table's select tree for the paths from the table registers
+  in the `cfg_clk` domain, which carry 0.55 ns of hold uncertainty between
+  the clocks, and the same cells lay on the `turn_q` paths. Release 3.1 has
+  1,363 hold buffers against 1,626; its table select tree was not examined.
 - The spare flops' clock gates hang on the nearest tree net with a free
-  load, so one spare flop is clocked 0.59 ns after the edge, and the Liberty
-  model's earliest clock arc (0.526 ns) is that spare flop's.
+  load, so one spare flop is clocked 0.58 ns after the edge, and the Liberty
+  model's earliest clock arc (0.519 ns) is that spare flop's.
 - The register lockstep of release 2.1 (at `6f90e7b`) was a simulation
   over the twelve bench runs, not a proof of the five enables that release
   2.1 added; only the drop counter's saturation has a bench of its own
   (design review row 44). Revision 6 changes behaviour, so the lockstep
   against release 2.0 no longer applies and runs neither in CI nor in
   `make signoff`; `make register-loads` stops on the reset latches.
-- `INFO` still reads revision 5 in release 3.0 and in revision 7, because
-  the sign-off testbench checks that value, so a host cannot tell revisions
-  6 and 7 from revision 5 by the register.
+- `INFO` still reads revision 5 in releases 3.0 and 3.1, because the
+  sign-off testbench checks that value, so a host cannot tell revisions 6
+  and 7 from revision 5 by the register.
 - That a master which keeps its valid signals to its edge sees the
   handshake exactly when a write that `cfg_rst_n` cuts acts rests on
   zero-delay benches (`tests/test_cut_handshake.py`,
@@ -244,9 +240,9 @@ earlier releases that left the tree stay at their release commits.
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface, integration notes and pin table, verification plan, design review, release history |
-| `runs/` | The table of runs, a record of each run that decided something, and the recorded figures of release 3.0's layout (run sign-17r) that sign-off's `record` check compares with |
+| `runs/` | The table of runs, a record of each run that decided something, and the recorded figures of release 3.1's layout (run sign-19r) that sign-off's `record` check compares with |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `views/` | The LEF and Liberty views of release 3.0's layout (run sign-17) |
+| `views/` | The LEF and Liberty views of release 3.1's layout (run sign-19) |
 | `rtl/` | Verilog, one module per file |
 | `tb/` | The self-checking testbench |
 | `model/` | The bit-exact reference model and the case generator |
