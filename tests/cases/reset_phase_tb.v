@@ -55,38 +55,15 @@ module reset_phase_tb;
 
   // Just after a cfg_rst_n fall the valid outputs are low. The ready outputs
   // take the reset latch: they fall at once while cfg_clk is high, and at the
-  // next cfg_clk edge while it is low.
-  task check_config_fall(input ready_before, input phase_low);
+  // next cfg_clk edge while it is low. write_held and read_held give the
+  // ready outputs that must still be high.
+  task check_config_fall(input write_held, input read_held);
     begin
-      if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
-        $display("%0s: valid high just after the fall (bvalid %b rvalid %b)", case_name, s_axil_bvalid,
-                 s_axil_rvalid);
-        case_errors = case_errors + 1;
-      end
-      if (s_axil_awready !== (ready_before & phase_low) || s_axil_wready !== (ready_before & phase_low) ||
-          s_axil_arready !== 1'b0) begin
-        $display("%0s: write ready %0s just after the fall (awready %b wready %b arready %b)", case_name,
-                 ready_before & phase_low ? "not held" : "not low", s_axil_awready, s_axil_wready,
-                 s_axil_arready);
-        case_errors = case_errors + 1;
-      end
-      fork
-        begin
-          @(posedge cfg_clk);
-          #0.01;
-          check_config_ports("after the next cfg_clk edge");
-        end
-      join_none
-    end
-  endtask
-
-  task check_read_fall(input phase_low);
-    begin
-      if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0 || s_axil_awready !== 1'b0 ||
-          s_axil_wready !== 1'b0 || s_axil_arready !== phase_low) begin
-        $display("%0s: ports just after the fall (awready %b wready %b arready %b bvalid %b rvalid %b), arready %0s",
+      if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0 || s_axil_awready !== write_held ||
+          s_axil_wready !== write_held || s_axil_arready !== read_held) begin
+        $display("%0s: ports just after the fall (awready %b wready %b arready %b bvalid %b rvalid %b), %0s",
                  case_name, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
-                 phase_low ? "held" : "low");
+                 write_held ? "write ready held" : read_held ? "read ready held" : "all low");
         case_errors = case_errors + 1;
       end
       fork
@@ -229,7 +206,7 @@ module reset_phase_tb;
         end
       join_none
       #0.01;
-      check_read_fall(phase_low);
+      check_config_fall(1'b0, phase_low);
       #0.09;
       s_axil_arvalid = 1'b0;
 
@@ -295,7 +272,7 @@ module reset_phase_tb;
           end
         join_none
         #0.01;
-        check_config_fall(1'b1, offset < 10.0);
+        check_config_fall(offset < 10.0, 1'b0);
         if (behaviour == 1) begin
           #0.09;
           s_axil_awvalid = 1'b0;
