@@ -828,7 +828,7 @@ Review of the release 2.1 plan
 Release 2.1 recovers power and timing on the revision 5 design with its
 behaviour unchanged. The plan of run measure-1 was reviewed from the
 requirements, the specification and that record, with the working tree's RTL,
-flow scripts and lockstep script read to build the cases. The reviewer ran
+flow scripts and lockstep script read to build the cases. The review ran
 Icarus benches of ``pgc_stream_out``, the register lockstep on patched RTL,
 the spare check on a copy of release 2.0's layout with the spare gates added,
 and projections of sign-off's own arrivals and slacks on release 2.0's
@@ -935,7 +935,7 @@ could leave an entry half-written, and products whose parts are 0 or -1 were
 not normalized. The change (an 18-word FIFO, the reset latch and synchronous
 resets, the shift of 39) was reviewed from the requirements, the
 specification, the interface and the integration notes, with the RTL read
-and simulated to build the cases. The reviewer ran zero-delay Icarus sweeps
+and simulated to build the cases. The review ran zero-delay Icarus sweeps
 of both resets at every 0.5 ns of a clk and a ``cfg_clk`` cycle, FIFO arrival
 models at every ``BINS`` from 64 to 2,048 with random idle cycles, and
 OpenSTA on a small netlist with the project's reset constraints. Neither
@@ -1089,3 +1089,23 @@ by the flow and sign-off of release 3.1 (run records in ``runs/``).
        revision 6 did so only in the last half clk cycle.
      - Sign-off's setup and hold checks on the release 3.1 layout;
        ``tests/test_reset_phase.py`` (edge counts).
+   * - 55
+     - The configuration latch, open while ``cfg_clk`` is high, closes at a
+       falling edge of ``cfg_clk``, which is a rising edge of ``clk``. A
+       ``cfg_rst_n`` driven from logic clocked by ``clk`` falls just after
+       such an edge every other cycle, inside the band in which a fall may
+       take either count (specification, Resets). The bench's ``resets``
+       run drops ``cfg_rst_n`` at ``clk`` edges, and at edge 5913 sign-off's
+       gate-level simulation of both netlists fails where the RTL passes
+       (run sign-20). In revision 6 the latch closed at falling edges of
+       ``clk``, away from such falls.
+     - serious
+     - Open. A latch open while ``clk`` is high ahead of the ``cfg_clk``
+       latch would pass a fall only in the first half ``clk`` cycle of a
+       ``cfg_clk`` cycle and close that window at a falling edge of ``clk``,
+       keeping both the ready outputs' timing of row 54 and the handshake of
+       row 53. It needs a new layout and sign-off. Until then the chip must
+       not let ``cfg_rst_n`` fall within 0.5 ns of a falling edge of
+       ``cfg_clk`` (integration notes, Resets).
+     - Sign-off's ``gatesim`` check (``resets`` run), open in
+       ``signoff/pending``.

@@ -200,6 +200,15 @@ high and at the next ``cfg_clk`` edge while it is low.
        ``s_axil_wready``, ``s_axil_arready``
      - request sampled at edge ``r + 2``, handshake at ``r + 3``
 
+The configuration latch closes at each falling edge of ``cfg_clk``, which is
+a rising edge of ``clk``. A ``cfg_rst_n`` fall within about 0.5 ns of that
+edge may take either count (specification, Resets), and a reset driven from
+logic clocked by ``clk`` falls just after it every other cycle. The chip must
+keep ``cfg_rst_n`` from falling there, for instance by driving it from a
+falling edge of ``clk``, until the latch is changed (design review row 55).
+Sign-off's gate-level simulation of the bench's ``resets`` run, which drops
+``cfg_rst_n`` at ``clk`` edges, fails on release 3.1 for this cause.
+
 The minimum length is two cycles of the domain's own clock. Every register
 takes the reset at an edge of its own clock and each reset latch opens with
 that clock, so the domain's clock must run during the reset. ``r`` is the
@@ -1048,7 +1057,9 @@ sees but the configuration port's behaviour in a reset:
      - The configuration latch opens with ``cfg_clk``, so a ``cfg_rst_n``
        fall while ``cfg_clk`` is low reaches the registers at the second
        ``cfg_clk`` edge, where release 3.0 did so only for a fall in the last
-       half clk cycle (specification, Resets).
+       half clk cycle (specification, Resets). The latch closes at a rising
+       edge of ``clk``, where a reset driven by ``clk`` falls (Resets,
+       design review row 55).
    * - ``INFO``
      - Bits 23 to 16 still read 5.
 

@@ -92,7 +92,10 @@ handshake (design review row 53). In release 3.1 the ready signals stay
 high up to the edge at which the logic takes the reset, so a master that
 keeps its valid signals to its edge sees the handshake exactly when the
 write acts. The configuration domain now takes a reset that falls while
-``cfg_clk`` is low at the second ``cfg_clk`` edge (row 54).
+``cfg_clk`` is low at the second ``cfg_clk`` edge (row 54). Its latch closes
+at a rising edge of ``clk``, so a reset driven from ``clk`` may take either
+count, and release 3.1 fails sign-off's gate-level simulation of the bench's
+``resets`` run (row 55).
 
 Building the releases
 ---------------------

@@ -461,11 +461,12 @@ first clk edge after the fall, or the second when the fall comes in the low
 half of a clk cycle, and the configuration domain's at the first ``cfg_clk``
 edge after the fall, or the second when the fall comes while ``cfg_clk`` is
 low, in the last half ``cfg_clk`` cycle before the first. A fall within about
-0.5 ns of a falling edge of the domain's clock may take either count. Release
-takes effect two edges later than the first edge that samples the reset high,
-which covers the two synchronizer stages. Datapath registers have no reset:
-every pipeline stage has a reset valid bit, the accumulators are cleared by
-priming, and the filter state by the first dump.
+0.5 ns of a falling edge of the domain's clock may take either count; for the
+configuration domain that edge is a rising edge of ``clk`` (design review row
+55). Release takes effect two edges later than the first edge that samples the
+reset high, which covers the two synchronizer stages. Datapath registers have
+no reset: every pipeline stage has a reset valid bit, the accumulators are
+cleared by priming, and the filter state by the first dump.
 
 Release timing, counted from the first clk edge ``r`` that samples ``rst_n``
 high: the core captures its first group at edge ``r + 2``. Counted from the

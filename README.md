@@ -27,15 +27,16 @@ White squares mark the 60 spare cell clusters.
 | 2.0 | 5 | `5955cf1` | the flow, rebuilt from the revision 5 RTL (`make signoff`, run sign-11) | sign-11: SIGNOFF PASS, 32 passed; rel-5: SIGNOFF PASS with `--release`, 32 passed |
 | 2.1 | 5 | `6f90e7b` (not signed off) | the flow, on the release 2.0 design with its behaviour unchanged | sign-14: SIGNOFF OPEN, 31 passed, the setup goal open (signoff/pending) |
 | 3.0 | 6 | `ff9682b` (not signed off) | the flow, rebuilt from the revision 6 RTL (run sign-17, built again by sign-18) | sign-18: SIGNOFF OPEN, 29 passed, the setup goal and the parasitics check open (signoff/pending) |
-| 3.1 | 7 | `6bc81aa` (not signed off) | the flow, rebuilt from the revision 7 RTL (run sign-19) | sign-20 (`make signoff` at `6bc81aa`) had not ended at this commit; sign-19r: the figure checks passed |
+| 3.1 | 7 | `6bc81aa` (not signed off) | the flow, rebuilt from the revision 7 RTL (run sign-19) | sign-20 (`make signoff` at `6bc81aa`): `gatesim` failed on the `resets` run (design review row 55); DRC and the own checks had not ended at this commit |
 
 Release 2.0 is the last signed-off release. Releases 2.1, 3.0 and 3.1 are
 not signed off: release 2.1 misses the project's setup goal, release 3.0
-stands open on the setup goal and the parasitics check, and release 3.1 on
-the rows of the open items below. Release 3.0 mends three faults of revision
+stands open on the setup goal and the parasitics check, and release 3.1
+fails the gate-level simulation of one bench run and stands open on the
+rows of the open items below. Release 3.0 mends three faults of revision
 5, and release 3.1 one of revision 6, a write that a reset cuts acting
 without the handshake that the master sees (release history). Release 3.1
-is the design to take further.
+is the design to take further once design review row 55 is mended.
 Every layout since 2.0 takes the place of release 1.3 in the chip, with
 release 1.3's pins and outline (`make lef-compare`). Each release is the
 commit in the table, and the history carries no tags. The ECO files of
@@ -64,9 +65,9 @@ with its recorded figures by sign-19r and its sign-off by `make signoff` at
 | Spare cells | same 60 clusters, contents and grid; every cell within 250 µm | 60 clusters, 1,620 cells and a clock gate each; farthest cell 245.3 µm | spare-cells check on sign-19's layout |
 | Abstract against release 1.3 | same pins, shapes and outline | the LEF equals release 3.0's, which equals 1.3's | sign-19 views, `make lef-compare` in sign-20 |
 | Port registers | within 0.5 ns (`clk`) and 0.6 ns (`cfg_clk`) of the mean clock arrival | at most 0.468 ns (`clk`), 0.100 ns (`cfg_clk`) | sign-19r (`clocks`) |
-| Static IR drop | ≤ 3% per rail | not yet run on this layout (sign-20) | sign-20 |
-| DRC, LVS | clean | not yet run on this layout (sign-20) | sign-20 |
-| Sign-off | SIGNOFF PASS | sign-19r: 14 figure checks passed; the whole sign-off, sign-20, had not ended at this commit | sign-19r |
+| Static IR drop | ≤ 3% per rail | 0.051% on VDD (0.61 mV), 0.043% on VSS (0.52 mV) | sign-20 |
+| DRC, LVS | clean | LVS clean; DRC had not ended at this commit | sign-20 |
+| Sign-off | SIGNOFF PASS | sign-20 had not ended at this commit; `gatesim` failed (resets run, both netlists), every other check that had ended passed | sign-20 |
 
 ## Open items
 
@@ -80,6 +81,18 @@ figure and cause:
   sign-off's setup report reads +0.297 ns between registers, below the goal
   of +0.354 ns, +0.475 ns at the ready outputs and +0.430 ns to an antenna
   diode's input.
+- The gate-level simulation of the bench's `resets` run
+  (`okanogan_pgc:gatesim:synth/test=resets` and `final/test=resets`). It
+  fails on both netlists at edge 5936, after a `cfg_rst_n` fall at `clk`
+  edge 5913, where the RTL passes (run sign-20). Revision 7 opens the
+  configuration reset latch with `cfg_clk`, so it closes at a falling edge
+  of `cfg_clk`, which is a rising edge of `clk`, and the bench drops
+  `cfg_rst_n` there. The specification gives such a fall either count; the
+  simulation without delays takes the other one than the RTL (design review
+  row 55). A `clk`-phase latch ahead of the `cfg_clk`-phase latch would close
+  that window at a falling edge of `clk`; it needs a new layout. Until then
+  the chip must keep `cfg_rst_n` from falling at a falling edge of
+  `cfg_clk` (integration notes, Resets).
 - The two clock targets of the plan (`plan-2.1:clk_spread`,
   `plan-2.1:clk_latest`). On release 3.1's layout the `clk` register spread
   is 0.685 ns against 0.40 ns and the latest arrival 3.043 ns against
@@ -101,7 +114,8 @@ Design review rows 30 and 42 are open, rows 44 and 45 are fixed in part
 are fixed in part. Row 39 is fixed by the spare gates and row 34 is accepted.
 Of revision 6's rows, 47, 48, 50 and 51 are fixed, 49 is fixed in the
 specification with no test, and 52 is fixed in part (`make reset-reach`
-does not walk from the AXI inputs). Revision 7's rows 53 and 54 are fixed.
+does not walk from the AXI inputs). Of revision 7's rows, 53 and 54 are
+fixed and 55 is open (above).
 Metal density is not checked, because the block has no fill of its own and
 the chip's fill must cover it.
 
@@ -165,6 +179,9 @@ None of these is reported by a check.
   delays. For a master that drops its valid signals with the reset in the
   last half `cfg_clk` cycle, whether the write acts is free (interface,
   Requests that meet).
+- The reset phase and cut handshake benches simulate the RTL without delays
+  and keep their resets off clock edges, so neither showed design review
+  row 55; only sign-off's gate-level simulation, which CI does not run, did.
 - The cut handshake bench was seen to fail on release 3.0's RTL (26 of 46
   cases) once, by hand; the suite checks its failure on the current RTL with
   the ready outputs taken from the synchronizer.
