@@ -389,6 +389,16 @@ and signed off each release and gives each release's results from them.
      - 0
      - 4.262
      - 66,644
+   * - sign-20
+     - 6bc81aa, sign-19's clone
+     - 6_final
+     - 0 (+0.297 between registers)
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 4.262
+     - 66,644
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout

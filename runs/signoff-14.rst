@@ -4,7 +4,10 @@ Runs r7-1 to sign-20: release 3.1
 Release 3.1 builds the revision 7 design with release 3.0's flow: the
 configuration port's ready outputs take the latched reset, and the
 configuration latch opens with ``cfg_clk``. Run sign-20, ``make signoff``
-at ``6bc81aa``, had not ended when this record was first written.
+at ``6bc81aa``, ended SIGNOFF FAIL with 29 checks passed: the gate-level
+simulation of the bench's ``resets`` run failed on both netlists (design
+review row 55), and the setup goal is open. Every own check passed. Release
+3.1 is therefore not signed off.
 
 Runs r7-1 and r7-2 were stopped once their constraints were found wrong,
 and run sign-19's flow was run again from the routed repair twice after
@@ -67,7 +70,8 @@ The runs
   beside it. It was stopped in the routed repair at ``956d61c`` to free the
   cores for CI and sign-off, so no second build of the layout is recorded.
 - sign-20: ``make signoff NUM_CORES=8`` at ``6bc81aa`` in sign-19's clone,
-  which kept every stage of the flow.
+  which kept every stage of the flow. It took about 105 minutes (the kit's
+  DRC 86 of them) and exited 1 on SIGNOFF FAIL.
 
 Timing outside the latch inputs
 -------------------------------
@@ -178,3 +182,41 @@ simulation of a cut write with delays; metal density; a setup figure that
 leaves out the latch inputs, which sign-off does not give (its setup report
 above stands in).
 
+Sign-off of release 3.1's layout
+--------------------------------
+
+Run sign-20 (``make signoff NUM_CORES=8`` at ``6bc81aa``)::
+
+    FAIL  gatesim      22 of 24 items passed, 1183 s
+            fail synth/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL
+            fail final/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          11 of 11 items passed (67177 nets, 457 ports, 0 opens)
+    PASS  ir           drop/VSS 0.043417 %, drop/VDD 0.050833 % (at most 3)
+    PASS  drc          3 of 3 items passed, 5156 s (862 KLayout rules)
+    OPEN  goals        setup_slack_ns 0 (at least 0.354)
+    PASS  record       18 of 18 items passed
+    SIGNOFF FAIL okanogan_pgc (not signed off): 29 passed; failed: gatesim;
+    open: goals; not applicable: lock, frozen, levels
+
+The gate-level runs of ``resets`` stop at edge 5936 with ten failures,
+words of the run around a reset missing at the port, after the bench's
+``cfg_rst_n`` fall at ``clk`` edge 5913 (``run.test=resets.seed1.log``).
+That edge is a falling edge of ``cfg_clk``, the closing edge of the
+configuration latch of revision 7, where the specification gives a fall
+either count; the RTL bench passed the same run. The waveforms were not
+traced. Design review row 55 gives the cause and the fix, a ``clk``-phase
+latch ahead of the configuration latch, which needs a new layout. The two
+items were added to ``signoff/pending`` after this run (``7cc4797``); no
+run has been made with them listed.
+
+Every other check passed, DRC with the kit's extra rules, LVS, equivalence,
+``rtl`` (6 of 17,180 compare points on random cycles, as before),
+``rebuilt`` and ``record`` on the views and figures of ``6bc81aa`` among
+them. Every own check passed: the scan flush through the eight chains, the
+four-state check, floorplan, chain walk, GDS layers, feed points, spare
+cells and an opened spare gate, the clock tree and its failing cases, the
+abstract against release 1.3's (457 pins, 0 differences) and its failing
+case, reset reach and its three failing cases, and power by group.
+``signoff run --release`` was not run.

@@ -27,7 +27,7 @@ White squares mark the 60 spare cell clusters.
 | 2.0 | 5 | `5955cf1` | the flow, rebuilt from the revision 5 RTL (`make signoff`, run sign-11) | sign-11: SIGNOFF PASS, 32 passed; rel-5: SIGNOFF PASS with `--release`, 32 passed |
 | 2.1 | 5 | `6f90e7b` (not signed off) | the flow, on the release 2.0 design with its behaviour unchanged | sign-14: SIGNOFF OPEN, 31 passed, the setup goal open (signoff/pending) |
 | 3.0 | 6 | `ff9682b` (not signed off) | the flow, rebuilt from the revision 6 RTL (run sign-17, built again by sign-18) | sign-18: SIGNOFF OPEN, 29 passed, the setup goal and the parasitics check open (signoff/pending) |
-| 3.1 | 7 | `6bc81aa` (not signed off) | the flow, rebuilt from the revision 7 RTL (run sign-19) | sign-20 (`make signoff` at `6bc81aa`): `gatesim` failed on the `resets` run (design review row 55); DRC and the own checks had not ended at this commit |
+| 3.1 | 7 | `6bc81aa` (not signed off) | the flow, rebuilt from the revision 7 RTL (run sign-19) | sign-20: SIGNOFF FAIL, 29 passed, `gatesim` failed on the `resets` run (design review row 55), the setup goal open (signoff/pending) |
 
 Release 2.0 is the last signed-off release. Releases 2.1, 3.0 and 3.1 are
 not signed off: release 2.1 misses the project's setup goal, release 3.0
@@ -66,13 +66,16 @@ with its recorded figures by sign-19r and its sign-off by `make signoff` at
 | Abstract against release 1.3 | same pins, shapes and outline | the LEF equals release 3.0's, which equals 1.3's | sign-19 views, `make lef-compare` in sign-20 |
 | Port registers | within 0.5 ns (`clk`) and 0.6 ns (`cfg_clk`) of the mean clock arrival | at most 0.468 ns (`clk`), 0.100 ns (`cfg_clk`) | sign-19r (`clocks`) |
 | Static IR drop | ≤ 3% per rail | 0.051% on VDD (0.61 mV), 0.043% on VSS (0.52 mV) | sign-20 |
-| DRC, LVS | clean | LVS clean; DRC had not ended at this commit | sign-20 |
-| Sign-off | SIGNOFF PASS | sign-20 had not ended at this commit; `gatesim` failed (resets run, both netlists), every other check that had ended passed | sign-20 |
+| DRC, LVS | clean | both clean, DRC with the kit's extra rules (862 rules); LVS compared 67,177 nets | sign-20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, `gatesim` failed (resets run, both netlists), the setup goal open; every own check passed | sign-20 |
 
 ## Open items
 
-Release 3.1 stands in `signoff/pending` with these rows, each with its
-figure and cause:
+Run sign-20 ended SIGNOFF FAIL: the gate-level simulation check failed
+before its rows were on the pending list. They were added after that run
+(`7cc4797`), so `make signoff` at the last commit ends SIGNOFF OPEN if it
+repeats sign-20's results; that run has not been made. Release 3.1 stands in
+`signoff/pending` with these rows, each with its figure and cause:
 
 - The setup goal (`okanogan_pgc:goals:setup_slack_ns`). Sign-off's figure
   is the worst setup slack, 0 ns, which lies at the inputs of the two reset
