@@ -2,6 +2,8 @@
   "top": "okanogan_pgc",
   "files": [
     "rtl/pgc_reset_sync.v",
+    "rtl/pgc_mid_gate.v",
+    "rtl/pgc_ready_reset.v",
     "rtl/pgc_clock_gate.v",
     "rtl/pgc_acc_ram.v",
     "rtl/pgc_state_ram.v",

@@ -3,21 +3,31 @@ source /opt/signoff/sdc.tcl
 # clocks
 create_clock -name clk -period 10.0 [get_ports clk]
 create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
+# clk gated to the high half after the middle edge of each cfg_clk cycle, the
+# rising edge of clk at which cfg_clk falls (edges 3, 4 and 7 of clk: a rise
+# at 10 ns, a fall at 15 ns, period 20 ns). It opens the configuration logic's
+# reset latch and one of the ready outputs' two, so the timer launches their
+# paths from that edge alone.
+create_generated_clock -name clk_mid -source [get_ports clk] -edges {3 4 7} \
+  [get_pins u_mid_gate.u_gate.u_cell/GCLK]
 
-set_clock_uncertainty -setup 0.3 [get_clocks {clk cfg_clk}]
-set_clock_uncertainty -hold 0.05 [get_clocks {clk cfg_clk}]
+set_clock_uncertainty -setup 0.3 [get_clocks {clk cfg_clk clk_mid}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk cfg_clk clk_mid}]
 
 # clock-path slew
 # 0.17 ns at the slow corner is about 150 ps at typical, sign-off's limit
 # on clock pins, at the least slowing tree pin of release 1.3 (1.179 times).
-set_max_transition 0.17 -clock_path [get_clocks {clk cfg_clk}]
+set_max_transition 0.17 -clock_path [get_clocks {clk cfg_clk clk_mid}]
 
 # cfg_clk is divided outside the block, so transfers between the clocks also
-# carry the 0.5 ns skew that the chip may leave between the two clock ports
-set_clock_uncertainty -from [get_clocks clk] -to [get_clocks cfg_clk] -setup 0.8
-set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk] -setup 0.8
-set_clock_uncertainty -from [get_clocks clk] -to [get_clocks cfg_clk] -hold 0.55
-set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk] -hold 0.55
+# carry the 0.5 ns skew that the chip may leave between the two clock ports;
+# clk_mid is clk gated inside the block
+foreach from {clk clk_mid} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks cfg_clk] -setup 0.8
+  set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks $from] -setup 0.8
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks cfg_clk] -hold 0.55
+  set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks $from] -hold 0.55
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -104,20 +114,15 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # reset latches
-# An assertion can pass a reset latch at any time while its domain's clock is
-# high, up to the closing edge, but the timer launches a latch's paths at its
-# opening edge and gives them the full period. Bound them to half a period of
-# that clock, so a register always takes the reset at the next edge. The
-# configuration latch's bound also holds the three ready outputs, which take
-# the latched reset: the timer subtracts their output delay from it, so an
-# assertion that passes the latch at its closing edge lowers them before the
-# master's next edge. The timer still subtracts the clock uncertainty from
-# these bounds.
-set_max_delay 5.0 -from [get_cells u_core_reset.held_n*]
-set_max_delay 10.0 -from [get_cells u_config_reset.held_n*]
-# A bound to a port drops the latency of the output delay's reference pin
-# from the required time, while the arrival keeps the latch's clock latency.
-# The bound to the ready outputs is therefore counted from the latch's clock
-# pin; the latch and the reference pin hang on the same cfg_clk tree.
-set_max_delay 10.0 -ignore_clock_latency -from [get_cells u_config_reset.held_n*] \
-  -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
+# An assertion can pass a reset latch at any time while its clock is high, up
+# to the closing edge, but the timer launches a latch's paths at its opening
+# edge and gives them the full period. The core latch (clk) and the
+# configuration logic's latch (clk_mid) are open for half a clk period, so
+# their paths are bounded to 5.0 ns and a register always takes the reset at
+# the next edge of its clock. The timer still subtracts the clock uncertainty
+# from these bounds. The ready outputs' latches keep the timer's own checks:
+# u_ready_reset.u_middle (clk_mid) must lower them within 10.0 ns, less the
+# output delay, of the middle edge, and u_ready_reset.u_first (cfg_clk) holds
+# them past the handshake edge at which it opens.
+set_max_delay 5.0 -from [get_cells u_core_reset.u_latch]
+set_max_delay 5.0 -from [get_cells u_config_reset.u_latch]

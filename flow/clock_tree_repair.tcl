@@ -244,7 +244,9 @@ puts "clock_tree_repair: port buffer on clk, $gate_count buffers behind clock ga
 # the chain length fitted to both corners at once. The spare flops' gates are
 # left as they are.
 # Registers reached through buffers alone, and the design gates on the way,
-# which are recorded and not entered.
+# which are recorded and not entered. The latches count by their enables: the
+# reset latches on clk, and behind the clk_mid gate the configuration latch
+# and the ready outputs' middle latch, whose arrivals are those of clk_mid.
 proc registers_below {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -264,6 +266,8 @@ proc registers_below {net} {
       }
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
       lappend pins [get_pins [$inst getName]/CLK]
+    } elseif {[[$iterm getMTerm] getName] eq "GATE" && [string match sg13g2_dl* $master]} {
+      lappend pins [get_pins [$inst getName]/GATE]
     }
   }
   return $pins
@@ -273,8 +277,9 @@ proc mean_arrivals {pins} {
   foreach corner {slow fast} {
     set sum 0.0
     foreach pin $pins {
-      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
-      set sum [expr {$sum + [sta::time_sta_ui $arrival]}]
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set clock [expr {[dict exists $arrivals clk] ? "clk" : "clk_mid"}]
+      set sum [expr {$sum + [sta::time_sta_ui [dict get $arrivals $clock $corner]]}]
     }
     lappend means [expr {$sum / [llength $pins]}]
   }

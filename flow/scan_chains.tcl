@@ -318,13 +318,13 @@ puts "scan_chains: left out $spare_flops spare flops"
 
 # A chain ends on a flop whose D a functional reset holds at a constant, so
 # scan_out is known after the reset. The registers take the reset
-# synchronously from the latch of each reset synchronizer, so the nets that
-# each latch holds at a constant while its reset is low (test_mode low) are
-# found by evaluating the cells' functions forward from the latch and the
-# test_mode port, whose buffers carry its low level too. That rules
-# out the reset synchronizers, whose reset is the raw port (buffered or not)
-# and whose first stage may feed only its second, and flops that already
-# drive a port.
+# synchronously from the latch of each reset synchronizer (u_latch), so the
+# nets that each latch holds at a constant while its reset is low (test_mode
+# low) are found by evaluating the cells' functions forward from the latch and
+# the test_mode port, whose buffers carry its low level too. That rules out
+# the reset synchronizers, whose reset is the raw port (buffered or not) and
+# whose first stage may feed only its second, and flops that already drive a
+# port.
 proc scan_chains::cell_value {inst known} {
   set values {}
   set unknown {}
@@ -375,7 +375,7 @@ proc scan_chains::reset_held {} {
   set reset_held {}
   set test_net [[[ord::get_db_block] findBTerm test_mode] getNet]
   foreach latch [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_dlhq_* [[$latch getMaster] getName]]} {
+    if {![regexp {^u_(core|config)_reset\.u_latch$} [$latch getName]]} {
       continue
     }
     set known [dict create [$test_net getName] 0 [[[$latch findITerm Q] getNet] getName] 0]

@@ -51,15 +51,26 @@ module okanogan_pgc #(
 
   localparam ADDR_WIDTH = (LANES == 1) ? 11 : 10;
 
-  // reset synchronizers, each passing the reset to the logic in the high phase
-  // of its own domain's clock
+  // reset synchronizers. The core logic takes its reset in the high half of
+  // every clk cycle, the configuration logic in the high half of clk after the
+  // middle edge of each cfg_clk cycle.
   wire core_rst_n;
   wire core_rst_n_port;
   wire config_rst_n;
   wire config_rst_n_port;
+  wire config_rst_n_ready;
+  wire mid_clk;
+
+  pgc_mid_gate u_mid_gate (
+    .clk       (clk),
+    .cfg_clk   (cfg_clk),
+    .test_mode (test_mode),
+    .mid_clk   (mid_clk)
+  );
 
   pgc_reset_sync u_core_reset (
     .clk         (clk),
+    .latch_clk   (clk),
     .rst_n_in    (rst_n),
     .test_mode   (test_mode),
     .rst_n_port  (core_rst_n_port),
@@ -68,10 +79,19 @@ module okanogan_pgc #(
 
   pgc_reset_sync u_config_reset (
     .clk         (cfg_clk),
+    .latch_clk   (mid_clk),
     .rst_n_in    (cfg_rst_n),
     .test_mode   (test_mode),
     .rst_n_port  (config_rst_n_port),
     .rst_n_logic (config_rst_n)
+  );
+
+  pgc_ready_reset u_ready_reset (
+    .cfg_clk     (cfg_clk),
+    .mid_clk     (mid_clk),
+    .rst_n_in    (config_rst_n_port),
+    .test_mode   (test_mode),
+    .rst_n_ready (config_rst_n_ready)
   );
 
   // registers
@@ -96,6 +116,7 @@ module okanogan_pgc #(
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (config_rst_n),
     .cfg_rst_n_port (config_rst_n_port),
+    .cfg_rst_n_ready (config_rst_n_ready),
     .test_mode      (test_mode),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

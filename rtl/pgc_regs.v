@@ -4,6 +4,7 @@ module pgc_regs #(
   input  wire         cfg_clk,
   input  wire         cfg_rst_n,
   input  wire         cfg_rst_n_port,
+  input  wire         cfg_rst_n_ready,
   input  wire         test_mode,
 
   input  wire         s_axil_awvalid,
@@ -380,13 +381,13 @@ module pgc_regs #(
     rdata_q <= read_value;
   end
 
-  // The ready outputs take the latched reset that write_fire and read_fire
-  // use, so a master sees a handshake at exactly the edges at which a request
-  // acts. The valid outputs fall with the reset at once. In scan test the
-  // ready outputs are not held, so no path runs from a reset pin to them.
+  // The ready outputs take the configuration reset as the handshakes do,
+  // through latches of their own (pgc_ready_reset), so a master sees a
+  // handshake at the edges at which a request acts. The valid outputs fall
+  // with the reset at once.
   wire ready_rst_n;
 
-  assign ready_rst_n    = cfg_rst_n | test_mode;
+  assign ready_rst_n    = cfg_rst_n_ready;
   assign s_axil_awready = write_ready_q & ready_rst_n;
   assign s_axil_wready  = write_ready_q & ready_rst_n;
   assign s_axil_bvalid  = bvalid_q & cfg_rst_n_port;

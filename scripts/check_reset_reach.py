@@ -13,13 +13,15 @@ from gate_models import ROOT, fail
 from register_loads import net_bit_names, write_stubs
 
 # synchronizer of each domain and the output ports that must fall with it at once;
-# every other port, the configuration port's ready signals too, takes the latched reset
+# every other port takes a latched reset: the logic's from the latch behind each
+# synchronizer, the configuration port's ready signals from their own two latches
 DOMAINS = [
     ("core", "u_core_reset", ["phase_tvalid", "phase_tlast", "trace_out_valid"]),
     ("config", "u_config_reset", ["s_axil_bvalid", "s_axil_rvalid"]),
 ]
 TIE_PORTS = ["test_mode", "scan_en"]
-SYNC_MODULE = "pgc_reset_sync"
+LATCH_MODULES = ["pgc_reset_sync", "pgc_ready_reset"]
+LATCH_CELL = re.compile(r"^sg13g2_dl[hl]")
 MARK = "reset_sync_cell"
 PATH_NETS = 5
 
@@ -33,7 +35,7 @@ def yosys_script(rtl_files, stubs, top, params, tied, netlist):
     ties = "\n".join(f"delete -port {top}/{port}\nconnect -set {port} 1'b0" for port in tied)
     return f"""read_slang --keep-hierarchy {stubs} {' '.join(rtl_files)} --top {top} {overrides}
 hierarchy -top {top}
-setattr -set {MARK} 1 {SYNC_MODULE}*/t:*
+setattr -set {MARK} 1 {' '.join(f"{module}*/t:*" for module in LATCH_MODULES)}
 proc
 flatten
 {ties}
@@ -175,9 +177,12 @@ class Netlist:
             return None
         return net["bits"][0]
 
+    # a latch of the reset modules, inferred or the kit's cell
     def is_reset_latch(self, cell):
         attributes = self.module["cells"][cell].get("attributes", {})
-        return self.kinds[cell][0] == "latch" and MARK in attributes
+        family = self.kinds[cell][0]
+        kit_latch = family == "box" and LATCH_CELL.match(self.module["cells"][cell]["type"])
+        return (family == "latch" or kit_latch) and MARK in attributes
 
 
 # forward walk from one synchronizer's last stage
@@ -194,7 +199,7 @@ def reach(netlist, start):
         for cell, port, position in netlist.loads.get(bit, []):
             family, roles = netlist.kinds[cell]
             role = roles[port]
-            if family == "latch" and port == "D" and netlist.is_reset_latch(cell):
+            if port == "D" and netlist.is_reset_latch(cell):
                 q_bit = netlist.module["cells"][cell]["connections"]["Q"][0]
                 latches.add(netlist.name(q_bit) or cell)
                 continue
