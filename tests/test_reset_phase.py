@@ -13,13 +13,14 @@ def test_reset_taken_at_documented_edge_in_either_clk_phase(tmp_path):
     assert verdict == "RESET PHASE PASS, 70 cases", output
 
 
-# Without the latch a fall in the low half of clk reaches the registers and
-# the ready outputs at once, so each of the 35 low-half cases of the three
-# sweeps fails: the reset is taken one edge too early, or a ready signal falls
-# before the next rising edge of clk.
+# Without the logic's latch a fall in the last quarter of a cfg_clk cycle, or
+# while clk is low, reaches the registers at once, and each of the 20 such
+# cases of the three sweeps fails: the registers take the reset one edge too
+# early, and a cut write with its handshake does not act. The ready outputs
+# keep their own latches and hold.
 def test_reset_without_latch_is_caught(tmp_path):
     reset_sync = icarus.changed_copy(tmp_path, "pgc_reset_sync.v",
                                      r"assign\s+rst_n_logic\s*=\s*test_mode\s*\?\s*rst_n_in\s*:\s*held_n\s*;",
                                      "assign rst_n_logic = test_mode ? rst_n_in : stage2_q;")
     verdict, output = run_bench(tmp_path, reset_sync)
-    assert verdict == "RESET PHASE FAIL, 35 of 70 cases", output
+    assert verdict == "RESET PHASE FAIL, 20 of 70 cases", output

@@ -7,8 +7,9 @@
 // e2, keeps its valid signals up to e2, drops them 2 ns after it and never
 // repeats the write. The write must act if and only if the master saw valid
 // and ready high at e2, which the specification gives for a fall in the last
-// half cfg_clk cycle before e2. Two writes are cut: TABLE[i] with a new value, and
-// CLEAR with CORE set while STATUS.SHORT_SHOT is set.
+// quarter cfg_clk cycle before e2, the low half of clk before it. Two writes
+// are cut: TABLE[i] with a new value, and CLEAR with CORE set while
+// STATUS.SHORT_SHOT is set.
 
 module cut_handshake_tb;
 
@@ -117,11 +118,11 @@ module cut_handshake_tb;
     end
   endtask
 
-  // Falls up to 10 ns before e2 come while cfg_clk is low and pass the reset
-  // latch only at e2; the others reach the logic before e2 and are given no
-  // handshake.
+  // Falls up to 5 ns before e2 come while clk is low and pass the reset
+  // latches only after e2; the others reach the logic before e2 and are given
+  // no handshake.
   function documented_handshake(input real offset);
-    documented_handshake = offset < 10.0;
+    documented_handshake = offset < 5.0;
   endfunction
 
   task close_case(input reg seen, input reg acted, input real offset);

@@ -54,9 +54,12 @@ module reset_phase_tb;
   endtask
 
   // Just after a cfg_rst_n fall the valid outputs are low. The ready outputs
-  // take the reset latch: they fall at once while cfg_clk is high, and at the
-  // next cfg_clk edge while it is low. write_held and read_held give the
-  // ready outputs that must still be high.
+  // take the reset through two latches, one open while cfg_clk is high and
+  // one in the high half of clk after the middle edge: they fall at once in
+  // those three quarters of a cfg_clk cycle, and at the next cfg_clk edge in
+  // the last quarter. write_held and read_held give the ready outputs that
+  // must still be high. The checks come 0.1 ns after the event, past the
+  // 0.05 ns that the cell models give a latch's output.
   task check_config_fall(input write_held, input read_held);
     begin
       if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0 || s_axil_awready !== write_held ||
@@ -69,7 +72,7 @@ module reset_phase_tb;
       fork
         begin
           @(posedge cfg_clk);
-          #0.01;
+          #0.1;
           check_config_ports("after the next cfg_clk edge");
         end
       join_none
@@ -135,12 +138,23 @@ module reset_phase_tb;
                 dut.u_trace_pipe.valid2_q == 1'b1;
   endfunction
 
-  // Each latch is open while its domain's clock is high. A configuration
-  // reset that falls while cfg_clk is low, in the last half cfg_clk cycle
-  // before an edge, passes the latch only at that edge and is taken at the
-  // next one; so is a core reset that falls while clk is low.
+  // The core latch is open while clk is high, the configuration latch in the
+  // high half of clk after the middle edge of a cfg_clk cycle. A
+  // configuration reset that falls in the last quarter of a cfg_clk cycle,
+  // more than 15 ns after its edge, passes the latch only after the next edge
+  // and is taken at the second; so is a core reset that falls while clk is
+  // low. offset counts from the last edge of the domain's clock.
   function integer config_edges(input real offset);
-    config_edges = (offset > 10.0) ? 2 : 1;
+    config_edges = (offset > 15.0) ? 2 : 1;
+  endfunction
+
+  function ready_held(input real offset);
+    ready_held = offset > 15.0;
+  endfunction
+
+  function [8*40-1:0] config_phase(input real offset);
+    config_phase = (offset < 10.0) ? "cfg_clk high" : (offset < 15.0) ? "clk high after the middle edge" :
+                   "clk low after the middle edge";
   endfunction
 
   function integer core_edges(input real offset);
@@ -155,7 +169,6 @@ module reset_phase_tb;
   integer    entry;
   integer    waited;
   real       offset;
-  reg        phase_low;
   reg [15:0] old_value;
   reg [15:0] new_value;
   reg [15:0] expected_value;
@@ -169,8 +182,7 @@ module reset_phase_tb;
     // sweep a, configuration reset falling 0.5 ns to 19.5 ns after a cfg_clk edge
     for (step = 0; step < 20; step = step + 1) begin
       offset = 0.5 + step;
-      phase_low = offset > 10.0;
-      $sformat(case_name, "A %4.1f ns after cfg_clk edge (cfg_clk %0s)", offset, phase_low ? "low" : "high");
+      $sformat(case_name, "A %4.1f ns after cfg_clk edge (%0s)", offset, config_phase(offset));
       case_errors = 0;
 
       write_register(8'h10, 32'd1, 2'b00);
@@ -205,9 +217,8 @@ module reset_phase_tb;
           cfg_rst_n = 1'b1;
         end
       join_none
-      #0.01;
-      check_config_fall(1'b0, phase_low);
-      #0.09;
+      #0.1;
+      check_config_fall(1'b0, ready_held(offset));
       s_axil_arvalid = 1'b0;
 
       reset_edge = 0;
@@ -240,9 +251,8 @@ module reset_phase_tb;
       for (step = 0; step < 20; step = step + 1) begin
         offset = 0.5 + step;
         entry = (20 * behaviour + step) % 32;
-        $sformat(case_name, "B %4.1f ns before the handshake edge (cfg_clk %0s), valids %0s", offset,
-                 offset < 10.0 ? "low" : "high",
-                 behaviour ? "dropped with the reset" : "held to the edge");
+        $sformat(case_name, "B %4.1f ns before the handshake edge (%0s), valids %0s", offset,
+                 config_phase(2 * CLK_PERIOD - offset), behaviour ? "dropped with the reset" : "held to the edge");
         case_errors = 0;
 
         old_value = 16'h5A3C ^ entry;
@@ -271,10 +281,9 @@ module reset_phase_tb;
             cfg_rst_n = 1'b1;
           end
         join_none
-        #0.01;
-        check_config_fall(offset < 10.0, 1'b0);
+        #0.1;
+        check_config_fall(ready_held(2 * CLK_PERIOD - offset), 1'b0);
         if (behaviour == 1) begin
-          #0.09;
           s_axil_awvalid = 1'b0;
           s_axil_wvalid  = 1'b0;
         end
@@ -301,7 +310,7 @@ module reset_phase_tb;
         repeat (3) @(posedge cfg_clk);
         s_axil_rready = 1'b1;
         read_register(8'h80 + 4 * entry, read_value);
-        expected_value = (offset < 10.0) ? new_value : old_value;
+        expected_value = ready_held(2 * CLK_PERIOD - offset) ? new_value : old_value;
         if (read_value[15:0] !== old_value && read_value[15:0] !== new_value) begin
           $display("%0s: TABLE[%0d] reads %h, neither old %h nor new %h", case_name, entry, read_value[15:0],
                    old_value, new_value);
