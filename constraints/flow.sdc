@@ -6,8 +6,7 @@ create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
 # clk gated to the high half after the middle edge of each cfg_clk cycle, the
 # rising edge of clk at which cfg_clk falls (edges 3, 4 and 7 of clk: a rise
 # at 10 ns, a fall at 15 ns, period 20 ns). It opens the configuration logic's
-# reset latch and one of the ready outputs' two, so the timer launches their
-# paths from that edge alone.
+# reset latch, so the timer launches its paths from that edge alone.
 create_generated_clock -name clk_mid -source [get_ports clk] -edges {3 4 7} \
   [get_pins u_mid_gate.u_gate.u_cell/GCLK]
 
@@ -119,10 +118,20 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # edge and gives them the full period. The core latch (clk) and the
 # configuration logic's latch (clk_mid) are open for half a clk period, so
 # their paths are bounded to 5.0 ns and a register always takes the reset at
-# the next edge of its clock. The timer still subtracts the clock uncertainty
-# from these bounds. The ready outputs' latches keep the timer's own checks:
-# u_ready_reset.u_middle (clk_mid) must lower them within 10.0 ns, less the
-# output delay, of the middle edge, and u_ready_reset.u_first (cfg_clk) holds
-# them past the handshake edge at which it opens.
+# the next edge of its clock. At a register the timer still subtracts the
+# clock uncertainty from these bounds.
 set_max_delay 5.0 -from [get_cells u_core_reset.u_latch]
 set_max_delay 5.0 -from [get_cells u_config_reset.u_latch]
+# The three ready outputs take the configuration logic's latch too, which
+# must lower them 8.0 ns, the output delay, before the cfg_clk edge that
+# follows the middle edge, less the 0.8 ns between the clocks: 1.2 ns after
+# the latch opens. A bound to a port drops the latency of the output delay's
+# reference pin from the required time, while the arrival keeps the latch's
+# clock latency, so the bound is counted from the latch's clock pin; the
+# clk_mid gate is balanced on the mean arrival of clk, which the cfg_clk tree
+# matches. On a port the timer subtracts the output delay from the bound but
+# not the uncertainty, so the bound is 10.0 ns less 0.8 ns.
+# u_ready_reset.u_first (cfg_clk) keeps the timer's own checks, which hold the
+# ready outputs past the handshake edge at which it opens.
+set_max_delay 9.2 -ignore_clock_latency -from [get_cells u_config_reset.u_latch] \
+  -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]

@@ -245,8 +245,8 @@ puts "clock_tree_repair: port buffer on clk, $gate_count buffers behind clock ga
 # left as they are.
 # Registers reached through buffers alone, and the design gates on the way,
 # which are recorded and not entered. The latches count by their enables: the
-# reset latches on clk, and behind the clk_mid gate the configuration latch
-# and the ready outputs' middle latch, whose arrivals are those of clk_mid.
+# reset latch on clk, and behind the clk_mid gate the configuration latch,
+# whose arrival is that of clk_mid.
 proc registers_below {net} {
   set pins {}
   foreach iterm [$net getITerms] {

@@ -18,16 +18,16 @@ proc extract_corners {database} {
 # latch inputs
 # The input of a latch whose data arrives after the latch has opened reads
 # zero setup slack, since the latch borrows: the reset latches behind the
-# synchronizers, the ready outputs' latches and the latch that takes cfg_clk's
+# synchronizers, the ready outputs' own latch and the latch that takes cfg_clk's
 # level for the clk_mid gate. The rounds therefore judge setup on every other
 # endpoint. The repair cannot shorten these paths either, and on the first
 # layout of release 3.1 its rebuffering of the synchronizers' nets from their
 # global routes stopped the stage (RSZ-0074), so the latches' input nets are
 # kept from each round's repair.
 set latch_inputs [get_pins {u_core_reset.u_latch/D u_config_reset.u_latch/D u_ready_reset.u_first/D
-  u_ready_reset.u_middle/D u_mid_gate.u_phase/D}]
-if {[llength $latch_inputs] != 5} {
-  error "route_eco: found [llength $latch_inputs] of the five latch inputs"
+  u_mid_gate.u_phase/D}]
+if {[llength $latch_inputs] != 4} {
+  error "route_eco: found [llength $latch_inputs] of the four latch inputs"
 }
 set ::latch_input_names [lmap pin $latch_inputs {get_full_name $pin}]
 set latch_input_nets [get_nets -of_objects $latch_inputs]

@@ -88,8 +88,8 @@ module okanogan_pgc #(
 
   pgc_ready_reset u_ready_reset (
     .cfg_clk     (cfg_clk),
-    .mid_clk     (mid_clk),
     .rst_n_in    (config_rst_n_port),
+    .rst_n_logic (config_rst_n),
     .test_mode   (test_mode),
     .rst_n_ready (config_rst_n_ready)
   );

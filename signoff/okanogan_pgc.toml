@@ -27,9 +27,8 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[allow]]
 what = "latch"
-names = ["u_core_reset.held_n", "u_config_reset.held_n", "u_ready_reset.first_n", "u_ready_reset.middle_n",
-         "u_mid_gate.cfg_high"]
-reason = "the reset latch behind each synchronizer, so that an assertion reaches the logic only in a high half of clk, away from a clock edge; the two latches of the ready outputs' reset, one for each clk edge of a cfg_clk cycle; and the latch that takes cfg_clk's level for the gate of clk_mid (specification, Resets)"
+names = ["u_core_reset.held_n", "u_config_reset.held_n", "u_ready_reset.first_n", "u_mid_gate.cfg_high"]
+reason = "the reset latch behind each synchronizer, so that an assertion reaches the logic only in a high half of clk, away from a clock edge; the ready outputs' latch for the handshake edge, open while cfg_clk is high; and the latch that takes cfg_clk's level for the gate of clk_mid (specification, Resets)"
 
 [[allow]]
 what = "constant_output"
