@@ -1090,22 +1090,67 @@ by the flow and sign-off of release 3.1 (run records in ``runs/``).
      - Sign-off's setup and hold checks on the release 3.1 layout;
        ``tests/test_reset_phase.py`` (edge counts).
    * - 55
-     - The configuration latch, open while ``cfg_clk`` is high, closes at a
-       falling edge of ``cfg_clk``, which is a rising edge of ``clk``. A
-       ``cfg_rst_n`` driven from logic clocked by ``clk`` falls just after
-       such an edge every other cycle, inside the band in which a fall may
-       take either count (specification, Resets). The bench's ``resets``
-       run drops ``cfg_rst_n`` at ``clk`` edges, and at edge 5913 sign-off's
-       gate-level simulation of both netlists fails where the RTL passes
-       (run sign-20). In revision 6 the latch closed at falling edges of
-       ``clk``, away from such falls.
+     - Revision 7's configuration latch, open while ``cfg_clk`` is high, holds
+       a ``cfg_rst_n`` fall that comes while ``cfg_clk`` is low until the next
+       ``cfg_clk`` edge, and the registers sample the latch's old value there,
+       so they take the fall a whole ``cfg_clk`` cycle after revision 6 did. A
+       ``cfg_rst_n`` driven from logic clocked by ``clk`` falls just after a
+       ``clk`` edge at which ``cfg_clk`` falls every other cycle. The bench's
+       ``resets`` run drops it so after edge 5913 and expects the registers at
+       edge 5914: sign-off's gate-level simulation of both netlists fails at
+       edge 5936 (run sign-20), and a write waiting for its handshake at such
+       a fall sees its ready signals still high at the next ``clk`` edge. The
+       latch's closing edge plays no part. The RTL passes because its latch
+       is an ``always`` block, which gives a flip-flop that samples at the
+       latch's opening edge the new value.
      - serious
-     - Open. A latch open while ``clk`` is high ahead of the ``cfg_clk``
-       latch would pass a fall only in the first half ``clk`` cycle of a
-       ``cfg_clk`` cycle and close that window at a falling edge of ``clk``,
-       keeping both the ready outputs' timing of row 54 and the handshake of
-       row 53. It needs a new layout and sign-off. Until then the chip must
-       not let ``cfg_rst_n`` fall within 0.5 ns of a falling edge of
-       ``cfg_clk`` (integration notes, Resets).
-     - Sign-off's ``gatesim`` check (``resets`` run), open in
-       ``signoff/pending``.
+     - Fixed in revision 8. Every reset latch is the kit's cell, instantiated
+       in the RTL. The configuration latch is open in the high half of ``clk``
+       after the middle edge (``clk_mid``), so the registers take a fall at
+       the edges of revision 6, and the ready outputs take it ANDed with a
+       latch open while ``cfg_clk`` is high, so that the middle edge and the
+       handshake edge launch their reset along paths of their own and the
+       timing of row 54 can be met at both corners.
+     - ``tests/test_reset_latch.py`` (the bench's ``resets`` run on the RTL
+       fails at edge 5936 with revision 7's latch and ready outputs;
+       ``reset_wait_tb.v`` fails 4 of 8 cases on revision 7); sign-off's
+       ``gatesim`` check on the release 3.2 netlists.
+
+Revision 8 (release 3.2)
+------------------------
+
+Revision 8 mends row 55. The change was checked by the Icarus benches of
+``tests/test_reset_latch.py``, ``tests/test_reset_phase.py`` and
+``tests/test_cut_handshake.py``, by the sign-off bench's runs on the RTL, by
+``make reset-reach`` with its three failing cases, by OpenSTA on the
+synthesised netlist, and by the flow and sign-off of release 3.2 (run records
+in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 56
+     - A first version of revision 8 gave the ready outputs a second latch on
+       ``clk_mid`` beside the configuration logic's own. Both close at the same
+       edge from the same net, so a fall inside their closing windows could
+       reach one and not the other, and a write could then act while the
+       master saw no handshake.
+     - minor
+     - Fixed before layout. The ready outputs take the logic's latch itself.
+     - Nothing; a simulation without delays cannot reach the window.
+   * - 57
+     - Revision 7's bound of 10.0 ns from the configuration latch to the
+       ready outputs was meant to leave 1.2 ns after the latch opened, but on
+       a port the timer subtracts the output delay from a bound and not the
+       0.8 ns uncertainty between the clocks, so it left 2.0 ns.
+     - minor
+     - Fixed. The bound from the configuration latch to the ready outputs
+       is 9.2 ns, which gives 1.2 ns (OpenSTA on the synthesised netlist).
+     - Sign-off's setup check of the release 3.2 layout at the ready
+       outputs.

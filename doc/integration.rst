@@ -168,15 +168,18 @@ Resets
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
 Both are asynchronous and active low, and each reaches only the two-stage
 synchronizer of its own domain in functional operation. The synchronizer's
-output reaches the logic through a latch that is open while the domain's
-clock is high (in revision 6 both latches opened with ``clk``), and every
-register takes the reset synchronously at an edge of its own clock
-(specification, Resets). The chip may assert and release either reset at any
-time. While a domain is in reset its ports accept nothing. The valid outputs
-take the synchronizer's output directly, so they fall with the reset at once.
-From revision 7 the ready outputs of the configuration port take the latched
-reset that the handshake acts on, so they fall at once while ``cfg_clk`` is
-high and at the next ``cfg_clk`` edge while it is low.
+output reaches the logic through a latch that is open in a high half of
+``clk``: every one for the core, and for the configuration domain the one
+after the middle edge of each ``cfg_clk`` cycle, the rising edge of ``clk``
+at which ``cfg_clk`` falls (in revision 7 the configuration latch was open
+while ``cfg_clk`` was high). Every register takes the reset synchronously at
+an edge of its own clock (specification, Resets). The chip may assert and
+release either reset at any time. While a domain is in reset its ports
+accept nothing. The valid outputs take the synchronizer's output directly, so
+they fall with the reset at once. The ready outputs of the configuration port
+take the configuration logic's latched reset ANDed with a latch open while
+``cfg_clk`` is high, so they fall at once in the first three quarters of a
+``cfg_clk`` cycle and at the next ``cfg_clk`` edge in the last quarter.
 
 .. list-table::
    :header-rows: 1
@@ -195,23 +198,14 @@ high and at the next ``cfg_clk`` edge while it is low.
    * - ``cfg_rst_n``
      - 40 ns
      - ``cfg_clk``
-     - at once: ``s_axil_bvalid``, ``s_axil_rvalid``; at once while
-       ``cfg_clk`` is high, else at its next edge: ``s_axil_awready``,
-       ``s_axil_wready``, ``s_axil_arready``
+     - at once: ``s_axil_bvalid``, ``s_axil_rvalid``; at once in the first
+       three quarters of a ``cfg_clk`` cycle, else at its next edge:
+       ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
      - request sampled at edge ``r + 2``, handshake at ``r + 3``
-
-The configuration latch closes at each falling edge of ``cfg_clk``, which is
-a rising edge of ``clk``. A ``cfg_rst_n`` fall within about 0.5 ns of that
-edge may take either count (specification, Resets), and a reset driven from
-logic clocked by ``clk`` falls just after it every other cycle. The chip must
-keep ``cfg_rst_n`` from falling there, for instance by driving it from a
-falling edge of ``clk``, until the latch is changed (design review row 55).
-Sign-off's gate-level simulation of the bench's ``resets`` run, which drops
-``cfg_rst_n`` at ``clk`` edges, fails on release 3.1 for this cause.
 
 The minimum length is two cycles of the domain's own clock. Every register
 takes the reset at an edge of its own clock and each reset latch opens with
-that clock, so the domain's clock must run during the reset. ``r`` is the
+``clk``, so ``clk`` and the domain's clock must run during the reset. ``r`` is the
 first edge of the domain's clock that samples the reset high. The edge at
 which the registers first take a reset depends on the phase of the domain's
 clock at the fall (specification, Resets). The outcome of a reset that meets
@@ -221,10 +215,12 @@ meet).
 Inside the block each reset has at most 10 ns from its port to the
 synchronizer in the functional mode, and to every register of its domain in
 the scan shift mode. The functional constraints bound the paths from each
-reset latch to half a period of its clock, 5.0 ns for the core and 10.0 ns
-for the configuration domain. The configuration bound also holds the three
-ready outputs, less their output delay, so an assertion that passes the latch
-up to its closing edge lowers them before the master's next edge. In
+reset latch to half a ``clk`` period, 5.0 ns, so a register takes an
+assertion that passes the latch up to its closing edge at the next edge of its
+clock. A change that the configuration latch passes as it opens at the middle
+edge reaches the three ready outputs 1.2 ns after that edge, the master's
+8.0 ns input delay and the 0.8 ns between the clocks before the next
+``cfg_clk`` edge. In
 ``test_mode`` the synchronizers and the latches are bypassed, the ports drive
 every register of their domain directly, and the ready and valid outputs fall
 only when their registers take the reset. No removal or hold check covers the

@@ -227,30 +227,34 @@ edge that samples a reset high, as in the specification's reset timing.
    * - ``cfg_rst_n`` falls while a response or read data waits
      - ``s_axil_bvalid`` and ``s_axil_rvalid`` fall with the reset. The
        response is lost and never repeated. A write whose handshake came before
-       the fall, or at the ``cfg_clk`` edge that ends the low half of
-       ``cfg_clk`` in which it fell (next row), keeps its effect, which after
-       the reset only the table shows.
+       the fall, or at the ``cfg_clk`` edge that ends the last quarter
+       ``cfg_clk`` cycle in which it fell (next row), keeps its effect, which
+       after the reset only the table shows.
    * - ``cfg_rst_n`` falls while a request waits for its handshake, with one or
        both valid signals high
      - A request whose handshake does not complete changes nothing, and no
        response comes. The master must drive its valid signals low during the
        reset and may repeat the request after it. The ready signals are low
-       from the fall if ``cfg_clk`` is high, and from the next ``cfg_clk`` edge
-       if it is low (specification, Resets). A fall in the last half
-       ``cfg_clk`` cycle before the edge at which the handshake would complete
-       therefore leaves them high at that edge: a master that keeps its valid
-       signals up to the edge sees the handshake, the request acts as any
-       other, and its response or read data is lost in the reset. If the master
-       drops its valid signals with the reset in that half cycle, the outcome
-       is free: a write may act or not, and the table entry or register holds
-       its old or its new value whole.
+       from the fall in the first three quarters of a ``cfg_clk`` cycle, and
+       from the next ``cfg_clk`` edge in the last quarter, the low half of
+       ``clk`` before it (specification, Resets). A fall in that last quarter
+       leaves them high at the edge: a master that keeps its valid signals up
+       to the edge sees the handshake, the request acts as any other, and its
+       response or read data is lost in the reset. If the master drops its
+       valid signals with the reset in that quarter, the outcome is free: a
+       write may act or not, and the table entry or register holds its old or
+       its new value whole. A fall in the high half of ``clk`` after the
+       middle edge, the rising edge of ``clk`` at which ``cfg_clk`` falls,
+       lowers the ready signals at once but may do so inside the master's
+       8.0 ns input delay: such a master may see a handshake at the next edge
+       that changes nothing and gets no response.
    * - ``cfg_rst_n`` falls after a write of ``CTRL`` or a setting
      - The write acts if its handshake completed, also at the ``cfg_clk`` edge
-       after a fall while ``cfg_clk`` is low (row above). The registers that
-       the core reads take their reset values together at the first ``cfg_clk``
-       edge after the fall, or at the second when the fall comes while
-       ``cfg_clk`` is low, in the last half ``cfg_clk`` cycle before the first,
-       so the core sees the written value until then and never a mix.
+       after a fall in the last quarter of a ``cfg_clk`` cycle (row above). The
+       registers that the core reads take their reset values together at the
+       first ``cfg_clk`` edge after the fall, or at the second when the fall
+       comes in that last quarter, so the core sees the written value until
+       then and never a mix.
    * - First cycle after ``cfg_rst_n`` ends
      - A request whose valid is first sampled at edge ``r + 2`` completes at
        ``r + 3``.

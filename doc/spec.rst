@@ -411,23 +411,34 @@ Resets
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and each is
 synchronized in its own domain by two flip-flops (asynchronous assertion,
 synchronous release). The synchronized reset reaches the logic through a latch
-that is open while the domain's clock is high (``clk`` for the core,
-``cfg_clk`` for the configuration domain), and every register takes it
-synchronously. The paths from each latch are timed to half a period of its
-clock, so an assertion changes a clock-gate enable or a register's input well
-before the next edge and never in its setup window, and no register takes a
-mix of old, written and reset bits. The configuration slave takes each request
-into registers at the edge that raises its ready signal, and the handshake
-acts on those registers and the latched reset alone, so a master that drops
-its valid signals with the reset cannot move an enable near the edge either.
-The ready outputs ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
-take the latched reset that the handshake acts on, so a master sees a
-handshake at exactly the edges at which a request acts. Only the valid outputs
-take the synchronizer's output directly and fall with the reset at once:
-``s_axil_bvalid`` and ``s_axil_rvalid`` with ``cfg_rst_n``, and
-``phase_tvalid``, ``phase_tlast`` and ``trace_out_valid`` with ``rst_n``. In
-``test_mode`` the synchronizer and the latch are bypassed, the port drives the
-domain's reset directly, and the port outputs are not held.
+cell (``sg13g2_dlhq_1``) that is open in a high half of ``clk``: in every one
+for the core, and for the configuration domain in the one that follows the
+middle edge of each ``cfg_clk`` cycle, the rising edge of ``clk`` at which
+``cfg_clk`` falls. That latch is opened by ``clk_mid``, ``clk`` gated to those
+half cycles by a clock gate whose enable is the level of ``cfg_clk``, taken by
+a latch open while ``clk`` is high. Every register takes the reset
+synchronously. The paths from each latch are timed to half a ``clk`` period,
+so an assertion changes a clock-gate enable or a register's input well before
+the next edge and never in its setup window, and no register takes a mix of
+old, written and reset bits. The configuration slave takes each request into
+registers at the edge that raises its ready signal, and the handshake acts on
+those registers and the latched reset alone, so a master that drops its valid
+signals with the reset cannot move an enable near the edge either.
+
+The ready outputs ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` take the configuration logic's latched reset ANDed with a
+second latch, open while ``cfg_clk`` is high. Each ``clk`` edge of a
+``cfg_clk`` cycle thus launches the reset at the ready outputs along a path of
+its own: the handshake edge along the second latch, which holds the ready
+outputs past that edge, and the middle edge along the logic's latch, whose
+changes reach them 8.0 ns before the next handshake edge. A master that keeps its
+valid signals up to its next edge sees a handshake at exactly the edges at
+which a request acts. Only the valid outputs take the synchronizer's output
+directly and fall with the reset at once: ``s_axil_bvalid`` and
+``s_axil_rvalid`` with ``cfg_rst_n``, and ``phase_tvalid``, ``phase_tlast``
+and ``trace_out_valid`` with ``rst_n``. In ``test_mode`` the synchronizer and
+the latches are bypassed, the port drives the domain's reset directly, and the
+port outputs are not held.
 
 =============  ======================================================================
 Reset          What it does alone
@@ -443,30 +454,34 @@ Reset          What it does alone
                ``M`` and ``BINS`` stay in the core's copies until the next start.
 =============  ======================================================================
 
-While a domain is in reset its ports accept nothing: ``s_axil_awready``,
+While a domain is in reset its ports accept nothing. ``phase_tvalid`` and
+``trace_out_valid`` are low during the core reset. ``s_axil_awready``,
 ``s_axil_wready`` and ``s_axil_arready`` are low while the configuration
-reset reaches the logic, from the fall if ``cfg_clk`` is high and from the
-next ``cfg_clk`` edge if it is low, and ``phase_tvalid`` and
-``trace_out_valid`` are low during the core reset. A handshake at the
-``cfg_clk`` edge that ends a low half of ``cfg_clk`` in which ``cfg_rst_n``
-fell therefore still completes and acts, and its response is lost with any
-other response that was pending when ``cfg_rst_n`` fell.
+reset reaches the logic: from the fall in the first three quarters of a
+``cfg_clk`` cycle (while ``cfg_clk`` is high, and in the high half of ``clk``
+after the middle edge), and from the next ``cfg_clk`` edge in the last
+quarter. A handshake at the ``cfg_clk`` edge that ends a last quarter in which
+``cfg_rst_n`` fell therefore still completes and acts, and its response is
+lost with any other response that was pending when ``cfg_rst_n`` fell. A fall
+in the high half of ``clk`` after the middle edge lowers the ready outputs at
+once, but from about 2 ns after that edge on, less the skew between the
+clocks, inside the master's 8.0 ns input delay: such a master may see a
+handshake at the next edge that changes nothing and gets no response.
 
 Minimum reset length is two cycles of the domain's own clock (20 ns for
-``rst_n``, 40 ns for ``cfg_rst_n``). A reset that falls while its domain's
-clock is high reaches the logic at once, and one that falls while that clock
-is low at its next rising edge. The control registers take it at the first
-edge of their own clock after that, all at the same edge: the core's at the
-first clk edge after the fall, or the second when the fall comes in the low
-half of a clk cycle, and the configuration domain's at the first ``cfg_clk``
-edge after the fall, or the second when the fall comes while ``cfg_clk`` is
-low, in the last half ``cfg_clk`` cycle before the first. A fall within about
-0.5 ns of a falling edge of the domain's clock may take either count; for the
-configuration domain that edge is a rising edge of ``clk`` (design review row
-55). Release takes effect two edges later than the first edge that samples the
-reset high, which covers the two synchronizer stages. Datapath registers have
-no reset: every pipeline stage has a reset valid bit, the accumulators are
-cleared by priming, and the filter state by the first dump.
+``rst_n``, 40 ns for ``cfg_rst_n``). A reset reaches the logic when its latch
+is next open, and the control registers take it at the first edge of their
+own clock after that, all at the same edge. The core's take it at the first
+``clk`` edge after the fall, or the second when the fall comes in the low half
+of a ``clk`` cycle. The configuration domain's take it at the first
+``cfg_clk`` edge after the fall, or the second when the fall comes in the last
+quarter of a ``cfg_clk`` cycle, the low half of ``clk`` before the first. A
+fall within about 0.5 ns of the falling edge of ``clk`` that closes the
+domain's latch may take either count. Release takes effect two edges later
+than the first edge that samples the reset high, which covers the two
+synchronizer stages. Datapath registers have no reset: every pipeline stage
+has a reset valid bit, the accumulators are cleared by priming, and the filter
+state by the first dump.
 
 Release timing, counted from the first clk edge ``r`` that samples ``rst_n``
 high: the core captures its first group at edge ``r + 2``. Counted from the
@@ -667,8 +682,9 @@ revision.
        pointers and count
    * - ``held_n`` of ``u_core_reset`` and ``u_config_reset``
      - a latch (``sg13g2_dlhq_1``) open while ``clk`` is high, which passes
-       the synchronizer's output to the domain's logic; from revision 7 the
-       configuration latch is open while ``cfg_clk`` is high
+       the synchronizer's output to the domain's logic; in revision 7 the
+       configuration latch is open while ``cfg_clk`` is high, and from
+       revision 8 in the high half of ``clk`` after the middle edge
    * - every register with a reset
      - takes the reset synchronously from the latch, where the control
        registers of both domains took it asynchronously
@@ -677,7 +693,8 @@ revision.
      - the register ANDed with the synchronizer's output, so the port falls
        with the reset at once
    * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
-     - as the valid outputs in revision 6; the latched reset from revision 7
+     - as the valid outputs in revision 6; the latched reset in revision 7;
+       from revision 8 the latched reset ANDed with ``u_ready_reset.u_first``
    * - ``write_addr_q``, ``write_data_q``, ``write_strb_q``, ``read_addr_q``
      - the request, taken at the edge that raises the channel's ready signal
        on clock gates ``u_write_request_gate`` and ``u_read_request_gate``;
@@ -702,6 +719,22 @@ domain now takes a reset that falls while ``cfg_clk`` is low one
 half clk cycle. Nothing else changes, and ``INFO`` still reads revision 5.
 Release 3.1 is built again from the RTL with the flow of release 3.0.
 
+The eighth change is revision 8 (release 3.2). Revision 7's configuration
+latch held a fall just after a ``clk`` edge at which ``cfg_clk`` falls for a
+whole ``cfg_clk`` cycle, as a reset driven from ``clk`` logic falls every
+other cycle, so the registers took it an edge later than revision 6 did, and
+the ready outputs stayed high over the next ``clk`` edge. The RTL hid this,
+because its latches were written as ``always`` blocks, which give a
+flip-flop that samples at a latch's opening edge the latch's new value. In
+revision 8 every reset latch is the kit's cell, instantiated in the RTL. The
+configuration latch opens in the high half of ``clk`` after the middle edge,
+on ``clk_mid`` from ``u_mid_gate``, so the configuration registers take a fall
+at the same edges as in revision 6. The ready outputs take that latch ANDed
+with ``u_ready_reset.u_first``, open while ``cfg_clk`` is high, so that the
+middle edge and the handshake edge launch their reset along paths of their
+own (Resets). Nothing else changes, and ``INFO`` still reads revision 5.
+Release 3.2 is built again from the RTL with the flow of release 3.1.
+
 Clocking
 --------
 
@@ -716,6 +749,9 @@ Clock         Period    Domain
 synchronous to it: its rising edges coincide with every second rising edge of
 ``clk``. Both clocks are defined on their ports and timed together, so
 transfers between them are ordinary timed paths with no synchronizer. The
+configuration reset latch alone runs on ``clk_mid``, ``clk`` gated to the high
+half after each falling edge of ``cfg_clk`` (Resets), which the constraints
+define as a clock generated from ``clk``. The
 allowed skew between the two ports is given in :doc:`integration` and is part
 of the uncertainty between the clocks. In the scan shift mode both clocks run
 at 40 ns from the tester.
