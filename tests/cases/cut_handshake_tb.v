@@ -13,42 +13,19 @@
 
 module cut_handshake_tb;
 
+  localparam BENCH_NAME = "CUT HANDSHAKE";
+  localparam WATCHDOG_CYCLES = 200000;
+
   `include "pgc_bench.vh"
+  `include "pgc_cases.vh"
 
   localparam [1:0] OKAY = 2'b00;
 
-  integer cases = 0;
-  integer failed_cases = 0;
   integer handshakes = 0;
-  integer case_errors;
   reg     show = 1'b0;
-  reg [8*96-1:0] case_name;
 
   initial begin
     show = $test$plusargs("show");
-  end
-
-  initial begin
-    #(200000 * CLK_PERIOD);
-    $display("watchdog at %0.1f ns in %0s", $realtime, case_name);
-    $display("CUT HANDSHAKE FAIL, watchdog");
-    $finish;
-  end
-
-  task case_error(input [8*96-1:0] message);
-    begin
-      $display("%0s: %0s", case_name, message);
-      case_errors = case_errors + 1;
-    end
-  endtask
-
-  // no write response may come from the fall to the end of a case
-  reg watch_response = 1'b0;
-
-  always @(posedge cfg_clk) begin
-    if (watch_response && s_axil_bvalid !== 1'b0) begin
-      case_error("a write response came for the cut write");
-    end
   end
 
   // a run that meets a shot start after four groups: STATUS.SHORT_SHOT

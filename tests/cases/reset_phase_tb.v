@@ -2,12 +2,14 @@
 
 module reset_phase_tb;
 
+  localparam BENCH_NAME = "RESET PHASE";
+  localparam WATCHDOG_CYCLES = 100000;
+
   `include "pgc_bench.vh"
+  `include "pgc_cases.vh"
 
   localparam WATCHDOG = 5000;
 
-  integer cases = 0;
-  integer failed_cases = 0;
   reg     show = 1'b0;
 
   initial begin
@@ -22,25 +24,7 @@ module reset_phase_tb;
     end
   endtask
 
-  reg [8*96-1:0] case_name;
-  integer        case_errors;
-
-  // a master that waits for a ready signal forever must not hang the run
-  initial begin
-    #(100000 * CLK_PERIOD);
-    $display("watchdog at %0.1f ns in %0s", $realtime, case_name);
-    $display("RESET PHASE FAIL, watchdog");
-    $finish;
-  end
-
   // port checks
-  task case_error(input [8*96-1:0] message);
-    begin
-      $display("%0s: %0s", case_name, message);
-      case_errors = case_errors + 1;
-    end
-  endtask
-
   task check_config_ports(input [8*32-1:0] moment);
     begin
       if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||

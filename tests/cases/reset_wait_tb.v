@@ -13,35 +13,11 @@
 
 module reset_wait_tb;
 
+  localparam BENCH_NAME = "RESET WAIT";
+  localparam WATCHDOG_CYCLES = 100000;
+
   `include "pgc_bench.vh"
-
-  integer cases = 0;
-  integer failed_cases = 0;
-  integer case_errors;
-  reg [8*96-1:0] case_name;
-
-  initial begin
-    #(100000 * CLK_PERIOD);
-    $display("watchdog at %0.1f ns in %0s", $realtime, case_name);
-    $display("RESET WAIT FAIL, watchdog");
-    $finish;
-  end
-
-  task case_error(input [8*96-1:0] message);
-    begin
-      $display("%0s: %0s", case_name, message);
-      case_errors = case_errors + 1;
-    end
-  endtask
-
-  // no write response from the fall to the end of a case
-  reg watch_response = 1'b0;
-
-  always @(posedge cfg_clk) begin
-    if (watch_response && s_axil_bvalid !== 1'b0) begin
-      case_error("a write response came for the cut write");
-    end
-  end
+  `include "pgc_cases.vh"
 
   task cut_case(input middle, input real delay);
     begin
