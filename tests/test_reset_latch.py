@@ -55,8 +55,8 @@ def test_signoff_resets_run_fails_on_revision7(tmp_path):
     assert "FAIL edge 5936: word skipped" in output, output[-3000:]
 
 
-def run_wait_bench(folder, top=None):
-    output = icarus.run_bench(folder, "reset_wait_tb", icarus.design_files(top) + [WAIT_BENCH])
+def run_wait_bench(folder, replacement=None, plusargs=()):
+    output = icarus.run_bench(folder, "reset_wait_tb", icarus.design_files(replacement) + [WAIT_BENCH], plusargs)
     return icarus.verdict(output, "RESET WAIT "), output
 
 
@@ -74,4 +74,21 @@ def test_write_waiting_at_a_fall(tmp_path):
 # cfg_clk edge late, in the four cases of sweep M.
 def test_write_waiting_fails_on_revision7(tmp_path):
     verdict, output = run_wait_bench(tmp_path, revision7_top(tmp_path))
+    assert verdict == "RESET WAIT FAIL, 4 of 8 cases", output
+
+
+# With cfg_clk 0.3 ns ahead of clk, inside the skew that the ports may have,
+# the clk_mid gate still opens at the middle edges alone, because the latch
+# ahead of it takes cfg_clk's level only while clk is high.
+def test_write_waiting_with_cfg_clk_ahead(tmp_path):
+    verdict, output = run_wait_bench(tmp_path, plusargs=["+cfg_lead_ns=0.3"])
+    assert verdict == "RESET WAIT PASS, 8 cases", output
+
+
+# With that latch held open (a surviving mutant of the sign-off bench, whose
+# clocks have no skew), the gate takes cfg_clk's new level before the edges
+# at which cfg_clk rises and opens there instead of at the middle edges.
+def test_phase_latch_held_open_is_caught(tmp_path):
+    mid_gate = icarus.changed_copy(tmp_path, "pgc_mid_gate.v", r"\.GATE\s*\(clk\)", ".GATE (1'b1)")
+    verdict, output = run_wait_bench(tmp_path, mid_gate, plusargs=["+cfg_lead_ns=0.3"])
     assert verdict == "RESET WAIT FAIL, 4 of 8 cases", output

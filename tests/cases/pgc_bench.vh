@@ -81,10 +81,17 @@
   );
 
   // clocks, cfg_clk rising with every second rising edge of clk
+  // +cfg_lead_ns=T moves cfg_clk's edges T ns ahead of clk's (negative: behind),
+  // as the skew between the two ports allows.
+  real cfg_lead = 0.0;
+
   always #(CLK_PERIOD / 2) clk = ~clk;
 
   initial begin
-    #(CLK_PERIOD / 2);
+    if (!$value$plusargs("cfg_lead_ns=%f", cfg_lead)) begin
+      cfg_lead = 0.0;
+    end
+    #(CLK_PERIOD / 2 - cfg_lead);
     forever begin
       cfg_clk = ~cfg_clk;
       #(CLK_PERIOD);

@@ -9,7 +9,8 @@
 // itself (sweep E). The master keeps its valid signals up to the next cfg_clk
 // edge e2. The ready signals must be low at the next rising edge of clk after
 // the fall, ENABLE and K must hold their reset values from e2 on (checked
-// 0.1 ns after it), and no write response may come.
+// 0.1 ns after it), and no write response may come. DELAY counts from the
+// edge of clk, so a lead of cfg_clk (+cfg_lead_ns, 0 or more) moves no fall.
 
 module reset_wait_tb;
 
@@ -39,7 +40,7 @@ module reset_wait_tb;
       if (middle) begin
         @(negedge cfg_clk);
       end
-      #(delay);
+      #(cfg_lead + delay);
       if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1) begin
         case_error("awready and wready not high before the fall");
       end
