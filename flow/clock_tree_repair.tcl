@@ -363,6 +363,7 @@ dict for {gate gaps} [branch_gaps] {
   set own [pin_arrival [get_pins $gate/CLK]]
   set net [$clock_pin getNet]
   set choice ""
+  set gain 0
   for {set level 0} {$level < 12} {incr level} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -391,6 +392,41 @@ dict for {gate gaps} [branch_gaps] {
     set gain [expr {$own - [pin_arrival [get_pins [[$upper getInst] getName]/[[$upper getMTerm] getName]]]}]
     if {$gain >= $late} {
       break
+    }
+  }
+  # A gate whose own path holds no such net within reach, such as the
+  # clk_mid gate behind the tree builder's delay chain, takes the clk tree
+  # net within 400 um that is early enough by the least.
+  if {$choice eq "" || $gain < $late} {
+    set best_excess ""
+    foreach candidate [$block getNets] {
+      if {([$candidate getSigType] ne "CLOCK" && ![string match *clk* [$candidate getName]])
+          || [llength [$candidate getITerms]] >= 8} {
+        continue
+      }
+      set upper ""
+      foreach iterm [$candidate getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set upper $iterm
+        }
+      }
+      if {$upper eq "" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [[$upper getInst] getLocation] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > [ord::microns_to_dbu 400]} {
+        continue
+      }
+      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [[$upper getInst] getName]/X] vertices] 0] rise]
+      if {![dict exists $arrivals clk]} {
+        continue
+      }
+      set excess [expr {$own - [sta::time_sta_ui [dict get $arrivals clk slow]] - $late}]
+      if {$excess < 0 || ($best_excess ne "" && $excess >= $best_excess)} {
+        continue
+      }
+      set choice $candidate
+      set best_excess $excess
     }
   }
   if {$choice ne ""} {
