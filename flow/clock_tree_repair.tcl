@@ -363,7 +363,6 @@ dict for {gate gaps} [branch_gaps] {
   set own [pin_arrival [get_pins $gate/CLK]]
   set net [$clock_pin getNet]
   set choice ""
-  set gain 0
   for {set level 0} {$level < 12} {incr level} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -394,41 +393,6 @@ dict for {gate gaps} [branch_gaps] {
       break
     }
   }
-  # A gate whose own path holds no such net within reach, such as the
-  # clk_mid gate behind the tree builder's delay chain, takes the clk tree
-  # net within 400 um that is early enough by the least.
-  if {$choice eq "" || $gain < $late} {
-    set best_excess ""
-    foreach candidate [$block getNets] {
-      if {([$candidate getSigType] ne "CLOCK" && ![string match *clk* [$candidate getName]])
-          || [llength [$candidate getITerms]] >= 8} {
-        continue
-      }
-      set upper ""
-      foreach iterm [$candidate getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set upper $iterm
-        }
-      }
-      if {$upper eq "" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
-        continue
-      }
-      lassign [[$upper getInst] getLocation] x y
-      if {abs($x - $gate_x) + abs($y - $gate_y) > [ord::microns_to_dbu 400]} {
-        continue
-      }
-      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [[$upper getInst] getName]/X] vertices] 0] rise]
-      if {![dict exists $arrivals clk]} {
-        continue
-      }
-      set excess [expr {$own - [sta::time_sta_ui [dict get $arrivals clk slow]] - $late}]
-      if {$excess < 0 || ($best_excess ne "" && $excess >= $best_excess)} {
-        continue
-      }
-      set choice $candidate
-      set best_excess $excess
-    }
-  }
   if {$choice ne ""} {
     $clock_pin disconnect
     $clock_pin connect $choice
@@ -439,6 +403,61 @@ dict for {gate gaps} [branch_gaps] {
 set removed [loadless_buffers]
 estimate_parasitics -placement
 puts "clock_tree_repair: $lifted late gates lifted, $removed buffers left without a load removed"
+
+# A gate still late after that, such as the clk_mid gate behind the tree
+# builder's delay chain in run sign-21, whose buffers lie beyond reach, takes
+# the net of clk's own tree (no gated branch) within 400 um, driven by a
+# buffer and with fewer than 8 loads, that is early enough by the least.
+set moved 0
+dict for {gate gaps} [branch_gaps] {
+  set late [expr {-[lindex $gaps 0]}]
+  if {$late <= 0.06} {
+    continue
+  }
+  set gate_inst [$block findInst $gate]
+  set clock_pin [$gate_inst findITerm CLK]
+  lassign [$gate_inst getLocation] gate_x gate_y
+  set own [pin_arrival [get_pins $gate/CLK]]
+  set choice ""
+  set best_excess ""
+  foreach candidate [$block getNets] {
+    if {![regexp {^[^.\\]*_clk(_regs)?$} [$candidate getName]] || [llength [$candidate getITerms]] >= 8} {
+      continue
+    }
+    set upper ""
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper $iterm
+      }
+    }
+    if {$upper eq "" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$upper getInst] getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > [ord::microns_to_dbu 400]} {
+      continue
+    }
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [[$upper getInst] getName]/X] vertices] 0] rise]
+    if {![dict exists $arrivals clk]} {
+      continue
+    }
+    set excess [expr {$own - [sta::time_sta_ui [dict get $arrivals clk slow]] - $late}]
+    if {$excess < 0 || ($best_excess ne "" && $excess >= $best_excess)} {
+      continue
+    }
+    set choice $candidate
+    set best_excess $excess
+  }
+  if {$choice ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $choice
+    incr moved
+    puts [format "clock_tree_repair: %s still %.3f ns late, its clock taken from %s" $gate $late [$choice getName]]
+  }
+}
+set removed [loadless_buffers]
+estimate_parasitics -placement
+puts "clock_tree_repair: $moved gates still late moved, $removed buffers left without a load removed"
 
 set gaps_before [branch_gaps]
 set early {}
