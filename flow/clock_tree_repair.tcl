@@ -404,19 +404,12 @@ set removed [loadless_buffers]
 estimate_parasitics -placement
 puts "clock_tree_repair: $lifted late gates lifted, $removed buffers left without a load removed"
 
-# A gate still late after that, such as the clk_mid gate behind the tree
-# builder's delay chain in run sign-21, whose buffers lie beyond reach, takes
-# the net of clk's own tree (no gated branch) within 400 um, driven by a
-# buffer and with fewer than 8 loads, that is early enough by the least.
-set moved 0
-dict for {gate gaps} [branch_gaps] {
-  set late [expr {-[lindex $gaps 0]}]
-  if {$late <= 0.06} {
-    continue
-  }
-  set gate_inst [$block findInst $gate]
-  set clock_pin [$gate_inst findITerm CLK]
-  lassign [$gate_inst getLocation] gate_x gate_y
+# A gate still late after that, whose own path lies beyond reach, takes the
+# net of clk's own tree (no gated branch) within 400 um, driven by a buffer
+# and with fewer than 8 loads, that is early enough by the least.
+proc early_tree_net {gate late} {
+  set block [ord::get_db_block]
+  lassign [[$block findInst $gate] getLocation] gate_x gate_y
   set own [pin_arrival [get_pins $gate/CLK]]
   set choice ""
   set best_excess ""
@@ -448,7 +441,17 @@ dict for {gate gaps} [branch_gaps] {
     set choice $candidate
     set best_excess $excess
   }
+  return $choice
+}
+set moved 0
+dict for {gate gaps} [branch_gaps] {
+  set late [expr {-[lindex $gaps 0]}]
+  if {$late <= 0.06} {
+    continue
+  }
+  set choice [early_tree_net $gate $late]
   if {$choice ne ""} {
+    set clock_pin [[$block findInst $gate] findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $choice
     incr moved
@@ -542,6 +545,38 @@ for {set index 2} {$index < $extra + 2} {incr index} {
 puts [format "clock_tree_repair: cfg_clk delayed by %d buffers of %s ns, clk minus cfg_clk mean arrival %s ns before, %s ns after" \
   [expr {$extra + 2}] [lmap step $steps {format %.3f $step}] [lmap gap $gaps_before {format %.3f $gap}] \
   [lmap gap [arrival_gaps] {format %.3f $gap}]]
+
+# clk_mid gate
+# The configuration latch behind it launches the ready outputs' reset at the
+# middle edge, and their output delay counts from the mean arrival of
+# cfg_clk, so the gate brings the latch to that mean at slow: from a clk tree
+# net that is early enough, then through sg13g2_buf_4 ahead of its clock pin.
+proc mid_latch_gap {} {
+  mean_clock_arrival cfg_clk slow
+  set pin [get_pins u_config_reset.u_latch/GATE]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_mid slow]
+  return [expr {[mean_clock_arrival cfg_clk slow] - [sta::time_sta_ui $arrival]}]
+}
+set mid_gate u_mid_gate.u_gate.u_cell
+set mid_before [mid_latch_gap]
+if {$mid_before < -0.06} {
+  set choice [early_tree_net $mid_gate [expr {-$mid_before}]]
+  if {$choice ne ""} {
+    set clock_pin [[$block findInst $mid_gate] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $choice
+    loadless_buffers
+    estimate_parasitics -placement
+  }
+}
+set mid_buffers 0
+while {[set mid_gap [mid_latch_gap]] > 0.09 && $mid_buffers < 20} {
+  delay_gate $mid_gate mid_$mid_buffers
+  estimate_parasitics -placement
+  incr mid_buffers
+}
+puts [format "clock_tree_repair: clk_mid latch minus cfg_clk mean arrival at slow %.3f ns before, %.3f ns after %d buffers" \
+  [expr {-$mid_before}] [expr {-[mid_latch_gap]}] $mid_buffers]
 
 # setup and hold at both corners, sram inputs included
 set earlier {}
