@@ -578,6 +578,15 @@ while {[set mid_gap [mid_latch_gap]] > 0.09 && $mid_buffers < 20} {
 puts [format "clock_tree_repair: clk_mid latch minus cfg_clk mean arrival at slow %.3f ns before, %.3f ns after %d buffers" \
   [expr {-$mid_before}] [expr {-[mid_latch_gap]}] $mid_buffers]
 
+# latch inputs
+# A latch whose data arrives after it has opened reads zero setup slack, which
+# no repair can improve. The input of the clk_mid gate's phase latch is a net
+# of the cfg_clk tree, whose non-default rule the repair's undo cannot restore
+# (ODB-0445 in run sign-21). These nets are kept from the repairs.
+set latch_input_nets [get_nets -of_objects [get_pins {u_core_reset.u_latch/D u_config_reset.u_latch/D
+  u_ready_reset.u_first/D u_mid_gate.u_phase/D}]]
+set_dont_touch $latch_input_nets
+
 # setup and hold at both corners, sram inputs included
 set earlier {}
 foreach inst [$block getInsts] {
@@ -606,6 +615,7 @@ estimate_parasitics -placement
 # The hold cells crowd the rows along the sram pin edges, and legalizing them
 # moves neighbours by up to 50 um, so setup is repaired once more.
 repair_timing_helper -setup
+unset_dont_touch $latch_input_nets
 detailed_placement
 global_connect
 check_placement -verbose
