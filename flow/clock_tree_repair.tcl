@@ -580,12 +580,32 @@ puts [format "clock_tree_repair: clk_mid latch minus cfg_clk mean arrival at slo
 
 # latch inputs
 # A latch whose data arrives after it has opened reads zero setup slack, which
-# no repair can improve. The input of the clk_mid gate's phase latch is a net
-# of the cfg_clk tree, whose non-default rule the repair's undo cannot restore
-# (ODB-0445 in run sign-21). These nets are kept from the repairs.
+# no repair can improve, so these nets are kept from the repairs. The clk_mid
+# gate's phase latch takes cfg_clk as data through the port's delay chain and
+# tree, whose nets carry a non-default rule that the repair's undo cannot
+# restore (ODB-0445 in run sign-21), so those buffers and nets are kept too.
 set latch_input_nets [get_nets -of_objects [get_pins {u_core_reset.u_latch/D u_config_reset.u_latch/D
   u_ready_reset.u_first/D u_mid_gate.u_phase/D}]]
+set clock_data_cells {}
+set net [[[$block findInst u_mid_gate.u_phase] findITerm D] getNet]
+while {$net ne "NULL"} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    break
+  }
+  lappend clock_data_cells [$driver getName]
+  set net [[$driver findITerm A] getNet]
+  lappend latch_input_nets [get_nets [$net getName]]
+}
+set clock_data_cells [get_cells $clock_data_cells]
 set_dont_touch $latch_input_nets
+set_dont_touch $clock_data_cells
+puts "clock_tree_repair: [llength $clock_data_cells] buffers from the cfg_clk port to the phase latch kept from repair"
 
 # setup and hold at both corners, sram inputs included
 set earlier {}
@@ -616,6 +636,7 @@ estimate_parasitics -placement
 # moves neighbours by up to 50 um, so setup is repaired once more.
 repair_timing_helper -setup
 unset_dont_touch $latch_input_nets
+unset_dont_touch $clock_data_cells
 detailed_placement
 global_connect
 check_placement -verbose
