@@ -416,7 +416,8 @@ for the core, and for the configuration domain in the one that follows the
 middle edge of each ``cfg_clk`` cycle, the rising edge of ``clk`` at which
 ``cfg_clk`` falls. That latch is opened by ``clk_mid``, ``clk`` gated to those
 half cycles by a clock gate whose enable is the level of ``cfg_clk``, taken by
-a latch open while ``clk`` is high. Every register takes the reset
+a latch open while ``clk`` is high (in ``test_mode`` the gate is held open and
+that latch takes a constant). Every register takes the reset
 synchronously. The paths from each latch are timed to half a ``clk`` period,
 so an assertion changes a clock-gate enable or a register's input well before
 the next edge and never in its setup window, and no register takes a mix of

@@ -579,33 +579,11 @@ puts [format "clock_tree_repair: clk_mid latch minus cfg_clk mean arrival at slo
   [expr {-$mid_before}] [expr {-[mid_latch_gap]}] $mid_buffers]
 
 # latch inputs
-# A latch whose data arrives after it has opened reads zero setup slack, which
-# no repair can improve, so these nets are kept from the repairs. The clk_mid
-# gate's phase latch takes cfg_clk as data through the port's delay chain and
-# tree, whose nets carry a non-default rule that the repair's undo cannot
-# restore (ODB-0445 in run sign-21), so those buffers and nets are kept too.
-set latch_input_nets [get_nets -of_objects [get_pins {u_core_reset.u_latch/D u_config_reset.u_latch/D
-  u_ready_reset.u_first/D u_mid_gate.u_phase/D}]]
-set clock_data_cells {}
-set net [[[$block findInst u_mid_gate.u_phase] findITerm D] getNet]
-while {$net ne "NULL"} {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-    break
-  }
-  lappend clock_data_cells [$driver getName]
-  set net [[$driver findITerm A] getNet]
-  lappend latch_input_nets [get_nets [$net getName]]
-}
-set clock_data_cells [get_cells $clock_data_cells]
+source $::env(LATCH_INPUTS_TCL)
+lassign [latch_inputs_kept] latch_inputs latch_input_nets clock_data_cells
 set_dont_touch $latch_input_nets
 set_dont_touch $clock_data_cells
-puts "clock_tree_repair: [llength $clock_data_cells] buffers from the cfg_clk port to the phase latch kept from repair"
+puts "clock_tree_repair: [llength $latch_input_nets] latch input nets and [llength $clock_data_cells] buffers kept from repair"
 
 # setup and hold at both corners, sram inputs included
 set earlier {}

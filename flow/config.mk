@@ -134,6 +134,7 @@ export ECO_ROUNDS       = 3
 # routed layout's repair fails on any output net still over 100 um, about the
 # capacitance of a dozen gate inputs.
 export DELAY_CELL_TCL     = $(FLOW_DIR)/delay_cells.tcl
+export LATCH_INPUTS_TCL   = $(FLOW_DIR)/latch_inputs.tcl
 export DELAY_CELL_MOVE_UM = 30
 export DELAY_CELL_NET_UM  = 100
 

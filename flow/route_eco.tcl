@@ -16,21 +16,14 @@ proc extract_corners {database} {
 }
 
 # latch inputs
-# The input of a latch whose data arrives after the latch has opened reads
-# zero setup slack, since the latch borrows: the reset latches behind the
-# synchronizers, the ready outputs' own latch and the latch that takes cfg_clk's
-# level for the clk_mid gate. The rounds therefore judge setup on every other
-# endpoint. The repair cannot shorten these paths either, and on the first
-# layout of release 3.1 its rebuffering of the synchronizers' nets from their
-# global routes stopped the stage (RSZ-0074), so the latches' input nets are
-# kept from each round's repair.
-set latch_inputs [get_pins {u_core_reset.u_latch/D u_config_reset.u_latch/D u_ready_reset.u_first/D
-  u_mid_gate.u_phase/D}]
-if {[llength $latch_inputs] != 4} {
-  error "route_eco: found [llength $latch_inputs] of the four latch inputs"
-}
+# The rounds judge setup on every endpoint but the latch inputs that borrow
+# (latch_inputs.tcl). On the first layout of release 3.1 the repair's
+# rebuffering of the synchronizers' nets from their global routes stopped
+# the stage (RSZ-0074), so those nets are kept from each round's repair,
+# with the clock buffers ahead of the phase latch.
+source $::env(LATCH_INPUTS_TCL)
+lassign [latch_inputs_kept] latch_inputs latch_input_nets clock_data_cells
 set ::latch_input_names [lmap pin $latch_inputs {get_full_name $pin}]
-set latch_input_nets [get_nets -of_objects $latch_inputs]
 
 proc worst_slack {corner delay} {
   foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 3 -endpoint_path_count 1 \
@@ -118,6 +111,7 @@ while {1} {
   # pins), and the best round, a routed and extracted layout, stands.
   set repair_failed [catch {
     set_dont_touch $latch_input_nets
+    set_dont_touch $clock_data_cells
 
     # slew, capacitance and fanout on the extracted layout
     # The stock repair at global route is skipped (see config.mk), so this is
@@ -160,6 +154,7 @@ while {1} {
     puts "route_eco: $buffered delay cells buffered"
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     unset_dont_touch $latch_input_nets
+    unset_dont_touch $clock_data_cells
     detailed_placement
     check_placement -verbose
   } message]

@@ -10,11 +10,15 @@ module pgc_mid_gate (
 
   // cfg_clk's level in the current clk cycle, taken while clk is high and
   // held from its falling edge, so that the gate's enable is steady at every
-  // rising edge of clk
+  // rising edge of clk. In scan test the gate is held open, and the latch
+  // takes a constant, because both clocks then fall together.
+  wire cfg_level;
   wire cfg_high;
 
+  assign cfg_level = cfg_clk & ~test_mode;
+
   sg13g2_dlhq_1 u_phase (
-    .D    (cfg_clk),
+    .D    (cfg_level),
     .GATE (clk),
     .Q    (cfg_high)
   );
