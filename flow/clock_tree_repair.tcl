@@ -244,9 +244,8 @@ puts "clock_tree_repair: port buffer on clk, $gate_count buffers behind clock ga
 # the chain length fitted to both corners at once. The spare flops' gates are
 # left as they are.
 # Registers reached through buffers alone, and the design gates on the way,
-# which are recorded and not entered. The latches count by their enables: the
-# reset latch on clk, and behind the clk_mid gate the configuration latch,
-# whose arrival is that of clk_mid.
+# which are recorded and not entered. The latches count by their enables.
+# The clk_mid gate is placed by a step of its own (below).
 proc registers_below {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -277,9 +276,8 @@ proc mean_arrivals {pins} {
   foreach corner {slow fast} {
     set sum 0.0
     foreach pin $pins {
-      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      set clock [expr {[dict exists $arrivals clk] ? "clk" : "clk_mid"}]
-      set sum [expr {$sum + [sta::time_sta_ui [dict get $arrivals $clock $corner]]}]
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
+      set sum [expr {$sum + [sta::time_sta_ui $arrival]}]
     }
     lappend means [expr {$sum / [llength $pins]}]
   }
@@ -309,7 +307,7 @@ set ::free_pins [registers_below [[$block findBTerm clk] getNet]]
 set ::gate_pins {}
 foreach gate $::clock_gates {
   set pins [registers_below [[[$block findInst $gate] findITerm GCLK] getNet]]
-  if {[llength $pins] > 0} {
+  if {[llength $pins] > 0 && $gate ne "u_mid_gate.u_gate.u_cell"} {
     dict set ::gate_pins $gate $pins
   }
 }
@@ -551,13 +549,16 @@ puts [format "clock_tree_repair: cfg_clk delayed by %d buffers of %s ns, clk min
 # middle edge, and their output delay counts from the mean arrival of
 # cfg_clk, so the gate brings the latch to that mean at slow: from a clk tree
 # net that is early enough, then through sg13g2_buf_4 ahead of its clock pin.
-proc mid_latch_gap {} {
-  mean_clock_arrival cfg_clk slow
-  set pin [get_pins u_config_reset.u_latch/GATE]
-  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_mid slow]
-  return [expr {[mean_clock_arrival cfg_clk slow] - [sta::time_sta_ui $arrival]}]
-}
+# With both corners loaded the timer gives clk_mid one latency at both
+# corners, 2.828 ns on sign-22's tree where a session with the slow corner
+# alone gives 3.756 ns, so the latch is placed by the gate's clock pin,
+# which carries clk, and the gate's delay to the latch (0.131 ns at slow on
+# that tree).
 set mid_gate u_mid_gate.u_gate.u_cell
+proc mid_latch_gap {} {
+  set target [expr {[mean_clock_arrival cfg_clk slow] - 0.131}]
+  return [expr {$target - [pin_arrival [get_pins u_mid_gate.u_gate.u_cell/CLK]]}]
+}
 set mid_before [mid_latch_gap]
 if {$mid_before < -0.06} {
   set choice [early_tree_net $mid_gate [expr {-$mid_before}]]
@@ -570,7 +571,7 @@ if {$mid_before < -0.06} {
   }
 }
 set mid_buffers 0
-while {[set mid_gap [mid_latch_gap]] > 0.09 && $mid_buffers < 20} {
+while {[mid_latch_gap] > 0.09 && $mid_buffers < 20} {
   delay_gate $mid_gate mid_$mid_buffers
   estimate_parasitics -placement
   incr mid_buffers
