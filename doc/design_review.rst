@@ -1154,3 +1154,33 @@ in ``runs/``).
        is 9.2 ns, which gives 1.2 ns (OpenSTA on the synthesised netlist).
      - Sign-off's setup check of the release 3.2 layout at the ready
        outputs.
+   * - 58
+     - The latch that takes ``cfg_clk``'s level for the ``clk_mid`` gate
+       closes at a falling edge of ``clk``. In the shift mode both clocks run
+       at 40 ns from the tester and fall together, so its input raced its
+       closing edge (-0.189 ns of hold in the clock tree stage of run
+       sign-21), on a path that the repairs may not touch.
+     - minor
+     - Fixed. In ``test_mode`` the gate is held open and the latch takes a
+       constant (``cfg_clk & ~test_mode``), which the shift mode's case
+       analysis holds.
+     - Sign-off's hold check in the shift mode on the release 3.2 layout.
+   * - 59
+     - With both corners loaded, OpenSTA gives the generated clock
+       ``clk_mid`` one latency at both corners (2.828 ns at slow and at fast
+       on the clock tree of run sign-22 at ``6759190``, below the 3.625 ns of
+       the gate's own clock pin), while a session with the slow corner alone
+       gives 3.756 ns. The clock-tree repair placed the configuration latch
+       by that figure, about 1.0 ns after the mean arrival of ``cfg_clk``, so
+       the ready outputs' launch at the middle edge would have reached the
+       master about 0.86 ns late while the bound counted from the latch's
+       clock pin passed.
+     - serious
+     - Fixed in the flow. The repair places the ``clk_mid`` gate by its own
+       clock pin, which carries ``clk``, at the ``cfg_clk`` mean less the
+       gate's delay. Open: the flow's and sign-off's timing of the paths
+       from the configuration latch rests on the timer's ``clk_mid``
+       latency, which is right at slow on the release 3.2 layout only
+       because the latch now sits near that figure.
+     - The clock-tree repair's report and a session of OpenSTA with the slow
+       corner alone on each layout (run records).

@@ -1,15 +1,15 @@
 OKANOGAN-PGC release history
 ============================
 
-The block has had eight releases, and releases 1.0 to 2.0 are signed off.
-Releases 1.0, 2.0, 2.1, 3.0 and 3.1 were built by the flow from RTL, and
+The block has had nine releases, and releases 1.0 to 2.0 are signed off.
+Releases 1.0, 2.0, 2.1, 3.0, 3.1 and 3.2 were built by the flow from RTL, and
 releases 1.1 to 1.3 were ECOs on the routed database of the release before.
 Release 2.1 is a layout of the revision 5 design that missed the project's
 setup goal, release 3.0 stood open on its setup goal and a ``tool:`` row of
-the parasitics check, and release 3.1 stands open on the rows that the
-README gives. Each
-release is the commit in the table below, and the
-history carries no tags. Every figure in this document names the run that
+the parasitics check, release 3.1 failed the gate-level simulation of one
+bench run, and release 3.2 stands open on the rows that the README gives.
+Each release is the commit in the table below, and the history carries no
+tags. Every figure in this document names the run that
 made it, and each run has its record in ``runs/``.
 
 Releases
@@ -60,6 +60,15 @@ Releases
      - The configuration port's ready outputs take the latched reset, which
        opens with ``cfg_clk``, so a write that ``cfg_rst_n`` cuts acts only
        with a handshake that the master sees.
+   * - 3.2
+     - 8
+     - ``XXXCOMMIT``
+     - The configuration reset latch opens in the high half of ``clk`` after
+       the middle edge of each ``cfg_clk`` cycle, and the ready outputs take
+       it with a latch of their own for the handshake edge, so the
+       configuration domain takes a fall at revision 6's edges and a write
+       that ``cfg_rst_n`` cuts acts only with a handshake that the master
+       sees.
 
 Release 1.1 adds one setting, ``HOLD`` (bit 8 of register ``K``). With it
 set, a word whose fade flag is set keeps its bin's phase instead of adding a
@@ -96,6 +105,16 @@ write acts. The configuration domain now takes a reset that falls while
 at a rising edge of ``clk``, so a reset driven from ``clk`` may take either
 count, and release 3.1 fails sign-off's gate-level simulation of the bench's
 ``resets`` run (row 55).
+
+Release 3.2 keeps every word of the twelve bench runs and changes only the
+configuration domain's behaviour in a reset. Its registers take a fall at
+the first ``cfg_clk`` edge after it, or at the second when it comes in the
+last quarter of a ``cfg_clk`` cycle, as in release 3.0, and the ready
+signals fall at once in the first three quarters of a cycle and at the next
+``cfg_clk`` edge in the last quarter. A master that keeps its valid signals
+to its edge again sees the handshake exactly when the write acts, and a
+fall in the high half of ``clk`` after the middle edge may show it a
+handshake that changes nothing (design review row 55).
 
 Building the releases
 ---------------------
@@ -898,10 +917,93 @@ further fault (design review row 53).
        (signoff/pending); every own check passed
      - sign-18
 
+Release 3.1
+-----------
+
+Release 3.1 is revision 7, the layout of run sign-19 (a fresh clone at
+``caca7b8`` whose flow ran again from the routed repair at ``fe9ace3`` and
+``956d61c``) with its figures by sign-19r and its sign-off by
+``make signoff`` at ``6bc81aa`` in the same clone, run sign-20 (record of
+runs r7-1 to sign-20). It was not signed off: the gate-level simulation of
+the bench's ``resets`` run failed on both netlists (design review row 55),
+and sign-off's setup figure misses the project's goal. Release 3.2 mends
+row 55.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 36 16
+
+   * - Target
+     - Specification or plan
+     - Measured
+     - Run
+   * - Core clock, slow corner (1.08 V, 125 C)
+     - 10 ns; the project's goal +0.354 ns
+     - setup WNS 0 ns, extracted, 5% OCV, both modes, at the inputs of the
+       reset latches, which borrow; goal missed on that figure. Outside those
+       pins +0.297 ns between registers, +0.475 ns at the ready outputs and
+       +0.430 ns to an antenna diode's input
+     - sign-19r, sign-20
+   * - Hold, every corner and mode
+     - ≥ 0
+     - +0.250 ns slow, +0.145 ns typical, +0.073 ns fast
+     - sign-19r, sign-20
+   * - Workload power, typical
+     - the project's goal 74.67 mW
+     - 67.14 mW (clock trees 9.19 mW)
+     - sign-19r, sign-20
+   * - Throughput, latency
+     - 2.0 bins per cycle, ≤ 26 cycles
+     - 2.000, 23
+     - sign-19r (bench)
+   * - Size
+     - about 33,000 cells
+     - 50,501 logic cells, 5,012 registers
+     - sign-19r
+   * - Scan
+     - eight chains; the plan: 76.3 mm or less, no hop buffer
+     - 70.8 mm between flops, no hop buffer
+     - sign-19 (stitch)
+   * - Clock-path slew
+     - 0.17 ns at slow and fast, 150 ps at typical
+     - worst tree pin 136.2 ps slow, 88.7 ps typical, 70.8 ps fast
+     - clock-tree check on sign-19's layout
+   * - Skew and insertion (func, slow)
+     - the plan: ``clk`` spread ≤ 0.40 ns, latest ≤ 2.95 ns
+     - spread 0.685 ns, latest 3.043 ns, mean 2.579 ns; both missed
+     - clock-tree check on sign-19's layout
+   * - Spare cells
+     - same 60 clusters, contents and grid; every cell within 250 µm
+     - 60 clusters, 1,620 cells and a clock gate each; farthest cell 245.3 µm
+     - spare-cells check on sign-19's layout
+   * - Abstract against release 1.3
+     - same pins, shapes and outline
+     - the LEF equals release 3.0's, which equals 1.3's
+     - sign-19 views, ``make lef-compare`` in sign-20
+   * - Port registers
+     - within 0.5 ns (``clk``) and 0.6 ns (``cfg_clk``) of the mean clock
+       arrival
+     - at most 0.468 ns (``clk``), 0.100 ns (``cfg_clk``)
+     - sign-19r (``clocks``)
+   * - Static IR drop
+     - ≤ 3% per rail
+     - 0.051% on VDD, 0.043% on VSS
+     - sign-20
+   * - DRC, LVS
+     - clean
+     - both clean, DRC with the kit's extra rules (862 rules); LVS compared
+       67,177 nets
+     - sign-20
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, 29 passed, ``gatesim`` failed (``resets`` run, both
+       netlists), the setup goal open; every own check passed
+     - sign-20
+
 Limits of the earlier releases
 ------------------------------
 
-These concern releases 1.0 to 3.0. The first five were removed by a later
+These concern releases 1.0 to 3.1. The first six were removed by a later
 release.
 
 * In release 1.1, ``HOLD`` leaves an offset after a fade (design review row
@@ -918,6 +1020,11 @@ release.
   by less than half a clk cycle acts although its ready signals have
   already fallen and the master sees no handshake, which release 3.1
   removes.
+* In release 3.1, a ``cfg_rst_n`` fall while ``cfg_clk`` is low, as a reset
+  driven from ``clk`` logic gives just after every other ``clk`` edge,
+  reaches the configuration registers a whole ``cfg_clk`` cycle late, and
+  the ready outputs stay high over the next ``clk`` edge; the bench's
+  ``resets`` run fails on its netlists (row 55), which release 3.2 removes.
 * The planted faults of revisions 2 to 4 left the tree with the patched
   copies.
 * Six of the ``rtl`` check's compare points of releases 1.0 to 1.3 rest on

@@ -25,6 +25,15 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# clk_mid is clk gated to the high half after the middle edge of each
+# cfg_clk cycle (specification, Resets): the period of cfg_clk, with clk's
+# uncertainty
+[[timing.clock]]
+name = ["clk_mid"]
+modes = ["func"]
+period_ns = 20
+uncertainty_ns = [0.05, 0.3]
+
 [[allow]]
 what = "latch"
 names = ["u_core_reset.held_n", "u_config_reset.held_n", "u_ready_reset.first_n", "u_mid_gate.cfg_high"]
