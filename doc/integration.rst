@@ -9,24 +9,25 @@ and SDC for the functional and scan shift modes. The ports and registers are
 described in the OKANOGAN-PGC interface description, and the behaviour behind
 them in the OKANOGAN-PGC specification.
 
-Release 3.1 is revision 7, built again from its RTL with the outline, pins,
+Release 3.2 is revision 8, built again from its RTL with the outline, pins,
 macros and limits of release 1.0. The chip takes it where release 1.3 sat.
 Every pin, pin shape and the outline of its abstract equal those of release
 1.3's LEF, which ``make lef-compare`` reads from commit ``dbf710e`` and
 compares with the new one. Everything inside the outline is new, so the
-views, the clock arrivals and the scan chains of release 3.1 replace those
-of release 3.0 and the releases before, and the sections Release 3.0 and
-Release 3.1 list what software and the chip see of the changes. Releases
-3.0 and 3.1 are not signed off (see the release history).
+views, the clock arrivals and the scan chains of release 3.2 replace those
+of the releases before, and the sections Release 3.0 to Release 3.2 list
+what software and the chip see of the changes. Releases 3.0 to 3.2 are not
+signed off (see the release history).
 
-Where a section names no other run, the figures of the layout and its views
-come from run sign-19, which built the release 3.1 layout with
-``make flow-final`` in a fresh clone at ``caca7b8``, run again from the
-routed repair at ``fe9ace3`` and ``956d61c``, and the sign-off figures from
-runs sign-19r and sign-20. Run sign-19r is sign-off's figure checks on that
-layout, and run sign-20 is ``make signoff`` at ``6bc81aa`` in the same
-clone. The views in ``views/`` were generated from the layout of run
-sign-19.
+The views in ``views/`` were generated from the layout of run sign-22,
+which built release 3.2 with ``make signoff`` in a fresh clone at
+``6759190``, taken again from the clock tree stage at ``03a7890``, and its
+sign-off figures come from run sign-22r (sign-off's figure checks at
+``59b27e0``). The section Release 3.2 gives them. The sections on clocks,
+port timing, power, IR drop, spare cells and read-back still give the
+figures of release 3.1's layout (run sign-19, figures by sign-19r and
+sign-20), because the own checks, the IR-drop run and the read-back report
+have not yet run on release 3.2's layout.
 
 Releases 1.0 to 1.3 were one layout built from RTL and three ECOs on it.
 Each is rebuilt from its own commit (1.0 ``e2036ae``, 1.1 ``de56c6d``, 1.2
@@ -1113,6 +1114,82 @@ release 1.3's. The chip sees these physical differences from release 3.0:
    * - Views
      - ``views/`` holds the LEF and both Liberty models of release 3.1.
        The Liberty models are new.
+
+Release 3.2
+-----------
+
+Release 3.2 is revision 8, built again from its RTL with the flow of release
+3.1. It mends one fault of revision 7 and changes nothing else that software
+sees but the configuration domain's behaviour in a reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision 8
+   * - Configuration reset timing
+     - The configuration latch opens in the high half of ``clk`` after the
+       middle edge of each ``cfg_clk`` cycle (``clk_mid``), so the registers
+       take a fall at the first ``cfg_clk`` edge after it, or at the second
+       when it comes in the last quarter of a cycle, as in release 3.0. In
+       release 3.1 a fall while ``cfg_clk`` was low, as a reset driven from
+       ``clk`` gives every other cycle, waited a whole ``cfg_clk`` cycle
+       (design review row 55).
+   * - Ready outputs in a reset
+     - Low at once in the first three quarters of a ``cfg_clk`` cycle and
+       from the next edge in the last quarter, so a master that keeps its
+       valid signals to its edge sees the handshake exactly when the request
+       acts (interface description, Requests that meet). A fall in the high
+       half of ``clk`` after the middle edge may show a handshake that
+       changes nothing.
+   * - ``INFO``
+     - Bits 23 to 16 still read 5.
+
+The chip sees these physical differences from release 3.1 (run sign-22r):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 3.2
+   * - Pins and outline
+     - Equal to those of release 1.3 (the LEF in ``views/`` is unchanged).
+   * - Clocks
+     - The SDC defines ``clk_mid``, a clock generated from ``clk`` on the
+       output of the clock gate ``u_mid_gate.u_gate.u_cell`` (edges 3, 4
+       and 7 of ``clk``), which clocks only the configuration reset latch.
+       The flow's clock-tree repair brings that latch to the mean arrival of
+       ``cfg_clk``. Sign-off's mean arrivals at the slow corner, with the
+       driver, are 2.652 ns for ``clk``, 2.715 ns for ``cfg_clk`` and
+       2.652 ns for ``clk_mid``, and at the fast corner 1.162, 1.169 and
+       1.162 ns. The chip must balance both clocks again.
+   * - Port registers
+     - Every port register within 0.421 ns of its clock's mean arrival.
+   * - Reset latches
+     - Four kit latch cells (``sg13g2_dlhq_1``): ``u_core_reset.u_latch``
+       on ``clk``, ``u_config_reset.u_latch`` on ``clk_mid``,
+       ``u_ready_reset.u_first`` on ``cfg_clk`` and
+       ``u_mid_gate.u_phase`` on ``clk``, which takes ``cfg_clk`` as data.
+       The paths from the two logic latches are bounded to 5.0 ns, and those
+       from the configuration latch to the ready outputs to 9.2 ns from the
+       latch's clock pin (Resets). A chip that times the block flat finds its
+       worst setup slack, 0 ns, at the latches whose data arrives after they
+       open.
+   * - Setup and hold
+     - +0.354 ns between registers and +0.442 ns at the ready outputs at
+       slow; hold +0.237, +0.138 and +0.069 ns at slow, typical and fast.
+   * - Electrical
+     - One state sram output, ``u_backend.g_state[0].u_state_ram.u_sram``
+       ``A_DOUT[11]``, drives 71.73 fF at slow against its 64 fF limit
+       (open in ``signoff/pending``).
+   * - Power
+     - 67.95 mW on the workload at the typical corner, with 10.07 mW in the
+       clock trees.
+   * - Views
+     - ``views/`` holds the LEF and both Liberty models of release 3.2. The
+       Liberty models are new.
 
 Slice script
 ------------

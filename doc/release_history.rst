@@ -62,7 +62,7 @@ Releases
        with a handshake that the master sees.
    * - 3.2
      - 8
-     - ``XXXCOMMIT``
+     - ``5f5e6d7``
      - The configuration reset latch opens in the high half of ``clk`` after
        the middle edge of each ``cfg_clk`` cycle, and the ready outputs take
        it with a latch of their own for the handshake edge, so the
@@ -174,7 +174,12 @@ to ``956d61c``, which change only the routed repair, so the flow ran again
 from that stage each time and kept the stages before by their inputs'
 digests. ``6bc81aa`` holds its views and recorded figures, and run sign-20
 ran ``make signoff`` at that commit in the same clone, which kept every
-stage of the flow. No second clone built the layout again. From release
+stage of the flow. No second clone built the layout again. Release 3.2 was built by ``make signoff`` in run sign-22, a fresh clone
+at ``6759190`` with an empty build folder, stopped once its views were
+written and taken again from the clock tree stage at ``03a7890``, which
+changes only that stage's repair. ``5f5e6d7`` holds its views and recorded
+figures (run sign-22r), and run sign-23, ``make signoff`` at that commit in
+the same clone, did not finish in the session. From release
 2.0 on, ``make signoff`` builds and signs off the one release of its
 commit.
 

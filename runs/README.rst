@@ -399,6 +399,36 @@ and signed off each release and gives each release's results from them.
      - 0
      - 4.262
      - 66,644
+   * - sign-21
+     - d8f9ed0, clock tree stage again at f44a986 to 903e795
+     - 5_2_route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4.262
+     - n/a
+   * - sign-22
+     - 6759190, clock tree stage again at 03a7890
+     - 6_final
+     - +0.354 (flow's extraction, outside the latch inputs)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 4.262
+     - n/a
+   * - sign-22r
+     - 59b27e0, sign-22's layout
+     - 6_final
+     - 0 (+0.354 between registers)
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 4.262
+     - 66,431
 
 Records: ``synthesis-1.rst`` (cell count per unit, lane count),
 ``place-1.rst``, ``route-1.rst`` (first routed layout, sign-off of the layout
@@ -443,7 +473,13 @@ figures by sign-17r) and sign-18 (the same layout built again, and
 3.1's runs are r7-1 and r7-2 (stopped on their constraints), sign-19 (the
 layout, run again from the routed repair twice, its figures by sign-19r),
 sign-19b (a second clone, stopped) and sign-20 (``make signoff`` at
-``6bc81aa`` in sign-19's clone), in ``signoff-14.rst``.
+``6bc81aa`` in sign-19's clone), in ``signoff-14.rst``. Release 3.2's
+runs are r8-function and r8-function2 (sign-off's function checks on the
+RTL), sign-21 (stopped in placement and then in routing, its clock tree
+stage taken again five times), sign-22 (the layout, taken again from the
+clock tree stage, its figures by sign-22r and its gate-level simulation by
+gsim22b) and sign-23 (``make signoff`` at ``5f5e6d7``, not finished), in
+``signoff-15.rst``.
 Run sign-11a2 ran sign-off's figure checks alone, with ``--record``, and the
 own checks. Run eco4-dev is the sign-off of the ECO's last trial layout
 without DRC, LVS, gate-level simulation, coverage, mutants, faults and the
@@ -463,8 +499,9 @@ on the release 1.2 database in the flow variant ``eco4``. The ECO scripts,
 those flow variants and the sign-off configurations of releases 1.1 to 1.3
 (``okanogan_pgc_eco``, ``okanogan_pgc_eco3`` and ``okanogan_pgc_eco4``) left
 the tree at the fold and stand at ``dbf710e``. ``signoff.csv`` holds
-sign-19r's figures for the configuration ``okanogan_pgc`` (release 3.1's
-layout); release 3.0's, from sign-17r, stay at ``20df573``, release 2.1's,
+sign-22r's figures for the configuration ``okanogan_pgc`` (release 3.2's
+layout); release 3.1's, from sign-19r, stay at ``6bc81aa``, release 3.0's,
+from sign-17r, at ``20df573``, release 2.1's,
 from sign-13r, at ``b2d3360`` and release 2.0's, from sign-11a2, at
 ``81aac00``. The figures of the three ECO configurations left it
 with them and stay at commit ``dbf710e``: sign-6's for release 1.1,

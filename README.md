@@ -9,9 +9,9 @@ the previous vector, 16-iteration CORDIC) on an AXI4-Stream output. It also
 carries the raw-trace recorder's 128-bit bus through two register stages. The
 block is one flat IHP SG13G2 partition, `okanogan_pgc`, with six SRAM macros.
 
-![routed layout of release 3.1](runs/signoff-14.png)
+![routed layout of release 3.2](runs/signoff-15.png)
 
-The picture is the layout of release 3.1: the lane RAMs at the west of both
+The picture is the layout of release 3.2: the lane RAMs at the west of both
 rows, the state banks at the east, the logic in the central band, and the
 TopMetal1 supply straps across the whole block.
 White squares mark the 60 spare cell clusters.
@@ -28,89 +28,84 @@ White squares mark the 60 spare cell clusters.
 | 2.1 | 5 | `6f90e7b` (not signed off) | the flow, on the release 2.0 design with its behaviour unchanged | sign-14: SIGNOFF OPEN, 31 passed, the setup goal open (signoff/pending) |
 | 3.0 | 6 | `ff9682b` (not signed off) | the flow, rebuilt from the revision 6 RTL (run sign-17, built again by sign-18) | sign-18: SIGNOFF OPEN, 29 passed, the setup goal and the parasitics check open (signoff/pending) |
 | 3.1 | 7 | `6bc81aa` (not signed off) | the flow, rebuilt from the revision 7 RTL (run sign-19) | sign-20: SIGNOFF FAIL, 29 passed, `gatesim` failed on the `resets` run (design review row 55), the setup goal open (signoff/pending) |
+| 3.2 | 8 | `5f5e6d7` (not signed off) | the flow, rebuilt from the revision 8 RTL (run sign-22) | sign-23 (`make signoff` at `5f5e6d7`): not finished in the session; sign-22r: 13 figure checks passed, `electrical` failed on one macro pin (signoff/pending); gsim22b: `gatesim` passed |
 
-Release 2.0 is the last signed-off release. Releases 2.1, 3.0 and 3.1 are
-not signed off: release 2.1 misses the project's setup goal, release 3.0
-stands open on the setup goal and the parasitics check, and release 3.1
-fails the gate-level simulation of one bench run and stands open on the
-rows of the open items below. Release 3.0 mends three faults of revision
-5, and release 3.1 one of revision 6, a write that a reset cuts acting
-without the handshake that the master sees (release history). Release 3.1
-is the design to take further once design review row 55 is mended.
+Release 2.0 is the last signed-off release. Releases 2.1 to 3.2 are not
+signed off: release 2.1 misses the project's setup goal, release 3.0 stood
+open on the setup goal and the parasitics check, release 3.1 failed the
+gate-level simulation of one bench run, and release 3.2 stands open on the
+rows of the open items below. Release 3.0 mends three faults of revision 5,
+release 3.1 one of revision 6, a write that a reset cuts acting without the
+handshake that the master sees, and release 3.2 one of revision 7, a
+configuration reset held for a whole `cfg_clk` cycle (release history).
+Release 3.2 is the design to take further.
 Every layout since 2.0 takes the place of release 1.3 in the chip, with
 release 1.3's pins and outline (`make lef-compare`). Each release is the
 commit in the table, and the history carries no tags. The ECO files of
 releases 1.1 to 1.3 and their recorded figures left the tree at the fold and
 stand at `dbf710e`. The release history gives each revision's change of
 behaviour, how each release was built and can be rebuilt, and the targets
-and results of releases 1.0 to 3.0.
+and results of releases 1.0 to 3.1.
 
-## Targets and results, release 3.1
+## Targets and results, release 3.2
 
-Figures are those of the layout of run sign-19, a fresh clone at `caca7b8`
-whose flow was run again from the routed repair at `fe9ace3` and `956d61c`,
-with its recorded figures by sign-19r and its sign-off by `make signoff` at
-`6bc81aa` in the same clone, run sign-20 (record of runs r7-1 to sign-20).
+Figures are those of the layout of run sign-22, a fresh clone at `6759190`
+whose flow was run again from the clock tree stage at `03a7890`, with its
+recorded figures by sign-22r (sign-off's figure checks with `--record` at
+`59b27e0`) and the gate-level simulation by gsim22b (record of runs
+r8-function to sign-23). The clock-tree and spare-cells checks of this
+layout run in `make signoff` (run sign-23), which did not finish in the
+session, so those rows still give release 3.1's figures and say so.
 
 | Target | Specification or plan | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 10 ns; the project's goal +0.354 ns | setup WNS 0 ns, extracted, 5% OCV, both modes, at the inputs of the reset latches, which borrow; goal **missed** on that figure. Outside those pins sign-off's setup report reads +0.297 ns between registers, +0.475 ns at the ready outputs and +0.430 ns to an antenna diode's input | sign-19r, sign-20 |
-| Hold, every corner and mode | ≥ 0 | +0.250 ns slow, +0.145 ns typical, +0.073 ns fast | sign-19r, sign-20 |
-| Workload power, typical | the project's goal 74.67 mW | 67.14 mW (clock trees 9.19 mW) | sign-19r, sign-20 |
-| Throughput, latency | 2.0 bins per cycle, ≤ 26 cycles | 2.000, 23 | sign-19r (bench) |
-| Size | about 33,000 cells | 50,501 logic cells, 5,012 registers | sign-19r |
-| Scan | eight chains; the plan: 76.3 mm or less, no hop buffer | 70.8 mm between flops, no hop buffer | sign-19 (stitch) |
-| Clock-path slew | 0.17 ns at slow and fast, 150 ps at typical | worst tree pin 136.2 ps slow, 88.7 ps typical, 70.8 ps fast | clock-tree check on sign-19's layout |
-| Skew and insertion (func, slow) | the plan: `clk` spread ≤ 0.40 ns, latest ≤ 2.95 ns | spread 0.685 ns, latest 3.043 ns, mean 2.579 ns; both **missed** | clock-tree check on sign-19's layout |
-| Spare cells | same 60 clusters, contents and grid; every cell within 250 µm | 60 clusters, 1,620 cells and a clock gate each; farthest cell 245.3 µm | spare-cells check on sign-19's layout |
-| Abstract against release 1.3 | same pins, shapes and outline | the LEF equals release 3.0's, which equals 1.3's | sign-19 views, `make lef-compare` in sign-20 |
-| Port registers | within 0.5 ns (`clk`) and 0.6 ns (`cfg_clk`) of the mean clock arrival | at most 0.468 ns (`clk`), 0.100 ns (`cfg_clk`) | sign-19r (`clocks`) |
-| Static IR drop | ≤ 3% per rail | 0.051% on VDD (0.61 mV), 0.043% on VSS (0.52 mV) | sign-20 |
-| DRC, LVS | clean | both clean, DRC with the kit's extra rules (862 rules); LVS compared 67,177 nets | sign-20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, `gatesim` failed (resets run, both netlists), the setup goal open; every own check passed | sign-20 |
+| Core clock, slow corner (1.08 V, 125 C) | 10 ns; the project's goal +0.354 ns | setup WNS 0 ns, extracted, 5% OCV, both modes, at the inputs of the latches whose data arrives after they open, which borrow; goal **missed** on that figure. Outside those pins sign-off's setup report reads +0.354 ns between registers (0.3537 ns), +0.442 ns at the ready outputs, +0.390 ns from the configuration latch to the table's clock gates and +0.401 ns to an antenna diode's input | sign-22r |
+| Hold, every corner and mode | ≥ 0 | +0.237 ns slow, +0.138 ns typical, +0.069 ns fast | sign-22r |
+| Workload power, typical | the project's goal 74.67 mW | 67.95 mW (clock trees 10.07 mW) | sign-22r |
+| Throughput, latency | 2.0 bins per cycle, ≤ 26 cycles | 2.000, 23 | sign-22r (bench) |
+| Size | about 33,000 cells | 50,336 logic cells, 5,014 registers | sign-22r |
+| Gate-level simulation | every bench run on both netlists | 24 of 24 runs passed, `resets` included | gsim22b |
+| Electrical | Liberty's and the SDC's limits | one pin over: the state sram output `u_backend.g_state[0].u_state_ram.u_sram/A_DOUT[11]` drives 71.73 fF at slow and 64.51 fF at typical against 64 fF; **open** | sign-22r |
+| Clock arrivals (func, slow) | the chip balances on the mean | mean 2.652 ns (`clk`), 2.715 ns (`cfg_clk`), 2.652 ns (`clk_mid`, the configuration latch) | sign-22r |
+| Port registers | within 0.5 ns (`clk`) and 0.6 ns (`cfg_clk`) of the mean clock arrival | at most 0.421 ns | sign-22r (`clocks`) |
+| Skew and insertion (func, slow) | the plan: `clk` spread ≤ 0.40 ns, latest ≤ 2.95 ns | not measured on this layout; release 3.1: spread 0.685 ns, latest 3.043 ns, both **missed** | clock-tree check on sign-19's layout |
+| Spare cells, scan, clock-path slew | as release 3.1 | not measured on this layout | — |
+| Abstract against release 1.3 | same pins, shapes and outline | the LEF equals release 3.1's, which equals 1.3's | sign-22 views |
+| Static IR drop, DRC, LVS | ≤ 3% per rail; clean | not run on this layout | — |
+| Sign-off | SIGNOFF PASS | not reached: sign-23 did not finish; the figure checks of sign-22r passed but `electrical`, and the setup goal is open | sign-22r |
 
 ## Open items
 
-Run sign-20 ended SIGNOFF FAIL: the gate-level simulation check failed
-before its rows were on the pending list. They were added after that run
-(`7cc4797`), so `make signoff` at the last commit ends SIGNOFF OPEN if it
-repeats sign-20's results; that run has not been made. Release 3.1 stands in
-`signoff/pending` with these rows, each with its figure and cause:
+Release 3.2 has not been through a whole `make signoff`. Run sign-23,
+`make signoff` at `5f5e6d7` in sign-22's clone with every flow stage kept,
+did not finish in the session; DRC, LVS, IR drop, equivalence, the `rtl`
+check, crossings, coverage, mutants, faults and the project's own checks of
+the final layout have not run on this layout. `signoff/pending` holds these
+rows, each with its figure and cause:
 
 - The setup goal (`okanogan_pgc:goals:setup_slack_ns`). Sign-off's figure
-  is the worst setup slack, 0 ns, which lies at the inputs of the two reset
-  latches: the release arrives after the latch has opened, and the timer
-  reports the time that the latch borrows as zero slack. Outside those pins
-  sign-off's setup report reads +0.297 ns between registers, below the goal
-  of +0.354 ns, +0.475 ns at the ready outputs and +0.430 ns to an antenna
-  diode's input.
-- The gate-level simulation of the bench's `resets` run
-  (`okanogan_pgc:gatesim:synth/test=resets` and `final/test=resets`). It
-  fails on both netlists at edge 5936, after a `cfg_rst_n` fall at `clk`
-  edge 5913, where the RTL passes (run sign-20). Revision 7 opens the
-  configuration reset latch with `cfg_clk`, so it closes at a falling edge
-  of `cfg_clk`, which is a rising edge of `clk`, and the bench drops
-  `cfg_rst_n` there. The specification gives such a fall either count; the
-  simulation without delays takes the other one than the RTL (design review
-  row 55). A `clk`-phase latch ahead of the `cfg_clk`-phase latch would close
-  that window at a falling edge of `clk`; it needs a new layout. Until then
-  the chip must keep `cfg_rst_n` from falling at a falling edge of
-  `cfg_clk` (integration notes, Resets).
+  is the worst setup slack, 0 ns, at the inputs of the latches whose data
+  arrives after they open (the core reset latch, the ready outputs' latch
+  `u_ready_reset.u_first` and the `clk_mid` gate's phase latch), which
+  borrow. Outside those pins the worst path between registers reads
+  +0.3537 ns, 0.3 ps under the goal of +0.354 ns.
+- The capacitance of one state sram output
+  (`okanogan_pgc:electrical:capacitance/...`, four items): `A_DOUT[11]` of
+  `u_backend.g_state[0].u_state_ram.u_sram` drives 71.73 fF at slow and
+  64.51 fF at typical against the macro's 64 fF. The flow's repairs left
+  that net unbuffered; a buffer at the pin, by an ECO on the routed
+  database, would mend it.
 - The two clock targets of the plan (`plan-2.1:clk_spread`,
-  `plan-2.1:clk_latest`). On release 3.1's layout the `clk` register spread
-  is 0.685 ns against 0.40 ns and the latest arrival 3.043 ns against
-  2.95 ns, at the slow corner in the functional mode (clock-tree check on
-  sign-19's layout), for the causes that the record of release 2.1 gives.
+  `plan-2.1:clk_latest`), with release 3.1's figures until the clock-tree
+  check runs on this layout.
 
-The parasitics rows of release 3.0 left the list: the extractor's open pin
-on a spare tie net does not occur on this layout, and the check passed at
-every corner (sign-19r).
+Issue 36 asked for the layout to be signed off again with `make signoff`
+from a clean checkout; that run is the one left to make, in the next
+session, together with the ECO for the sram pin.
 
-The routed layout's repair ran two rounds (+0.264 and +0.296 ns of setup
-outside the latch inputs, by the flow's extraction) and stopped in round 3,
-whose `repair_design` failed on RSZ-0074, a net whose incremental global
-route reached one of its two pins; the flow then keeps the best round.
-Neither round reached the stage's target of +0.37 ns.
+The routed layout's repair kept its round 1 (+0.354 ns of setup outside the
+latch inputs by the flow's extraction); round 2's `repair_design` stopped on
+RSZ-0074.
 
 Design review rows 30 and 42 are open, rows 44 and 45 are fixed in part
 (the drop counter's saturation and the opened spare gate), and rows 37 and 38
@@ -118,9 +113,11 @@ are fixed in part. Row 39 is fixed by the spare gates and row 34 is accepted.
 Of revision 6's rows, 47, 48, 50 and 51 are fixed, 49 is fixed in the
 specification with no test, and 52 is fixed in part (`make reset-reach`
 does not walk from the AXI inputs). Of revision 7's rows, 53 and 54 are
-fixed and 55 is open (above).
-Metal density is not checked, because the block has no fill of its own and
-the chip's fill must cover it.
+fixed, and 55 is fixed in revision 8. Of revision 8's rows, 56 to 58 are
+fixed and 59 is fixed in the flow and open in the timer.
+No scripts or patches of ECOs or metal changes became unneeded with this
+layout. Metal density is not checked, because the block has no fill of its
+own and the chip's fill must cover it.
 
 ## Known weaknesses
 
@@ -154,9 +151,9 @@ None of these is reported by a check.
   reset latches' inputs; the clock-tree repair still judges it by the worst
   slack, which those inputs hold at zero.
 - The 5.0 ns bound on the core latch's paths also reaches unclocked pins
-  (antenna diode inputs), where it counts the latch's 2.4 ns of clock
-  latency with nothing to offset it. The tightest of them, `ANTENNA_23/A`,
-  reads +0.430 ns (sign-19r).
+  (antenna diode inputs), where it counts the latch's clock latency with
+  nothing to offset it. The tightest of them, `ANTENNA_27/A`, reads
+  +0.401 ns (sign-22r).
 - On release 3.0's layout the hold repair put delay cells of 0.6 to 1.2 ns
   on the carrier table's select tree for the paths from the table registers
   in the `cfg_clk` domain, which carry 0.55 ns of hold uncertainty between
@@ -171,28 +168,31 @@ None of these is reported by a check.
   (design review row 44). Revision 6 changes behaviour, so the lockstep
   against release 2.0 no longer applies and runs neither in CI nor in
   `make signoff`; `make register-loads` stops on the reset latches.
-- `INFO` still reads revision 5 in releases 3.0 and 3.1, because the
+- `INFO` still reads revision 5 in releases 3.0 to 3.2, because the
   sign-off testbench checks that value, so a host cannot tell revisions 6
-  and 7 from revision 5 by the register.
+  to 8 from revision 5 by the register.
 - That a master which keeps its valid signals to its edge sees the
   handshake exactly when a write that `cfg_rst_n` cuts acts rests on
   zero-delay benches (`tests/test_cut_handshake.py`,
-  `tests/test_reset_phase.py`) and on sign-off's timing of the 10.0 ns
-  bound from the configuration latch, not on a gate-level simulation with
-  delays. For a master that drops its valid signals with the reset in the
-  last half `cfg_clk` cycle, whether the write acts is free (interface,
-  Requests that meet).
-- The reset phase and cut handshake benches simulate the RTL without delays
-  and keep their resets off clock edges, so neither showed design review
-  row 55; only sign-off's gate-level simulation, which CI does not run, did.
-- The cut handshake bench was seen to fail on release 3.0's RTL (26 of 46
-  cases) once, by hand; the suite checks its failure on the current RTL with
-  the ready outputs taken from the synchronizer.
-- The 10.0 ns bound from the configuration latch to the ready outputs is
+  `tests/test_reset_phase.py`, `tests/test_reset_latch.py`) and on
+  sign-off's timing of the ready outputs' paths, not on a gate-level
+  simulation with delays. For a master that drops its valid signals with
+  the reset in the last quarter of a `cfg_clk` cycle, whether the write acts
+  is free, and a fall in the high half of `clk` after the middle edge may
+  show a handshake that changes nothing (interface, Requests that meet).
+- The 9.2 ns bound from the configuration latch to the ready outputs is
   counted from the latch's clock pin (`-ignore_clock_latency`), because the
   timer drops the output delay's reference-pin latency from a bound to a
-  port. It does not see the difference between the latch's clock latency
-  and the reference pin's, both on the `cfg_clk` tree.
+  port. The clock-tree repair brings that latch's clock to the mean arrival
+  of `cfg_clk`, from which the output delay counts, and reports the gap;
+  the timer does not check it.
+- The latch ahead of the `clk_mid` gate takes `cfg_clk` as data. Its fan-in,
+  the `cfg_clk` port's delay chain and tree, is kept from both timing
+  repairs, whose undo fails on the tree's non-default rule (ODB-0445).
+- Survivor 11 of sign-off's mutant draw on the first revision 8 RTL (the
+  phase latch held open) survives any bench without skew between the
+  clocks; `tests/test_reset_latch.py` catches it with `cfg_clk` 0.3 ns ahead
+  of `clk`, a bench that sign-off's mutant check does not run.
 - `make reset-reach` walks the RTL from the reset synchronizers only. That
   a master dropping its valid signals with the reset cannot move an enable
   near the edge rests on the reset phase bench, a zero-delay simulation, and
@@ -224,7 +224,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI suite: model tests (with the FIFO pause, normalization, reset phase, cut handshake and drop counter benches), the sign-off bench with coverage, mutants and planted faults, the reset-reach check and its three failing cases, the preflight check, the `LANES` = 1 and 3 runs, the flow through detailed placement with its checks, `signoff run --early`, the spare cell checks (with an opened spare gate) and scan chain checks, and the preflight, spare cell, scan chain, slice and floorplan checks failing on bad inputs. |
+| `make test` | The CI suite: model tests (with the FIFO pause, normalization, reset phase, cut handshake, reset wait and drop counter benches, and the sign-off bench's `resets` run on the RTL against revision 7), the sign-off bench with coverage, mutants and planted faults, the reset-reach check and its three failing cases, the preflight check, the `LANES` = 1 and 3 runs, the flow through detailed placement with its checks, `signoff run --early`, the spare cell checks (with an opened spare gate) and scan chain checks, and the preflight, spare cell, scan chain, slice and floorplan checks failing on bad inputs. |
 | `make signoff` | The preflight check, the flow to GDS, the views, every check of `signoff/okanogan_pgc.toml` and the project's own checks. |
 | `make reset-reach` | No asynchronous path from either reset synchronizer to a clock-gate enable, a register's input or a port other than the five valid ports, on the RTL. |
 | `make clock-power` | Power by group and clock arrivals by branch on a sign-off run's layout. |
@@ -260,9 +260,9 @@ earlier releases that left the tree stay at their release commits.
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface, integration notes and pin table, verification plan, design review, release history |
-| `runs/` | The table of runs, a record of each run that decided something, and the recorded figures of release 3.1's layout (run sign-19r) that sign-off's `record` check compares with |
+| `runs/` | The table of runs, a record of each run that decided something, and the recorded figures of release 3.2's layout (run sign-22r) that sign-off's `record` check compares with |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `views/` | The LEF and Liberty views of release 3.1's layout (run sign-19) |
+| `views/` | The LEF and Liberty views of release 3.2's layout (run sign-22) |
 | `rtl/` | Verilog, one module per file |
 | `tb/` | The self-checking testbench |
 | `model/` | The bit-exact reference model and the case generator |
