@@ -11,8 +11,8 @@ figure checks on it (run sign-22r) passed but ``electrical``, which finds
 one state sram output over its capacitance limit, and the gate-level
 simulation of all twelve bench runs on both netlists passed (gsim22b), the
 ``resets`` run that failed on release 3.1 included. Run sign-23,
-``make signoff`` at ``5f5e6d7``, did not finish in the session, so release
-3.2 has no sign-off verdict.
+``make signoff`` at ``5f5e6d7``, did not finish in the session (26 checks
+passed by then, DRC unfinished), so release 3.2 has no sign-off verdict.
 
 .. image:: signoff-15.png
    :alt: routed layout of release 3.2 with the spare cell clusters marked
@@ -82,7 +82,19 @@ The runs
   it, gsim22, on the synthesised netlist of ``6759190`` before the final
   netlist existed, passed the twelve runs there.
 - sign-23: ``make signoff NUM_CORES=8 SIGNOFF_THREADS=14`` at ``5f5e6d7`` in
-  sign-22's clone, every flow stage kept. It did not finish in the session.
+  sign-22's clone, every flow stage kept (``git status`` clean). It did not
+  finish in the session. By its end 26 checks had passed, ``gatesim`` (24
+  of 24 runs), ``equiv``, ``rtl``, ``crossings``, ``structure``, ``lvs``
+  and ``ir`` among them, ``electrical`` stood OPEN on the four pending rows,
+  and the kit's DRC had been running for over an hour. Faults, levels,
+  goals, record and the own checks had not run::
+
+      PASS  equiv        6 of 6 items passed, 231 s
+      PASS  gatesim      24 of 24 items passed, 535 s
+      PASS  rtl          7 of 7 items passed, 920 s
+      PASS  ir           2 of 2 items passed, 1014 s
+      PASS  lvs          11 of 11 items passed, 1330 s
+      OPEN  electrical   15 of 19 items passed, 174 s
 
 Timing
 ------
@@ -159,8 +171,7 @@ Release 3.1 is sign-19r and sign-20 (record of runs r7-1 to sign-20).
      - one sram output pin over its capacitance limit
      - none over
 
-Not run on this layout: DRC, LVS, IR drop, equivalence, ``rtl``, crossings,
-structure, antenna, coverage, mutants, faults, ``rebuilt``, ``levels`` and
-the project's own checks of the final layout (clock tree, spare cells, scan
-chains and flush, four-state reset). The views' read-back ran in the flow's
-views stage.
+Not finished or not run on this layout: DRC, faults, ``levels``, ``goals``,
+``record`` and the project's own checks of the final layout (clock tree,
+spare cells, scan chains and flush, four-state reset). The views' read-back
+ran in the flow's views stage.

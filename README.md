@@ -28,7 +28,7 @@ White squares mark the 60 spare cell clusters.
 | 2.1 | 5 | `6f90e7b` (not signed off) | the flow, on the release 2.0 design with its behaviour unchanged | sign-14: SIGNOFF OPEN, 31 passed, the setup goal open (signoff/pending) |
 | 3.0 | 6 | `ff9682b` (not signed off) | the flow, rebuilt from the revision 6 RTL (run sign-17, built again by sign-18) | sign-18: SIGNOFF OPEN, 29 passed, the setup goal and the parasitics check open (signoff/pending) |
 | 3.1 | 7 | `6bc81aa` (not signed off) | the flow, rebuilt from the revision 7 RTL (run sign-19) | sign-20: SIGNOFF FAIL, 29 passed, `gatesim` failed on the `resets` run (design review row 55), the setup goal open (signoff/pending) |
-| 3.2 | 8 | `5f5e6d7` (not signed off) | the flow, rebuilt from the revision 8 RTL (run sign-22) | sign-23 (`make signoff` at `5f5e6d7`): not finished in the session; sign-22r: 13 figure checks passed, `electrical` failed on one macro pin (signoff/pending); gsim22b: `gatesim` passed |
+| 3.2 | 8 | `5f5e6d7` (not signed off) | the flow, rebuilt from the revision 8 RTL (run sign-22) | sign-23 (`make signoff` at `5f5e6d7`): not finished in the session; by then 26 checks had passed, `gatesim`, `equiv`, `rtl`, `lvs` and `ir` among them, and `electrical` stood open on its pending rows, with DRC, faults, levels, goals, record and the own checks still to come |
 
 Release 2.0 is the last signed-off release. Releases 2.1 to 3.2 are not
 signed off: release 2.1 misses the project's setup goal, release 3.0 stood
@@ -71,17 +71,23 @@ session, so those rows still give release 3.1's figures and say so.
 | Skew and insertion (func, slow) | the plan: `clk` spread ≤ 0.40 ns, latest ≤ 2.95 ns | not measured on this layout; release 3.1: spread 0.685 ns, latest 3.043 ns, both **missed** | clock-tree check on sign-19's layout |
 | Spare cells, scan, clock-path slew | as release 3.1 | not measured on this layout | — |
 | Abstract against release 1.3 | same pins, shapes and outline | the LEF equals release 3.1's, which equals 1.3's | sign-22 views |
-| Static IR drop, DRC, LVS | ≤ 3% per rail; clean | not run on this layout | — |
-| Sign-off | SIGNOFF PASS | not reached: sign-23 did not finish; the figure checks of sign-22r passed but `electrical`, and the setup goal is open | sign-22r |
+| Static IR drop, DRC, LVS | ≤ 3% per rail; clean | IR and LVS passed; DRC did not finish | sign-23 (not finished) |
+| Sign-off | SIGNOFF PASS | not reached: sign-23 did not finish (24 checks passed, `electrical` open, DRC unfinished); the setup goal is open | sign-22r, sign-23 |
 
 ## Open items
 
 Release 3.2 has not been through a whole `make signoff`. Run sign-23,
-`make signoff` at `5f5e6d7` in sign-22's clone with every flow stage kept,
-did not finish in the session; DRC, LVS, IR drop, equivalence, the `rtl`
-check, crossings, coverage, mutants, faults and the project's own checks of
-the final layout have not run on this layout. `signoff/pending` holds these
-rows, each with its figure and cause:
+`make signoff NUM_CORES=8 SIGNOFF_THREADS=14` at `5f5e6d7` in sign-22's
+clone with every flow stage kept, did not finish in the session. When the
+session ended, 26 of its checks had passed (`rebuilt`, `design`, `bench`,
+`size`, `placement`, `structure`, `antenna`, `parasitics`, `slack`, `grid`,
+`coverage`, `corners`, `crossings`, `macros`, `mutants`, `equiv`,
+`constrained`, `clocks`, `exceptions`, `sdc`, `gatesim`, `power`,
+`routing`, `rtl`, `ir` and `lvs`), `electrical` stood OPEN on its pending
+rows, and the kit's DRC had been running for over an hour; faults, levels,
+goals, record and the project's own checks of the final layout had not
+run. `signoff/pending` holds these rows, each with its figure and
+cause:
 
 - The setup goal (`okanogan_pgc:goals:setup_slack_ns`). Sign-off's figure
   is the worst setup slack, 0 ns, at the inputs of the latches whose data
